@@ -1,0 +1,462 @@
+Unurgunite-MTR plan
+===================
+
+Unurgunite-MTR refocuses and relocates moving ships that the detector of an onboard SAR
+processor has found. For each detection it fetches a chip of 2,048 complex samples around the
+hit, searches a bank of azimuth FM rates for the sharpest image, measures the Doppler
+centroid, and streams the refocused chip with a report. The block is built flat in IHP SG13G2
+at 133 MHz, with about 32,000 cells around twelve 256x48 single-port SRAMs. This plan is the
+specification: what the ports and registers show is in the interface note, and every rule
+that the model, the RTL and the bench share is here.
+
+N is the transform length and R = 2048/N the range bins of a chip. The plan is N = 64, R = 32.
+The RTL takes N = 32 or 64 from ``mtr_pkg``.
+
+Data flow
+---------
+
+A target passes through three stages, which overlap across targets.
+
+- Fetch takes a descriptor from the four-entry queue, places the chip, reads it twice over
+  AXI4 and writes it, scaled to 12-bit I/Q, into the idle chip bank.
+- Search runs 18 passes over the filled bank and writes the refocused chip into the output
+  bank in the last one.
+- Drain streams the report and the output bank.
+
+While search works on one chip bank, fetch fills the other. The banks swap when the fill is
+complete and the searched target's pass 18 has issued its last read.
+
+Datapath arithmetic
+-------------------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift right (floor), ``sat_w(x)``
+clamps x to the signed w-bit range, and ``bitlen(x)`` is the number of bits of a
+non-negative x (bitlen(0) = 0). Products and sums are exact unless a width is given.
+
+Chip placement
+~~~~~~~~~~~~~~
+
+For a descriptor with range bin ``rb`` and azimuth line ``az``:
+
+- r0 = max(0, min(rb - R/2, SCENE_BINS - R))
+- a0 = max(0, min(az - N/2, SCENE_LINES - N)), with bit 0 then cleared
+- the geometry flag is set if SCENE_BINS < R, SCENE_LINES < N or SCENE_LINES is odd
+
+Range bin i of the chip (0 <= i < R) starts at byte address
+A_i = SCENE_BASE + (r0 + i) x SCENE_STRIDE + 4 a0, computed modulo 2^32 with bits 2:0 of base
+and stride taken as zero. Its N samples are 4N bytes. If they cross a 4 KB boundary, the bin
+is read as two bursts, the first of (4096 - A_i mod 4096)/8 beats. Bursts go out in order of
+bins, and each sweep issues the same bursts.
+
+Fetch sweeps and exponent
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat that returns SLVERR or DECERR counts as two zero samples and sets the AXI error flag.
+
+- Sweep 1 finds peak = the largest |I| or |Q| of the chip's 2N R/2 beats (|-32768| = 32768).
+- The chip exponent is e = bitlen(peak) - 10, from -10 to 6.
+- Sweep 2 scales each component v to s = v << -e if e <= 0, else
+  (v + 2^(e-1)) >>> e. The result is sat_12(s), which sets the input saturation flag when it
+  clamps.
+
+The peak then lands at 10 bits, which leaves two guard bits for transform growth and
+refocusing gain.
+
+Chip bank layout
+~~~~~~~~~~~~~~~~
+
+Sample n of range bin r lives in group g = r mod 4, at address (r div 4) x N/2 + n div 2,
+in the lower half (bits 23:0) if n is even and the upper half (bits 47:24) if n is odd. A half
+holds I in bits 11:0 and Q in bits 23:12. The output bank uses the same layout.
+
+Transform
+~~~~~~~~~
+
+The transform is a radix-2^2 decimation in frequency over N points with one scaling bit on
+every second stage. Its input is 12-bit, its output is 15-bit and in bit-reversed order.
+Forward and inverse share it: the inverse conjugates the input and the output.
+
+Twiddle W(t) for 0 <= t < N has real part floor(16384 cos(2 pi t/N) + 0.5) and imaginary
+part -floor(16384 sin(2 pi t/N) + 0.5). A product a x W is rounded per component as
+(v + 8192) >>> 14.
+
+With x the input array (conjugated for the inverse), for each stage pair p = 0, 1, ... while
+blocks are four or more long, with L = N / 4^p and Q = L/4, for every block of L elements:
+
+1. First butterfly: for n < L/2, (x[n], x[n + L/2]) becomes (x[n] + x[n + L/2], x[n] - x[n + L/2]).
+2. Second butterfly: in each half of the block, for n < Q, (a, b) = (x[n], x[n + Q]) becomes
+   (a + b', a - b'), where b' = b in the first half and b' = -j b in the second half.
+3. Scaling: every component v becomes (v + 1) >>> 1.
+4. Twiddle, unless this is the last pair: the element at offset qQ + n of the block
+   (quarter q, 0 <= n < Q) is multiplied by W(n x r_q x N/L), with r = (0, 2, 1, 3)
+   by quarter.
+
+At N = 32 a last radix-2 stage follows on blocks of two: (x[0], x[1]) becomes
+(x[0] + x[1], x[0] - x[1]), with no scaling. The element at position k then holds
+frequency bitrev(k). Each output component is sat_15, which sets the transform flag when it
+clamps. Intermediate values are kept exact: they fit in 18 bits.
+
+Forward pass
+~~~~~~~~~~~~
+
+Pass 1 reads each range bin's N time samples in order, transforms them, and writes output
+position k of bin r to sample bitrev(k) of the same bin, as sat_12 of the output (the
+transform flag again). The bank then holds each bin's spectrum in natural frequency order.
+
+On the way in, pass 1 sums the lag-one correlation over the chip's time samples:
+
+- C_I = sum over r and n = 1..N-1 of I[n] I[n-1] + Q[n] Q[n-1]
+- C_Q = sum over r and n = 1..N-1 of Q[n] I[n-1] - I[n] Q[n-1]
+
+Both fit in 36 bits.
+
+Centroid
+~~~~~~~~
+
+The centroid angle theta, signed 16-bit in 2^-16 turns, is a vectoring CORDIC on (C_I, C_Q):
+
+1. s = max(0, bitlen(max(|C_I|, |C_Q|)) - 22); X = C_I >>> s; Y = C_Q >>> s; z = 0.
+2. If X < 0: X = -X, Y = -Y, z = 32768.
+3. For i = 0 to 15: if Y >= 0, then (X, Y, z) = (X + (Y >>> i), Y - (X >>> i), z + A[i]),
+   else (X - (Y >>> i), Y + (X >>> i), z - A[i]). Both updates use the old X and Y.
+   A[i] = floor(65536 atan(2^-i) / (2 pi) + 0.5).
+4. theta = z mod 2^16, read as signed.
+
+From theta and the target's configuration snapshot:
+
+- centroid bin n_dc = ((theta x N + 32768) >>> 16) mod N
+- walk_dc = (theta x WALK_DC_SCALE) >>> 16
+- radial velocity = (theta x VEL_SCALE) >>> 16
+- azimuth offset = (theta x OFFSET_SCALE) >>> 16
+- relocated line = (az + azimuth offset) mod 2^16, with az from the descriptor
+
+Signed frequency
+~~~~~~~~~~~~~~~~
+
+Bin k of a spectrum has signed frequency k_s = ((k - n_dc + N/2) mod N) - N/2, so a target's
+spectrum around the centroid is never split at the wrap.
+
+Candidates
+~~~~~~~~~~
+
+A candidate is an offset u, in sixteenths of RATE_STEP:
+
+- passes 2 to 9 (coarse, c = 0 to 7): u = 16c - 56
+- passes 10 to 17 (fine, j = 0 to 7): u = u_best + 2j - 7, with u_best the best coarse pass's
+- pass 18: the u of the best of passes 2 to 17
+
+For a candidate, rate p = (RATE_CENTRE + ((u x RATE_STEP) >>> 4)) mod 2^32, and walk
+w = sat_16(walk_dc + WALK_GAIN x u), in 2^-12 range bins per frequency bin.
+
+Search pass
+~~~~~~~~~~~
+
+A search pass reads, for each output range bin r = 0..R-1 and each frequency k = 0..N-1
+in that order, two adjacent bins of the stored spectra:
+
+- d = w x k_s; m = d >>> 12; f = (d >>> 6) mod 64
+- a = r + m and b = a + 1; X_a and X_b are the stored samples at frequency k, or zero for a
+  bin outside 0..R-1 (then no read is made)
+- interpolation, per component: v = (X_a (64 - f) + X_b f + 32) >>> 6
+- phase: phi = (p x k_s^2) mod 2^32 and idx = phi >>> 22 (10 bits)
+- rotation by the table: I' = sat_12((I c + Q s + 1024) >>> 11),
+  Q' = sat_12((Q c - I s + 1024) >>> 11), with c = COS[idx] and s = SIN[idx]; a clamp sets
+  the phase flag
+- inverse transform of each bin's N rotated samples
+
+The table is built from S[i] = floor(2047 sin(2 pi i/1024) + 0.5) for i = 0..256: SIN[i] is
+S[i] for i <= 256, S[512 - i] for i <= 512, -S[i - 512] for i <= 768 and -S[1024 - i] above,
+and COS[i] = SIN[(i + 256) mod 1024].
+
+Two adjacent bins always lie in different groups, so both reads happen in one cycle.
+
+Sharpness, peak and best pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each inverse output y (15-bit I and Q):
+
+- q = min(65535, (I^2 + Q^2 + 8192) >>> 14)
+- the pass's sharpness is min(2^44 - 1, the sum of q^2 over the pass), which never wraps
+- the pass's peak is the largest |I| or |Q| of the pass
+
+The best coarse pass is the one of passes 2 to 9 with the highest sharpness, and the best pass
+the one of passes 2 to 17. Ties keep the lower pass number.
+
+Final pass
+~~~~~~~~~~
+
+Pass 18 repeats the best pass. The output exponent is e_o = max(0, bitlen(peak) - 11), with
+the best pass's peak, and each output component is sat_12(v >>> e_o). The pass writes
+position k of output bin r to sample bitrev(k) of bin r of the output bank. The output flag is
+set if a clamp happens. The report carries p, the sharpness and the pass number of the best
+pass.
+
+Pass schedule and throughput
+----------------------------
+
+A pass issues one read a cycle, 2,048 in all. Its last result must arrive at most 96 cycles
+after its last read, so a pass takes at most 2,144 cycles. The tail is shared out as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cycles
+   * - memory (address register, macro, capture and select)
+     - 3
+   * - interpolator
+     - 4
+   * - phase rotation
+     - 3
+   * - transform (63 in delay lines, 6 in butterflies, two 3-cycle twiddle stages)
+     - 75
+   * - sharpness
+     - 6
+   * - spare
+     - 5
+
+Passes that do not depend on each other go back to back, so the tail is paid only at the
+dependencies: forward to coarse, coarse to fine, fine to final, and final to the next target's
+forward pass where the output bank is still in use. A target then takes 18 x 2,048 + 4 x 96
+= 37,248 cycles, 3,570 targets a second at 133 MHz. The serial bound is 18 x 2,144 = 38,592,
+under the specification's 39,000. Each sweep of the next target's fetch takes about 1,100
+cycles with a ready fabric, and the drain 1,028 with a ready sink, so both hide behind search.
+``mtr_search`` asserts the tail and pass bounds on every pass.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Module
+     - Job
+     - Estimate (cells)
+   * - mtr_fft
+     - radix-2^2 single-path delay-feedback transform, one sample a cycle, both directions
+     - 8,000
+   * - mtr_interp
+     - walk shift per frequency and the two-tap interpolator
+     - 1,200
+   * - mtr_phase
+     - quadratic phase, sine and cosine table, complex multiplier
+     - 2,800
+   * - mtr_sharp
+     - rounded power, square, 44-bit saturating sum, peak and best-pass tracking
+     - 1,500
+   * - mtr_corr, mtr_cordic
+     - lag-one correlator, CORDIC, centroid, walk, velocity and offset scaling
+     - 3,600
+   * - mtr_search
+     - pass sequencing, candidates, bank ownership, chip and output bank addresses
+     - 1,500
+   * - mtr_fetch
+     - chip placement, AXI4 read master, exponent sweep, scaling, bank writes
+     - 2,000
+   * - mtr_desc_queue
+     - four-entry descriptor queue
+     - 400
+   * - mtr_drain
+     - report assembly, output bank reads, AXI4-Stream
+     - 1,200
+   * - mtr_mem_pair
+     - one face-to-face macro pair: read capture, bank and half select, write fan-out, BIST
+       collar (six instances)
+     - 2,500
+   * - mtr_regs
+     - register port handshake on reg_clk and register file on clk
+     - 1,200
+   * - mtr_mbist
+     - March C- and write-mask controller for all twelve macros
+     - 2,000
+   * - mtr_test_ctrl
+     - mode decode, clock gate test enable, reset bypass
+     - 200
+   * - wrappers
+     - mtr_sram, mtr_clock_gate, mtr_sync, mtr_reset_sync
+     -
+
+The sum is about 28,000 cells before timing repair. The transform holds a quarter of them,
+which makes N the sizing parameter. The first synthesis counts the design at N = 64 and
+N = 32, and N is set to the one nearer 32,000 cells.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Every unit uses ``clk`` and the synchronized ``rst_n``, and the shared sizes and records of
+``mtr_pkg``. Streams are a valid bit with data, one element a cycle, without back-pressure.
+
+- ``mtr_fft``: ``in_valid``, ``in_first`` (sample 0 of a frame), ``in_inverse``, ``in_tag``,
+  ``in_i`` and ``in_q`` (12-bit); ``out_valid``, ``out_first``, ``out_inverse``, ``out_tag``,
+  ``out_i`` and ``out_q`` (15-bit), ``out_sat``. A frame is N samples on consecutive cycles,
+  with gaps allowed only between frames, and frames of both directions may follow each other
+  directly. Output position k of a frame leaves exactly ``FFT_LATENCY`` cycles after input
+  sample k. The tag (``TAG_W`` bits) and direction are taken at ``in_first`` and shown for the
+  whole output frame.
+- ``mtr_interp``: walk side ``ks_valid``, ``ks``, ``walk`` to ``shift_valid``, ``shift_m``,
+  ``shift_f`` one cycle later; sample side ``in_valid``, ``in_f``, ``in_a_i``, ``in_a_q``,
+  ``in_b_i``, ``in_b_q``, ``in_side`` to ``out_valid``, ``out_i``, ``out_q``, ``out_side``
+  ``INTERP_LATENCY`` cycles later.
+- ``mtr_phase``: issue side ``issue_valid``, ``issue_ks``, ``issue_rate``, taken
+  ``MEM_LATENCY + INTERP_LATENCY`` cycles before the matching sample; sample side
+  ``in_valid``, ``in_i``, ``in_q``, ``in_side`` to ``out_valid``, ``out_i``, ``out_q``,
+  ``out_sat``, ``out_side`` ``PHASE_LATENCY`` cycles later.
+- ``mtr_sharp``: ``in_valid``, ``in_last`` (last sample of a pass), ``in_pass``, ``in_i``,
+  ``in_q``; ``best_clear``; ``result_valid`` with ``result_pass``, ``result_sharpness``,
+  ``result_peak`` at most ``SHARP_LATENCY`` cycles after ``in_last``; ``best_pass``,
+  ``best_sharpness``, ``best_peak`` over the passes since ``best_clear``.
+- ``mtr_corr``: ``clear``, ``in_valid``, ``in_first`` (sample 0 of a range bin), ``in_i``,
+  ``in_q``, ``finish``, the snapshot scales and ``hit_line``; ``result_valid`` with
+  ``angle``, ``centroid_bin``, ``walk_dc``, ``velocity``, ``azimuth_offset``,
+  ``relocated_line``. It runs ``mtr_cordic`` (``start``, ``x_in``, ``y_in`` to ``done``,
+  ``angle``).
+- ``mtr_search``: from fetch ``fill_we``, ``fill_bank``, ``fill_group``, ``fill_addr``,
+  ``fill_data``, and ``fill_done`` with ``fill_target`` (``target_t``); to fetch
+  ``bank_free[1:0]``; the ports of the four chip pairs and the write side of the two output
+  pairs; from the drain ``out_free``; to the drain ``result_valid`` with ``result``
+  (``result_t``); ``idle``.
+- ``mtr_drain``: the result, the read side of the output pairs, the stream ports, and
+  ``out_free``.
+- ``mtr_mem_pair``: per macro ``en``, ``we``, ``addr``, ``wdata``, ``wmask``; ``rd_sel`` and
+  ``rd_half`` taken with the read; ``rd_word`` (48-bit) and ``rd_sample`` (24-bit) two
+  cycles after the read; the BIST collar's lines from ``mtr_mbist`` and its two sticky fail
+  bits.
+
+Memories
+--------
+
+All twelve macros are RM_IHPSG13_1P_256x48_c2_bm_bist behind ``mtr_sram``, with A_DLY tied
+high and A_CLK and A_BIST_CLK on the gated macro clock. Each pair sits in ``mtr_mem_pair``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair instance
+     - Macro u_ram0
+     - Macro u_ram1
+   * - u_chip_pair0 to u_chip_pair3
+     - u_chip0_ram0 to u_chip0_ram3 (bank 0, group g)
+     - u_chip1_ram0 to u_chip1_ram3 (bank 1, group g)
+   * - u_out_pair0
+     - u_out_ram0
+     - u_out_ram1
+   * - u_out_pair1
+     - u_out_ram2
+     - u_out_ram3
+
+Ownership of a bank is exclusive: fetch or search for a chip bank, pass 18 or the drain for the
+output bank. Fetch writes whole words. The forward pass and pass 18 write one 24-bit half at a
+time with the bit mask. In the forward pass bin r is read from group r mod 4 while the output of
+bin r-1 or r-2 is written to another group, which holds while the transform latency stays under
+3N cycles. A chip pair selects the searched bank and the sample half in its channel, so only 24
+read bits of each group leave it. The drain reads whole words from the output pairs.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional and bist
+     - Shift
+   * - clk
+     - 7.518 ns (133 MHz), uncertainty 225 ps setup, 50 ps hold
+     - 40 ns from the tester
+   * - reg_clk
+     - 20 ns, asynchronous to clk, uncertainty 0.6 ns setup, 50 ps hold
+     - 40 ns from the tester
+
+The register port crosses with a four-phase handshake. Only the request and acknowledge levels
+pass through ``mtr_sync``. The address, write enable and write data sit in reg_clk registers
+loaded while the port is idle, and the internal request rises one cycle after them. The clk
+side takes them once it sees the synchronized request, carries out the access, sets the read
+data and only then raises the acknowledge. The reg_clk side takes the read data once it sees
+the synchronized acknowledge. These buses are qualified crossings, bounded by a
+set_max_delay of one clk period.
+
+Both resets assert asynchronously and release through ``mtr_reset_sync``. Their effect and
+minimum length are in the interface note.
+
+The modes are func, shift and bist. In shift, test_mode and scan_en are high, every clock gate
+is open through its test pin, and both clock ports carry the tester's clock. test_mode also
+replaces the synchronized resets by the reset pins. In bist, bist_mode is high and
+``mtr_mbist`` runs at 133 MHz. bist_mode and bist_start pass through ``mtr_sync``.
+
+The twelve macro clock pins hang on their own gated branch, which is balanced to arrive
+0.5 to 1.0 ns before the register tree. Clock to data out of a macro is 5.3 to 5.6 ns at the
+slow corner, so the early clock adds to the read path's margin and eases the macro's input
+hold times.
+
+Test
+----
+
+Full scan with sg13g2 scan flip-flops in eight chains: seven balanced chains on clk of about
+1,000 flip-flops each, within 5%, and the eighth holding the reg_clk domain, so no lockup
+latches are needed. No chain ends on a synchronizer's first stage. Clock gates are
+sg13g2_slgcp_1 with the test pin on scan_en.
+
+``mtr_mbist`` tests all twelve macros in parallel through their BIST ports. It runs March C-
+(up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; either r0) with a solid and a checkerboard
+background, then a write-mask step: it writes the inverse background under a checkerboard bit
+mask, reads back the mixed word, and repeats with the complementary mask. Without that step a
+mask bit stuck at enabled passes March C-, and half-word writes would corrupt the other
+sample. Each pair's collar expands the pattern and compares locally, so only address,
+operation and pattern lines are broadcast. A_MEN and A_BIST_MEN are low for one cycle before
+and after each edge of A_BIST_EN. Fail bits are sticky, one a macro, and are summarized on
+bist_fail.
+
+Timing budget
+-------------
+
+At the slow corner a stage has 7.518 ns less 0.225 ns of uncertainty, about 0.35 ns of derate,
+0.5 ns of clock to output and 0.2 ns of setup, so about 6.2 ns of logic, or 20 to 25 cells.
+Multipliers of 12 x 12 bits and more are cut into two stages. Macro outputs go straight into a
+register in the channel. Port inputs arrive 3.4 ns into the cycle at worst, so they meet a
+register within about 3 ns of wire and buffering.
+
+Floorplan
+---------
+
+The core is about 2,220 x 1,390 um (1.6 to 1), sized at RTL freeze so that standard cells
+and macros fill 53% of it. The macros stay unrotated (R0 and MX), so their Metal4 supply pins
+run upright under Metal5 straps.
+
+- Macros stand in two columns flush with the south edge, each 596 um wide. A column holds three
+  face-to-face pairs with an 80 um channel between the pin edges, and the pairs stand back to
+  back 20 um apart, so a column is about 995 um tall.
+- From the south, the west column holds chip pairs 0 and 1 and then output pair 0; the east
+  column chip pairs 2 and 3 and then output pair 1.
+- The channels open toward the centre, which holds the interpolator, phase, transform,
+  sharpness and correlator, as far south as the macros allow.
+- The north band of about 390 um holds the queue, fetch and the port registers under their
+  pins, the drain under the stream pins, and the register file, BIST controller and test
+  control at the west.
+- Read buses pass through the channels, not over the macros, where Metal5 and TopMetal1 carry
+  the grid. Signals use Metal1 to TopMetal1.
+
+Power grid
+----------
+
+The chip's core ring feeds the block through five TopMetal2 taps per rail, three on the south
+edge and two on the east. Metal1 rails run under every row. Metal5 straps cross the macros'
+Metal4 supply pins and run through the logic. TopMetal1 straps run north to south over the
+whole core and TopMetal2 straps east to west, both denser over the north band and the
+centre, which are farthest from the taps and draw the most current. The specification allows
+2% of static drop and 70% of each layer's and via's DC current density limit, both at 1.25
+times the peak workload's power. Drop scales with power, so at the workload's own power the
+limit is 2% / 1.25 = 1.6%.
+
+Main sizes
+----------
+
+- Period: 1 / 133 MHz = 7.518 ns.
+- Core area at 53%: twelve macros of 596.48 x 118.78 um are 850,199 um2. With about
+  32,000 cells at an average of 20 um2 after scan and repair (640,000 um2), the core needs
+  (850,199 + 640,000) / 0.53 = 2.81 mm2, so 2,120 x 1,325 um at 1.6:1. The frozen figure
+  replaces this estimate.
+- Column: three pairs of 2 x 118.78 + 80 um, with 20 um between pairs, is 3 x 317.6 + 2 x 20
+  = 993 um.
+- Channel: 80 um holds about 190 Metal3 tracks at 0.42 um pitch for about 120 signals of a
+  chip pair (two macros' address, enables, data and mask, and 24 read bits).
