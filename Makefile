@@ -1,0 +1,39 @@
+# Unurgunite-MTR build: RTL checks, test cases, synthesis, layout and sign-off.
+# Results go to build/, which holds nothing that is committed.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+BUILD := build
+DESIGN := mtr
+THREADS ?= 4
+
+include $(wildcard model/model.mk tests/unit/unit.mk tools/tools.mk flow/flow.mk)
+
+# SIGN-OFF
+.PHONY: bench early signoff
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+early: $(BUILD)/$(DESIGN)/place/placed.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+signoff: views
+	signoff run signoff/$(DESIGN).toml
+
+# CONTINUOUS INTEGRATION
+# Each step runs even after a failure, so one run shows every miss.
+CI_STEPS := model-check unit ci-bench place equiv early check-floorplan
+
+.PHONY: ci ci-bench
+ci-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "ci: FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the
+plan, each working concrete cases through it. A second reading of the plan and the
+requirements added cases S1 and S2. Every finding below changed the plan, and each names the
+test or run that shows the fix. Bench runs are those of the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A focused ship with its peak at 2,047 gives a 44-bit sum of |y|^4 near its top, and two
+       half-amplitude neighbours wrap it, so the sharpest candidate scores lowest.
+     - high
+     - |y|^2 rounded to 16 bits before squaring, and 2,048 terms summed in a 44-bit
+       saturating accumulator, which can hold at most 2^43.
+     - model check on impulse and random-phase chips; bench run targets (impulse_random)
+   * - R2
+     - Full-scale random-phase data clips in the 12-bit words after the forward transform,
+       and a refocused ship exceeds the output word by two bits.
+     - high
+     - Chip exponent puts the peak at 10 bits (two guard bits), the inverse output keeps 15
+       bits, each pass records its peak, pass 18 scales by the best pass's peak and reports
+       the output exponent, and sticky flags report any clamp.
+     - model check and bench run targets (smeared, impulse_random)
+   * - R3
+     - A one-sample-a-cycle transform at N = 128 has a tail of about 150 cycles, over the
+       96-cycle budget, so a target would take 39,600 cycles.
+     - high
+     - N limited to 32 or 64, and the tail shared out per unit (3 + 4 + 3 + 75 + 6, 5
+       spare).
+     - assertion in ``mtr_search`` on every pass; bench run workload (target_cycles)
+   * - R4
+     - Address, data and request each through their own synchronizer let a clk edge inside
+       the capture window take the new request with an old address bit and write the wrong
+       register.
+     - high
+     - Only the request and acknowledge levels are synchronized; the buses are held and
+       taken after the synchronized level, bounded by set_max_delay of one clk period.
+     - bench run regs (random extra cycle, swept phase, walking ones, register shadow);
+       sign-off crossings
+   * - R5
+     - bist_start, bist_done and bist_fail had only the shift budget, 2.7 ns short against
+       clk, and bist_mode raised mid-target froze the engine.
+     - high
+     - bist_mode and bist_start synchronized, bist_done and bist_fail from registers with
+       3.75 ns of clk, bist_mode stops intake and BIST waits for idle, enables held low a
+       cycle each side of A_BIST_EN edges.
+     - bist mode timing in sign-off; bench runs bist, bist_midpass and the A_BIST_EN monitor
+   * - R6
+     - A configuration write landing mid-target changed the centre rate of later passes, and
+       a two-register update could land half applied at a target start.
+     - medium
+     - Staging registers with a one-cycle commit, a snapshot when a descriptor enters fetch
+       that travels with its chip bank, and the commit count in the report.
+     - bench run config
+   * - R7
+     - Stepping phase and walk from bin 0 to N - 1 splits a slow ship's spectrum at the wrap
+       and shows two peaks about 6 dB down.
+     - medium
+     - Phase and walk use the signed frequency about the measured centroid.
+     - model check and bench run targets (point targets at 0, +-0.25 and +-0.45 PRF)
+   * - R8
+     - The reg_clk domain holds about 150 flip-flops, not 900, so the chain arithmetic was
+       wrong.
+     - medium
+     - Seven balanced clk chains of about 1,000 and one reg_clk chain.
+     - placed-design check in CI (chain lengths); scan shift simulation
+   * - R9
+     - A_MEN and A_WEN need up to 1 ns of setup, which the plan gave as negative.
+     - low
+     - Text corrected; the macro clock arrives 0.5 to 1.0 ns early and the enable registers
+       sit in the channel.
+     - setup and hold at every macro pin in sign-off
+   * - S1
+     - A reset of one domain cleared the register port's held buses while the other domain
+       was sampling them, so with reset-tree skew a write could hit the wrong register, and
+       a read acknowledged just before rst_n returned zeros.
+     - high
+     - Address, write enable, write data and read data are unreset and loaded only for a new
+       access; an access acknowledged before rst_n completes with its original data.
+     - bench run resets (each reset in each phase of a transfer)
+   * - S2
+     - March C- writes whole words, so a write-mask bit stuck at enabled passes the memory
+       test, and every half-word write then corrupts the other sample.
+     - high
+     - A write-mask step after March C-: the inverse background under a checkerboard mask,
+       then the complementary mask, each read back.
+     - bench run bist_fault (mask bit stuck at enabled)
+
+Known weaknesses
+----------------
+
+- The forward pass stores its spectra in 12-bit words. A chip of constant full amplitude and
+  random phase has a per-component deviation of about 0.7 times its peak after the scaled
+  transform, so a few components in a thousand still clamp. The transform flag reports it.
