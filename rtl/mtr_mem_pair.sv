@@ -49,9 +49,205 @@ module mtr_mem_pair #(
   output logic [1:0]  bist_fail    // sticky, bit k for u_ramK
 );
 
-  // body follows
-  assign rd_word   = '0;
-  assign rd_sample = '0;
-  assign bist_fail = '0;
+  // FUNCTIONAL INPUT REGISTERS (edge t+1), driving the macro pins
+  logic        hold_q;                       // collar copy of bc_hold
+  logic        f0_men_q, f0_wen_q, f0_ren_q;
+  logic        f1_men_q, f1_wen_q, f1_ren_q;
+  logic [7:0]  f0_addr_q, f1_addr_q;
+  logic [47:0] f0_din_q, f1_din_q;
+  logic [47:0] f0_bm_q, f1_bm_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f0_men_q <= 1'b0;
+      f0_wen_q <= 1'b0;
+      f0_ren_q <= 1'b0;
+      f1_men_q <= 1'b0;
+      f1_wen_q <= 1'b0;
+      f1_ren_q <= 1'b0;
+    end else begin
+      f0_men_q <= ram0_en & ~hold_q;
+      f0_wen_q <= ram0_en & ram0_we;
+      f0_ren_q <= ram0_en & ~ram0_we;
+      f1_men_q <= ram1_en & ~hold_q;
+      f1_wen_q <= ram1_en & ram1_we;
+      f1_ren_q <= ram1_en & ~ram1_we;
+    end
+  end
+
+  // Address, data and mask: unreset, loaded only with an access.
+  always_ff @(posedge clk) begin
+    if (ram0_en) f0_addr_q <= ram0_addr;
+    if (ram1_en) f1_addr_q <= ram1_addr;
+    if (ram0_en & ram0_we) begin
+      f0_din_q <= ram0_wdata;
+      f0_bm_q  <= ram0_wmask;
+    end
+    if (ram1_en & ram1_we) begin
+      f1_din_q <= ram1_wdata;
+      f1_bm_q  <= ram1_wmask;
+    end
+  end
+
+  // BIST COLLAR: broadcast lines registered here, pattern expanded locally.
+  // Background bit i: solid 0, or checkerboard i[0] ^ addr[0]. Data bit i is the
+  // background bit inverted when bc_inv. Mask: all bits, even bits (M1) or odd
+  // bits (M2). Expected read bit i: background bit inverted where bc_inv and the
+  // mask bit are both set (the mixed word after a masked write of the inverse).
+  // Both data and expected words have one value on even and one on odd bits.
+  logic       b_clear_q;
+  logic       b_en_q, b_men_q, b_wen_q, b_ren_q;
+  logic [7:0] b_addr_q;
+  logic       b_din_even_q, b_din_odd_q;
+  logic       b_bm_even_q, b_bm_odd_q;
+  logic       b_exp_even_q, b_exp_odd_q;
+
+  logic bg_even, bg_odd, bm_even, bm_odd;
+  assign bg_even = bc_checker & bc_addr[0];
+  assign bg_odd  = bc_checker & ~bc_addr[0];
+  assign bm_even = (bc_mask != 2'd2);
+  assign bm_odd  = (bc_mask != 2'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q       <= 1'b0;
+      b_clear_q    <= 1'b0;
+      b_en_q       <= 1'b0;
+      b_men_q      <= 1'b0;
+      b_wen_q      <= 1'b0;
+      b_ren_q      <= 1'b0;
+      b_addr_q     <= '0;
+      b_din_even_q <= 1'b0;
+      b_din_odd_q  <= 1'b0;
+      b_bm_even_q  <= 1'b0;
+      b_bm_odd_q   <= 1'b0;
+      b_exp_even_q <= 1'b0;
+      b_exp_odd_q  <= 1'b0;
+    end else begin
+      hold_q       <= bc_hold;
+      b_clear_q    <= bc_clear;
+      b_en_q       <= bc_en;
+      b_men_q      <= bc_men;
+      b_wen_q      <= bc_we;
+      b_ren_q      <= bc_re;
+      b_addr_q     <= bc_addr;
+      b_din_even_q <= bg_even ^ bc_inv;
+      b_din_odd_q  <= bg_odd ^ bc_inv;
+      b_bm_even_q  <= bm_even;
+      b_bm_odd_q   <= bm_odd;
+      b_exp_even_q <= bg_even ^ (bc_inv & bm_even);
+      b_exp_odd_q  <= bg_odd ^ (bc_inv & bm_odd);
+    end
+  end
+
+  logic [47:0] b_din, b_bm;
+  assign b_din = {24{b_din_odd_q, b_din_even_q}};
+  assign b_bm  = {24{b_bm_odd_q, b_bm_even_q}};
+
+  // MACROS
+  logic [47:0] dout0, dout1;
+
+  mtr_sram u_ram0 (
+    .clk       (mem_clk),
+    .men       (f0_men_q),
+    .wen       (f0_wen_q),
+    .ren       (f0_ren_q),
+    .addr      (f0_addr_q),
+    .din       (f0_din_q),
+    .bm        (f0_bm_q),
+    .dout      (dout0),
+    .bist_en   (b_en_q),
+    .bist_men  (b_men_q),
+    .bist_wen  (b_wen_q),
+    .bist_ren  (b_ren_q),
+    .bist_addr (b_addr_q),
+    .bist_din  (b_din),
+    .bist_bm   (b_bm)
+  );
+
+  mtr_sram u_ram1 (
+    .clk       (mem_clk),
+    .men       (f1_men_q),
+    .wen       (f1_wen_q),
+    .ren       (f1_ren_q),
+    .addr      (f1_addr_q),
+    .din       (f1_din_q),
+    .bm        (f1_bm_q),
+    .dout      (dout1),
+    .bist_en   (b_en_q),
+    .bist_men  (b_men_q),
+    .bist_wen  (b_wen_q),
+    .bist_ren  (b_ren_q),
+    .bist_addr (b_addr_q),
+    .bist_din  (b_din),
+    .bist_bm   (b_bm)
+  );
+
+  // CAPTURE (edge t+3): macro outputs straight into registers
+  logic [47:0] cap0_q, cap1_q;
+
+  always_ff @(posedge clk) begin
+    cap0_q <= dout0;
+    cap1_q <= dout1;
+  end
+
+  // SELECTS, delayed to line up with the capture registers
+  logic [2:0] sel_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) sel_q <= '0;
+    else        sel_q <= {sel_q[1:0], rd_sel};
+  end
+
+  assign rd_word = sel_q[2] ? cap1_q : cap0_q;
+
+  if (OUTPUT) begin : g_no_half
+    assign rd_sample = '0;
+  end else begin : g_half
+    logic [2:0] half_q;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) half_q <= '0;
+      else        half_q <= {half_q[1:0], rd_half};
+    end
+    assign rd_sample = half_q[2] ? rd_word[47:24] : rd_word[23:0];
+  end
+
+  // BIST COMPARE: a read whose lines were on bc_* in cycle C reaches the pins in
+  // C+1, the macro at edge C+2 and the capture registers at edge C+3; it is
+  // compared in cycle C+3 and lands in the sticky bits at edge C+4.
+  logic [2:1] cmp_q;                         // cmp_q[k]: compare due k+1 cycles on
+  logic [2:1] exp_even_q, exp_odd_q;
+  logic [1:0] fail_q;
+  logic [47:0] exp_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmp_q      <= '0;
+      exp_even_q <= '0;
+      exp_odd_q  <= '0;
+    end else begin
+      cmp_q[1]      <= b_en_q & b_men_q & b_ren_q & ~b_wen_q;
+      exp_even_q[1] <= b_exp_even_q;
+      exp_odd_q[1]  <= b_exp_odd_q;
+      cmp_q[2]      <= cmp_q[1];
+      exp_even_q[2] <= exp_even_q[1];
+      exp_odd_q[2]  <= exp_odd_q[1];
+    end
+  end
+
+  assign exp_word = {24{exp_odd_q[2], exp_even_q[2]}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_q <= '0;
+    end else if (b_clear_q) begin
+      fail_q <= '0;
+    end else if (cmp_q[2]) begin
+      fail_q[0] <= fail_q[0] | (|(cap0_q ^ exp_word));
+      fail_q[1] <= fail_q[1] | (|(cap1_q ^ exp_word));
+    end
+  end
+
+  assign bist_fail = fail_q;
 
 endmodule
