@@ -4,7 +4,6 @@ import math
 import random
 import sys
 import traceback
-from pathlib import Path
 
 import numpy as np
 
