@@ -99,5 +99,13 @@ Known weaknesses
 ----------------
 
 - The forward pass stores its spectra in 12-bit words. A chip of constant full amplitude and
-  random phase has a per-component deviation of about 0.7 times its peak after the scaled
-  transform, so a few components in a thousand still clamp. The transform flag reports it.
+  random phase keeps a per-component deviation of about 0.7 times its peak through the scaled
+  transform, so some components still clamp: the model's workload case clamps 10 to 18 of
+  4,096 per target (spectrum peaks of 2,272 to 2,873), and the transform flag is set on every
+  workload report. R2's fix holds for the refocused output, not for this store.
+- Scaled samples lie in -1,024 to 1,024, so the chip exponent leaves one guard bit, and the
+  input and output saturation flags can never be set. They stay, at a few cells, as checks.
+- The CORDIC never shifts a small correlation up, so below 2^16 its angle error grows to
+  about 140 of 65,536. A zero correlation (an impulse chip) reads as 18,182, centroid bin 18.
+- The candidate grid never tries RATE_CENTRE itself (offsets are odd multiples of half a
+  step), and fine passes reach only odd sixteenths.

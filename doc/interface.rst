@@ -192,9 +192,9 @@ Scene
 The scene is stored range bin by range bin, each bin holding its azimuth lines in order. The
 sample of range bin r and line a is the 32-bit word at byte address
 SCENE_BASE + r x SCENE_STRIDE + 4a, with I in bits 15:0 and Q in bits 31:16, both signed.
-SCENE_BASE and SCENE_STRIDE are multiples of 8, SCENE_BINS is at least R and SCENE_LINES is
-even and at least N. A setting that breaks these rules gives the geometry flag in the report,
-and the target is still processed with the addresses that the formulas give.
+Bits 2:0 of SCENE_BASE and SCENE_STRIDE are taken as zero. SCENE_BINS must be at least R and
+SCENE_LINES even and at least N. A size that breaks these rules gives the geometry flag in the
+report, and the target is still processed with the addresses that the formulas give.
 
 Output stream
 -------------

@@ -53,14 +53,14 @@ Fetch sweeps and exponent
 
 A beat that returns SLVERR or DECERR counts as two zero samples and sets the AXI error flag.
 
-- Sweep 1 finds peak = the largest |I| or |Q| of the chip's 2N R/2 beats (|-32768| = 32768).
+- Sweep 1 finds peak = the largest |I| or |Q| of the chip's N R/2 beats (|-32768| = 32768).
 - The chip exponent is e = bitlen(peak) - 10, from -10 to 6.
 - Sweep 2 scales each component v to s = v << -e if e <= 0, else
   (v + 2^(e-1)) >>> e. The result is sat_12(s), which sets the input saturation flag when it
   clamps.
 
-The peak then lands at 10 bits, which leaves two guard bits for transform growth and
-refocusing gain.
+The peak then lands at 10 bits (at most 1,024 after rounding), which leaves a guard bit in
+the 12-bit word for transform growth and refocusing gain.
 
 Chip bank layout
 ~~~~~~~~~~~~~~~~
@@ -87,7 +87,7 @@ blocks are four or more long, with L = N / 4^p and Q = L/4, for every block of L
 2. Second butterfly: in each half of the block, for n < Q, (a, b) = (x[n], x[n + Q]) becomes
    (a + b', a - b'), where b' = b in the first half and b' = -j b in the second half.
 3. Scaling: every component v becomes (v + 1) >>> 1.
-4. Twiddle, unless this is the last pair: the element at offset qQ + n of the block
+4. Twiddle, unless no stage follows: the element at offset qQ + n of the block
    (quarter q, 0 <= n < Q) is multiplied by W(n x r_q x N/L), with r = (0, 2, 1, 3)
    by quarter.
 
@@ -319,9 +319,10 @@ Every unit uses ``clk`` and the synchronized ``rst_n``, and the shared sizes and
 - ``mtr_drain``: the result, the read side of the output pairs, the stream ports, and
   ``out_free``.
 - ``mtr_mem_pair``: per macro ``en``, ``we``, ``addr``, ``wdata``, ``wmask``; ``rd_sel`` and
-  ``rd_half`` taken with the read; ``rd_word`` (48-bit) and ``rd_sample`` (24-bit) two
-  cycles after the read; the BIST collar's lines from ``mtr_mbist`` and its two sticky fail
-  bits.
+  ``rd_half`` taken with the read; ``rd_word`` (48-bit) and ``rd_sample`` (24-bit) valid
+  in the third cycle after the request (request in cycle t, input registers at edge t+1,
+  macro at edge t+2, capture at edge t+3); the BIST collar's lines from ``mtr_mbist`` and
+  its two sticky fail bits.
 
 Memories
 --------
