@@ -1,0 +1,80 @@
+set top $::env(SYNTH_TOP)
+set reports $::env(SYNTH_OUT)/reports
+file mkdir $reports
+
+# LIBRARIES
+foreach liberty $::env(SYNTH_LIBERTY) {
+  read_liberty $liberty
+}
+foreach lef $::env(SYNTH_LEF) {
+  read_lef $lef
+}
+
+# CELLS
+# The kit's own flow bars these. The clock gate is still taken where the RTL instantiates it.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Scan flops replace their plain twins after the floorplan, so synthesis uses none of them.
+set_dont_use {sg13g2_sdfbbp_1 sg13g2_sdfrbp_* sg13g2_sdfrbpq_*}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# DESIGN RULES
+set_thread_count $::env(SYNTH_THREADS)
+set_flatten_separator /
+# Modules are kept only to name the cells by unit; logic is still optimised across them.
+set_keep_hierarchy -all -across
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# DESIGN
+read_rtl -top $top {*}$::env(SYNTH_SOURCES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Every instantiated clock gate stays, also one whose enable synthesis finds always high.
+set_dont_touch [get_cells -hierarchical u_cg]
+
+# BUILD
+synthesize -stages $::env(SYNTH_OUT)/stages
+
+# RESULTS
+write_netlist -flat -paths $::env(SYNTH_NETLIST)
+report_results > $reports/results.txt
+report_cell_usage > $reports/cells_by_module.txt
+report_cell_usage -flat > $reports/cells.txt
+report_estimate -path_count 4 > $reports/estimate.txt
+report_checks -path_count 500 -format end > $reports/endpoints.txt
+report_checks -path_count 40 > $reports/paths.txt
+report_self_check > $reports/self_check.txt
+
+# CELLS BY UNIT
+# A unit is the first level of an instance name. Cells of the top itself count as "top".
+set kinds {all logic register buffer_or_tie macro}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set unit [expr {[string first / $name] < 0 ? "top" : [lindex [split $name /] 0]}]
+  set master [get_property $cell ref_name]
+  set kind logic
+  if {[regexp {^sg13g2_(buf_|tiehi|tielo)} $master]} {
+    set kind buffer_or_tie
+  } elseif {[get_property $cell is_macro]} {
+    set kind macro
+  } elseif {[regexp {^sg13g2_(s?df|dl)} $master]} {
+    set kind register
+  }
+  foreach key [list $unit total] {
+    incr count($key,all)
+    incr count($key,$kind)
+    set seen($key) 1
+  }
+}
+
+set handle [open $reports/summary.txt w]
+puts $handle [format "%-16s %8s %8s %8s %8s %8s" unit {*}$kinds]
+foreach unit [concat [lsort [lsearch -all -inline -not [array names seen] total]] total] {
+  puts $handle [format "%-16s %8d %8d %8d %8d %8d" $unit \
+    {*}[lmap kind $kinds { expr {[info exists count($unit,$kind)] ? $count($unit,$kind) : 0} }]]
+}
+puts $handle "cells without buffers and ties: [expr {$count(total,all) - $count(total,buffer_or_tie)}]"
+puts $handle "worst setup slack (ns): [worst_slack -max]"
+puts $handle "total negative slack (ns): [total_negative_slack -max]"
+close $handle

@@ -1,0 +1,53 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# KIT VIEWS FOR SYNTHESIS
+# The first Liberty file sets the units, so the macro's comes last.
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNTH_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/$(DESIGN)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC := constraints/$(DESIGN)_func.sdc
+SYNTH_INPUTS = $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
+  tools/synth.tcl $(SYNTH_LIBERTY) $(SYNTH_LEF)
+
+.PHONY: synth equiv FORCE
+FORCE:
+synth: $(SYNTH_NETLIST)
+
+# The stamp is rewritten only when the hash of the inputs changes, so a new date alone
+# never starts a run.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ $(SYNTH) --version; echo "top $(SYNTH_TOP) sdc $(SYNTH_SDC)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	SYNTH_TOP=$(SYNTH_TOP) SYNTH_NETLIST=$@ SYNTH_OUT=$(SYNTH_DIR) \
+	  SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF)" \
+	  $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(ERROR|Warning|Note: \[FLOW-04)' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/reports/summary.txt
+
+# EQUIVALENCE
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := $(BUILD)/$(DESIGN)/equiv
+
+equiv: $(EQUIV_NETLIST)
+	EQUIV_TOP=$(SYNTH_TOP) EQUIV_SOURCES="$(SYNTH_SOURCES)" EQUIV_LIBERTY="$(SYNTH_LIBERTY)" \
+	  EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_THREADS=$(THREADS) \
+	  python3 tools/equiv.py $(EQUIV_NETLIST) $(EQUIV_DIR)
