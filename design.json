@@ -12,6 +12,9 @@
     "rtl/mtr_test_ctrl.sv",
     "rtl/mtr_desc_queue.sv",
     "rtl/mtr_fetch.sv",
+    "rtl/mtr_fft_butterfly.sv",
+    "rtl/mtr_fft_twiddle.sv",
+    "rtl/mtr_fft_last.sv",
     "rtl/mtr_fft.sv",
     "rtl/mtr_interp.sv",
     "rtl/mtr_sine_table.sv",

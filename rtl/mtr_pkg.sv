@@ -18,7 +18,7 @@ package mtr_pkg;
   localparam int MEM_LATENCY = 3;
   localparam int INTERP_LATENCY = 4;
   localparam int PHASE_LATENCY = 3;
-  localparam int FFT_LATENCY = 75;
+  localparam int FFT_LATENCY = N + LOG2N + 5;  // 75 at N = 64
   localparam int SHARP_LATENCY = 6;
   localparam int TAIL_LIMIT = 96;
   localparam int PASS_LIMIT = 2144;
