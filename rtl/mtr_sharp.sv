@@ -20,25 +20,24 @@ module mtr_sharp (
 );
 
   // CONTROL PIPELINE
-  logic [4:0] valid;                         // stage 1 to 5
-  logic [4:0] last;
-  logic [4:0] pass [5];
+  logic [3:0] valid;                         // stage 1 to 4
+  logic [3:0] last;
+  logic [4:0] pass [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[3:0], in_valid};
+      valid <= {valid[2:0], in_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    last <= {last[3:0], in_last};
+    last <= {last[2:0], in_last};
     pass[0] <= in_pass;
     pass[1] <= pass[0];
     pass[2] <= pass[1];
     pass[3] <= pass[2];
-    pass[4] <= pass[3];
   end
 
   // SQUARES, FIRST HALF
@@ -127,16 +126,16 @@ module mtr_sharp (
       sum_run <= '0;
       final_valid <= 1'b0;
     end else begin
-      final_valid <= valid[4] & last[4];
-      if (valid[4]) begin
-        sum_run <= last[4] ? 44'd0 : sum_sat;
+      final_valid <= valid[3] & last[3];
+      if (valid[3]) begin
+        sum_run <= last[3] ? 44'd0 : sum_sat;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid[4] && last[4]) begin
-      final_pass <= pass[4];
+    if (valid[3] && last[3]) begin
+      final_pass <= pass[3];
       final_sharpness <= sum_sat;
       final_peak <= peak[2];
     end

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write rtl/mtr_sine_table.sv, the quarter-wave table S[0..256] of the phase rotation."""
 import argparse
 import math
 from pathlib import Path
@@ -37,7 +36,8 @@ def render(values):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Write rtl/mtr_sine_table.sv, the quarter-wave table S[0..256] of the phase rotation.")
     parser.add_argument("--out", type=Path,
                         default=Path(__file__).resolve().parent.parent / "rtl" / "mtr_sine_table.sv")
     args = parser.parse_args()

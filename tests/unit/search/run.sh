@@ -1,0 +1,136 @@
+#!/usr/bin/env bash
+# Unit benches of the search sequencer and its datapath units, in the simulator and in
+# Verilator. The last part feeds each check a broken input and requires it to fail.
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+B=build/unit_search
+S=tests/unit/search
+mkdir -p "$B"
+
+UNITS="rtl/mtr_pkg.sv rtl/mtr_sine_table.sv rtl/mtr_interp.sv rtl/mtr_phase.sv rtl/mtr_sharp.sv"
+STANDINS="$S/standin_mem_pair.sv $S/standin_fft.sv $S/standin_corr.sv"
+VFLAGS="--binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style"
+SEEDS=${SEEDS:-"1 2"}
+
+passed=0
+failed=0
+result() {  # name status
+  if [ "$2" -eq 0 ]; then passed=$((passed + 1)); echo "search: PASS $1"
+  else failed=$((failed + 1)); echo "search: FAIL $1"; fi
+}
+refused() {  # name status: a broken input must make the check fail
+  if [ "$2" -ne 0 ]; then passed=$((passed + 1)); echo "search: PASS $1 fails as it must"
+  else failed=$((failed + 1)); echo "search: FAIL $1 passed a broken input"; fi
+}
+
+# GENERATED TABLE AND REFERENCE
+python3 scripts/gen_sine_table.py --out "$B/mtr_sine_table.sv"
+cmp -s "$B/mtr_sine_table.sv" rtl/mtr_sine_table.sv
+result "sine table matches its generator" $?
+python3 $S/check_model.py
+result "reference agrees with the model" $?
+
+# LINT
+for unit in interp phase sharp search; do
+  verilator --lint-only -Wall -Wno-UNUSEDPARAM $UNITS rtl/mtr_search.sv --top-module mtr_$unit \
+    >"$B/lint_$unit.log" 2>&1
+  result "lint mtr_$unit" $?
+done
+
+# UNIT BENCHES
+sim_poppy() {  # top dir files...
+  local top=$1 dir=$2; shift 2
+  poppy sim --threads 2 --top "$top" "$@" "+dir=$dir" >"$dir.poppy.log" 2>&1
+}
+build_verilator() {  # top files...
+  local top=$1; shift
+  rm -rf "$B/v_$top"
+  verilator $VFLAGS --top-module "$top" --Mdir "$B/v_$top" -o sim "$@" >"$B/v_$top.build.log" 2>&1
+}
+
+for unit in interp phase sharp; do
+  files="$UNITS $S/tb_$unit.sv"
+  extra=""
+  [ "$unit" = sharp ] && extra="--long-pass 140000"
+  build_verilator "tb_$unit" $files
+  built=$?
+  for seed in $SEEDS; do
+    dir=$B/$unit.seed$seed
+    python3 $S/gen_vectors.py $unit "$dir" --seed "$seed" $extra
+    sim_poppy "tb_$unit" "$dir" $files
+    result "$unit seed $seed, simulator" $?
+    if [ $built -eq 0 ]; then
+      "$B/v_tb_$unit/sim" "+dir=$dir" >"$dir.verilator.log" 2>&1
+      result "$unit seed $seed, Verilator" $?
+    else
+      result "$unit Verilator build" 1
+    fi
+  done
+done
+
+# SEARCH BENCH
+SEARCH_FILES="$UNITS rtl/mtr_search.sv $STANDINS $S/tb_search.sv"
+build_verilator tb_search $SEARCH_FILES
+search_built=$?
+run_search() {  # name seed targets drain simulator [rtl files]
+  local name=$1 seed=$2 targets=$3 drain=$4 sim=$5
+  local dir=$B/$name
+  rm -rf "$dir"
+  python3 $S/search_case.py make "$dir" --seed "$seed" --targets "$targets" || return 1
+  if [ "$sim" = poppy ]; then
+    poppy sim --threads 2 --top tb_search ${6:-$SEARCH_FILES} "+dir=$dir" "+targets=$targets" \
+      "+drain=$drain" >"$dir.log" 2>&1 || return 1
+  else
+    [ $search_built -eq 0 ] || return 1
+    "$B/v_tb_search/sim" "+dir=$dir" "+targets=$targets" "+drain=$drain" >"$dir.log" 2>&1 || return 1
+  fi
+  steady=""
+  [ "$drain" -gt 30000 ] && steady="--steady 1000000"
+  python3 $S/search_case.py check "$dir" "$dir/search.log" --seed "$seed" --targets "$targets" $steady \
+    >"$dir.check.log" 2>&1
+  local st=$?
+  grep -E "cycles since|passed" "$dir.check.log" | tail -2
+  return $st
+}
+run_search search_poppy 1 3 1100 poppy
+result "search, three targets, simulator" $?
+run_search search_verilator 2 3 1100 verilator
+result "search, three targets, Verilator" $?
+run_search search_slow_drain 3 2 45000 poppy
+result "search, drain slower than a target, simulator" $?
+
+# BROKEN INPUTS
+for unit in interp phase sharp; do
+  dir=$B/$unit.broken
+  python3 $S/gen_vectors.py $unit "$dir" --seed 9 --break-expect
+  sim_poppy "tb_$unit" "$dir" $UNITS $S/tb_$unit.sv
+  refused "$unit bench with one wrong expected value" $?
+done
+python3 $S/check_model.py --break >"$B/model_broken.log" 2>&1
+refused "model comparison with a rounding fault" $?
+
+# a write of pass 1 to sample k instead of bitrev(k)
+sed 's/write_addr <= {out_bin\[LOG2R-1:2\], out_rev\[LOG2N-1:1\]};/write_addr <= {out_bin[LOG2R-1:2], out_pos[LOG2N-1:1]};/' \
+  rtl/mtr_search.sv >"$B/mtr_search_unreversed.sv"
+if cmp -s rtl/mtr_search.sv "$B/mtr_search_unreversed.sv"; then
+  result "mutant of the pass 1 write address" 1
+else
+  run_search search_unreversed 1 1 1100 poppy "$UNITS $B/mtr_search_unreversed.sv $STANDINS $S/tb_search.sv"
+  refused "search check with pass 1 writes in natural order" $?
+fi
+
+# a tail limit below the real tail must trip the pass-bound assertion
+sed 's/localparam int TAIL_LIMIT = 96;/localparam int TAIL_LIMIT = 80;/' rtl/mtr_pkg.sv >"$B/mtr_pkg_short_tail.sv"
+if cmp -s rtl/mtr_pkg.sv "$B/mtr_pkg_short_tail.sv"; then
+  result "mutant of the tail limit" 1
+else
+  python3 $S/search_case.py make "$B/search_short_tail" --seed 1 --targets 1
+  poppy sim --threads 2 --top tb_search "$B/mtr_pkg_short_tail.sv" ${SEARCH_FILES#rtl/mtr_pkg.sv} \
+    "+dir=$B/search_short_tail" +targets=1 >"$B/search_short_tail.log" 2>&1
+  st=$?
+  grep -q "assertion failed" "$B/search_short_tail.log" || st=0
+  refused "pass-bound assertion with a 80-cycle tail limit" $st
+fi
+
+echo "search: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
