@@ -9,13 +9,145 @@ module mtr_cordic (
   output logic [15:0]        angle
 );
 
+  localparam int ITER_W = 26;             // 2^22 sqrt(2) grown by the CORDIC gain
+
+  typedef enum logic [2:0] {
+    IDLE,
+    MAGNITUDE,
+    SHIFT,
+    TURN,
+    ROTATE
+  } state_t;
+
+  // ARCTANGENT TABLE
+  function automatic logic [15:0] arctan(input logic [3:0] step);
+    case (step)
+      4'd0:    arctan = 16'd8192;
+      4'd1:    arctan = 16'd4836;
+      4'd2:    arctan = 16'd2555;
+      4'd3:    arctan = 16'd1297;
+      4'd4:    arctan = 16'd651;
+      4'd5:    arctan = 16'd326;
+      4'd6:    arctan = 16'd163;
+      4'd7:    arctan = 16'd81;
+      4'd8:    arctan = 16'd41;
+      4'd9:    arctan = 16'd20;
+      4'd10:   arctan = 16'd10;
+      4'd11:   arctan = 16'd5;
+      4'd12:   arctan = 16'd3;
+      4'd13:   arctan = 16'd1;
+      4'd14:   arctan = 16'd1;
+      default: arctan = 16'd0;
+    endcase
+  endfunction
+
+  state_t             state;
+  logic signed [35:0] x;
+  logic signed [35:0] y;
+  logic [3:0]         shift;
+  logic [3:0]         step;
+  logic [15:0]        z;
+
+  // NORMALISATION
+  // bitlen(max(|x|, |y|)) equals bitlen(|x| | |y|), so no comparison is needed.
+  // The two negations also serve the half-turn.
+  logic signed [35:0] minus_x;
+  logic signed [35:0] minus_y;
+  logic [35:0]        magnitude;
+  logic [3:0]         excess;
+
+  assign minus_x = -x;
+  assign minus_y = -y;
+  assign magnitude = (x[35] ? minus_x : x) | (y[35] ? minus_y : y);
+
+  always_comb begin
+    excess = '0;
+    for (int bit_index = 22; bit_index < 36; bit_index++) begin
+      if (magnitude[bit_index]) begin
+        excess = 4'(bit_index - 21);
+      end
+    end
+  end
+
+  // ITERATION
+  // One shifter per axis serves the normalisation and the iterations.
+  logic [3:0]               amount;
+  logic signed [35:0]       x_shifted;
+  logic signed [35:0]       y_shifted;
+  logic signed [ITER_W-1:0] x_now;
+  logic signed [ITER_W-1:0] y_now;
+  logic signed [ITER_W-1:0] x_step;
+  logic signed [ITER_W-1:0] y_step;
+  logic [15:0]              z_next;
+
+  assign amount = (state == SHIFT) ? shift : step;
+  assign x_shifted = x >>> amount;
+  assign y_shifted = y >>> amount;
+  assign x_now = ITER_W'(x);
+  assign y_now = ITER_W'(y);
+  assign x_step = ITER_W'(x_shifted);
+  assign y_step = ITER_W'(y_shifted);
+  assign z_next = y[35] ? z - arctan(step) : z + arctan(step);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      state <= IDLE;
+      x <= '0;
+      y <= '0;
+      shift <= '0;
+      step <= '0;
+      z <= '0;
       done <= 1'b0;
       angle <= '0;
     end else begin
-      done <= start;
-      angle <= x_in[15:0] ^ y_in[15:0];
+      done <= 1'b0;
+      if (start) begin
+        x <= x_in;
+        y <= y_in;
+        state <= MAGNITUDE;
+      end else begin
+        case (state)
+          MAGNITUDE: begin
+            shift <= excess;
+            state <= SHIFT;
+          end
+          SHIFT: begin
+            x <= x_shifted;
+            y <= y_shifted;
+            state <= TURN;
+          end
+          TURN: begin
+            if (x[35]) begin
+              x <= minus_x;
+              y <= minus_y;
+              z <= 16'h8000;
+            end else begin
+              z <= '0;
+            end
+            step <= '0;
+            state <= ROTATE;
+          end
+          ROTATE: begin
+            if (y[35]) begin
+              x <= 36'(x_now - y_step);
+              y <= 36'(y_now + x_step);
+            end else begin
+              x <= 36'(x_now + y_step);
+              y <= 36'(y_now - x_step);
+            end
+            z <= z_next;
+            step <= step + 1'b1;
+            if (step == 4'd15) begin
+              angle <= z_next;
+              done <= 1'b1;
+              state <= IDLE;
+            end
+          end
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
     end
   end
 
