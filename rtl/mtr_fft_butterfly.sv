@@ -61,9 +61,6 @@ module mtr_fft_butterfly #(
       assign x_i = X_W'(in_i);
       assign x_q = conj ? -X_W'(in_q) : X_W'(in_q);
     end else begin : g_direct
-      logic unused_conj;
-
-      assign unused_conj = conj;
       assign x_i = in_i;
       assign x_q = in_q;
     end
@@ -78,7 +75,13 @@ module mtr_fft_butterfly #(
   logic signed [SUM_W-1:0] diff_q;
 
   // -j b equals (b_q, -b_i), so the rotate select picks each adder's operand
-  // and direction instead of negating the input.
+  // and direction instead of negating the input. The conjugate of the first
+  // stage likewise only turns the direction of the Q adders, which keeps the
+  // direction select off the adder inputs.
+  logic negate_q;
+
+  assign negate_q = CONJ && conj;
+
   always_comb begin
     if (rotate) begin
       sum_i = SUM_W'(head_i) + SUM_W'(x_q);
@@ -88,8 +91,8 @@ module mtr_fft_butterfly #(
     end else begin
       sum_i = SUM_W'(head_i) + SUM_W'(x_i);
       diff_i = SUM_W'(head_i) - SUM_W'(x_i);
-      sum_q = SUM_W'(head_q) + SUM_W'(x_q);
-      diff_q = SUM_W'(head_q) - SUM_W'(x_q);
+      sum_q = negate_q ? SUM_W'(head_q) - SUM_W'(in_q) : SUM_W'(head_q) + SUM_W'(in_q);
+      diff_q = negate_q ? SUM_W'(head_q) + SUM_W'(in_q) : SUM_W'(head_q) - SUM_W'(in_q);
     end
   end
 

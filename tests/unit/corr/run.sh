@@ -54,7 +54,7 @@ record() {
 verilate() {
   local top=$1 model=$2
   shift 2
-  verilator --binary --timing -j "$threads" --Mdir "$model" --top-module "$top" "$@" > "$model.log" 2>&1
+  verilator --binary --timing --assert -j "$threads" --Mdir "$model" --top-module "$top" "$@" > "$model.log" 2>&1
 }
 
 vectors=$out/n6

@@ -56,7 +56,7 @@ def main():
     parser.add_argument("--log2n", type=int, required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--corrupt", choices=("none", "word", "latency", "tag"), default="none",
+    parser.add_argument("--corrupt", choices=("none", "word", "latency", "tag", "gap", "first"), default="none",
                         help="break the expected words on purpose, to see the bench fail")
     args = parser.parse_args()
 
@@ -91,6 +91,19 @@ def main():
         while not expected[position] >> 41:
             position += 1
         expected[position] ^= 1 << 30
+
+    elif args.corrupt == "gap":
+        position = len(stimulus) // 2
+        while stimulus[position] >> 33 & 1 or not stimulus[position] >> 34:
+            position += 1
+        stimulus.insert(position, 0)
+        expected.insert(position, 0)
+    elif args.corrupt == "first":
+        position = len(stimulus) // 2
+        while not stimulus[position] >> 33 & 1:
+            position += 1
+        stimulus[position] ^= 1 << 33
+        stimulus[position + 1] ^= 1 << 33
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "stimulus.hex"), "w") as handle:

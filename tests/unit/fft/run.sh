@@ -63,7 +63,7 @@ for log2n in 6 5; do
 
   model=$out/verilator$log2n
   result=fail
-  if verilator --binary --timing -j "$threads" --Mdir "$model" -GLOG2N="$log2n" --top-module mtr_fft_tb \
+  if verilator --binary --timing --assert -j "$threads" --Mdir "$model" -GLOG2N="$log2n" --top-module mtr_fft_tb \
        "${sources[@]}" > "$out/verilator$log2n.log" 2>&1 \
      && bench verilator "$vectors" "$model/Vmtr_fft_tb"; then
     result=pass
@@ -82,6 +82,25 @@ done
 result=fail
 bench verilator "$out/broken_word" "$out/verilator6/Vmtr_fft_tb" && result=pass
 record "verilator catches a broken word" fail "$result"
+
+# A gap inside a frame or a misplaced first sample breaks the input rules, which
+# the unit's own assertions report.
+for corrupt in gap:no_gap first:frame_shape; do
+  vectors=$out/broken_${corrupt%%:*}
+  python3 "$here/gen_fft.py" --log2n 6 --out "$vectors" --corrupt "${corrupt%%:*}" > /dev/null
+  result=silent
+  if ! bench poppy "$vectors" poppy sim --threads 1 --top mtr_fft_tb -G LOG2N=6 "${sources[@]}" \
+     && grep -q "${corrupt#*:}" "$vectors/poppy.log"; then
+    result=reported
+  fi
+  record "simulator assertion reports a broken ${corrupt%%:*}" reported "$result"
+  result=silent
+  if ! bench verilator "$vectors" "$out/verilator6/Vmtr_fft_tb" \
+     && grep -q "${corrupt#*:}" "$vectors/verilator.log"; then
+    result=reported
+  fi
+  record "verilator assertion reports a broken ${corrupt%%:*}" reported "$result"
+done
 
 echo "fft: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
