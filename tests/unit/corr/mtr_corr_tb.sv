@@ -1,6 +1,7 @@
 // Testbench comparing correlator results with the reference.
 module mtr_corr_tb #(
-  parameter int LOG2N = mtr_pkg::LOG2N
+  parameter int LOG2N = mtr_pkg::LOG2N,
+  parameter int LATENCY = 37              // finish to result_valid
 );
 
   localparam int DEPTH = 1 << 17;
@@ -37,6 +38,8 @@ module mtr_corr_tb #(
 
   int    cycles;
   int    targets;
+  int    now = 0;
+  int    finished = -1;
   int    seen = 0;
   int    errors = 0;
   string stimulus_file;
@@ -68,9 +71,18 @@ module mtr_corr_tb #(
     $finish;
   end
 
-  // Every result pulse takes the next expected record in order.
-  always @(negedge clk) begin
+  // Every result pulse takes the next expected record in order, LATENCY cycles
+  // after finish, both sampled at the edge that ends their cycle.
+  always @(posedge clk) begin
+    now++;
+    if (finish) begin
+      finished = now;
+    end
     if (rst_n && result_valid === 1'b1) begin
+      if (now - finished != LATENCY) begin
+        errors++;
+        $display("result %0d came %0d cycles after finish", seen, now - finished);
+      end
       if (seen >= targets) begin
         errors++;
         $display("result %0d was not expected", seen);

@@ -97,6 +97,10 @@ record "simulator catches a broken azimuth offset" fail "$result"
 result=fail
 corr_bench verilator_corr "$out/broken_offset" "$out/verilator_corr6/Vmtr_corr_tb" && result=pass
 record "verilator catches a broken azimuth offset" fail "$result"
+result=fail
+corr_bench poppy_late "$out/n6" poppy sim --threads 1 --top mtr_corr_tb -G LATENCY=38 "${corr_sources[@]}" \
+  && result=pass
+record "simulator catches a wrong result latency" fail "$result"
 
 echo "corr: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
