@@ -1,0 +1,65 @@
+source [file join [file dirname [info script]] config.tcl]
+
+proc stage_file {stage name} {
+  file mkdir [file join $::build_dir $stage]
+  return [file join $::build_dir $stage $name]
+}
+
+proc read_libraries {} {
+  define_corners {*}[dict keys $::corner_libs]
+  dict for {corner libs} $::corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc open_stage {stage {name ""}} {
+  if {$name eq ""} {
+    set name $stage
+  }
+  set_thread_count $::threads
+  read_libraries
+  read_db [stage_file $stage $name.odb]
+}
+
+proc save_stage {stage {name ""}} {
+  if {$name eq ""} {
+    set name $stage
+  }
+  write_db [stage_file $stage $name.odb]
+  write_def [stage_file $stage $name.def]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Standard cells plus macros over the core, in percent.
+proc utilization {} {
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  return [dict create cells $cell_area macros $macro_area core $core_area \
+    percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+}
+
+proc write_report {stage lines} {
+  set handle [open [stage_file $stage $stage.rpt] w]
+  foreach line $lines {
+    puts $handle $line
+    puts $line
+  }
+  close $handle
+}

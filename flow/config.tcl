@@ -1,0 +1,112 @@
+proc env_or {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# DESIGN AND RUN
+set design_top mtr_top
+set build_dir [env_or FLOW_BUILD build/mtr]
+set netlist [env_or FLOW_NETLIST build/mtr/synth/mtr.v]
+set sdc_file [env_or FLOW_SDC constraints/mtr_func.sdc]
+set threads [env_or FLOW_THREADS 4]
+
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lef $sram_dir/lef/$macro_master.lef
+set corner_libs [dict create \
+  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $sram_dir/lib/${macro_master}_slow_1p08V_125C.lib] \
+  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $sram_dir/lib/${macro_master}_fast_1p32V_m55C.lib]]
+set timing_corner slow
+
+# FLOORPLAN
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set core_sites 4625                      ;# 2,220 um
+set core_rows 368                        ;# 1,391.04 um
+set core_margin_x 10.08                  ;# 21 sites
+set core_margin_y 11.34                  ;# 3 rows, so the rows start on the core edge
+set target_utilization 53.0
+set utilization_tolerance 3.0
+set outline_frozen 0                     ;# the target binds once the outline is frozen
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set top_tracks {TopMetal1 {2.28 1.46} TopMetal2 {4.0 2.0}}
+set signal_min_layer Metal1
+set signal_max_layer TopMetal1
+
+# MACROS
+set channel_width 80.0
+set pair_gap 20.0
+set macro_halo 2.0
+set row_min_width 14.0
+set mouth_depth 30.0
+set mouth_density 30
+# column, then pairs from the south
+set macro_columns {
+  west {u_chip_pair0 u_chip_pair1 u_out_pair0}
+  east {u_chip_pair2 u_chip_pair3 u_out_pair1}
+}
+
+# PINS
+set north_ports {
+  det_valid det_ready det_data
+  m_axi_araddr m_axi_arlen m_axi_arvalid m_axi_arready
+  m_axi_rdata m_axi_rresp m_axi_rlast m_axi_rvalid m_axi_rready
+  m_axis_tdata m_axis_tvalid m_axis_tready m_axis_tlast
+}
+set west_ports {
+  clk rst_n reg_clk reg_rst_n reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata
+  test_mode scan_en scan_in scan_out bist_mode bist_start bist_done bist_fail
+}
+set north_pin_layer Metal4
+set west_pin_layer Metal3
+set pin_corner_keepout 20.0
+set west_pin_margin 10.0                 ;# clear of the macro column's top
+
+# SCAN
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set max_fanout 8                         ;# the Liberty limit, also for the scan enable tree
+set clock_gate_master sg13g2_slgcp_1
+set clk_chains 7
+set chain_balance 0.05
+set reg_clk_chain 7
+set chain_end_barred {stage_first}
+set scan_band_height 60.0
+set scan_enable_buffer sg13g2_buf_4
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set macro_strap {width 2.0 pitch 16.0 offset 4.0}
+# Metal5 straps run halfway between two rails. Over a rail they would block its via
+# stack to TopMetal1, and the rail would be left unconnected.
+set metal5_strap {width 1.6 pitch 52.92 offset 9.45}  ;# 14 rows
+set top1_strap {width 6.0 pitch 75.6 offset 18.9}
+set top2_strap {width 6.0 pitch 75.6 offset 18.9}
+set south_taps 3
+set east_taps 2
+set tap_depth 12.0
+set tap_width 10.0
+
+# PLACE
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set place_density 0.60
+set worst_paths 200
+set wns_goal -0.38
