@@ -49,7 +49,7 @@ module mtr_phase #(
 
   // TABLE INDEX
   logic [31:0] phase;
-  logic [9:0]  index [3];                    // stage 3 to 5
+  logic [9:0]  index [4];                    // stage 3 to 6
   logic        unused_phase;
 
   assign phase = phase_low + {phase_high[25:0], 6'd0};
@@ -59,6 +59,7 @@ module mtr_phase #(
     index[0] <= phase[31:22];
     index[1] <= index[0];
     index[2] <= index[1];
+    index[3] <= index[2];
   end
 
   // QUARTER-WAVE LOOKUP
@@ -66,14 +67,14 @@ module mtr_phase #(
   logic [8:0]  mirror;
   logic [10:0] wave_near;
   logic [10:0] wave_far;
-  logic [10:0] near_6;
-  logic [10:0] far_6;
-  logic [1:0]  quadrant_6;
+  logic [10:0] near_7;
+  logic [10:0] far_7;
+  logic [1:0]  quadrant_7;
 
-  assign mirror = 9'd256 - 9'(index[2][7:0]);
+  assign mirror = 9'd256 - 9'(index[3][7:0]);
 
   mtr_sine_table u_near (
-    .index (9'(index[2][7:0])),
+    .index (9'(index[3][7:0])),
     .value (wave_near)
   );
 
@@ -83,34 +84,45 @@ module mtr_phase #(
   );
 
   always_ff @(posedge clk) begin
-    near_6 <= wave_near;
-    far_6 <= wave_far;
-    quadrant_6 <= index[2][9:8];
+    near_7 <= wave_near;
+    far_7 <= wave_far;
+    quadrant_7 <= index[3][9:8];
   end
 
   // SINE AND COSINE
+  // The rotation uses three products: k1 = c (I + Q), k2 = I (-s - c), k3 = Q (c - s), so
+  // I' = k1 - k3 and Q' = k1 + k2. The two table sums are formed here, ahead of the sample.
   logic signed [11:0] sin_7;
   logic signed [11:0] cos_7;
+  logic signed [11:0] cos_8;
+  logic signed [12:0] sum_neg_8;             // -s - c
+  logic signed [12:0] diff_8;                // c - s
 
-  always_ff @(posedge clk) begin
-    unique case (quadrant_6)
+  always_comb begin
+    unique case (quadrant_7)
       2'd0: begin
-        sin_7 <= 12'(near_6);
-        cos_7 <= 12'(far_6);
+        sin_7 = 12'(near_7);
+        cos_7 = 12'(far_7);
       end
       2'd1: begin
-        sin_7 <= 12'(far_6);
-        cos_7 <= -12'(near_6);
+        sin_7 = 12'(far_7);
+        cos_7 = -12'(near_7);
       end
       2'd2: begin
-        sin_7 <= -12'(near_6);
-        cos_7 <= -12'(far_6);
+        sin_7 = -12'(near_7);
+        cos_7 = -12'(far_7);
       end
       default: begin
-        sin_7 <= -12'(far_6);
-        cos_7 <= 12'(near_6);
+        sin_7 = -12'(far_7);
+        cos_7 = 12'(near_7);
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    cos_8 <= cos_7;
+    sum_neg_8 <= -13'(sin_7) - 13'(cos_7);
+    diff_8 <= 13'(cos_7) - 13'(sin_7);
   end
 
   // SAMPLE SIDE CONTROL
@@ -138,62 +150,58 @@ module mtr_phase #(
     side[2] <= side[1];
   end
 
+  // INPUT REGISTERS
+  logic signed [11:0] i_1;
+  logic signed [11:0] q_1;
+  logic signed [12:0] sum_iq;
+
+  always_ff @(posedge clk) begin
+    i_1 <= in_i;
+    q_1 <= in_q;
+    sum_iq <= 13'(in_i) + 13'(in_q);
+  end
+
   // ROTATION, PARTIAL PRODUCTS
-  // Each product is cut at bit 6 of the table value: x c = x c[11:6] x 64 + x c[5:0].
-  logic signed [19:0] real_low;
-  logic signed [18:0] real_high;
-  logic signed [19:0] imag_low;
-  logic signed [18:0] imag_high;
+  // Each product is cut at bit 6 of its table factor: x t = x t[high] 64 + x t[5:0].
   logic signed [6:0]  cos_low;
-  logic signed [6:0]  sin_low;
   logic signed [5:0]  cos_high;
-  logic signed [5:0]  sin_high;
-  logic signed [18:0] i_cos_low;
-  logic signed [18:0] q_sin_low;
-  logic signed [18:0] q_cos_low;
-  logic signed [18:0] i_sin_low;
-  logic signed [17:0] i_cos_high;
-  logic signed [17:0] q_sin_high;
-  logic signed [17:0] q_cos_high;
-  logic signed [17:0] i_sin_high;
+  logic signed [6:0]  sum_neg_low;
+  logic signed [6:0]  sum_neg_high;
+  logic signed [6:0]  diff_low;
+  logic signed [6:0]  diff_high;
+  logic signed [19:0] k1_low;
+  logic signed [18:0] k1_high;
+  logic signed [18:0] k2_low;
+  logic signed [18:0] k2_high;
+  logic signed [18:0] k3_low;
+  logic signed [18:0] k3_high;
+  logic signed [20:0] real_low;
+  logic signed [19:0] real_high;
+  logic signed [20:0] imag_low;
+  logic signed [19:0] imag_high;
 
-  assign cos_low = signed'({1'b0, cos_7[5:0]});
-  assign sin_low = signed'({1'b0, sin_7[5:0]});
-  assign cos_high = cos_7[11:6];
-  assign sin_high = sin_7[11:6];
-  assign i_cos_low = in_i * cos_low;
-  assign q_sin_low = in_q * sin_low;
-  assign q_cos_low = in_q * cos_low;
-  assign i_sin_low = in_i * sin_low;
-  assign i_cos_high = in_i * cos_high;
-  assign q_sin_high = in_q * sin_high;
-  assign q_cos_high = in_q * cos_high;
-  assign i_sin_high = in_i * sin_high;
-
-  always_ff @(posedge clk) begin
-    real_low <= 20'(i_cos_low) + 20'(q_sin_low);
-    real_high <= 19'(i_cos_high) + 19'(q_sin_high);
-    imag_low <= 20'(q_cos_low) - 20'(i_sin_low);
-    imag_high <= 19'(q_cos_high) - 19'(i_sin_high);
-  end
-
-  // ROTATION, SUM AND ROUNDING
-  logic signed [24:0] real_sum;
-  logic signed [24:0] imag_sum;
-  logic signed [13:0] real_3;
-  logic signed [13:0] imag_3;
-  logic               unused_sum;
-
-  assign real_sum = 25'({real_high, 6'd0}) + 25'(real_low) + 25'sd1024;
-  assign imag_sum = 25'({imag_high, 6'd0}) + 25'(imag_low) + 25'sd1024;
-  assign unused_sum = ^{real_sum[10:0], imag_sum[10:0]};
+  assign cos_low = signed'({1'b0, cos_8[5:0]});
+  assign cos_high = cos_8[11:6];
+  assign sum_neg_low = signed'({1'b0, sum_neg_8[5:0]});
+  assign sum_neg_high = sum_neg_8[12:6];
+  assign diff_low = signed'({1'b0, diff_8[5:0]});
+  assign diff_high = diff_8[12:6];
+  assign k1_low = sum_iq * cos_low;
+  assign k1_high = sum_iq * cos_high;
+  assign k2_low = i_1 * sum_neg_low;
+  assign k2_high = i_1 * sum_neg_high;
+  assign k3_low = q_1 * diff_low;
+  assign k3_high = q_1 * diff_high;
 
   always_ff @(posedge clk) begin
-    real_3 <= real_sum[24:11];
-    imag_3 <= imag_sum[24:11];
+    real_low <= 21'(k1_low) - 21'(k3_low);
+    real_high <= 20'(k1_high) - 20'(k3_high);
+    imag_low <= 21'(k1_low) + 21'(k2_low);
+    imag_high <= 20'(k1_high) + 20'(k2_high);
   end
 
-  // SATURATION
+  // ROTATION, SUM, ROUNDING AND SATURATION
+  // The rotated value fits in 25 bits, so the sum is formed modulo 2^25.
   function automatic logic [12:0] clamp_12(input logic signed [13:0] value);
     if (value > 14'sd2047) begin
       return {1'b1, 12'sd2047};
@@ -203,11 +211,17 @@ module mtr_phase #(
     return {1'b0, value[11:0]};
   endfunction
 
+  logic [24:0] real_sum;
+  logic [24:0] imag_sum;
   logic [12:0] real_clamped;
   logic [12:0] imag_clamped;
+  logic        unused_sum;
 
-  assign real_clamped = clamp_12(real_3);
-  assign imag_clamped = clamp_12(imag_3);
+  assign real_sum = 25'({real_high, 6'd0}) + 25'(real_low) + 25'd1024;
+  assign imag_sum = 25'({imag_high, 6'd0}) + 25'(imag_low) + 25'd1024;
+  assign unused_sum = ^{real_sum[10:0], imag_sum[10:0]};
+  assign real_clamped = clamp_12(real_sum[24:11]);
+  assign imag_clamped = clamp_12(imag_sum[24:11]);
 
   always_ff @(posedge clk) begin
     out_i <= real_clamped[11:0];

@@ -1065,10 +1065,19 @@ module mtr_search #(
   end
 
   // REPORT
+  // The report is valid with result_valid only, when the drain takes it. Its sources hold
+  // until the next target's pass 2, except the flags, which are kept here.
+  logic report_transform;
+  logic report_phase;
+  logic report_output;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       out_claimed <= 1'b0;
+      report_transform <= 1'b0;
+      report_phase <= 1'b0;
+      report_output <= 1'b0;
     end else begin
       result_valid <= final_done;
       if (final_done) begin
@@ -1076,33 +1085,36 @@ module mtr_search #(
       end else if (!out_free) begin
         out_claimed <= 1'b0;
       end
+      if (final_out && out_last) begin
+        report_transform <= transform_flag || transform_now;
+        report_phase <= phase_flag;
+        report_output <= output_flag || output_now;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (final_out && out_last) begin
-      result <= '0;
-      result.target.cfg.commit_count <= reported.commit_count;
-      result.target.tag <= reported.tag;
-      result.target.range_origin <= reported.range_origin;
-      result.target.azimuth_origin <= reported.azimuth_origin;
-      result.target.chip_exponent <= reported.chip_exponent;
-      result.target.axi_error <= reported.axi_error;
-      result.target.geometry_error <= reported.geometry_error;
-      result.target.input_saturated <= reported.input_saturated;
-      result.output_exponent <= 8'(output_exponent);
-      result.best_pass <= 8'(sharp_best_pass);
-      result.centroid_bin <= centroid_bin;
-      result.best_rate <= pass_rate;
-      result.best_sharpness <= sharp_best_sharpness;
-      result.centroid_angle <= centroid_angle;
-      result.velocity <= velocity;
-      result.azimuth_offset <= azimuth_offset;
-      result.relocated_line <= relocated_line;
-      result.transform_saturated <= transform_flag || transform_now;
-      result.phase_saturated <= phase_flag;
-      result.output_saturated <= output_flag || output_now;
-    end
+  always_comb begin
+    result = '0;
+    result.target.cfg.commit_count = reported.commit_count;
+    result.target.tag = reported.tag;
+    result.target.range_origin = reported.range_origin;
+    result.target.azimuth_origin = reported.azimuth_origin;
+    result.target.chip_exponent = reported.chip_exponent;
+    result.target.axi_error = reported.axi_error;
+    result.target.geometry_error = reported.geometry_error;
+    result.target.input_saturated = reported.input_saturated;
+    result.output_exponent = 8'(output_exponent);
+    result.best_pass = 8'(sharp_best_pass);
+    result.centroid_bin = centroid_bin;
+    result.best_rate = pass_rate;
+    result.best_sharpness = sharp_best_sharpness;
+    result.centroid_angle = centroid_angle;
+    result.velocity = velocity;
+    result.azimuth_offset = azimuth_offset;
+    result.relocated_line = relocated_line;
+    result.transform_saturated = report_transform;
+    result.phase_saturated = report_phase;
+    result.output_saturated = report_output;
   end
 
   logic unused_inputs;

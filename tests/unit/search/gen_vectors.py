@@ -129,7 +129,7 @@ def sharp_vectors(rng, count, long_pass):
         running = min(ref.SHARPNESS_LIMIT, running + ref.level(i, q) ** 2)
         peak = max(peak, abs(i), abs(q))
         if last:
-            finals[c + ref.SHARP_LATENCY - 1] = (number, running, peak)
+            finals[c + ref.SHARP_RESULT - 1] = (number, running, peak)
             running, peak = 0, 0
 
     rows = []

@@ -11,6 +11,7 @@ MEM_LATENCY = 3
 INTERP_LATENCY = 4
 PHASE_LATENCY = 3
 SHARP_LATENCY = 6
+SHARP_RESULT = 5           # the unit's result latency, within SHARP_LATENCY
 
 
 def sat(value, width):
