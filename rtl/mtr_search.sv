@@ -246,28 +246,6 @@ module mtr_search #(
     return {1'b0, value[11:0]};
   endfunction
 
-  // FILL WRITES
-  logic        fill_we_q;
-  logic        fill_bank_q;
-  logic [1:0]  fill_group_q;
-  logic [7:0]  fill_addr_q;
-  logic [47:0] fill_data_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fill_we_q <= 1'b0;
-    end else begin
-      fill_we_q <= fill_we;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fill_bank_q <= fill_bank;
-    fill_group_q <= fill_group;
-    fill_addr_q <= fill_addr;
-    fill_data_q <= fill_data;
-  end
-
   // TARGET RECORDS
   record_t record [2];
   record_t current;                          // the target in the slot generator
@@ -341,7 +319,7 @@ module mtr_search #(
         older <= fill_bank;
       end
       assert (!(fill_done && full[fill_bank]));
-      assert (!(fill_we_q && owned[fill_bank_q]));
+      assert (!(fill_we && owned[fill_bank]));
     end
   end
 
@@ -590,7 +568,7 @@ module mtr_search #(
   logic signed [22:0] walk_sum;
   logic signed [38:0] rate_term;
   logic signed [22:0] walk_term;
-  logic [31:0]        cand_rate;
+  logic [31:0]        cand_rate;             // valid while cand_ready
   logic signed [15:0] cand_walk;
   logic signed [23:0] walk_total;
   logic               unused_rate_sum;
@@ -600,6 +578,9 @@ module mtr_search #(
   assign walk_term = !cand_bits[6] ? 23'sd0 :
                      (cand_step == 3'd0) ? -23'(signed'(current.walk_gain)) : 23'(signed'(current.walk_gain));
   assign walk_total = 24'(signed'(walk_dc)) + 24'(walk_sum);
+  assign cand_rate = current.rate_centre + rate_sum[35:4];
+  assign cand_walk = (walk_total > 24'sd32767) ? 16'sh7fff :
+                     (walk_total < -24'sd32768) ? -16'sh8000 : walk_total[15:0];
   assign unused_rate_sum = ^{rate_sum[38:36], rate_sum[3:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -630,10 +611,6 @@ module mtr_search #(
         cand_bits <= {cand_bits[5:0], 1'b0};
         rate_sum <= (rate_sum <<< 1) + rate_term;
         walk_sum <= (walk_sum <<< 1) + walk_term;
-      end else begin
-        cand_rate <= current.rate_centre + rate_sum[35:4];
-        cand_walk <= (walk_total > 24'sd32767) ? 16'sh7fff :
-                     (walk_total < -24'sd32768) ? -16'sh8000 : walk_total[15:0];
       end
     end
   end
@@ -880,9 +857,12 @@ module mtr_search #(
   assign final_i = clamp_12(scaled_i);
   assign final_q = clamp_12(scaled_q);
 
-  // CHIP BANK WRITES OF PASS 1
-  // Position k of bin r goes to sample bitrev(k) of bin r, one half-word at a time.
-  logic [3:0]  write_en;
+  // BANK WRITES
+  // Pass 1 writes position k of bin r to sample bitrev(k) of bin r in its chip bank, pass 18
+  // the same place of the output bank, one half-word at a time. The two never overlap, so
+  // they share the address and data registers.
+  logic [3:0]  write_en;                     // chip bank, by group
+  logic [3:0]  store_en;                     // output bank, by group
   logic [7:0]  write_addr;
   logic        write_upper;
   logic [23:0] write_data;
@@ -890,43 +870,23 @@ module mtr_search #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_en <= '0;
+      store_en <= '0;
       forward_done <= 1'b0;
+      final_done <= 1'b0;
     end else begin
       for (int g = 0; g < 4; g++) begin
         write_en[g] <= forward_out && out_bin[1:0] == 2'(g);
+        store_en[g] <= final_out && out_bin[1:0] == 2'(g);
       end
       forward_done <= forward_out && out_last;
+      final_done <= final_out && out_last;
     end
   end
 
   always_ff @(posedge clk) begin
     write_addr <= {out_bin[LOG2R-1:2], out_rev[LOG2N-1:1]};
     write_upper <= out_rev[0];
-    write_data <= {forward_q[11:0], forward_i[11:0]};
-  end
-
-  // OUTPUT BANK WRITES OF PASS 18
-  logic [3:0]  store_en;
-  logic [7:0]  store_addr;
-  logic        store_upper;
-  logic [23:0] store_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store_en <= '0;
-      final_done <= 1'b0;
-    end else begin
-      for (int g = 0; g < 4; g++) begin
-        store_en[g] <= final_out && out_bin[1:0] == 2'(g);
-      end
-      final_done <= final_out && out_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    store_addr <= {out_bin[LOG2R-1:2], out_rev[LOG2N-1:1]};
-    store_upper <= out_rev[0];
-    store_data <= {final_q[11:0], final_i[11:0]};
+    write_data <= forward_out ? {forward_q[11:0], forward_i[11:0]} : {final_q[11:0], final_i[11:0]};
   end
 
   // CHIP PAIR PORTS
@@ -941,7 +901,7 @@ module mtr_search #(
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      pair_wdata[b] = owned[b] ? {write_data, write_data} : fill_data_q;
+      pair_wdata[b] = owned[b] ? {write_data, write_data} : fill_data;
       pair_wmask[b] = owned[b] ? write_mask : {48{1'b1}};
       for (int g = 0; g < 4; g++) begin
         if (owned[b]) begin
@@ -949,9 +909,9 @@ module mtr_search #(
           pair_we[b][g] = write_en[g];
           pair_addr[b][g] = write_en[g] ? write_addr : read_addr[g];
         end else begin
-          pair_en[b][g] = fill_we_q && fill_bank_q == 1'(b) && fill_group_q == 2'(g);
+          pair_en[b][g] = fill_we && fill_bank == 1'(b) && fill_group == 2'(g);
           pair_we[b][g] = pair_en[b][g];
-          pair_addr[b][g] = fill_addr_q;
+          pair_addr[b][g] = fill_addr;
         end
       end
     end
@@ -1008,30 +968,27 @@ module mtr_search #(
   assign chip3_rd_half = read_half;
 
   // OUTPUT BANK PORTS
-  logic [47:0] store_mask;
-
-  assign store_mask = store_upper ? {{24{1'b1}}, 24'd0} : {24'd0, {24{1'b1}}};
 
   assign out0_en = store_en[0];
   assign out0_we = store_en[0];
-  assign out0_addr = store_addr;
-  assign out0_wdata = {store_data, store_data};
-  assign out0_wmask = store_mask;
+  assign out0_addr = write_addr;
+  assign out0_wdata = {write_data, write_data};
+  assign out0_wmask = write_mask;
   assign out1_en = store_en[1];
   assign out1_we = store_en[1];
-  assign out1_addr = store_addr;
-  assign out1_wdata = {store_data, store_data};
-  assign out1_wmask = store_mask;
+  assign out1_addr = write_addr;
+  assign out1_wdata = {write_data, write_data};
+  assign out1_wmask = write_mask;
   assign out2_en = store_en[2];
   assign out2_we = store_en[2];
-  assign out2_addr = store_addr;
-  assign out2_wdata = {store_data, store_data};
-  assign out2_wmask = store_mask;
+  assign out2_addr = write_addr;
+  assign out2_wdata = {write_data, write_data};
+  assign out2_wmask = write_mask;
   assign out3_en = store_en[3];
   assign out3_we = store_en[3];
-  assign out3_addr = store_addr;
-  assign out3_wdata = {store_data, store_data};
-  assign out3_wmask = store_mask;
+  assign out3_addr = write_addr;
+  assign out3_wdata = {write_data, write_data};
+  assign out3_wmask = write_mask;
 
   // REPORT FLAGS
   // The transform flag restarts with the first pass 1 output of a target, which can follow
