@@ -99,6 +99,29 @@ result "search, three targets, Verilator" $?
 run_search search_slow_drain 3 2 45000 poppy
 result "search, drain slower than a target, simulator" $?
 
+# the team's transform in place of the stand-in, with the model giving the data
+FFT="rtl/mtr_fft_butterfly.sv rtl/mtr_fft_twiddle.sv rtl/mtr_fft_last.sv rtl/mtr_fft.sv"
+dir=$B/search_transform
+rm -rf "$dir"
+python3 $S/search_case.py make "$dir" --seed 5 --targets 2 &&
+  poppy sim --threads 2 --top tb_search -G REAL_FFT=1 $UNITS rtl/mtr_search.sv $FFT $STANDINS $S/tb_search.sv \
+    "+dir=$dir" +targets=2 >"$dir.log" 2>&1 &&
+  python3 $S/search_case.py check "$dir" "$dir/search.log" --seed 5 --targets 2 --real-transform >"$dir.check.log" 2>&1
+st=$?
+tail -1 "$dir.check.log" 2>/dev/null
+result "search with the team's transform against the model, simulator" $st
+
+dir=$B/search_transform_verilator
+rm -rf "$dir" "$B/v_tb_search_fft"
+python3 $S/search_case.py make "$dir" --seed 6 --targets 2 &&
+  verilator $VFLAGS -GREAL_FFT=1 --top-module tb_search --Mdir "$B/v_tb_search_fft" -o sim $UNITS rtl/mtr_search.sv \
+    $FFT $STANDINS $S/tb_search.sv >"$B/v_tb_search_fft.build.log" 2>&1 &&
+  "$B/v_tb_search_fft/sim" "+dir=$dir" +targets=2 >"$dir.log" 2>&1 &&
+  python3 $S/search_case.py check "$dir" "$dir/search.log" --seed 6 --targets 2 --real-transform >"$dir.check.log" 2>&1
+st=$?
+tail -1 "$dir.check.log" 2>/dev/null
+result "search with the team's transform against the model, Verilator" $st
+
 # BROKEN INPUTS
 for unit in interp phase sharp; do
   dir=$B/$unit.broken

@@ -7,6 +7,8 @@ from pathlib import Path
 
 import ref
 
+MODEL = Path(__file__).resolve().parents[3] / "model" / "mtr_model.py"
+
 N, R, LOG2N = ref.N, ref.R, ref.LOG2N
 HALF = N // 2
 TAIL_LIMIT = 96
@@ -158,6 +160,67 @@ def expected(target):
     }
 
 
+# EXPECTED BEHAVIOUR WITH THE TEAM'S TRANSFORM, FROM THE MODEL
+def expected_model(target):
+    import importlib.util
+    import numpy as np
+    spec = importlib.util.spec_from_file_location("mtr_model", MODEL)
+    model = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(model)
+
+    base = expected(target)
+    chip_i = np.array(target["chip_i"], np.int64)
+    chip_q = np.array(target["chip_q"], np.int64)
+    spec_i, spec_q, transform_flag = model.forward_pass(chip_i, chip_q)
+    forward_writes = []
+    for r in range(R):
+        for k in range(N):
+            n = ref.bitrev(k, LOG2N)
+            vi, vq = int(spec_i[r, n]), int(spec_q[r, n])
+            forward_writes.append((r * N + k, r % 4, (r // 4) * HALF + n // 2, n & 1,
+                                   ((vq & 0xFFF) << 12) | (vi & 0xFFF)))
+    cfg = model.Config.build(0, 0, R, N, target["rate_centre"], target["rate_step"], target["walk_gain"])
+    walk_dc = signed16(target["walk_dc"])
+    ks = model.signed_frequency(target["n_dc"])
+    passes = {}
+    for c in range(8):
+        passes[2 + c] = model.search_pass(spec_i, spec_q, ks, 2 + c, model.coarse_offset(c), cfg, walk_dc)
+    u_best = model.best_of([passes[n] for n in range(2, 10)]).offset
+    for j in range(8):
+        passes[10 + j] = model.search_pass(spec_i, spec_q, ks, 10 + j, model.fine_offset(u_best, j), cfg, walk_dc)
+    best = model.best_of([passes[n] for n in range(2, 18)])
+    passes[18] = model.search_pass(spec_i, spec_q, ks, 18, best.offset, cfg, walk_dc)
+    exponent = model.output_exponent(best.peak)
+    out_i, out_q, output_flag = model.final_pass(passes[18], exponent)
+    out_bank = {}
+    for r in range(R):
+        for n in range(N):
+            key = (r % 4, (r // 4) * HALF + n // 2)
+            sample = ((int(out_q[r, n]) & 0xFFF) << 12) | (int(out_i[r, n]) & 0xFFF)
+            out_bank[key] = out_bank.get(key, 0) | (sample << (24 * (n & 1)))
+    report = dict(base["report"])
+    report.update(output_exponent=exponent, best_pass=best.number, best_rate=best.rate,
+                  best_sharpness=best.sharpness,
+                  transform_saturated=int(transform_flag or any(p.transform_saturated for p in passes.values())),
+                  phase_saturated=int(any(p.phase_saturated for p in passes.values())),
+                  output_saturated=int(output_flag))
+    reads = dict(base["reads"])
+    for number in range(10, 19):
+        reads[number] = expected_reads(target, passes[number].walk)
+    return {"reads": reads, "forward_writes": forward_writes,
+            "sharp": {n: (passes[n].sharpness, passes[n].peak) for n in range(2, 18)},
+            "out_bank": out_bank, "report": report, "checksum": base["checksum"]}
+
+
+def expected_reads(target, walk):
+    reads = []
+    for r in range(R):
+        for k in range(N):
+            m, _ = ref.walk_shift(ref.signed_frequency(k, target["n_dc"]), walk)
+            reads.append({(x % 4, (x // 4) * HALF + k // 2, k & 1) for x in (r + m, r + m + 1) if 0 <= x < R})
+    return reads
+
+
 def write_case(folder, targets):
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "targets.hex", "w") as out:
@@ -199,7 +262,7 @@ class Checker:
         return condition
 
 
-def check(folder, log_path, targets, min_results):
+def check(folder, log_path, targets, min_results, real_transform=False):
     ev = read_log(log_path)
     chk = Checker()
     results = ev.get("V", [])
@@ -228,7 +291,7 @@ def check(folder, log_path, targets, min_results):
 
     previous_result = None
     for t, target in enumerate(targets[:len(results)]):
-        exp = expected(target)
+        exp = expected_model(target) if real_transform else expected(target)
         done_cycle, bank = fills[t][1], fills[t][2]
         next_fill = next((f[1] for f in fills[t + 1:] if f[2] == bank), 1 << 62)
         mine = [e for e in reads if e[3] == bank and done_cycle < e[1] < next_fill]
@@ -349,6 +412,8 @@ def main():
     test.add_argument("log", type=Path)
     test.add_argument("--seed", type=int, default=1)
     test.add_argument("--targets", type=int, default=3)
+    test.add_argument("--real-transform", action="store_true",
+                      help="the bench ran the team's transform, so the model gives the data")
     test.add_argument("--steady", type=int, default=TARGET_CYCLES,
                       help="largest number of cycles between reports once the pipeline is full")
     args = parser.parse_args()
@@ -357,7 +422,7 @@ def main():
     if args.command == "make":
         write_case(args.folder, targets)
         return 0
-    chk = check(args.folder, args.log, targets, args.targets)
+    chk = check(args.folder, args.log, targets, args.targets, args.real_transform)
     results = read_log(args.log).get("V", [])
     for a, b in zip(results[1:], results[2:]):
         chk.expect(b[1] - a[1] <= args.steady, f"{b[1] - a[1]} cycles between reports, limit {args.steady}")

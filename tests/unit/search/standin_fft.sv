@@ -18,8 +18,6 @@ module search_fft_standin #(
   output logic signed [14:0] out_q,
   output logic               out_sat
 );
-  localparam int N = mtr_pkg::N;
-
   logic               valid_line [LATENCY];
   logic               first_line [LATENCY];
   logic               inverse_line [LATENCY];
@@ -28,22 +26,11 @@ module search_fft_standin #(
   logic signed [14:0] q_line [LATENCY];
   logic               frame_inverse;
   logic [7:0]         frame_tag;
-  int                 position;
-  int                 frame_errors;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < LATENCY; s++) valid_line[s] <= 1'b0;
-      position <= 0;
-      frame_errors <= 0;
     end else begin
-      // a frame is N samples on consecutive cycles, gaps only between frames
-      if (in_valid) begin
-        if (in_first != (position == 0)) frame_errors <= frame_errors + 1;
-        position <= (position + 1) % N;
-      end else if (position != 0) begin
-        frame_errors <= frame_errors + 1;
-      end
       valid_line[0] <= in_valid;
       first_line[0] <= in_first;
       inverse_line[0] <= in_first ? in_inverse : frame_inverse;

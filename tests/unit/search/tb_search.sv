@@ -1,6 +1,8 @@
 // Search bench: the sequencer with its own datapath units and behavioural pairs, transform,
 // correlator, fetch and drain; every access and result is logged for the case checker.
-module tb_search;
+module tb_search #(
+  parameter bit REAL_FFT = 1'b0
+);
   localparam int N = mtr_pkg::N;
   localparam int R = mtr_pkg::R;
 
@@ -197,13 +199,37 @@ module tb_search;
   );
 
   // STAND-INS
-  search_fft_standin u_fft (
-    .clk, .rst_n,
-    .in_valid (fft_in_valid), .in_first (fft_in_first), .in_inverse (fft_in_inverse), .in_tag (fft_in_tag),
-    .in_i (fft_in_i), .in_q (fft_in_q),
-    .out_valid (fft_out_valid), .out_first (fft_out_first), .out_inverse (fft_out_inverse),
-    .out_tag (fft_out_tag), .out_i (fft_out_i), .out_q (fft_out_q), .out_sat (fft_out_sat)
-  );
+  // The team's transform replaces the stand-in with REAL_FFT set.
+  if (REAL_FFT) begin : real_transform
+    mtr_fft u_fft (
+      .clk, .rst_n,
+      .in_valid (fft_in_valid), .in_first (fft_in_first), .in_inverse (fft_in_inverse), .in_tag (fft_in_tag),
+      .in_i (fft_in_i), .in_q (fft_in_q),
+      .out_valid (fft_out_valid), .out_first (fft_out_first), .out_inverse (fft_out_inverse),
+      .out_tag (fft_out_tag), .out_i (fft_out_i), .out_q (fft_out_q), .out_sat (fft_out_sat)
+    );
+  end else begin : standin_transform
+    search_fft_standin u_fft (
+      .clk, .rst_n,
+      .in_valid (fft_in_valid), .in_first (fft_in_first), .in_inverse (fft_in_inverse), .in_tag (fft_in_tag),
+      .in_i (fft_in_i), .in_q (fft_in_q),
+      .out_valid (fft_out_valid), .out_first (fft_out_first), .out_inverse (fft_out_inverse),
+      .out_tag (fft_out_tag), .out_i (fft_out_i), .out_q (fft_out_q), .out_sat (fft_out_sat)
+    );
+  end
+
+  // A frame is N samples on consecutive cycles, with gaps only between frames.
+  int frame_position = 0;
+  int frame_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && fft_in_valid) begin
+      if (fft_in_first != (frame_position == 0)) frame_errors <= frame_errors + 1;
+      frame_position <= (frame_position + 1) % N;
+    end else if (rst_n && frame_position != 0) begin
+      frame_errors <= frame_errors + 1;
+    end
+  end
 
   logic [15:0] preset_angle, preset_walk_dc, preset_velocity, preset_offset, preset_line;
   logic [7:0]  preset_bin;
@@ -451,7 +477,7 @@ module tb_search;
     repeat (10) @(posedge clk);
     $fclose(log_fd);
     if (reports < targets) $fatal(1, "search: %0d of %0d reports by cycle %0d", reports, targets, cycle);
-    if (u_fft.frame_errors != 0) $fatal(1, "search: %0d broken transform frames", u_fft.frame_errors);
+    if (frame_errors != 0) $fatal(1, "search: %0d broken transform frames", frame_errors);
     if (!idle || busy) $fatal(1, "search: not idle after the last report");
     $display("search: %0d reports by cycle %0d", reports, cycle);
     $finish;
