@@ -12,6 +12,13 @@ STANDINS="$S/standin_mem_pair.sv $S/standin_fft.sv $S/standin_corr.sv"
 VFLAGS="--binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style"
 SEEDS=${SEEDS:-"1 2"}
 
+# The simulator's command comes from the make include of the tools folder.
+SIM=${SIM:-$(sed -n 's/^SIM := *//p' tools/tools.mk 2>/dev/null)}
+simulate() {  # top files-and-arguments...
+  local top=$1; shift
+  $SIM sim --threads 2 --top "$top" "$@"
+}
+
 passed=0
 failed=0
 result() {  # name status
@@ -22,6 +29,9 @@ refused() {  # name status: a broken input must make the check fail
   if [ "$2" -ne 0 ]; then passed=$((passed + 1)); echo "search: PASS $1 fails as it must"
   else failed=$((failed + 1)); echo "search: FAIL $1 passed a broken input"; fi
 }
+
+[ -n "$SIM" ]
+result "simulator command from tools/tools.mk" $?
 
 # GENERATED TABLE AND REFERENCE
 python3 scripts/gen_sine_table.py --out "$B/mtr_sine_table.sv"
@@ -38,9 +48,9 @@ for unit in interp phase sharp search; do
 done
 
 # UNIT BENCHES
-sim_poppy() {  # top dir files...
+sim_run() {  # top dir files...
   local top=$1 dir=$2; shift 2
-  poppy sim --threads 2 --top "$top" "$@" "+dir=$dir" >"$dir.poppy.log" 2>&1
+  simulate "$top" "$@" "+dir=$dir" >"$dir.sim.log" 2>&1
 }
 build_verilator() {  # top files...
   local top=$1; shift
@@ -57,7 +67,7 @@ for unit in interp phase sharp; do
   for seed in $SEEDS; do
     dir=$B/$unit.seed$seed
     python3 $S/gen_vectors.py $unit "$dir" --seed "$seed" $extra
-    sim_poppy "tb_$unit" "$dir" $files
+    sim_run "tb_$unit" "$dir" $files
     result "$unit seed $seed, simulator" $?
     if [ $built -eq 0 ]; then
       "$B/v_tb_$unit/sim" "+dir=$dir" >"$dir.verilator.log" 2>&1
@@ -77,9 +87,8 @@ run_search() {  # name seed targets drain simulator [rtl files]
   local dir=$B/$name
   rm -rf "$dir"
   python3 $S/search_case.py make "$dir" --seed "$seed" --targets "$targets" || return 1
-  if [ "$sim" = poppy ]; then
-    poppy sim --threads 2 --top tb_search ${6:-$SEARCH_FILES} "+dir=$dir" "+targets=$targets" \
-      "+drain=$drain" >"$dir.log" 2>&1 || return 1
+  if [ "$sim" = simulator ]; then
+    simulate tb_search ${6:-$SEARCH_FILES} "+dir=$dir" "+targets=$targets" "+drain=$drain" >"$dir.log" 2>&1 || return 1
   else
     [ $search_built -eq 0 ] || return 1
     "$B/v_tb_search/sim" "+dir=$dir" "+targets=$targets" "+drain=$drain" >"$dir.log" 2>&1 || return 1
@@ -92,11 +101,11 @@ run_search() {  # name seed targets drain simulator [rtl files]
   grep -E "cycles since|passed" "$dir.check.log" | tail -2
   return $st
 }
-run_search search_poppy 1 3 1100 poppy
+run_search search_sim 1 3 1100 simulator
 result "search, three targets, simulator" $?
 run_search search_verilator 2 3 1100 verilator
 result "search, three targets, Verilator" $?
-run_search search_slow_drain 3 2 45000 poppy
+run_search search_slow_drain 3 2 45000 simulator
 result "search, drain slower than a target, simulator" $?
 
 # the team's transform in place of the stand-in, with the model giving the data
@@ -104,7 +113,7 @@ FFT="rtl/mtr_fft_butterfly.sv rtl/mtr_fft_twiddle.sv rtl/mtr_fft_last.sv rtl/mtr
 dir=$B/search_transform
 rm -rf "$dir"
 python3 $S/search_case.py make "$dir" --seed 5 --targets 2 &&
-  poppy sim --threads 2 --top tb_search -G REAL_FFT=1 $UNITS rtl/mtr_search.sv $FFT $STANDINS $S/tb_search.sv \
+  simulate tb_search -G REAL_FFT=1 $UNITS rtl/mtr_search.sv $FFT $STANDINS $S/tb_search.sv \
     "+dir=$dir" +targets=2 >"$dir.log" 2>&1 &&
   python3 $S/search_case.py check "$dir" "$dir/search.log" --seed 5 --targets 2 --real-transform >"$dir.check.log" 2>&1
 st=$?
@@ -126,21 +135,35 @@ result "search with the team's transform against the model, Verilator" $st
 for unit in interp phase sharp; do
   dir=$B/$unit.broken
   python3 $S/gen_vectors.py $unit "$dir" --seed 9 --break-expect
-  sim_poppy "tb_$unit" "$dir" $UNITS $S/tb_$unit.sv
-  refused "$unit bench with one wrong expected value" $?
+  sim_run "tb_$unit" "$dir" $UNITS $S/tb_$unit.sv
+  st=$?
+  grep -q "^$unit: FAIL" "$dir.sim.log" || st=0
+  refused "$unit bench with one wrong expected value" $st
 done
 python3 $S/check_model.py --break >"$B/model_broken.log" 2>&1
-refused "model comparison with a rounding fault" $?
+st=$?
+grep -q "model: [1-9][0-9]* disagreements" "$B/model_broken.log" || st=0
+refused "model comparison with a rounding fault" $st
 
-# a write of pass 1 to sample k instead of bitrev(k)
-sed 's/write_addr <= {out_bin\[LOG2R-1:2\], out_rev\[LOG2N-1:1\]};/write_addr <= {out_bin[LOG2R-1:2], out_pos[LOG2N-1:1]};/' \
-  rtl/mtr_search.sv >"$B/mtr_search_unreversed.sv"
-if cmp -s rtl/mtr_search.sv "$B/mtr_search_unreversed.sv"; then
-  result "mutant of the pass 1 write address" 1
-else
-  run_search search_unreversed 1 1 1100 poppy "$UNITS $B/mtr_search_unreversed.sv $STANDINS $S/tb_search.sv"
-  refused "search check with pass 1 writes in natural order" $?
-fi
+# search mutants: each must fail the case check
+mutant() {  # name sed-expression description
+  local name=$1 expression=$2 description=$3
+  sed "$expression" rtl/mtr_search.sv >"$B/mtr_search_$name.sv"
+  if cmp -s rtl/mtr_search.sv "$B/mtr_search_$name.sv"; then
+    result "mutant $name does not apply" 1
+    return
+  fi
+  run_search "search_$name" 1 1 1100 simulator "$UNITS $B/mtr_search_$name.sv $STANDINS $S/tb_search.sv"
+  st=$?
+  grep -q "passed, [1-9][0-9]* failed" "$B/search_$name.check.log" || st=0
+  refused "$description" $st
+}
+mutant unreversed 's/write_addr <= {out_bin\[LOG2R-1:2\], out_rev\[LOG2N-1:1\]};/write_addr <= {out_bin[LOG2R-1:2], out_pos[LOG2N-1:1]};/' \
+  "search check with pass 1 writes in natural order"
+mutant half 's/read_half <= p2_freq\[0\];/read_half <= 1'"'"'b0;/' \
+  "search check with every read from the lower half"
+mutant late_free 's/assign free_bank = flight\[0\].valid \&\& flight\[0\].last/assign free_bank = flight[1].valid \&\& flight[1].last/' \
+  "search check with the bank freed a cycle late"
 
 # a tail limit below the real tail must trip the pass-bound assertion
 sed 's/localparam int TAIL_LIMIT = 96;/localparam int TAIL_LIMIT = 80;/' rtl/mtr_pkg.sv >"$B/mtr_pkg_short_tail.sv"
@@ -148,10 +171,11 @@ if cmp -s rtl/mtr_pkg.sv "$B/mtr_pkg_short_tail.sv"; then
   result "mutant of the tail limit" 1
 else
   python3 $S/search_case.py make "$B/search_short_tail" --seed 1 --targets 1
-  poppy sim --threads 2 --top tb_search "$B/mtr_pkg_short_tail.sv" ${SEARCH_FILES#rtl/mtr_pkg.sv} \
+  simulate tb_search "$B/mtr_pkg_short_tail.sv" ${SEARCH_FILES#rtl/mtr_pkg.sv} \
     "+dir=$B/search_short_tail" +targets=1 >"$B/search_short_tail.log" 2>&1
   st=$?
-  grep -q "assertion failed" "$B/search_short_tail.log" || st=0
+  # The bench itself finishes its report, so a failure can only come from the assertions.
+  grep -q "search: 1 reports by cycle" "$B/search_short_tail.log" || st=0
   refused "pass-bound assertion with a 80-cycle tail limit" $st
 fi
 
