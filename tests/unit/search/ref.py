@@ -1,6 +1,7 @@
 import math
+import os
 
-LOG2N = 6
+LOG2N = int(os.environ.get("MTR_LOG2N", "6"))    # as mtr_pkg::LOG2N
 N = 1 << LOG2N
 R = 2048 // N
 MASK32 = (1 << 32) - 1
@@ -10,6 +11,7 @@ SHARPNESS_LIMIT = (1 << 44) - 1
 MEM_LATENCY = 3
 INTERP_LATENCY = 4
 PHASE_LATENCY = 3
+FFT_LATENCY = N + LOG2N + 5
 SHARP_LATENCY = 6
 SHARP_RESULT = 5           # the unit's result latency, within SHARP_LATENCY
 

@@ -131,6 +131,30 @@ st=$?
 tail -1 "$dir.check.log" 2>/dev/null
 result "search with the team's transform against the model, Verilator" $st
 
+# N = 32
+# The same benches with the package set to the shorter transform.
+mkdir -p "$B/n32"
+sed 's/localparam int LOG2N = 6;/localparam int LOG2N = 5;/' rtl/mtr_pkg.sv >"$B/n32/mtr_pkg.sv"
+if cmp -s rtl/mtr_pkg.sv "$B/n32/mtr_pkg.sv"; then
+  result "package at N = 32" 1
+else
+  UNITS32="$B/n32/mtr_pkg.sv ${UNITS#rtl/mtr_pkg.sv}"
+  for unit in interp phase sharp; do
+    dir=$B/n32/$unit
+    MTR_LOG2N=5 python3 $S/gen_vectors.py $unit "$dir" --seed 3
+    sim_run "tb_$unit" "$dir" $UNITS32 $S/tb_$unit.sv
+    result "$unit at N = 32, simulator" $?
+  done
+  dir=$B/n32/search
+  rm -rf "$dir"
+  MTR_LOG2N=5 python3 $S/search_case.py make "$dir" --seed 7 --targets 2 &&
+    simulate tb_search $UNITS32 rtl/mtr_search.sv $STANDINS $S/tb_search.sv "+dir=$dir" +targets=2 >"$dir.log" 2>&1 &&
+    MTR_LOG2N=5 python3 $S/search_case.py check "$dir" "$dir/search.log" --seed 7 --targets 2 >"$dir.check.log" 2>&1
+  st=$?
+  tail -1 "$dir.check.log" 2>/dev/null
+  result "search at N = 32, simulator" $st
+fi
+
 # BROKEN INPUTS
 for unit in interp phase sharp; do
   dir=$B/$unit.broken

@@ -13,7 +13,6 @@ N, R, LOG2N = ref.N, ref.R, ref.LOG2N
 HALF = N // 2
 TAIL_LIMIT = 96
 TARGET_CYCLES = 18 * 2048 + 4 * 96
-FFT_LATENCY = 75
 FORWARD_GAIN = 2
 INVERSE_GAIN = 8
 
@@ -339,7 +338,7 @@ def check(folder, log_path, targets, min_results, real_transform=False):
         for e, (slot, g, addr, half, data) in zip(writes, exp["forward_writes"]):
             mask = ((1 << 24) - 1) << (24 * half)
             ok = (e[2], e[5], e[6]) == (g, addr, mask) and (e[7] & mask) == (data << (24 * half))
-            ok = ok and e[1] == starts[1] + slot + ref.MEM_LATENCY + FFT_LATENCY + 1
+            ok = ok and e[1] == starts[1] + slot + ref.MEM_LATENCY + ref.FFT_LATENCY + 1
             if not chk.expect(ok, f"target {t}: pass 1 write {e} differs from slot {slot} "
                                   f"(group {g}, address {addr:x}, half {half}, data {data:06x})"):
                 break
