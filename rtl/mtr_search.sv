@@ -187,7 +187,9 @@ module mtr_search #(
   localparam int LOG2R = mtr_pkg::LOG2R;
   localparam int SHIFT_W = LOG2N + 4;        // walk shift m, signed
   localparam int BIN_W = SHIFT_W + 1;        // a = r + m, signed
-  localparam int FORWARD_GAP = 6;            // idle slots before a pass 1 that follows pass 18
+  // Pass 1 samples reach the transform seven cycles sooner after their read than those of a
+  // search pass, so a pass 1 that follows pass 18 starts eight slots after its last slot.
+  localparam int FORWARD_GAP = 6;
 
   typedef enum logic [2:0] {
     IDLE,

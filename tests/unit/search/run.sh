@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Unit benches of the search sequencer and its datapath units, in the simulator and in
-# Verilator. The last part feeds each check a broken input and requires it to fail.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 B=build/unit_search

@@ -1,5 +1,4 @@
-// Search bench: the sequencer with its own datapath units and behavioural pairs, transform,
-// correlator, fetch and drain; every access and result is logged for the case checker.
+// Search bench with behavioural pairs, transform, correlator, fetch and drain around the sequencer.
 module tb_search #(
   parameter bit REAL_FFT = 1'b0
 );
