@@ -1,0 +1,115 @@
+# BACK END
+FLOW_BUILD ?= $(BUILD)/$(DESIGN)
+FLOW_SDC ?= constraints/mtr_func.sdc
+FLOW_ENV ?= FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS)
+GDS_PYTHON ?= python3
+
+BACKEND_SETTINGS := flow/config.tcl flow/common.tcl
+BACKEND_CONSTRAINTS := $(wildcard $(dir $(FLOW_SDC))*.sdc) /opt/signoff/sdc.tcl
+BACKEND_STAGES := cts route final
+
+BACKEND_SCRIPT_cts := cts
+BACKEND_SCRIPT_route := route
+BACKEND_SCRIPT_final := finish
+BACKEND_OUTPUT_cts := cts
+BACKEND_OUTPUT_route := route
+BACKEND_OUTPUT_final := final
+BACKEND_PREVIOUS_cts := place
+BACKEND_PREVIOUS_route := cts
+BACKEND_PREVIOUS_final := route
+BACKEND_OUTPUT_place := placed
+
+# KIT VIEWS FOR THE GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+GDS_TECH := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
+GDS_ARGS = --top mtr_top --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+  $(addprefix --lef ,$(GDS_LEF)) $(addprefix --gds ,$(GDS_CELLS))
+
+.PHONY: cts route final gds views eco backend_force
+backend_force:
+
+# STAGES
+# As in the front of the flow, a stage's stamp holds the hash of its inputs and of the
+# previous stage's stamp, and is rewritten only when that text changes.
+define backend_stage
+$(FLOW_BUILD)/$(1)/inputs.sha256: $(FLOW_BUILD)/$(BACKEND_PREVIOUS_$(1))/inputs.sha256 \
+    flow/$(BACKEND_SCRIPT_$(1)).tcl $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
+	@mkdir -p $$(@D)
+	@{ $$(PNR) -version; sha256sum $$(filter-out backend_force,$$^); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_BUILD)/$(1)/$(BACKEND_OUTPUT_$(1)).odb: $(FLOW_BUILD)/$(1)/inputs.sha256 \
+    | $(FLOW_BUILD)/$(BACKEND_PREVIOUS_$(1))/$(BACKEND_OUTPUT_$(BACKEND_PREVIOUS_$(1))).odb
+	@test -n "$$(PNR)" || { echo "PNR is not set: the tools' make include defines it"; exit 1; }
+	set -o pipefail; $(FLOW_ENV) $$(PNR) -exit flow/$(BACKEND_SCRIPT_$(1)).tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/$(1)/$(1).log
+
+$(FLOW_BUILD)/$(1)/$(BACKEND_OUTPUT_$(1)).def: $(FLOW_BUILD)/$(1)/$(BACKEND_OUTPUT_$(1)).odb
+
+$(1): $(FLOW_BUILD)/$(1)/$(BACKEND_OUTPUT_$(1)).odb
+endef
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
+
+# GDS
+$(FLOW_BUILD)/final/gds_inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/gds.py \
+    $(GDS_LEF) $(GDS_CELLS) $(GDS_TECH) backend_force
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out backend_force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/gds_inputs.sha256 | $(FLOW_BUILD)/final/final.def
+	set -o pipefail; $(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/final/final.def $(GDS_ARGS) \
+	  --output $@ 2>&1 | tee $(FLOW_BUILD)/final/gds.log
+
+gds: $(FLOW_BUILD)/final/final.gds
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own.
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_SESSIONS := netlist slow typ fast
+VIEWS_OUTPUT_netlist := mtr.v
+VIEWS_OUTPUT_slow := mtr_slow.lib
+VIEWS_OUTPUT_typ := mtr_typ.lib
+VIEWS_OUTPUT_fast := mtr_fast.lib
+
+$(VIEWS_DIR)/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/views.tcl \
+    $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
+	@mkdir -p $(@D)
+	@{ $(PNR) -version; sha256sum $(filter-out backend_force,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define views_session
+$(VIEWS_DIR)/$(VIEWS_OUTPUT_$(1)): $(VIEWS_DIR)/inputs.sha256 | $(FLOW_BUILD)/final/final.odb
+	set -o pipefail; VIEWS_CORNER=$(1) $(FLOW_ENV) $$(PNR) -exit flow/views.tcl 2>&1 \
+	  | tee $(VIEWS_DIR)/$(1).log
+endef
+$(foreach session,$(VIEWS_SESSIONS),$(eval $(call views_session,$(session))))
+
+views: $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_DIR)/$(VIEWS_OUTPUT_$(session))) \
+  $(FLOW_BUILD)/final/final.gds
+
+# ECO
+# A round on the final layout, against sign-off's own parasitics once a sign-off run
+# has left them.
+ECO_SPEF := $(wildcard $(BUILD)/signoff/$(DESIGN)/parasitics/*.spef)
+
+$(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/eco.tcl \
+    $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) $(ECO_SPEF) backend_force
+	@mkdir -p $(@D)
+	@{ $(PNR) -version; sha256sum $(filter-out backend_force,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/eco/inputs.sha256 | $(FLOW_BUILD)/final/final.odb
+	set -o pipefail; ECO_SPEF_DIR=$(BUILD)/signoff/$(DESIGN)/parasitics $(FLOW_ENV) \
+	  $(PNR) -exit flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco/eco.log
+
+$(FLOW_BUILD)/eco/eco.gds: $(FLOW_BUILD)/eco/eco.odb $(FLOW_BUILD)/final/gds_inputs.sha256
+	set -o pipefail; $(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/eco/eco.def $(GDS_ARGS) \
+	  --output $@ 2>&1 | tee $(FLOW_BUILD)/eco/gds.log
+
+eco: $(FLOW_BUILD)/eco/eco.gds

@@ -1,0 +1,294 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage place placed
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_min_layer-$signal_max_layer
+set_dont_use $dont_use_cells
+
+# Shift paths stay timed in the layout, so they get hold repair too.
+set ::scan_en_free 1
+read_sdc $sdc_file
+
+# SETTINGS
+set cluster_size 8                       ;# the Liberty fanout limit
+set root_buffer_distance 160.0
+set tree_skew 0.25
+set macro_early_low 0.5
+set macro_early_high 1.0
+set macro_early_aim 0.75
+set macro_early_step 0.05                ;# close enough to the aim
+set macro_hold_uncertainty 0.15          ;# the SDC's 0.05 and a margin of 0.10
+set hold_margin 0.05
+set setup_margin 0.20
+
+# MEASURES
+# Mean of early and late arrival of the clock's rising edge at a pin, which an
+# inverter of the tree may turn into a falling one.
+proc clock_arrival {pin corner} {
+  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(\S+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late \
+        fall_early fall_late]} {
+    error "no clock arrival at [get_full_name $pin] ($corner)"
+  }
+  if {[string is double -strict $rise_early]} {
+    return [expr {($rise_early + $rise_late) / 2.0}]
+  }
+  return [expr {($fall_early + $fall_late) / 2.0}]
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Flop clock pins of a clock, without macros and clock gates.
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_property $pin instance]] getMaster]
+    if {[$master isBlock] || [$master getName] eq $::clock_gate_master} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# How far the macro clock pins run ahead of the register tree.
+proc macro_lead {corner} {
+  return [expr {[mean_arrival $::register_pins $corner] - [mean_arrival $::macro_clock_pins $corner]}]
+}
+
+# MACRO CLOCK BRANCH
+set macro_clock_iterms {}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  foreach pin {A_CLK A_BIST_CLK} {
+    lappend macro_clock_iterms [$inst findITerm $pin]
+    lappend macro_clock_pins [sta::db_to_sta_pin [$inst findITerm $pin]]
+  }
+}
+set branch_nets [lsort -unique [lmap iterm $macro_clock_iterms {[$iterm getNet] getName}]]
+if {[llength $branch_nets] != 1} {
+  error "macro clock pins sit on nets $branch_nets, not on one gated branch"
+}
+set macro_gate "NULL"
+foreach iterm [[$block findNet [lindex $branch_nets 0]] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set macro_gate [$iterm getInst]
+  }
+}
+if {$macro_gate eq "NULL" || [[$macro_gate getMaster] getName] ne $clock_gate_master} {
+  error "the macro clock branch is not driven by a $clock_gate_master"
+}
+set gate_clock [$macro_gate findITerm CLK]
+puts "macro clock gate [$macro_gate getName], [llength $macro_clock_iterms] macro clock pins"
+
+# CLOCK TREE
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cluster_size \
+  -distance_between_buffers $root_buffer_distance -max_skew $tree_skew -no_gate_clones
+estimate_parasitics -placement
+
+set register_pins [register_clock_pins clk]
+set balanced_lead [macro_lead $timing_corner]
+puts [format "macro lead on the balanced tree: %.3f ns" $balanced_lead]
+
+# EARLY MACRO BRANCH
+# The tree builder balances the gated branch against the registers. The gate's clock
+# input is moved up the tree, so that the branch below the gate keeps its balance and
+# the whole branch runs ahead. Only nets of the same polarity, with room under the
+# fanout limit, are taken. The wire to the new net adds delay that the arrivals alone
+# don't foretell, so each near candidate is measured.
+set candidates {}
+set net [$gate_clock getNet]
+set inverted 0
+set gate_arrival [clock_arrival [sta::db_to_sta_pin $gate_clock] $timing_corner]
+while {[llength [$net getBTerms]] == 0} {
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    break
+  }
+  set input [$driver findITerm A]
+  if {$input eq "NULL"} {
+    break
+  }
+  if {[regexp {_inv_} [[$driver getMaster] getName]]} {
+    set inverted [expr {!$inverted}]
+  }
+  set net [$input getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set gain [expr {$gate_arrival - [clock_arrival [sta::db_to_sta_pin $input] $timing_corner]}]
+  set predicted [expr {$balanced_lead + $gain}]
+  if {!$inverted && $loads < $max_fanout && $predicted > $macro_early_low - 0.3
+      && $predicted < $macro_early_high + 1.0} {
+    lappend candidates [list $predicted [$net getName]]
+  }
+}
+
+set original_net [$gate_clock getNet]
+set measured {}
+foreach candidate $candidates {
+  lassign $candidate predicted name
+  $gate_clock disconnect
+  $gate_clock connect [$block findNet $name]
+  estimate_parasitics -placement
+  set lead [macro_lead $timing_corner]
+  puts [format "gate clock on %s: lead %.3f ns foretold, %.3f measured" $name $predicted $lead]
+  lappend measured [list $lead $name]
+}
+$gate_clock disconnect
+
+# The levels of the tree lie a few tenths of a nanosecond apart. The gate hangs on the
+# nearest level ahead of the aim, and delay cells in front of its clock pin take back
+# the rest.
+set above {}
+foreach entry [lsort -real -index 0 $measured] {
+  if {[lindex $entry 0] >= $macro_early_aim} {
+    lappend above $entry
+  }
+}
+if {[llength $above] == 0} {
+  $gate_clock connect $original_net
+  error "no net of the tree puts the macro clock $macro_early_aim ns ahead"
+}
+lassign [lindex $above 0] lead chosen
+$gate_clock connect [$block findNet $chosen]
+
+# Puts a delay cell between the gate's clock pin and the net that feeds it.
+proc add_gate_delay {master name} {
+  set block [ord::get_db_block]
+  set feed [$::gate_clock getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation {*}[$::macro_gate getLocation]
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $::gate_clock disconnect
+  [$cell findITerm A] connect $feed
+  [$cell findITerm X] connect $output
+  $::gate_clock connect $output
+  return $cell
+}
+
+proc remove_gate_delay {cell} {
+  set feed [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  $::gate_clock disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  $::gate_clock connect $feed
+}
+
+set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set delay_steps {}
+while {$lead - $macro_early_aim > $macro_early_step} {
+  set name macro_clock_delay_[llength $delay_steps]
+  set best {}
+  foreach master $delay_cells {
+    set cell [add_gate_delay $master $name]
+    estimate_parasitics -placement
+    set trial [macro_lead $timing_corner]
+    puts [format "%s ahead of the gate: lead %.3f ns" $master $trial]
+    remove_gate_delay $cell
+    if {$trial >= $macro_early_low && ($best eq "" ||
+        abs($trial - $macro_early_aim) < abs([lindex $best 0] - $macro_early_aim))} {
+      set best [list $trial $master]
+    }
+  }
+  if {$best eq "" || abs([lindex $best 0] - $macro_early_aim) >= abs($lead - $macro_early_aim)} {
+    break
+  }
+  lassign $best lead master
+  add_gate_delay $master $name
+  lappend delay_steps $master
+}
+estimate_parasitics -placement
+set lead [macro_lead $timing_corner]
+if {$lead < $macro_early_low || $lead > $macro_early_high} {
+  error [format "the macro clock runs %.3f ns ahead, outside %.2f to %.2f ns" $lead \
+    $macro_early_low $macro_early_high]
+}
+detailed_placement
+
+# Keeps the tree as it now stands through timing repair.
+clock_tree_synthesis -keep_tree
+
+# PORT BUDGETS ON THE BUILT TREE
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Hold into the macros gets its own margin, as an uncertainty at their clock pins.
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORT
+set lines {}
+foreach clock {clk reg_clk} {
+  set pins [register_clock_pins $clock]
+  foreach corner [dict keys $corner_libs] {
+    set times [lmap pin $pins {clock_arrival $pin $corner}]
+    lappend lines [format "%-8s %-5s registers %5d  latency %.3f to %.3f, mean %.3f ns" $clock \
+      $corner [llength $pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+}
+foreach corner [dict keys $corner_libs] {
+  lappend lines [format "macro_lead_ns  %.3f at %s (aim %.2f, %.2f to %.2f at %s)" \
+    [macro_lead $corner] $corner $macro_early_aim $macro_early_low $macro_early_high $timing_corner]
+}
+set macro_inputs {}
+set cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $macro_clock_iterms $iterm] < 0} {
+        lappend macro_inputs [sta::db_to_sta_pin $iterm]
+      }
+    }
+  } else {
+    incr cells
+  }
+}
+set area [utilization]
+lappend lines \
+  "gate_clock_net $chosen" \
+  "gate_delay     [expr {[llength $delay_steps] ? $delay_steps : "none"}]" \
+  [format "wns_ns         %.3f (slow)" [worst_slack -max -corner slow]] \
+  [format "tns_ns         %.3f (slow)" [total_negative_slack -max -corner slow]] \
+  [format "hold_ns        %.3f (fast), %.3f (slow)" [worst_slack -min -corner fast] \
+     [worst_slack -min -corner slow]] \
+  [format "macro_hold_ns  %.3f (fast, with %.2f of uncertainty)" \
+     [get_property [lindex [find_timing_paths -path_delay min -to $macro_inputs -corner fast] 0] slack] \
+     $macro_hold_uncertainty] \
+  [format "cells          %d" $cells] \
+  [format "cell_area_um2  %.0f" [dict get $area cells]] \
+  [format "utilization    %.1f%%" [dict get $area percent]]
+write_report cts $lines
+report_checks -path_delay min -to $macro_inputs -corner fast -group_path_count 5 -digits 3 \
+  > [stage_file cts macro_hold.rpt]
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 \
+  -fields {slew capacitance fanout} > [stage_file cts worst_paths.rpt]
+
+save_stage cts
