@@ -171,7 +171,7 @@ foreach flops $stitched {
   $out connect $previous
   lappend chain_lines [format "chain %d  %-8s %5d flops, last %s" $chain \
     [expr {$chain == $reg_clk_chain ? "reg_clk" : "clk"}] [llength $flops] \
-    [[lindex $flops end] getName]]
+    [string map {\\ ""} [[lindex $flops end] getName]]]
   incr chain
 }
 
