@@ -78,13 +78,11 @@ proc unit_of {pin} {
 }
 
 proc location_of {pin} {
-  set name [get_full_name $pin]
   if {[get_property $pin is_port]} {
-    set bterm [[ord::get_db_block] findBTerm $name]
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
     return [[lindex [$bterm getBPins] 0] getBBox]
   }
-  set inst [string range $name 0 [expr {[string last / $name] - 1}]]
-  return [[[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst]] getBBox]
+  return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
 }
 
 proc distance {from to} {
