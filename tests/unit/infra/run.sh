@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Unit benches of the infrastructure RTL (memory pair, MBIST, register port,
+# test control). Builds in build/unit_infra with Verilator (the simulator of
+# sign-off), runs each bench with a few seeds, and runs the pair bench once more
+# in poppy with the kit's own clock gate model. Exits non-zero on any failure.
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+ROOT=$PWD
+B=$ROOT/build/unit_infra
+mkdir -p "$B"
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+T=tests/unit/infra
+RTL="rtl/mtr_pkg.sv rtl/mtr_sync.sv rtl/mtr_reset_sync.sv rtl/mtr_clock_gate.sv rtl/mtr_sram.sv
+     rtl/mtr_mem_pair.sv rtl/mtr_mbist.sv rtl/mtr_regs.sv rtl/mtr_test_ctrl.sv"
+KIT_SRAM="+define+FUNCTIONAL $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+VFLAGS="--binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-assign unique --x-initial unique"
+SEEDS=${SEEDS:-"1 2 3"}
+
+passed=0; failed=0
+result() {  # name status
+  if [ "$2" -eq 0 ]; then passed=$((passed + 1)); echo "infra: PASS $1"
+  else failed=$((failed + 1)); echo "infra: FAIL $1"; fi
+}
+
+build() {  # name top files...
+  local name=$1 top=$2; shift 2
+  rm -rf "$B/$name"
+  verilator $VFLAGS --top-module "$top" --Mdir "$B/$name" -o sim "$@" >"$B/$name.build.log" 2>&1
+  local st=$?
+  [ $st -ne 0 ] && tail -20 "$B/$name.build.log"
+  return $st
+}
+
+run_seeds() {  # name plusargs...
+  local name=$1; shift
+  for s in $SEEDS; do
+    timeout 300 "$B/$name/sim" +verilator+seed+$s +verilator+rand+reset+2 "$@" >"$B/$name.seed$s.log" 2>&1
+    local st=$?
+    grep -E "PASS|FAIL|Error|error" "$B/$name.seed$s.log" | tail -4
+    result "$name seed $s $*" $st
+  done
+}
+
+# 1. Memory pair against the kit model, gated clock from mtr_test_ctrl
+if build pair tb_pair $RTL $KIT_SRAM $T/models/sg13g2_slgcp_1.sv $T/tb_pair.sv; then
+  run_seeds pair
+else result "pair build" 1; fi
+
+# 2. MBIST: good run on the kit model; faults on the bench-side fault model
+if build mbist_kit tb_mbist $RTL $KIT_SRAM $T/models/sg13g2_slgcp_1.sv $T/tb_mbist.sv; then
+  run_seeds mbist_kit +good_only
+else result "mbist_kit build" 1; fi
+if build mbist_fault tb_mbist +define+FAULT_MODEL $RTL $T/models/sram_fault_model.sv $T/models/sg13g2_slgcp_1.sv $T/tb_mbist.sv; then
+  run_seeds mbist_fault
+else result "mbist_fault build" 1; fi
+
+# 3. Register port: random clock phases and periods, random resets
+if build regs tb_regs $RTL $T/models/sg13g2_slgcp_1.sv $T/tb_regs.sv; then
+  run_seeds regs
+else result "regs build" 1; fi
+
+# 4. The pair bench in poppy with the kit's clock gate and SRAM models
+if command -v poppy >/dev/null; then
+  poppy sim --threads 2 --top tb_pair --seed 7 $RTL $KIT_SRAM -v $CELLS/sg13g2_stdcell.v -v $CELLS/sg13g2_udp.v \
+    $T/tb_pair.sv >"$B/pair_poppy.log" 2>&1
+  st=$?
+  grep -E "PASS|FAIL" "$B/pair_poppy.log" | tail -3
+  result "pair poppy (kit clock gate model)" $st
+  poppy sim --threads 2 --top tb_mbist --seed 5 +define+FAULT_MODEL $RTL $T/models/sram_fault_model.sv \
+    -v $CELLS/sg13g2_stdcell.v -v $CELLS/sg13g2_udp.v $T/tb_mbist.sv >"$B/mbist_poppy.log" 2>&1
+  st=$?
+  grep -E "PASS|FAIL" "$B/mbist_poppy.log" | tail -3
+  result "mbist_fault poppy (kit clock gate model)" $st
+fi
+
+echo "infra: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
