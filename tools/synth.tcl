@@ -68,13 +68,40 @@ foreach cell [get_cells *] {
   }
 }
 
+# Setup slack of every register input by unit, as the estimate of this run sees it.
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  set unit [expr {[string first / $name] == [string last / $name] ? "top" : [lindex [split $name /] 0]}]
+  set slack [get_property $pin slack_max]
+  if {$slack > 1e20} continue
+  foreach key [list $unit total] {
+    if {![info exists worst($key)] || $slack < $worst($key)} {
+      set worst($key) $slack
+      set worst_pin($key) $pin
+    }
+    if {$slack < 0} {
+      incr failing($key)
+    }
+  }
+}
+
 set handle [open $reports/summary.txt w]
-puts $handle [format "%-16s %8s %8s %8s %8s %8s" unit {*}$kinds]
+puts $handle [format "%-16s %8s %8s %8s %8s %8s %9s %8s" unit {*}$kinds worst_ns failing]
 foreach unit [concat [lsort [lsearch -all -inline -not [array names seen] total]] total] {
-  puts $handle [format "%-16s %8d %8d %8d %8d %8d" $unit \
-    {*}[lmap kind $kinds { expr {[info exists count($unit,$kind)] ? $count($unit,$kind) : 0} }]]
+  set slack [expr {[info exists worst($unit)] ? [format %.3f $worst($unit)] : "-"}]
+  puts $handle [format "%-16s %8d %8d %8d %8d %8d %9s %8d" $unit \
+    {*}[lmap kind $kinds { expr {[info exists count($unit,$kind)] ? $count($unit,$kind) : 0} }] \
+    $slack [expr {[info exists failing($unit)] ? $failing($unit) : 0}]]
 }
 puts $handle "cells without buffers and ties: [expr {$count(total,all) - $count(total,buffer_or_tie)}]"
 puts $handle "worst setup slack (ns): [worst_slack -max]"
 puts $handle "total negative slack (ns): [total_negative_slack -max]"
 close $handle
+
+# The latest path into each unit, for the owners of the RTL.
+file delete $reports/worst_by_unit.txt
+foreach unit [lsort [array names worst_pin]] {
+  if {$unit ne "total"} {
+    report_checks -to $worst_pin($unit) >> $reports/worst_by_unit.txt
+  }
+}
