@@ -115,7 +115,6 @@ module mtr_mbist (
       bist_done    <= 1'b0;
       bist_fail    <= 1'b0;
       bc_clear     <= 1'b0;
-      bc_hold      <= 1'b0;
       bc_en        <= 1'b0;
       bc_men       <= 1'b0;
       bc_we        <= 1'b0;
@@ -141,7 +140,6 @@ module mtr_mbist (
           end else if (engine_idle) begin
             state_q      <= S_HOLD;
             bist_running <= 1'b1;
-            bc_hold      <= 1'b1;
             bc_clear     <= 1'b1;
             abort_q      <= 1'b0;
             wait_q       <= 3'(HOLD_CYCLES - 1);
@@ -218,7 +216,6 @@ module mtr_mbist (
             wait_q <= wait_q - 1'b1;
           end else begin
             bist_running <= 1'b0;
-            bc_hold      <= 1'b0;
             state_q      <= S_IDLE;
             if (!abort_q) begin
               bist_done <= 1'b1;
@@ -229,6 +226,9 @@ module mtr_mbist (
       endcase
     end
   end
+
+  // The macros are held for BIST exactly while the test runs (one register).
+  assign bc_hold = bist_running;
 
   assign fail_bits = {out_fail[1], out_fail[0],
                       chip_fail[3][1], chip_fail[2][1], chip_fail[1][1], chip_fail[0][1],

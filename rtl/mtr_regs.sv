@@ -61,7 +61,7 @@ module mtr_regs (
   logic [31:0] x_rdata;                      // read data (clk side, unreset)
   logic        ack_sync;                     // x_ack on reg_clk
 
-  typedef enum logic [2:0] {R_IDLE, R_LOADED, R_REQ, R_ACK, R_WAIT} rstate_t;
+  typedef enum logic [1:0] {R_IDLE, R_LOADED, R_REQ, R_ACK} rstate_t;
   rstate_t rstate_q;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
@@ -75,6 +75,8 @@ module mtr_regs (
     wdata_p <= reg_wdata;
   end
 
+  // A new access starts only once the synchronized acknowledge of the previous
+  // one has fallen.
   logic start_access;
   assign start_access = (rstate_q == R_IDLE) & req_p & ~ack_sync;
 
@@ -114,14 +116,11 @@ module mtr_regs (
             rstate_q <= R_ACK;
           end
         end
-        R_ACK: begin
+        default: begin                       // R_ACK
           if (!req_p) begin
             reg_ack  <= 1'b0;
-            rstate_q <= R_WAIT;
+            rstate_q <= R_IDLE;              // next access once ack_sync has fallen
           end
-        end
-        default: begin                       // R_WAIT: acknowledge must fall first
-          if (!ack_sync) rstate_q <= R_IDLE;
         end
       endcase
     end
@@ -144,11 +143,11 @@ module mtr_regs (
     .q     (req_sync)
   );
 
-  typedef enum logic [1:0] {C_IDLE, C_DONE, C_ACK} cstate_t;
-  cstate_t cstate_q;
-
+  // clk side state: idle (neither flag), access carried out (done_q), and
+  // acknowledge raised (x_ack, which is itself the crossing register).
+  logic done_q;
   logic do_access;
-  assign do_access = (cstate_q == C_IDLE) & req_sync;
+  assign do_access = ~done_q & ~x_ack & req_sync;
 
   // Register file
   logic [31:0] stg_scene_base, stg_scene_stride, stg_scene_size;
@@ -182,7 +181,7 @@ module mtr_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cstate_q          <= C_IDLE;
+      done_q            <= 1'b0;
       x_ack             <= 1'b0;
       stg_scene_base    <= '0;
       stg_scene_stride  <= '0;
@@ -195,19 +194,12 @@ module mtr_regs (
       stg_offset_scale  <= '0;
       live_q            <= '0;
     end else begin
-      case (cstate_q)
-        C_IDLE: if (req_sync) cstate_q <= C_DONE;
-        C_DONE: begin
-          x_ack    <= 1'b1;
-          cstate_q <= C_ACK;
-        end
-        default: begin
-          if (!req_sync) begin
-            x_ack    <= 1'b0;
-            cstate_q <= C_IDLE;
-          end
-        end
-      endcase
+      // the access is carried out in the cycle that sees the request, the
+      // acknowledge rises one cycle later (after the read data is loaded) and
+      // falls when the synchronized request has fallen
+      done_q <= do_access;
+      if (done_q)         x_ack <= 1'b1;
+      else if (!req_sync) x_ack <= 1'b0;
       if (do_access && x_we) begin
         case (x_addr)
           A_SCENE_BASE:    stg_scene_base    <= x_wdata;

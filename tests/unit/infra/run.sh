@@ -6,13 +6,17 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 ROOT=$PWD
-B=$ROOT/build/unit_infra
-mkdir -p "$B"
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 T=tests/unit/infra
-RTL="rtl/mtr_pkg.sv rtl/mtr_sync.sv rtl/mtr_reset_sync.sv rtl/mtr_clock_gate.sv rtl/mtr_sram.sv
-     rtl/mtr_mem_pair.sv rtl/mtr_mbist.sv rtl/mtr_regs.sv rtl/mtr_test_ctrl.sv"
+# RTL_DIR (default rtl) and B (build folder) may be set by mutants.sh; ONLY=pair|mbist|regs|poppy
+# runs one group.
+R=${RTL_DIR:-rtl}
+B=${B:-$ROOT/build/unit_infra}
+ONLY=${ONLY:-all}
+mkdir -p "$B"
+RTL="$R/mtr_pkg.sv $R/mtr_sync.sv $R/mtr_reset_sync.sv $R/mtr_clock_gate.sv $R/mtr_sram.sv
+     $R/mtr_mem_pair.sv $R/mtr_mbist.sv $R/mtr_regs.sv $R/mtr_test_ctrl.sv"
 KIT_SRAM="+define+FUNCTIONAL $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 VFLAGS="--binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-assign unique --x-initial unique"
 SEEDS=${SEEDS:-"1 2 3"}
@@ -34,34 +38,43 @@ build() {  # name top files...
 
 run_seeds() {  # name plusargs...
   local name=$1; shift
+  local tag; tag=$(echo "$*" | tr -cd 'a-z_')
   for s in $SEEDS; do
-    timeout 300 "$B/$name/sim" +verilator+seed+$s +verilator+rand+reset+2 "$@" >"$B/$name.seed$s.log" 2>&1
+    local log=$B/$name${tag:+.$tag}.seed$s.log
+    timeout 300 "$B/$name/sim" +verilator+seed+$s +verilator+rand+reset+2 "$@" >"$log" 2>&1
     local st=$?
-    grep -E "PASS|FAIL|Error|error" "$B/$name.seed$s.log" | tail -4
+    grep -E "PASS|FAIL|Error|error" "$log" | tail -4
     result "$name seed $s $*" $st
   done
 }
 
+want() { [ "$ONLY" = all ] || [ "$ONLY" = "$1" ]; }
+
 # 1. Memory pair against the kit model, gated clock from mtr_test_ctrl
-if build pair tb_pair $RTL $KIT_SRAM $T/models/sg13g2_slgcp_1.sv $T/tb_pair.sv; then
+if ! want pair; then :
+elif build pair tb_pair $RTL $KIT_SRAM $T/models/sg13g2_slgcp_1.sv $T/tb_pair.sv; then
   run_seeds pair
 else result "pair build" 1; fi
 
 # 2. MBIST: good run on the kit model; faults on the bench-side fault model
-if build mbist_kit tb_mbist $RTL $KIT_SRAM $T/models/sg13g2_slgcp_1.sv $T/tb_mbist.sv; then
+if ! want mbist; then :
+elif build mbist_kit tb_mbist $RTL $KIT_SRAM $T/models/sg13g2_slgcp_1.sv $T/tb_mbist.sv; then
   run_seeds mbist_kit +good_only
 else result "mbist_kit build" 1; fi
-if build mbist_fault tb_mbist +define+FAULT_MODEL $RTL $T/models/sram_fault_model.sv $T/models/sg13g2_slgcp_1.sv $T/tb_mbist.sv; then
+if ! want mbist; then :
+elif build mbist_fault tb_mbist +define+FAULT_MODEL $RTL $T/models/sram_fault_model.sv $T/models/sg13g2_slgcp_1.sv $T/tb_mbist.sv; then
   run_seeds mbist_fault
 else result "mbist_fault build" 1; fi
 
 # 3. Register port: random clock phases and periods, random resets
-if build regs tb_regs $RTL $T/models/sg13g2_slgcp_1.sv $T/tb_regs.sv; then
+if ! want regs; then :
+elif build regs tb_regs $RTL $T/models/sg13g2_slgcp_1.sv $T/tb_regs.sv; then
   run_seeds regs
+  run_seeds regs +slow_clk
 else result "regs build" 1; fi
 
 # 4. The pair bench in poppy with the kit's clock gate and SRAM models
-if command -v poppy >/dev/null; then
+if want poppy && command -v poppy >/dev/null; then
   poppy sim --threads 2 --top tb_pair --seed 7 $RTL $KIT_SRAM -v $CELLS/sg13g2_stdcell.v -v $CELLS/sg13g2_udp.v \
     $T/tb_pair.sv >"$B/pair_poppy.log" 2>&1
   st=$?

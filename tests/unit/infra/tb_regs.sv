@@ -15,6 +15,9 @@ module tb_regs;
   logic clk = 1'b0, reg_clk = 1'b0;
   initial begin
     clk_half = 3.5 + ($urandom_range(0, 1000) / 1000.0);       // 7.0 to 9.0 ns
+    // +slow_clk: clk far slower than reg_clk (30 to 50 ns), so the acknowledge
+    // falls late and the handshake's waits on both sides matter.
+    if ($test$plusargs("slow_clk")) clk_half = 15.0 + ($urandom_range(0, 10000) / 1000.0);
     reg_half = 9.0 + ($urandom_range(0, 2000) / 1000.0);       // 18 to 22 ns
     #($urandom_range(0, 20000) * 1ps);
     forever begin
@@ -117,6 +120,20 @@ module tb_regs;
     if (rst_n === 1'b0 && live_cfg !== '0) fail_msg("live_cfg not cleared by rst_n");
   end
 
+  // Held buses: loaded only when an access starts (the reg_clk side leaves idle).
+  // (a reg_rst_n just after the loading edge may already have cleared the state)
+  logic [38:0] bus_r1;
+  int unsigned bus_rr = 0;
+  bit bus_started = 0;
+  always @(negedge reg_clk) begin
+    if (bus_started && {u_dut.x_we, u_dut.x_addr, u_dut.x_wdata} !== bus_r1 &&
+        u_dut.rstate_q != 1 && reg_rst_count == bus_rr && reg_rst_n === 1'b1)
+      fail_msg("held buses changed outside the start of an access");
+    bus_r1 = {u_dut.x_we, u_dut.x_addr, u_dut.x_wdata};
+    bus_rr = reg_rst_count;
+    bus_started = reg_rst_count > 0;
+  end
+
   // Held buses: stable for at least one clk cycle prior the clk side takes them.
   logic [38:0] bus_q1;
   always @(posedge clk) begin
@@ -139,9 +156,12 @@ module tb_regs;
     bit done_ok = 0;
     disturbed = 0;
     while (!done_ok) begin
-      // host raises reg_req only after reg_ack has fallen
-      while (reg_ack !== 1'b0 || reg_rst_n !== 1'b1) @(posedge reg_clk);
-      @(posedge reg_clk); #1;
+      // host raises reg_req only after reg_ack has fallen; address and data
+      // take random values while idle
+      while (reg_ack !== 1'b0 || reg_rst_n !== 1'b1) begin
+        @(posedge reg_clk); #1;
+        reg_we = $urandom_range(0, 1); reg_addr = 6'($urandom); reg_wdata = $urandom;
+      end
       reg_we = we; reg_addr = addr; reg_wdata = wdata; reg_req = 1'b1;
       lat = 0;
       forever begin
@@ -162,6 +182,7 @@ module tb_regs;
       end
       repeat ($urandom_range(0, 3)) @(posedge reg_clk);
       #1 reg_req = 1'b0;
+      reg_we = $urandom_range(0, 1); reg_addr = 6'($urandom); reg_wdata = $urandom;
       if (reg_rst_count != g0 || rst_count != r0) disturbed = 1;
       if (!done_ok) begin
         // the aborted access may have been carried out once
@@ -205,8 +226,8 @@ module tb_regs;
     case ($urandom_range(0, 9))
       0: a = 6'd11;                                      // COMMIT
       1: a = 6'($urandom_range(12, 13));                 // STATUS, BIST_STATUS
-      2: a = ($urandom_range(0, 3) == 0) ? 6'd0 : 6'($urandom_range(14, 63)); // ID, unlisted
-      3: a = 6'd1;
+      2: a = ($urandom_range(0, 3) == 0) ? 6'd1 : 6'($urandom_range(14, 63)); // unlisted
+      3: a = 6'd0;                                       // ID
       default: a = 6'($urandom_range(2, 10));            // staging
     endcase
     we = $urandom_range(0, 1);
@@ -254,7 +275,7 @@ module tb_regs;
           fail_msg($sformatf("read %h = %h across a reset, expected one of %p or %p",
                              a, r, cand[a], prior));
         end
-      end else if (!hit) begin
+      end else begin                       // constant during the access, even across resets
         case (a)
           6'd0: v = 32'h4D545201;
           6'd12: v = {16'h0, reports_sent, 4'h0, drain_busy, search_busy, queue_full, engine_idle};
@@ -270,7 +291,7 @@ module tb_regs;
   // ---------------------------------------------------------------- RESETS
   initial begin
     forever begin
-      #($urandom_range(300, 6000) * 1ns);
+      #($urandom_range(300, 3000) * 1ns);
       if (resets_on) begin
         int which, len, skew;
         which = $urandom_range(0, 2);
@@ -319,7 +340,7 @@ module tb_regs;
     repeat (200) one_access(0);
     $display("tb_regs: %0d reads, %0d writes, %0d commits (%0d live checks), %0d accesses hit by %0d rst_n and %0d reg_rst_n, access without resets %0d to %0d reg_clk cycles from reg_req to reg_ack",
              n_reads, n_writes, n_commits, n_live, n_disturbed, rst_count, reg_rst_count, min_lat, max_lat);
-    if (max_lat > 10) fail_msg("access slower than 10 reg_clk cycles");
+    if (max_lat > 10 && !$test$plusargs("slow_clk")) fail_msg("access slower than 10 reg_clk cycles");
     if (errors == 0 && n_disturbed > 50) $display("tb_regs: PASS");
     else $fatal(1, "tb_regs: FAIL (%0d errors)", errors);
     $finish;
