@@ -7,7 +7,7 @@ A register port on its own clock carries the configuration. This note gives ever
 is seen at the ports and registers. The arithmetic behind the report is in the plan, section
 "Datapath arithmetic".
 
-Parameters used below: N = 64 azimuth samples and R = 2048/N = 32 range bins per chip.
+Parameters used below: N = 32 azimuth samples and R = 2048/N = 64 range bins per chip.
 
 Ports
 -----
@@ -43,7 +43,7 @@ least significant bit first. The west edge carries the rest.
    * - m_axi_arlen[7:0]
      - out
      - clk
-     - beats minus one (at most 31 at N = 64)
+     - beats minus one (at most N/2 - 1)
    * - m_axi_arvalid
      - out
      - clk
@@ -200,8 +200,8 @@ Output stream
 -------------
 
 Each target leaves as four report beats and then 1,024 chip beats. m_axis_tlast is high on
-the last chip beat only. Chip beat j holds range bin j div 32 and azimuth samples
-t = 2 (j mod 32) (bits 31:0) and t + 1 (bits 63:32). A sample holds I in bits 15:0 and Q in
+the last chip beat only. Chip beat j holds range bin j div (N/2) and azimuth samples
+t = 2 (j mod N/2) (bits 31:0) and t + 1 (bits 63:32). A sample holds I in bits 15:0 and Q in
 bits 31:16, each a 12-bit value sign-extended to 16 bits. Reports leave in descriptor order.
 
 .. list-table:: Report beats

@@ -5,12 +5,12 @@ Unurgunite-MTR refocuses and relocates moving ships that the detector of an onbo
 processor has found. For each detection it fetches a chip of 2,048 complex samples around the
 hit, searches a bank of azimuth FM rates for the sharpest image, measures the Doppler
 centroid, and streams the refocused chip with a report. The block is built flat in IHP SG13G2
-at 133 MHz, with about 32,000 cells around twelve 256x48 single-port SRAMs. This plan is the
+at 133 MHz, with about 49,000 cells around twelve 256x48 single-port SRAMs. This plan is the
 specification: what the ports and registers show is in the interface note, and every rule
 that the model, the RTL and the bench share is here.
 
-N is the transform length and R = 2048/N the range bins of a chip. The plan is N = 64, R = 32.
-The RTL takes N = 32 or 64 from ``mtr_pkg``.
+N is the transform length and R = 2048/N the range bins of a chip. The first synthesis set
+N = 32, so R = 64 (section Units). The RTL takes N = 32 or 64 from ``mtr_pkg``.
 
 Data flow
 ---------
@@ -195,7 +195,8 @@ Pass schedule and throughput
 ----------------------------
 
 A pass issues one read a cycle, 2,048 in all. Its last result must arrive at most 96 cycles
-after its last read, so a pass takes at most 2,144 cycles. The tail is shared out as:
+after its last read, so a pass takes at most 2,144 cycles. The tail is shared out as follows at
+N = 64, the longer transform. At N = 32 the transform takes 42 cycles and 38 are spare.
 
 .. list-table::
    :header-rows: 1
@@ -277,9 +278,13 @@ Units
      - mtr_sram, mtr_clock_gate, mtr_sync, mtr_reset_sync
      -
 
-The sum is about 28,000 cells before timing repair. The transform holds a quarter of them,
-which makes N the sizing parameter. The first synthesis counts the design at N = 64 and
-N = 32, and N is set to the one nearer 32,000 cells.
+The estimates sum to about 28,000 cells before timing repair, and the plan was 32,000. The
+first synthesis (recorded in runs/) counted 51,241 cells at N = 64 and 49,240 at N = 32, with
+buffers and ties. N = 32 comes nearer the planned size, so it is the design's size, and the
+planned size is corrected to about 49,000 cells. The largest overruns are the transform
+(11,603 cells at N = 32), the correlator with its CORDIC (6,621), the phase rotation (5,214),
+the search controller (3,938) and the sharpness unit (2,993). The two twiddle multipliers
+alone are about 7,000 cells. No function was cut to reach the planned figure.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -453,10 +458,12 @@ Main sizes
 ----------
 
 - Period: 1 / 133 MHz = 7.518 ns.
-- Core area at 53%: twelve macros of 596.48 x 118.78 um are 850,199 um2. With about
-  32,000 cells at an average of 20 um2 after scan and repair (640,000 um2), the core needs
-  (850,199 + 640,000) / 0.53 = 2.81 mm2, so 2,120 x 1,325 um at 1.6:1. The frozen figure
-  replaces this estimate.
+- Core area at 53%: twelve macros of 596.48 x 118.78 um are 850,199 um2. The first
+  synthesis at N = 32 gave 788,400 um2 of standard cells. Scan and repair add about a quarter
+  (closing notes of the sign-off tool: 11 to 13% for scan, 15 to 20% for the tree and repair),
+  so about 985,000 um2, and the core needs (850,199 + 985,000) / 0.53 = 3.46 mm2, or
+  2,350 x 1,470 um at 1.6:1. Until the outline is frozen from the placed design, the layout
+  uses the architecture's 2,220 x 1,390 um.
 - Column: three pairs of 2 x 118.78 + 80 um, with 20 um between pairs, is 3 x 317.6 + 2 x 20
   = 993 um.
 - Channel: 80 um holds about 190 Metal3 tracks at 0.42 um pitch for about 120 signals of a
