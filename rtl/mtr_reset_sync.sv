@@ -20,6 +20,9 @@ module mtr_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage_last;
+  // test_mode ? rst_n_in : stage_last, written without a multiplexer: stage_last
+  // is low whenever rst_n_in is low, so this AND-OR cannot glitch, and the pin
+  // asserts the output at once in either mode.
+  assign rst_n_out = rst_n_in & (stage_last | test_mode);
 
 endmodule

@@ -10,7 +10,7 @@ SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 T=tests/unit/infra
 # RTL_DIR (default rtl) and B (build folder) may be set by mutants.sh; ONLY=pair|mbist|regs|poppy
-# runs one group.
+# runs one group (regs includes test control).
 R=${RTL_DIR:-rtl}
 B=${B:-$ROOT/build/unit_infra}
 ONLY=${ONLY:-all}
@@ -73,7 +73,13 @@ elif build regs tb_regs $RTL $T/models/sg13g2_slgcp_1.sv $T/tb_regs.sv; then
   run_seeds regs +slow_clk
 else result "regs build" 1; fi
 
-# 4. The pair bench in poppy with the kit's clock gate and SRAM models
+# 4. Test control: reset synchronizers, test_mode bypass, mode decode, gate tail
+if ! want regs; then :
+elif build test_ctrl tb_test_ctrl $RTL $T/models/sg13g2_slgcp_1.sv $T/tb_test_ctrl.sv; then
+  SEEDS=1 run_seeds test_ctrl
+else result "test_ctrl build" 1; fi
+
+# 5. The pair bench in poppy with the kit's clock gate and SRAM models
 if want poppy && command -v poppy >/dev/null; then
   poppy sim --threads 2 --top tb_pair --seed 7 $RTL $KIT_SRAM -v $CELLS/sg13g2_stdcell.v -v $CELLS/sg13g2_udp.v \
     $T/tb_pair.sv >"$B/pair_poppy.log" 2>&1
