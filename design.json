@@ -39,7 +39,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=targets +seed=1",
+      "+test=stalls +seed=2",
+      "+test=edges +seed=3",
+      "+test=regs +seed=4",
+      "+test=config +seed=5",
+      "+test=resets +seed=6 +verilator+rand+reset+2",
+      "+test=bist +seed=7",
+      "+test=bist_fault +sram_fault=u_chip_pair2/u_ram1 +sram_fault_kind=data +sram_fault_bit=29",
+      "+test=bist_fault +sram_fault=u_out_pair1/u_ram0 +sram_fault_kind=mask +sram_fault_bit=6",
+      "+test=bist_midpass +seed=8"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mtr_model.py",
