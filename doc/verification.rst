@@ -1,0 +1,222 @@
+Unurgunite-MTR verification
+===========================
+
+The top-level testbench ``mtr_tb`` drives ``mtr_top`` at its ports and checks every report
+and chip beat that leaves it against the reference model's expectations in ``tests/cases``.
+It stands in for the descriptor source, the AXI4 fabric, the stream sink and the register
+host, and the twelve macros run on our behavioural model of RM_IHPSG13_1P_256x48_c2_bm_bist.
+The bench never looks inside the design, so every check below is made at the ports or at
+the macro pins. One build serves all runs, and ``+test=NAME`` selects the run.
+
+Bench parts
+-----------
+
+- The descriptor source offers descriptors from a list, keeps an offer stable until it is
+  taken and, where a run asks for it, leaves random gaps and puts random values in the
+  ignored bits 63:48.
+- The AXI4 slave serves the case's scene from ``mem_base``. A beat outside the scene returns
+  DECERR with zero data, and a beat in the case's SLVERR or DECERR window returns that
+  response with random data, which the design must count as two zero samples. arready and
+  rvalid can be held off at random, and one target's last read beat can be held back on
+  purpose.
+- The stream sink drives tready at random or holds it low for a long stretch.
+- The register host follows the four-phase handshake on reg_clk. In the regs run it keeps
+  reg_req up for a few cycles after reg_ack, puts random values on the address and data
+  while idle, and moves every reg_clk edge by up to 1.5 ns against clk.
+- The macro model gives one-cycle reads, the bit mask and write-through, selects the BIST
+  port with A_BIST_EN, and holds A_DOUT between reads. It raises ``$error`` on any access
+  (A_MEN or A_BIST_MEN high) at the last clock edge with the old A_BIST_EN level, the first
+  edge with the new level, or the edge after it, from its third clock edge on.
+  ``+sram_fault=TEXT`` picks the instances whose path contains TEXT (``/`` and ``.`` match
+  each other), ``+sram_fault_kind=data`` makes bit ``+sram_fault_bit`` read as 1, and
+  ``mask`` keeps that mask bit enabled on every write.
+
+Each source of randomness has its own generator seeded from ``+seed``, and the host and the
+test steps act 1 ns after a clock edge, so the stimulus is the same in every simulator.
+
+Checks in every run
+-------------------
+
+- Every report and chip beat equals the expected word of its descriptor. Reports come in
+  descriptor order and m_axis_tlast is high on beat 1,027 of a target only.
+- The commit count in report beat 0 lies between the commits acknowledged before the
+  target could enter fetch (its acceptance, or the end of the previous target's fill) and
+  the commits requested before its first read address. That commit must have held one whole
+  configuration set of the case, and the beats are compared with that set's expectations.
+- The read bursts of each target are exactly those of the plan's chip placement for its
+  set, bin by bin, twice, split at 4 KB boundaries. Addresses are multiples of 8, arlen is
+  at most N/2 - 1, no burst crosses 4 KB and at most four bursts are outstanding. A report
+  may only start after its target's last read beat.
+- arvalid with its address and length, and tvalid with its data and tlast, stay stable until
+  accepted. det_ready, arvalid, rready, tvalid and reg_ack are never unknown after reset.
+- det_ready is low from the fifth cycle after bist_mode rises, and is not held low for more
+  than eight cycles while fewer than four descriptors wait (outside reset release and bist
+  mode).
+- While rst_n is low, det_ready, m_axi_arvalid, m_axi_rready, m_axis_tvalid, bist_done and
+  bist_fail are low, both 0.1 ns after rst_n falls and at every clk edge. reg_ack is low while
+  reg_rst_n is low. The first edge of the starting reset is not judged, because it may still
+  show a random start state.
+- reg_ack never rises without a request, stays high with stable reg_rdata until reg_req
+  falls, and falls within 400 reg_clk cycles of it.
+- A watchdog ends a run that passes its cycle budget or shows no port progress for 60,000
+  cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 30 18
+
+   * - Run
+     - Drives
+     - Checks
+     - Passes when
+   * - workload
+     - the six workload targets back to back at +period_ns, fabric and sink always ready
+     - beats, ordering, the mean interval between report starts from the second target on
+     - all beats match and the interval is at most 39,000 cycles
+   * - targets
+     - the point, smeared and impulse_random cases one after another, 10% random stalls on
+       arready, rvalid and tready
+     - beats, ordering, bursts, idle STATUS and commit count at the end
+     - all beats match
+   * - stalls
+     - the workload case with 40% arready and rvalid stalls, 30% tready stalls, 30% gaps and
+       random bits 63:48 on the descriptors, seven descriptors offered at once, then tready
+       low for 40,000 cycles at chip beat 500 of the first target
+     - the queue stops at four waiting descriptors with STATUS bits 1:0 = 10, the second
+       target's final pass waits for the first drain, both targets' beats
+     - both targets match; the run ends with the rest still queued
+   * - edges
+     - the edges and geometry cases, 15% stalls on arready and rvalid, 10% on tready
+     - scene edges and clamps, the 4 KB split, SLVERR and DECERR beats, the geometry flag
+     - all beats match
+   * - regs
+     - reg_clk with random phase, 1.5 ns edge jitter and a slow drift against clk
+     - reset values of all 64 addresses, walking ones in every staging register, random
+       values, walking ones on the address, writes to unlisted and read-only addresses, 257
+       commits, all against a register shadow
+     - every read matches the shadow
+   * - config
+     - the config case, with commits alternating between its two sets: one across the start
+       of each of the four targets (held descriptor or held last read beat released 0 to 13
+       cycles after the commit request), one in each sweep, one in each of the first
+       target's 18 passes, four in the second target's passes and one in each drain
+     - commit count bounds, whole-set match and bursts of every target
+     - all beats match
+   * - resets
+     - both resets from a random start state (``+verilator+rand+reset+2``); rst_n alone at 15
+       delays from a register request (read, write or COMMIT) during fetch, with a descriptor
+       held across the release; rst_n alone in the passes; reg_rst_n alone at 9 delays while
+       a target runs, the host repeating the access across the release; rst_n alone in the
+       drain; both resets together at 4 delays from a write; every reset 160 ns long
+     - outputs low in reset; the access is carried out once, before the reset if its
+       acknowledge was seen and after the release if the reset came within 46.5 ns of the
+       request (the earliest the clk side can see it); a repeated COMMIT after reg_rst_n
+       counts one or two; after both resets nothing was carried out; the target disturbed
+       only by reg_rst_n matches up to chip beat 500 and the last target matches
+     - all checks hold
+   * - bist
+     - bist_mode dropped 600 cycles into a test, then a whole test with a descriptor waiting
+       on the port, then that descriptor
+     - no done after the abort, BIST_STATUS while running and after, no descriptor taken in
+       bist mode, the later target's beats
+     - BIST_STATUS = 0x00010000 and the target matches
+   * - bist_fault (two runs)
+     - a stuck-at-1 data bit 29 in u_chip_pair2/u_ram1, and a mask bit 6 stuck at enabled in
+       u_out_pair1/u_ram0
+     - bist_fail and exactly the faulty macro's fail bit (bits 6 and 10)
+     - BIST_STATUS shows done, fail and that bit only
+   * - bist_midpass
+     - bist_mode and bist_start raised 5,000 cycles into the first target's passes, a second
+       descriptor offered meanwhile
+     - no test runs and no done until the target's last beat, the target's beats, a clean
+       test afterwards, the held descriptor taken once bist_mode falls
+     - all checks hold and the A_BIST_EN guard stays quiet
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Run
+     - Meaning
+   * - ``FIGURE target_cycles N``
+     - workload
+     - mean clk cycles between report starts of targets 1 to 5, rounded (bench_target_cycles)
+
+The runs also print each case they load, the report start cycles, the memory test length,
+and for each reset the release-to-acceptance delay of the held descriptor.
+
+Seeing the checks fail
+----------------------
+
+Each check below was seen to fail once on a bad input: a one-line change to a copy of the
+RTL, a changed copy of a case file, or a changed copy of the bench. The copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Bad input
+   * - beat compare
+     - one bit flipped in an expected chip word
+   * - tlast position
+     - the drain drives m_axis_tlast low
+   * - commit count bounds
+     - COMMIT adds two to the count
+   * - whole set, and reads of the reported set
+     - the bench leaves out the workload's commit; the bench shifts the set of the reads
+   * - burst plan, multiple of 8, length, 4 KB, four outstanding
+     - fetch adds 8 or 4 to the address, reads 33 beats, never splits, allows five bursts
+   * - arvalid and tvalid hold rules
+     - fetch drops arvalid without arready; the drain reloads its output while stalled
+   * - det_ready in bist mode and with room in the queue
+     - the queue ignores bist_mode; the queue stops at three; det_ready stuck low
+   * - outputs low in reset
+     - m_axis_tvalid resets high
+   * - register shadow, protocol and stability
+     - unlisted addresses read their own address; reg_ack falls early or never; reg_rdata
+       toggles while reg_ack is high
+   * - STATUS at idle
+     - the reports counter counts by two
+   * - access once across rst_n, nothing across both resets
+     - the clk side's request synchronizer resets high
+   * - A_BIST_EN guard
+     - A_BIST_MEN rises in the cycle after A_BIST_EN
+   * - memory test waits, abort, fail bits
+     - the test starts without waiting for idle; dropping bist_mode does not abort; a fault
+       on bit 48, which does not exist; no ``+sram_fault``
+   * - throughput limit
+     - the limit lowered to 37,000 cycles
+   * - case files
+     - an expected file one word short, a missing scene, a report origin that disagrees with
+       the placement
+   * - watchdog
+     - the drain never raises m_axis_tvalid
+
+No bad input was tried for the checks on unknown outputs, a stream beat or a read address
+with no descriptor, a report before its reads, reg_ack without an access, the BIST_STATUS
+running bit, and the run's cycle limit.
+
+Not tested
+----------
+
+- The pass-bound assertions (96-cycle tail, 2,144-cycle pass) live in ``mtr_search``. The
+  bench sees only the interval between reports.
+- The exact clk cycle in which a descriptor enters fetch is not visible, so a COMMIT in that
+  same cycle is covered by the commit-count bounds, not by the rule that the older set wins.
+- A target accepted in the first cycle after rst_n uses the reset live set. The cases have no
+  all-zero set, so such targets are checked only up to their read bursts and are then reset
+  away. A case with an all-zero set would let the bench check them to the end.
+- The bist_fault runs cover one data fault and one mask fault in two of the twelve macros.
+  Address decoder faults and coupling faults are not injected.
+- The bench checks that det_ready rises again once fewer than four descriptors wait, with
+  eight cycles of grace. A queue that drops det_ready for a cycle or two near full passes.
+- Scan shift and the scan chains: test_mode and scan_en stay low in every run, and scan_out is
+  not judged.
+- Clock periods other than +period_ns and 20 ns, and any timing of the ports within a cycle.
