@@ -65,7 +65,7 @@ module mtr_drain
 );
 
   localparam int BEATS = N * R / 2;        // chip beats of a target
-  localparam int DEPTH = 6;                // covers the read loop of five cycles
+  localparam int DEPTH = 5;                // credits for the five-cycle read loop
 
   // RESULT INTAKE
   logic         own;                       // the drain holds the output bank
@@ -209,8 +209,10 @@ module mtr_drain
   endfunction
 
   always_ff @(posedge clk) begin
-    if (return_valid[2]) begin
-      buffer[write_ptr] <= return_pair[2] ? pair1_rd_word : pair0_rd_word;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (return_valid[2] & (write_ptr == 3'(i))) begin
+        buffer[i] <= return_pair[2] ? pair1_rd_word : pair0_rd_word;
+      end
     end
   end
 
@@ -250,7 +252,15 @@ module mtr_drain
     return {{4{value[11]}}, value};
   endfunction
 
-  assign word = buffer[read_ptr];
+  // Read by compare, because the pointers never reach 5 to 7.
+  always_comb begin
+    word = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_ptr == 3'(i)) begin
+        word = buffer[i];
+      end
+    end
+  end
   assign report_start = report_pending & ((send_state == SEND_IDLE) |
                         ((send_state == SEND_CHIP) & stream_take & stream_last));
 

@@ -40,8 +40,9 @@ module mtr_fetch
     IDLE,
     CLAMP,
     ORIGIN,
-    BASE,
     MULTIPLY,
+    OFFSET,
+    LINE,
     PREPARE,
     SWEEP1,
     PEAK,
@@ -74,12 +75,12 @@ module mtr_fetch
   logic signed [16:0] line_high;           // SCENE_LINES - N
 
   logic [31:0] product;                    // base + 4 a0 + r0 x stride
-  logic [31:0] multiplicand;
   logic [15:0] multiplier;
   logic [3:0]  step;
 
   logic [4:0]  shift;                      // bitlen(peak), so e + 10
   logic [5:0]  rounding;                   // 2^(e-1) for e > 0
+  logic [15:0] fit_mask;                   // sum bits that must repeat the sign
   logic [16:0] peak_bits;                  // OR of every |I| and |Q|
 
   logic [1:0] bank_free_q;
@@ -135,19 +136,30 @@ module mtr_fetch
   end
 
   // FIRST BIN ADDRESS
-  // r0 x stride is formed by shift and add over 16 cycles, which is cheap
-  // beside a 16 x 29 multiplier and small against a sweep.
+  // One adder forms r0 x stride over 16 cycles, most significant bit first,
+  // then adds the base and 4 a0. It is small beside a 16 x 29 multiplier, and
+  // the cycles are few against a sweep.
+  logic [31:0] sum_a;
+  logic [31:0] sum_b;
+
+  always_comb begin
+    sum_a = product;
+    sum_b = {14'd0, azimuth_origin, 2'b00};
+    if (state == MULTIPLY) begin
+      sum_a = {product[30:0], 1'b0};
+      sum_b = multiplier[15] ? {snap_cfg.scene_stride[31:3], 3'b000} : 32'd0;
+    end else if (state == OFFSET) begin
+      sum_b = {snap_cfg.scene_base[31:3], 3'b000};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (state == BASE) begin
-      product <= {snap_cfg.scene_base[31:3], 3'b000} + {14'd0, azimuth_origin, 2'b00};
-      multiplicand <= {snap_cfg.scene_stride[31:3], 3'b000};
-      multiplier <= range_origin;
-    end else if (state == MULTIPLY) begin
-      if (multiplier[0]) begin
-        product <= product + multiplicand;
-      end
-      multiplicand <= {multiplicand[30:0], 1'b0};
-      multiplier <= {1'b0, multiplier[15:1]};
+    if (state == ORIGIN) begin
+      product <= '0;
+      multiplier <= r0_clamped;
+    end else if ((state == MULTIPLY) | (state == OFFSET) | (state == LINE)) begin
+      product <= sum_a + sum_b;
+      multiplier <= {multiplier[14:0], 1'b0};
     end
   end
 
@@ -168,17 +180,18 @@ module mtr_fetch
           end
         end
         CLAMP: state <= ORIGIN;
-        ORIGIN: state <= BASE;
-        BASE: begin
+        ORIGIN: begin
           step <= '0;
           state <= MULTIPLY;
         end
         MULTIPLY: begin
           step <= step + 4'd1;
           if (step == 4'd15) begin
-            state <= PREPARE;
+            state <= OFFSET;
           end
         end
+        OFFSET: state <= LINE;
+        LINE: state <= PREPARE;
         PREPARE: state <= SWEEP1;
         SWEEP1: begin
           if (issue_done & sweep_data_done) begin
@@ -215,8 +228,6 @@ module mtr_fetch
   logic [BIN_COUNT_W-1:0] bins_left;
   logic               issuing;
   logic               second_pending;
-  logic [31:0]        second_address;
-  logic [7:0]         second_length;
   logic [2:0]         outstanding;
   logic               burst_end;
 
@@ -259,16 +270,15 @@ module mtr_fetch
       bins_left <= BIN_COUNT_W'(R);
       second_pending <= 1'b0;
     end else if (slot) begin
+      // bin_address stays on the bin until its second burst is out
       if (second_pending) begin
-        m_axi_araddr <= second_address;
-        m_axi_arlen <= second_length;
+        m_axi_araddr <= {bin_address[31:12] + 20'd1, 12'h000};
+        m_axi_arlen <= 8'(10'(BIN_BEATS) - beats_to_edge - 10'd1);
         second_pending <= 1'b0;
       end else begin
         m_axi_araddr <= bin_address;
         m_axi_arlen <= split ? 8'(beats_to_edge - 10'd1) : 8'(BIN_BEATS - 1);
         second_pending <= split;
-        second_address <= {bin_address[31:12] + 20'd1, 12'h000};
-        second_length <= 8'(10'(BIN_BEATS) - beats_to_edge - 10'd1);
       end
       if (second_pending | ~split) begin
         bin_address <= bin_address + {snap_cfg.scene_stride[31:3], 3'b000};
@@ -368,32 +378,36 @@ module mtr_fetch
     if (state == ROUNDING) begin
       chip_exponent <= 8'(shift) - 8'sd10;
       rounding <= (shift > 5'd10) ? 6'(6'd1 << (shift - 5'd11)) : 6'd0;
+      for (int i = 0; i < 16; i++) begin
+        fit_mask[i] <= 5'(i) > shift;
+      end
     end
   end
 
   // SCALING
   // v << -e and (v + 2^(e-1)) >>> e are both (v + rounding) x 2^10 shifted
-  // right by e + 10, which is bitlen(peak).
-  function automatic logic [26:0] scale(input logic [15:0] value, input logic [5:0] round,
-                                        input logic [4:0] amount);
-    logic signed [16:0] sum;
-    logic signed [26:0] wide;
-    sum = signed'({value[15], value}) + signed'({11'd0, round});
-    wide = {sum, 10'd0};
-    return 27'(wide >>> amount);
+  // right by e + 10, which is bitlen(peak). Only the 12 result bits are
+  // formed, and the result fits when the sum bits from e + 11 up repeat the sign.
+  function automatic logic [16:0] round_sum(input logic [15:0] value, input logic [5:0] round);
+    return {value[15], value} + {11'd0, round};
   endfunction
 
-  function automatic logic [12:0] saturate(input logic [26:0] value);
-    logic fits;
-    fits = (value[26:11] == '0) | (value[26:11] == '1);
+  function automatic logic [12:0] saturate(input logic [16:0] sum, input logic [4:0] amount,
+                                           input logic [15:0] mask);
+    logic [37:0] wide;
+    logic [11:0] window;
+    logic        fits;
+    wide = {{11{sum[16]}}, sum, 10'd0};
+    window = 12'(wide >> amount);
+    fits = ((sum[16:1] ^ sum[15:0]) & mask) == 16'd0;
     if (fits) begin
-      return {1'b0, value[11:0]};
+      return {1'b0, window};
     end
-    return {1'b1, value[26] ? 12'h800 : 12'h7ff};
+    return {1'b1, sum[16] ? 12'h800 : 12'h7ff};
   endfunction
 
   logic        scaled_valid;
-  logic [26:0] scaled [4];
+  logic [16:0] scaled [4];
   logic [9:0]  scaled_index;
   logic [12:0] clamped [4];
 
@@ -409,14 +423,14 @@ module mtr_fetch
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      scaled[c] <= scale(beat_value[16*c +: 16], rounding, shift);
+      scaled[c] <= round_sum(beat_value[16*c +: 16], rounding);
     end
     scaled_index <= beat_count;
   end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      clamped[c] = saturate(scaled[c]);
+      clamped[c] = saturate(scaled[c], shift, fit_mask);
     end
   end
 

@@ -77,6 +77,7 @@ module mtr_fetch_tb;
     int          plant_beat;
     bit          errors;                   // SLVERR and DECERR on about one beat in 16
     bit          boost;                    // second sweep sees a larger sample
+    logic [15:0] boost_value;
     int          ready_pct;
     int          valid_pct;
   } case_t;
@@ -124,7 +125,7 @@ module mtr_fetch_tb;
   function automatic logic [31:0] scene_word(input logic [31:0] address, input int sweep);
     logic [31:0] h;
     if (now.boost && sweep == 1 && address == boost_address) begin
-      return {16'h0000, 16'h7fff};
+      return {16'h0000, now.boost_value};
     end
     if (now.plant_on && address == plant_address) begin
       return {16'h0000, 16'(now.plant)};
@@ -450,6 +451,7 @@ module mtr_fetch_tb;
     c.plant_beat = 0;
     c.errors = 1'b0;
     c.boost = 1'b0;
+    c.boost_value = 16'h7fff;
     c.ready_pct = 100;
     c.valid_pct = 100;
     return c;
@@ -501,6 +503,14 @@ module mtr_fetch_tb;
     cases.push_back(c);
     c = make_case(32'h30_0000, 32'h400, 100, 100, 50, 50, 100);
     c.boost = 1'b1;
+    cases.push_back(c);
+    c = make_case(32'h30_0000, 32'h400, 100, 100, 50, 50, 1500);
+    c.boost = 1'b1;
+    cases.push_back(c);
+    c.amplitude = 5000;
+    c.boost_value = 16'h8000;
+    cases.push_back(c);
+    c.amplitude = 60;
     cases.push_back(c);
 
     for (int i = 0; i < RANDOM_CASES; i++) begin

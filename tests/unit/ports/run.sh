@@ -71,5 +71,12 @@ run_bench queue mtr_desc_queue_tb $R/mtr_desc_queue.sv $T/mtr_desc_queue_tb.sv
 run_bench fetch mtr_fetch_tb $R/mtr_pkg.sv $R/mtr_fetch.sv $T/mtr_fetch_tb.sv
 run_bench drain mtr_drain_tb $INFRA $R/mtr_drain.sv $KIT_SRAM $T/mtr_drain_tb.sv
 
+DESIGN=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || DESIGN=""
+if [ -n "$DESIGN" ]; then
+  run_bench smoke mtr_top_smoke_tb $DESIGN $KIT_SRAM $T/mtr_top_smoke_tb.sv
+else
+  result "smoke: no file list in design.json" 1
+fi
+
 echo "ports: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
