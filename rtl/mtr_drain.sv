@@ -357,6 +357,9 @@ module mtr_drain
     end
   end
 
-  assign busy = own | report_pending | (send_state != SEND_IDLE) | skid_valid | m_axis_tvalid;
+  // An offered result counts, so the engine never looks idle between the end of
+  // pass 18 and the take, when the memory test could claim the banks.
+  assign busy = result_valid | own | report_pending | (send_state != SEND_IDLE) | skid_valid |
+                m_axis_tvalid;
 
 endmodule

@@ -329,8 +329,10 @@ module mtr_drain_tb;
     end
   end
 
+  // The memory test waits for an idle engine, so an offered result must count as busy.
   always @(posedge clk) begin
     if (rst_n_core && result_valid && !out_free) fail("result offered while the drain owns the bank");
+    if (rst_n_core && result_valid && !busy) fail("drain not busy with a result offered");
   end
 
   // SEQUENCE
