@@ -10,6 +10,13 @@ set_dont_use $dont_use_cells
 set ::scan_en_free 1
 read_sdc $sdc_file
 
+# A free scan_en is timed on clk, and its paths into the reg_clk chain would cross to an
+# unrelated clock. The shift mode times them with one tester clock on both ports.
+proc drop_scan_enable_crossing {} {
+  set_false_path -from [get_ports $::scan_enable_port] -to [get_clocks reg_clk]
+}
+drop_scan_enable_crossing
+
 # SETTINGS
 set cluster_size 8                       ;# the Liberty fanout limit
 set root_buffer_distance 160.0
@@ -233,6 +240,7 @@ clock_tree_synthesis -keep_tree
 # PORT BUDGETS ON THE BUILT TREE
 set ::clock_tree_built 1
 read_sdc $sdc_file
+drop_scan_enable_crossing
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -10,6 +10,8 @@ set_dont_use $dont_use_cells
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# A free scan_en would cross into the reg_clk chain; the shift mode times those paths.
+set_false_path -from [get_ports $scan_enable_port] -to [get_clocks reg_clk]
 
 # SETTINGS
 set layer_adjustments {
