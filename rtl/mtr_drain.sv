@@ -71,7 +71,10 @@ module mtr_drain
   logic         own;                       // the drain holds the output bank
   logic         take;
   logic         report_pending;
-  logic [63:0]  report [4];
+  logic [61:0]  report_head;               // beat 0 without its zero bits
+  logic [63:0]  report_rate;               // beat 1
+  logic [43:0]  report_sharpness;          // beat 2 without its zero bits
+  logic [63:0]  report_centroid;           // beat 3
   logic [10:0]  reads_left;
   logic         report_start;
 
@@ -80,32 +83,36 @@ module mtr_drain
 
   always_ff @(posedge clk) begin
     if (take) begin
-      report[0] <= {2'b00,
-                    result.output_saturated,
-                    result.phase_saturated,
-                    result.transform_saturated,
-                    result.target.input_saturated,
-                    result.target.geometry_error,
-                    result.target.axi_error,
-                    result.target.cfg.commit_count,
-                    result.target.azimuth_origin,
-                    result.target.range_origin,
-                    result.target.tag};
-      report[1] <= {result.best_rate,
-                    result.centroid_bin,
-                    result.best_pass,
-                    result.output_exponent,
-                    result.target.chip_exponent};
-      report[2] <= {20'd0, result.best_sharpness};
-      report[3] <= {result.relocated_line,
-                    result.azimuth_offset,
-                    result.velocity,
-                    result.centroid_angle};
+      report_head <= {result.output_saturated,
+                      result.phase_saturated,
+                      result.transform_saturated,
+                      result.target.input_saturated,
+                      result.target.geometry_error,
+                      result.target.axi_error,
+                      result.target.cfg.commit_count,
+                      result.target.azimuth_origin,
+                      result.target.range_origin,
+                      result.target.tag};
+      report_rate <= {result.best_rate,
+                      result.centroid_bin,
+                      result.best_pass,
+                      result.output_exponent,
+                      result.target.chip_exponent};
+      report_sharpness <= result.best_sharpness;
+      report_centroid <= {result.relocated_line,
+                          result.azimuth_offset,
+                          result.velocity,
+                          result.centroid_angle};
     end
   end
 
   logic unused_fields;                     // carried for search, not reported
-  assign unused_fields = ^{result.target.cfg[$bits(config_t)-1:8], result.target.hit_line};
+  assign unused_fields = ^{result.target.cfg.scene_base, result.target.cfg.scene_stride,
+                           result.target.cfg.scene_bins, result.target.cfg.scene_lines,
+                           result.target.cfg.rate_centre, result.target.cfg.rate_step,
+                           result.target.cfg.walk_gain, result.target.cfg.walk_dc_scale,
+                           result.target.cfg.vel_scale, result.target.cfg.offset_scale,
+                           result.target.hit_line};
 
   // READ ISSUE
   // A read takes a credit, which comes back when its word leaves the buffer,
@@ -271,7 +278,12 @@ module mtr_drain
     case (send_state)
       SEND_REPORT: begin
         stream_valid = 1'b1;
-        stream_data = report[beat_index[1:0]];
+        case (beat_index[1:0])
+          2'd0: stream_data = {2'b00, report_head};
+          2'd1: stream_data = report_rate;
+          2'd2: stream_data = {20'd0, report_sharpness};
+          default: stream_data = report_centroid;
+        endcase
       end
       SEND_CHIP: begin
         stream_valid = buffered != 3'd0;

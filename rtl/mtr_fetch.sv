@@ -62,7 +62,7 @@ module mtr_fetch
   logic [15:0]        hit_bin;
   logic [15:0]        hit_line;
   logic [15:0]        range_origin;
-  logic [15:0]        azimuth_origin;
+  logic [15:1]        azimuth_origin;      // a0 is even
   logic               bank;
   logic               geometry_error;
   logic               axi_error;
@@ -111,6 +111,9 @@ module mtr_fetch
   assign r0_clamped = clamp_origin(bin_low, bin_high);
   assign a0_clamped = clamp_origin(line_low, line_high);
 
+  logic unused_a0_bit;                     // a0 has bit 0 cleared
+  assign unused_a0_bit = a0_clamped[0];
+
   always_ff @(posedge clk) begin
     if (take) begin
       snap_cfg <= live_cfg;
@@ -131,7 +134,7 @@ module mtr_fetch
 
     if (state == ORIGIN) begin
       range_origin <= r0_clamped;
-      azimuth_origin <= a0_clamped & 16'hfffe;
+      azimuth_origin <= a0_clamped[15:1];
     end
   end
 
@@ -144,7 +147,7 @@ module mtr_fetch
 
   always_comb begin
     sum_a = product;
-    sum_b = {14'd0, azimuth_origin, 2'b00};
+    sum_b = {14'd0, azimuth_origin, 3'b000};
     if (state == MULTIPLY) begin
       sum_a = {product[30:0], 1'b0};
       sum_b = multiplier[15] ? {snap_cfg.scene_stride[31:3], 3'b000} : 32'd0;
@@ -473,7 +476,7 @@ module mtr_fetch
     fill_target.tag = tag;
     fill_target.hit_line = hit_line;
     fill_target.range_origin = range_origin;
-    fill_target.azimuth_origin = azimuth_origin;
+    fill_target.azimuth_origin = {azimuth_origin, 1'b0};
     fill_target.chip_exponent = chip_exponent;
     fill_target.axi_error = axi_error;
     fill_target.geometry_error = geometry_error;

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module mtr_top_smoke_tb;
 
-  localparam int CHIP_BEATS = 1024;
+  localparam int CHIP_BEATS = mtr_pkg::N * mtr_pkg::R / 2;
   localparam int TIMEOUT = 120000;         // clk cycles
   localparam logic [31:0] SCENE_BASE = 32'h1000_0000;
   localparam logic [31:0] SCENE_STRIDE = 32'h0000_1000;
@@ -295,8 +295,8 @@ module mtr_top_smoke_tb;
 
     if (beats != CHIP_BEATS + 4) fail($sformatf("%0d beats", beats));
     if (report[0][15:0] !== 16'h5A17) fail("tag");
-    if (int'(report[0][31:16]) != TARGET_BIN - 16) fail("r0");
-    if (int'(report[0][47:32]) != TARGET_LINE - 32) fail("a0");
+    if (int'(report[0][31:16]) != TARGET_BIN - mtr_pkg::R / 2) fail("r0");
+    if (int'(report[0][47:32]) != TARGET_LINE - mtr_pkg::N / 2) fail("a0");
     if (report[0][55:48] !== 8'd1) fail("commit count");
     if (report[2][63:44] !== 20'd0) fail("beat 2 upper bits");
     if (report[1][23:16] < 8'd2 || report[1][23:16] > 8'd17) fail("best pass out of 2..17");
