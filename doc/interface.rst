@@ -151,7 +151,7 @@ least significant bit first. The west edge carries the rest.
    * - bist_start
      - in
      - async
-     - a rising level starts the memory test
+     - a rising level starts the memory test; hold it high for at least three clk cycles
    * - bist_done
      - out
      - clk
@@ -284,8 +284,9 @@ Register port
 
 The host drives reg_we, reg_addr and reg_wdata together with reg_req and holds them until it
 sees reg_ack. reg_ack rises with reg_rdata valid, and stays high until reg_req falls. The host
-raises reg_req again only after reg_ack has fallen. A read takes about four reg_clk cycles and
-four clk cycles from reg_req to reg_ack. The address, write enable and write data are held in
+raises reg_req again only after reg_ack has fallen. An access takes about seven reg_clk cycles
+from reg_req to reg_ack: the pin register, the held buses, the internal request, and two-stage
+synchronizers in both directions. The address, write enable and write data are held in
 unreset reg_clk registers, loaded only when a new access starts, and the read data in unreset
 clk registers, loaded only when an access is carried out.
 
@@ -458,3 +459,7 @@ Where requests meet
      - Accesses are serial on the port, so they never meet.
    * - COMMIT write repeated after rst_n
      - Harmless: the live set takes the reset staging values and the count becomes 1.
+   * - COMMIT write repeated after reg_rst_n
+     - If the first attempt had reached the clk side, the live set is loaded twice with the
+       same staging values and the commit count rises by two. Reports then show a count one
+       higher than the host expects, and the configuration is unchanged.
