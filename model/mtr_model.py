@@ -6,7 +6,8 @@ from pathlib import Path
 
 import numpy as np
 
-N = 64
+LOG2N = 5                          # must equal mtr_pkg::LOG2N
+N = 1 << LOG2N
 R = 2048 // N
 PASSES = 18
 MASK16 = (1 << 16) - 1

@@ -2,8 +2,10 @@
 import contextlib
 import math
 import random
+import re
 import sys
 import traceback
+from pathlib import Path
 
 import numpy as np
 
@@ -16,6 +18,7 @@ CORDIC_FLOOR = 1 << 16
 WIDTH_LIMIT = 1 << 17        # 18-bit signed intermediates
 SIDELOBE_LIMIT = 0.25        # of the peak magnitude, outside the peak's box
 OFFSET_TOLERANCE = 2         # lines
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "mtr_pkg.sv"
 
 
 def expect(condition, message):
@@ -30,11 +33,20 @@ def dft_reference(values, inverse, n):
     return np.fft.fft(values, axis=-1) / 2 ** pairs
 
 
+# SIZES
+
+def check_package():
+    found = re.search(r"localparam\s+int\s+LOG2N\s*=\s*(\d+)\s*;", PACKAGE.read_text())
+    expect(found, f"no LOG2N in {PACKAGE.name}")
+    expect(int(found.group(1)) == model.LOG2N, f"package LOG2N {found.group(1)}, model {model.LOG2N}")
+    expect(model.N == 1 << model.LOG2N and model.R == 2048 // model.N, f"N {model.N}, R {model.R}")
+
+
 # TRANSFORM
 
 def check_transform():
     rng = np.random.default_rng(5)
-    for n in (64, 32):
+    for n in (32, 64):
         order = model.bitrev_order(n)
         x = rng.integers(-2048, 2048, size=(500, n))
         y = rng.integers(-2048, 2048, size=(500, n))
@@ -100,57 +112,78 @@ def check_tables():
 
 # PLACEMENT, BURSTS AND BANK LAYOUT
 
-PLACEMENTS = (
+PLACEMENTS = {
     # bins, lines, rb, az, r0, a0, geometry flag
-    (64, 128, 0, 0, 0, 0, False),
-    (64, 128, 40, 70, 24, 38, False),
-    (64, 128, 40, 71, 24, 38, False),
-    (64, 128, 63, 127, 32, 64, False),
-    (64, 128, 0xFFFF, 0xFFFF, 32, 64, False),
-    (64, 128, 15, 31, 0, 0, False),
-    (64, 127, 10, 100, 0, 62, True),
-    (24, 128, 10, 40, 0, 8, True),
-    (64, 62, 20, 40, 4, 0, True),
-    (32, 64, 20, 40, 0, 0, False),
-)
+    32: ((128, 64, 0, 0, 0, 0, False),
+         (128, 64, 80, 34, 48, 18, False),
+         (128, 64, 80, 35, 48, 18, False),
+         (128, 64, 127, 63, 64, 32, False),
+         (128, 64, 0xFFFF, 0xFFFF, 64, 32, False),
+         (128, 64, 31, 15, 0, 0, False),
+         (128, 63, 20, 50, 0, 30, True),
+         (48, 64, 20, 20, 0, 4, True),
+         (128, 30, 40, 20, 8, 0, True),
+         (64, 32, 40, 20, 0, 0, False)),
+    64: ((64, 128, 0, 0, 0, 0, False),
+         (64, 128, 40, 70, 24, 38, False),
+         (64, 128, 40, 71, 24, 38, False),
+         (64, 128, 63, 127, 32, 64, False),
+         (64, 128, 0xFFFF, 0xFFFF, 32, 64, False),
+         (64, 128, 15, 31, 0, 0, False),
+         (64, 127, 10, 100, 0, 62, True),
+         (24, 128, 10, 40, 0, 8, True),
+         (64, 62, 20, 40, 4, 0, True),
+         (32, 64, 20, 40, 0, 0, False)),
+}
 
 
 def check_placement():
-    for bins, lines, rb, az, r0, a0, flag in PLACEMENTS:
-        cfg = model.Config.build(0, 4 * lines, bins, lines)
-        got = model.chip_placement(cfg, model.Descriptor(rb, az, 0))
-        expect(got == (r0, a0, flag), f"bins {bins} lines {lines} rb {rb} az {az}: {got}")
+    for n, rows in PLACEMENTS.items():
+        for bins, lines, rb, az, r0, a0, flag in rows:
+            cfg = model.Config.build(0, 4 * lines, bins, lines)
+            got = model.chip_placement(cfg, model.Descriptor(rb, az, 0), n)
+            expect(got == (r0, a0, flag), f"N={n} bins {bins} lines {lines} rb {rb} az {az}: {got}")
     cfg = model.Config.build(0x1007, 0x20F, 64, 128)
     expect(model.bin_address(cfg, 3, 10, 2) == 0x1000 + 5 * 0x208 + 40, "base and stride bits 2:0")
     cfg = model.Config.build(0xFFFFFF00, 0x1000, 64, 128)
     expect(model.bin_address(cfg, 0, 64, 1) == 0x1000, "address not modulo 2^32")
 
 
-BURSTS = (
-    (0x00001000, [(0x00001000, 32)]),
-    (0x00001F00, [(0x00001F00, 32)]),
-    (0x00001F08, [(0x00001F08, 31), (0x00002000, 1)]),
-    (0x00001FF8, [(0x00001FF8, 1), (0x00002000, 31)]),
-    (0x00001F80, [(0x00001F80, 16), (0x00002000, 16)]),
-    (0xFFFFFF80, [(0xFFFFFF80, 16), (0x00000000, 16)]),
-)
+BURSTS = {
+    32: ((0x00001000, [(0x00001000, 16)]),
+         (0x00001F80, [(0x00001F80, 16)]),
+         (0x00001F88, [(0x00001F88, 15), (0x00002000, 1)]),
+         (0x00001FF8, [(0x00001FF8, 1), (0x00002000, 15)]),
+         (0x00001FC0, [(0x00001FC0, 8), (0x00002000, 8)]),
+         (0xFFFFFFC0, [(0xFFFFFFC0, 8), (0x00000000, 8)])),
+    64: ((0x00001000, [(0x00001000, 32)]),
+         (0x00001F00, [(0x00001F00, 32)]),
+         (0x00001F08, [(0x00001F08, 31), (0x00002000, 1)]),
+         (0x00001FF8, [(0x00001FF8, 1), (0x00002000, 31)]),
+         (0x00001F80, [(0x00001F80, 16), (0x00002000, 16)]),
+         (0xFFFFFF80, [(0xFFFFFF80, 16), (0x00000000, 16)])),
+}
 
 
 def check_bursts():
-    for address, bursts in BURSTS:
-        expect(model.bin_bursts(address) == bursts, f"{address:08x}: {model.bin_bursts(address)}")
+    for n, rows in BURSTS.items():
+        for address, bursts in rows:
+            got = model.bin_bursts(address, n)
+            expect(got == bursts, f"N={n} {address:08x}: {got}")
     rnd = random.Random(9)
     for _ in range(5000):
         address = rnd.getrandbits(32) & ~7
-        bursts = model.bin_bursts(address)
-        expect(sum(beats for _, beats in bursts) == model.N // 2, f"{address:08x}: beat count")
-        expect(len(bursts) <= 2, f"{address:08x}: more than two bursts")
-        position = address
-        for start, beats in bursts:
-            expect(start == position, f"{address:08x}: bursts not contiguous")
-            expect(1 <= beats <= 32, f"{address:08x}: burst of {beats} beats")
-            expect(start // 4096 == (start + 8 * beats - 1) // 4096, f"{address:08x}: crosses 4 KB")
-            position = (start + 8 * beats) & model.MASK32
+        for n in BURSTS:
+            bursts = model.bin_bursts(address, n)
+            label = f"N={n} {address:08x}"
+            expect(sum(beats for _, beats in bursts) == n // 2, f"{label}: beat count")
+            expect(len(bursts) <= 2, f"{label}: more than two bursts")
+            position = address
+            for start, beats in bursts:
+                expect(start == position, f"{label}: bursts not contiguous")
+                expect(1 <= beats <= n // 2, f"{label}: burst of {beats} beats")
+                expect(start // 4096 == (start + 8 * beats - 1) // 4096, f"{label}: crosses 4 KB")
+                position = (start + 8 * beats) & model.MASK32
 
 
 def check_bank_layout():
@@ -211,6 +244,50 @@ def check_smeared():
            f"output peak {top}, best pass peak {target.best.peak} >> {target.output_exponent}")
 
 
+def check_edges():
+    case = gen_cases.edges_case()
+    cfg = case.configs[0]
+    limits = (cfg.scene_bins - model.R, cfg.scene_lines - model.N)
+    corners = ((0, 0), (1, 1), (0, 1), (1, 0))     # range and azimuth clamp, 0 low and 1 high
+    errors = []
+    for index, desc in enumerate(case.descriptors):
+        r0, a0, flag = model.chip_placement(cfg, desc)
+        expect(not flag, f"descriptor {index}: geometry flag")
+        if index < 4:
+            unclamped = (desc.range_bin - model.R // 2, desc.line - model.N // 2)
+            for axis, (side, origin) in enumerate(zip(corners[index], (r0, a0))):
+                clamped = unclamped[axis] > limits[axis] if side else unclamped[axis] < 0
+                expect(clamped and origin == (limits[axis] if side else 0),
+                       f"descriptor {index}: chip at ({r0}, {a0}) is not clamped to its corner")
+        errors.append(model.fetch_sweep(case.memory, cfg, r0, a0)[2])
+
+    odd = case.descriptors[4]
+    expect(odd.line % 2 == 1 and model.chip_placement(cfg, odd)[1] == odd.line - model.N // 2 - 1,
+           f"descriptor 4: line {odd.line}")
+    expect(gen_cases.crossings(cfg, case.descriptors[5]) == 1, "descriptor 5: not one crossing")
+    expect(errors[4:] == [False, False, True, True], f"error beats by descriptor: {errors}")
+
+    far = model.process_target(case.memory, cfg, case.descriptors[1])
+    expect(not 0 <= far.desc.line + far.centroid.offset <= 0xFFFF, "far corner line does not wrap")
+
+
+def check_geometry():
+    case = gen_cases.geometry_case()
+    cfg = case.configs[0]
+    expect(cfg.scene_bins < model.R and cfg.scene_lines % 2 == 1, "scene geometry is legal")
+    for desc in case.descriptors:
+        r0, a0, flag = model.chip_placement(cfg, desc)
+        expect(flag, f"tag {desc.tag:04x}: no geometry flag")
+        outside, partial = [], []
+        for i in range(model.R):
+            start = model.bin_address(cfg, r0, a0, i)
+            error = case.memory.read(start + 8 * np.arange(model.N // 2, dtype=np.int64))[1]
+            if error.any():
+                (outside if error.all() else partial).append(r0 + i)
+        expect(not partial and outside == list(range(cfg.scene_bins, model.R)),
+               f"tag {desc.tag:04x}: bins {outside} outside memory, {partial} partly")
+
+
 def check_sharpness_sum():
     case = gen_cases.impulse_random_case()
     for desc in case.descriptors:
@@ -235,8 +312,9 @@ def check_regeneration():
     expect(not stray, f"files the generator does not write: {stray}")
 
 
-CHECKS = (check_transform, check_cordic, check_tables, check_placement, check_bursts,
-          check_bank_layout, check_point, check_smeared, check_sharpness_sum, check_regeneration)
+CHECKS = (check_package, check_transform, check_cordic, check_tables, check_placement, check_bursts,
+          check_bank_layout, check_point, check_smeared, check_edges, check_geometry,
+          check_sharpness_sum, check_regeneration)
 
 
 # BROKEN MODELS, EACH OF WHICH ONE CHECK MUST CATCH
@@ -298,7 +376,18 @@ def scaling_without_rounding(values, exponent):
     return values << -exponent if exponent <= 0 else values >> exponent
 
 
+def bursts_without_split(address, n=model.N):
+    return [(address, n // 2)]
+
+
+def placement_without_flag(placement):
+    def broken(cfg, desc, n=model.N):
+        return placement(cfg, desc, n)[:2] + (False,)
+    return broken
+
+
 MUTANTS = (
+    (check_package, "model a size apart from the package", "LOG2N", lambda log2n: log2n + 1),
     (check_transform, "twiddle quarters in natural order", "QUARTER_RATE", lambda _: (0, 1, 2, 3)),
     (check_transform, "inverse output not conjugated", "transform", inverse_without_output_conjugate),
     (check_cordic, "no half-turn for X < 0", "cordic_angle", lambda _: cordic_without_half_turn),
@@ -311,6 +400,8 @@ MUTANTS = (
     (check_point, "offset scaled by VEL_SCALE", "centroid", offset_from_velocity_scale),
     (check_smeared, "output exponent one short", "output_exponent",
      lambda _: lambda peak: max(0, model.bitlen(peak) - 12)),
+    (check_edges, "4 KB boundary ignored", "bin_bursts", lambda _: bursts_without_split),
+    (check_geometry, "geometry flag never set", "chip_placement", placement_without_flag),
     (check_sharpness_sum, "sharpness sum in 22 bits", "sharpness", sharpness_in_22_bits),
     (check_regeneration, "fetch scaling truncates", "scale_component", lambda _: scaling_without_rounding),
 )
@@ -345,7 +436,8 @@ def run_mutants():
             try:
                 check()
             except Exception as error:
-                print(f"CAUGHT {check.__name__}, {description}: {str(error).splitlines()[0]}")
+                message = (str(error) or type(error).__name__).splitlines()[0]
+                print(f"CAUGHT {check.__name__}, {description}: {message}")
                 continue
         survivors += 1
         print(f"SURVIVED {check.__name__}, {description}")
