@@ -2,7 +2,7 @@
 package mtr_pkg;
 
   // CHIP GEOMETRY
-  localparam int LOG2N = 6;                  // transform length, 5 or 6
+  localparam int LOG2N = 5;                  // transform length, 5 or 6
   localparam int N = 1 << LOG2N;             // azimuth samples in a chip
   localparam int R = 2048 / N;               // range bins in a chip
   localparam int LOG2R = 11 - LOG2N;
