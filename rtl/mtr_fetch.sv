@@ -74,14 +74,14 @@ module mtr_fetch
   logic signed [16:0] line_low;            // az - N/2
   logic signed [16:0] line_high;           // SCENE_LINES - N
 
-  logic [31:0] product;                    // base + 4 a0 + r0 x stride
+  logic [28:0] product;                    // (base + 4 a0 + r0 x stride) / 8
   logic [15:0] multiplier;
   logic [3:0]  step;
 
   logic [4:0]  shift;                      // bitlen(peak), so e + 10
   logic [5:0]  rounding;                   // 2^(e-1) for e > 0
-  logic [15:0] fit_mask;                   // sum bits that must repeat the sign
-  logic [16:0] peak_bits;                  // OR of every |I| and |Q|
+  logic [15:1] fit_mask;                   // sum bits that must repeat the sign
+  logic [15:0] peak_bits;                  // OR of every |I| and |Q|
 
   logic [1:0] bank_free_q;
   logic       take;
@@ -141,18 +141,18 @@ module mtr_fetch
   // FIRST BIN ADDRESS
   // One adder forms r0 x stride over 16 cycles, most significant bit first,
   // then adds the base and 4 a0. It is small beside a 16 x 29 multiplier, and
-  // the cycles are few against a sweep.
-  logic [31:0] sum_a;
-  logic [31:0] sum_b;
+  // the cycles are few against a sweep. Addresses are kept in beats of 8 bytes.
+  logic [28:0] sum_a;
+  logic [28:0] sum_b;
 
   always_comb begin
     sum_a = product;
-    sum_b = {14'd0, azimuth_origin, 3'b000};
+    sum_b = {14'd0, azimuth_origin};
     if (state == MULTIPLY) begin
-      sum_a = {product[30:0], 1'b0};
-      sum_b = multiplier[15] ? {snap_cfg.scene_stride[31:3], 3'b000} : 32'd0;
+      sum_a = {product[27:0], 1'b0};
+      sum_b = multiplier[15] ? snap_cfg.scene_stride[31:3] : 29'd0;
     end else if (state == OFFSET) begin
-      sum_b = {snap_cfg.scene_base[31:3], 3'b000};
+      sum_b = snap_cfg.scene_base[31:3];
     end
   end
 
@@ -227,7 +227,9 @@ module mtr_fetch
   // BURST ISSUE
   // arready reaches only the arvalid register. A new burst is loaded only
   // while arvalid is low, which costs one idle address cycle per burst.
-  logic [31:0]        bin_address;
+  logic [28:0]        bin_address;         // in beats
+  logic [28:0]        burst_address;
+  logic [LOG2N-2:0]   burst_length;        // beats minus one
   logic [BIN_COUNT_W-1:0] bins_left;
   logic               issuing;
   logic               second_pending;
@@ -239,7 +241,9 @@ module mtr_fetch
   logic               split;
   logic               slot;
 
-  assign edge_offset = bin_address[11:3];
+  assign edge_offset = bin_address[8:0];
+  assign m_axi_araddr = {burst_address, 3'b000};
+  assign m_axi_arlen = 8'(burst_length);
   assign beats_to_edge = 10'd512 - {1'b0, edge_offset};
   assign split = beats_to_edge < 10'(BIN_BEATS);
   assign slot = issuing & ~m_axi_arvalid & (outstanding < 3'(MAX_OUTSTANDING));
@@ -275,16 +279,16 @@ module mtr_fetch
     end else if (slot) begin
       // bin_address stays on the bin until its second burst is out
       if (second_pending) begin
-        m_axi_araddr <= {bin_address[31:12] + 20'd1, 12'h000};
-        m_axi_arlen <= 8'(10'(BIN_BEATS) - beats_to_edge - 10'd1);
+        burst_address <= {bin_address[28:9] + 20'd1, 9'h000};
+        burst_length <= (LOG2N - 1)'(10'(BIN_BEATS) - beats_to_edge - 10'd1);
         second_pending <= 1'b0;
       end else begin
-        m_axi_araddr <= bin_address;
-        m_axi_arlen <= split ? 8'(beats_to_edge - 10'd1) : 8'(BIN_BEATS - 1);
+        burst_address <= bin_address;
+        burst_length <= split ? (LOG2N - 1)'(beats_to_edge - 10'd1) : (LOG2N - 1)'(BIN_BEATS - 1);
         second_pending <= split;
       end
       if (second_pending | ~split) begin
-        bin_address <= bin_address + {snap_cfg.scene_stride[31:3], 3'b000};
+        bin_address <= bin_address + snap_cfg.scene_stride[31:3];
         bins_left <= bins_left - 1'b1;
       end
     end
@@ -347,10 +351,9 @@ module mtr_fetch
   assign scaling = (state == SWEEP2) & ~sweep_data_done;
 
   // PEAK
-  function automatic logic [16:0] magnitude(input logic [15:0] value);
-    logic signed [16:0] wide;
-    wide = signed'({value[15], value});
-    return (wide < 0) ? 17'(-wide) : 17'(wide);
+  // |-32768| is 2^15, so 16 bits hold every magnitude.
+  function automatic logic [15:0] magnitude(input logic [15:0] value);
+    return value[15] ? 16'(-value) : value;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -363,10 +366,10 @@ module mtr_fetch
   end
 
   // EXPONENT
-  function automatic logic [4:0] bit_length(input logic [16:0] value);
+  function automatic logic [4:0] bit_length(input logic [15:0] value);
     logic [4:0] length;
     length = '0;
-    for (int i = 0; i < 17; i++) begin
+    for (int i = 0; i < 16; i++) begin
       if (value[i]) begin
         length = 5'(i + 1);
       end
@@ -381,7 +384,7 @@ module mtr_fetch
     if (state == ROUNDING) begin
       chip_exponent <= 8'(shift) - 8'sd10;
       rounding <= (shift > 5'd10) ? 6'(6'd1 << (shift - 5'd11)) : 6'd0;
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 1; i < 16; i++) begin
         fit_mask[i] <= 5'(i) > shift;
       end
     end
@@ -396,13 +399,13 @@ module mtr_fetch
   endfunction
 
   function automatic logic [12:0] saturate(input logic [16:0] sum, input logic [4:0] amount,
-                                           input logic [15:0] mask);
+                                           input logic [15:1] mask);
     logic [37:0] wide;
     logic [11:0] window;
     logic        fits;
     wide = {{11{sum[16]}}, sum, 10'd0};
     window = 12'(wide >> amount);
-    fits = ((sum[16:1] ^ sum[15:0]) & mask) == 16'd0;
+    fits = ((sum[16:2] ^ sum[15:1]) & mask) == 15'd0;
     if (fits) begin
       return {1'b0, window};
     end
