@@ -37,7 +37,7 @@ def main():
     inputs.mkdir(parents=True)
 
     # REFERENCE
-    command = ["gatesyn", "ref", "--top", top, "-o", str(inputs / "ref.v"),
+    command = [os.environ.get("EQUIV_REFERENCE_TOOL", "gatesyn"), "ref", "--top", top, "-o", str(inputs / "ref.v"),
                "--findings", str(inputs / "ref.findings")]
     for name in liberty:
         command += ["--lib", name]
@@ -78,7 +78,7 @@ def main():
         "",
     ]))
 
-    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+    result = subprocess.run([os.environ.get("EQUIV_TOOL", "eqcheck"), "--config", "job.yaml"], cwd=work)
     verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer"}.get(result.returncode, "refused or failed")
     print(f"equiv: {netlist} against the RTL: {verdict} (exit {result.returncode})")
     return result.returncode
