@@ -381,7 +381,6 @@ module mtr_tb;
   int          det_queue [$];
   bit          det_offer = 1'b0;
   logic [63:0] det_word = '0;
-  bit          det_hold = 1'b0;
   int          det_refused = 0;                  // cycles in a row with an offer and det_ready low
   int          det_short = 0;                    // of those, cycles with fewer than four queued
   int          bist_high = 0;                    // cycles since bist_mode rose
@@ -401,7 +400,7 @@ module mtr_tb;
       since_release = 0;
       det_refused = 0;
       det_short = 0;
-      if (!det_offer && det_queue.size() > 0 && !det_hold) begin
+      if (!det_offer && det_queue.size() > 0) begin
         det_offer = 1'b1;
         det_word = desc_value[det_queue[0]];
       end
@@ -412,7 +411,7 @@ module mtr_tb;
         accept(det_queue.pop_front());
         det_offer = 1'b0;
       end
-      if (!det_offer && det_queue.size() > 0 && !det_hold && !chance(RNG_DET, det_gap)) begin
+      if (!det_offer && det_queue.size() > 0 && !chance(RNG_DET, det_gap)) begin
         det_offer = 1'b1;
         det_word = desc_value[det_queue[0]];
         if (det_noise) det_word[63:48] = 16'(random(RNG_DET));
@@ -1222,19 +1221,18 @@ module mtr_tb;
   endfunction
 
   // One access crosses a reset: kind 0 reads RATE_STEP, 1 writes WALK_GAIN, 2 writes COMMIT.
-  logic [31:0] reset_value;
-
   task automatic access_across_rst_n(input int kind, input int delay, input int desc);
-    logic [31:0] original, rdata, after;
+    logic [31:0] original, written, rdata, after;
     string phase;
     logic [5:0] addr;
     bit done, acked, early;
     addr = kind == 0 ? REG_RATE_STEP : (kind == 1 ? REG_WALK_GAIN : REG_COMMIT);
     original = 32'hC3A5_0000 | 32'(delay);
+    written = kind == 1 ? 32'h0000_5A00 + 32'(delay) : 32'h0;
     if (kind == 0) reg_write(REG_RATE_STEP, original);
     fork
       begin
-        reg_access(kind != 0, addr, kind == 1 ? 32'h0000_5A00 + 32'(delay) : 32'h0, rdata, done);
+        reg_access(kind != 0, addr, written, rdata, done);
       end
       begin
         wait (reg_outstanding);
@@ -1256,8 +1254,7 @@ module mtr_tb;
     end else begin
       reg_read(addr, after);
       if (kind == 1) begin
-        reset_value = 32'h0000_5A00 + 32'(delay);
-        if (acked ? after !== 32'h0 : (early ? after !== reset_value : (after !== 32'h0 && after !== reset_value)))
+        if (acked ? after !== 32'h0 : (early ? after !== written : (after !== 32'h0 && after !== written)))
           fail($sformatf("write across rst_n %0d cycles after the request left %h", delay, after));
         stage[4'(addr - 6'h02)] = after;
       end else begin
