@@ -1,5 +1,4 @@
-// Reset synchronizer: asserts asynchronously with rst_n_in, releases after two
-// clk edges. In test_mode the raw pin drives the output instead.
+// Reset synchronizer with a test bypass to the raw pin.
 module mtr_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -20,9 +19,9 @@ module mtr_reset_sync (
     end
   end
 
-  // test_mode ? rst_n_in : stage_last, written without a multiplexer: stage_last
-  // is low whenever rst_n_in is low, so this AND-OR cannot glitch, and the pin
-  // asserts the output at once in either mode.
-  assign rst_n_out = rst_n_in & (stage_last | test_mode);
+  // The pin reaches the clears only through the test_mode leg, so that outside test
+  // the raw reset drives nothing but this synchronizer. test_mode is static, so the
+  // select cannot glitch.
+  assign rst_n_out = (test_mode & rst_n_in) | (~test_mode & stage_last);
 
 endmodule
