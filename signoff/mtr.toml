@@ -30,3 +30,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and the test pins hold functional mode"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "reset pins, asserted at once and released through u_test_ctrl.u_rst_sync and u_test_ctrl.u_reg_rst_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode", "bist_start"]
+reason = "asynchronous memory test pins, each into its own two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.x_req"]
+reason = "register port request level into u_regs.u_req_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.x_ack"]
+reason = "register port acknowledge level into u_regs.u_ack_sync on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.x_we", "u_regs.x_addr", "u_regs.x_wdata"]
+reason = "held on reg_clk while an access is open; clk reads them only after u_regs.u_req_sync shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.x_rdata"]
+reason = "held on clk from a cycle before the acknowledge rises; reg_clk loads reg_rdata only after u_regs.u_ack_sync shows it"
