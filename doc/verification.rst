@@ -85,8 +85,9 @@ Runs
      - the workload case with 40% arready and rvalid stalls, 30% tready stalls, 30% gaps and
        random bits 63:48 on the descriptors, seven descriptors offered at once, then tready
        low for 40,000 cycles at chip beat 500 of the first target
-     - the queue stops at four waiting descriptors with STATUS bits 1:0 = 10, the second
-       target's final pass waits for the first drain, both targets' beats
+     - the queue stops at four waiting descriptors with STATUS bits 1:0 = 10; the first
+       target's beats after the stall, which the second target's final pass would overwrite
+       if it did not wait for the drain; both targets' beats
      - both targets match; the run ends with the rest still queued
    * - edges
      - the edges and geometry cases, 15% stalls on arready and rvalid, 10% on tready
@@ -172,7 +173,8 @@ RTL, a changed copy of a case file, or a changed copy of the bench. The copies a
    * - whole set, and reads of the reported set
      - the bench leaves out the workload's commit; the bench shifts the set of the reads
    * - burst plan, multiple of 8, length, 4 KB, four outstanding
-     - fetch adds 8 or 4 to the address, reads 33 beats, never splits, allows five bursts
+     - fetch adds 8 or 4 to the address, reads one beat too many, never splits, allows five
+       bursts
    * - arvalid and tvalid hold rules
      - fetch drops arvalid without arready; the drain reloads its output while stalled
    * - det_ready in bist mode and with room in the queue
