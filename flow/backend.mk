@@ -96,7 +96,8 @@ views: $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_DIR)/$(VIEWS_OUTPUT_$(session
 # ECO
 # A round on the final layout, against sign-off's own parasitics once a sign-off run
 # has left them.
-ECO_SPEF := $(wildcard $(BUILD)/signoff/$(DESIGN)/parasitics/*.spef)
+ECO_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+ECO_SPEF := $(wildcard $(ECO_SPEF_DIR)/*.spef)
 
 $(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/eco.tcl \
     $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) $(ECO_SPEF) backend_force
@@ -105,7 +106,7 @@ $(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/eco.tcl 
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/eco/inputs.sha256 | $(FLOW_BUILD)/final/final.odb
-	set -o pipefail; ECO_SPEF_DIR=$(BUILD)/signoff/$(DESIGN)/parasitics $(FLOW_ENV) \
+	set -o pipefail; ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(FLOW_ENV) \
 	  $(PNR) -exit flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco/eco.log
 
 $(FLOW_BUILD)/eco/eco.gds: $(FLOW_BUILD)/eco/eco.odb $(FLOW_BUILD)/final/gds_inputs.sha256

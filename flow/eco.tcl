@@ -21,16 +21,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set macro_hold_uncertainty 0.15          ;# the SDC's 0.05 and a margin of 0.10
 set hold_margin 0.03
 
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $macro_master} {
-    foreach pin {A_CLK A_BIST_CLK} {
-      lappend macro_clock_pins [sta::db_to_sta_pin [$inst findITerm $pin]]
-    }
-  }
-}
-set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
-
 proc timing_lines {label} {
   return [list \
     [format "%-8s wns_ns %.3f  tns_ns %.3f (slow)  hold_ns %.3f (fast) %.3f (slow)" $label \
@@ -62,6 +52,21 @@ if {[dict size $spef_files] == [dict size $corner_libs]} {
 }
 set lines [concat [list "parasitics     $parasitics"] [timing_lines before]]
 
+# The round repairs only where the layout misses, as sign-off would judge it.
+set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0
+  || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+     + [sta::max_fanout_violation_count] > 0}]
+
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    foreach pin {A_CLK A_BIST_CLK} {
+      lappend macro_clock_pins [sta::db_to_sta_pin [$inst findITerm $pin]]
+    }
+  }
+}
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+
 # SNAPSHOT
 set before_insts [dict create]
 foreach inst [$block getInsts] {
@@ -77,8 +82,10 @@ foreach net [$block getNets] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_cell_moves
+if {$misses} {
+  repair_design
+  repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_cell_moves
+}
 
 # Cells that the repair left alone are locked, so that legalization moves only new
 # and resized ones.
@@ -176,6 +183,7 @@ save_stage eco
 
 extract_parasitics -for_timing
 set lines [concat $lines [timing_lines after] [list \
+  "repaired       [expr {$misses ? "yes" : "no, nothing missed"}]" \
   "added_cells    $added" \
   "resized_cells  $resized" \
   "rerouted_nets  $rerouted of [dict size $touched] touched" \

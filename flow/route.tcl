@@ -101,7 +101,8 @@ if {[file exists $drc_file]} {
   close $handle
 }
 set antenna_count [check_antennas -report_file [stage_file route antenna.rpt]]
-set open_count [check_wiring]
+set wiring_total [sta::with_output_to_variable wiring_text {check_wiring -verbose}]
+set loop_count [regexp -all -line {^Loop } $wiring_text]
 
 # The router's patches are lost at extraction, so the layout is saved first.
 save_stage route
@@ -139,7 +140,7 @@ write_report route [concat [list \
   "overflow       0" \
   "drc            $drc_count" \
   "antennas       $antenna_count" \
-  "wiring_faults  $open_count" \
+  "wiring_faults  [expr {$wiring_total - $loop_count}] (and $loop_count loops)" \
   [format "cells          %d" $cells] \
   [format "cell_area_um2  %.0f" [dict get $area cells]] \
   [format "utilization    %.1f%%" [dict get $area percent]]] $lead_lines]
