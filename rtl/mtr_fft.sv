@@ -172,7 +172,8 @@ module mtr_fft #(
     end
   end
 
-  frame_shape : assert property (@(posedge clk) in_valid |-> (in_first == (in_count == '0)));
-  no_gap : assert property (@(posedge clk) (in_count != '0) |-> in_valid);
+  // Both checks wait for reset, since the input registers start from any state.
+  frame_shape : assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (in_first == (in_count == '0)));
+  no_gap : assert property (@(posedge clk) disable iff (!rst_n) (in_count != '0) |-> in_valid);
 
 endmodule
