@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 # scan_en stays free in the constraints, so that shift paths are timed too.
 set ::scan_en_free 1
 read_sdc $sdc_file
+# A free scan_en would cross into the reg_clk chain, which the shift mode times on one
+# tester clock.
+set_false_path -from [get_ports $scan_enable_port] -to [get_clocks reg_clk]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 set_dont_use $dont_use_cells
