@@ -7,6 +7,13 @@ between them and the port logic in a band along the north edge. The layout flow 
 this in stages (floorplan, macros, pins, scan swap, power grid, placement), each saving
 its database, and the floorplan check holds the placed design to the numbers below.
 
+.. figure:: layout_placed.png
+   :width: 800
+
+   The placed design of the first placement run: macros in green, cells in grey, the
+   blockages hatched, pins on the north and west edges. ``make image`` draws it from the
+   placed DEF with ``flow/image.tcl``.
+
 Outline
 -------
 
