@@ -1,5 +1,3 @@
-# Sourced by place.tcl after the first global placement.
-
 set block [ord::get_db_block]
 
 # Follows a clock pin back through buffers, inverters and clock gates to its port.

@@ -31,8 +31,8 @@ proc driving_port {net} {
 }
 
 # SWAP
-# The scan twin has the same pins plus SCD and SCE, so the instance is rebuilt
-# under its own name.
+# swapMaster refuses a master with more pins than the old one, so each flop is
+# rebuilt as its scan twin under its own name.
 proc swap_master {inst master} {
   set name [$inst getName]
   set twin [odb::dbInst_create [$inst getBlock] $master "${name}_scan_twin"]
