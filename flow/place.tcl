@@ -4,7 +4,12 @@ open_stage pdn
 set block [ord::get_db_block]
 # scan_en stays free in the constraints, so that shift paths are timed too.
 set ::scan_en_free 1
-read_sdc $sdc_file
+# The flow stops on a constraint that names an object the netlist lacks.
+with_output_to_variable sdc_messages { read_sdc $sdc_file }
+puts -nonewline $sdc_messages
+if {[regexp {WARNING|ERROR} $sdc_messages]} {
+  error "the constraints name objects that the netlist lacks"
+}
 # A free scan_en would cross into the reg_clk chain, which the shift mode times on one
 # tester clock.
 set_false_path -from [get_ports $scan_enable_port] -to [get_clocks reg_clk]
@@ -17,6 +22,27 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# UNCONSTRAINED ENDPOINTS
+# Checked once the chains are stitched, since unstitched scan pins have no arrival. The
+# first stage of a synchronizer is bounded by set_max_delay alone, which check_setup
+# counts as unconstrained, so those endpoints are let through and every other one stops
+# the flow.
+with_output_to_variable setup_messages {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+set unconstrained {}
+foreach line [split $setup_messages \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name] || [string match "*/stage_first*" $name]} {
+    continue
+  }
+  lappend unconstrained $name
+}
+puts -nonewline $setup_messages
+if {[llength $unconstrained] > 0} {
+  error "[llength $unconstrained] endpoints or clocks fail check_setup: [lrange $unconstrained 0 9]"
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
