@@ -2,6 +2,24 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage place placed
 set block [ord::get_db_block]
+
+# NET NAMES
+# A SPEF node is written as NET:INDEX, which reads back as a pin wherever an instance
+# bears the net's name, and the net then loses part of its parasitics. Such nets are
+# renamed before anything is extracted.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that share an instance's name"
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 set_dont_use $dont_use_cells
@@ -178,6 +196,31 @@ if {[llength $above] == 0} {
 }
 lassign [lindex $above 0] lead chosen
 $gate_clock connect [$block findNet $chosen]
+
+# The builder may have given the gate a leaf buffer of its own, which now drives
+# nothing and goes.
+set net $original_net
+while {[llength [$net getBTerms]] == 0} {
+  set driver "NULL"
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+    break
+  }
+  set input [[$driver findITerm A] getNet]
+  puts "removing [$driver getName], which drove only the gate"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set net $input
+}
+estimate_parasitics -placement
+set lead [macro_lead $timing_corner]
 
 # Puts a delay cell between the gate's clock pin and the net that feeds it.
 proc add_gate_delay {master name} {
