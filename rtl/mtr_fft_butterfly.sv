@@ -67,34 +67,33 @@ module mtr_fft_butterfly #(
   endgenerate
 
   // BUTTERFLY
+  // -j b equals (b_q, -b_i), so the rotate select picks each adder's operand and
+  // direction instead of negating the input. The conjugate of the first stage
+  // likewise only turns the direction of the Q adders. Both selects act ahead of
+  // the adders, and the rounding constant of the scaling is added in the same sum,
+  // so every result has a single carry chain.
+  localparam logic signed [SUM_W-1:0] ROUND = SUM_W'(int'(SCALE));
+
   logic signed [OUT_W-1:0] head_i;
   logic signed [OUT_W-1:0] head_q;
+  logic signed [X_W-1:0]   operand_i;
+  logic signed [X_W-1:0]   operand_q;
+  logic                    sum_minus_q;     // the Q sum subtracts its operand
   logic signed [SUM_W-1:0] sum_i;
   logic signed [SUM_W-1:0] sum_q;
   logic signed [SUM_W-1:0] diff_i;
   logic signed [SUM_W-1:0] diff_q;
 
-  // -j b equals (b_q, -b_i), so the rotate select picks each adder's operand
-  // and direction instead of negating the input. The conjugate of the first
-  // stage likewise only turns the direction of the Q adders, which keeps the
-  // direction select off the adder inputs.
-  logic negate_q;
+  assign operand_i = rotate ? x_q : x_i;
+  assign operand_q = rotate ? x_i : X_W'(in_q);
+  assign sum_minus_q = rotate || (CONJ && conj);
 
-  assign negate_q = CONJ && conj;
-
-  always_comb begin
-    if (rotate) begin
-      sum_i = SUM_W'(head_i) + SUM_W'(x_q);
-      diff_i = SUM_W'(head_i) - SUM_W'(x_q);
-      sum_q = SUM_W'(head_q) - SUM_W'(x_i);
-      diff_q = SUM_W'(head_q) + SUM_W'(x_i);
-    end else begin
-      sum_i = SUM_W'(head_i) + SUM_W'(x_i);
-      diff_i = SUM_W'(head_i) - SUM_W'(x_i);
-      sum_q = negate_q ? SUM_W'(head_q) - SUM_W'(in_q) : SUM_W'(head_q) + SUM_W'(in_q);
-      diff_q = negate_q ? SUM_W'(head_q) + SUM_W'(in_q) : SUM_W'(head_q) - SUM_W'(in_q);
-    end
-  end
+  assign sum_i = SUM_W'(head_i) + SUM_W'(operand_i) + ROUND;
+  assign diff_i = SUM_W'(head_i) - SUM_W'(operand_i) + ROUND;
+  assign sum_q = sum_minus_q ? SUM_W'(head_q) - SUM_W'(operand_q) + ROUND
+                             : SUM_W'(head_q) + SUM_W'(operand_q) + ROUND;
+  assign diff_q = sum_minus_q ? SUM_W'(head_q) + SUM_W'(operand_q) + ROUND
+                              : SUM_W'(head_q) - SUM_W'(operand_q) + ROUND;
 
   logic signed [OUT_W-1:0] sum_out_i;
   logic signed [OUT_W-1:0] sum_out_q;
@@ -103,10 +102,10 @@ module mtr_fft_butterfly #(
 
   generate
     if (SCALE) begin : g_scale
-      assign sum_out_i = OUT_W'((sum_i + SUM_W'(1)) >>> 1);
-      assign sum_out_q = OUT_W'((sum_q + SUM_W'(1)) >>> 1);
-      assign diff_out_i = OUT_W'((diff_i + SUM_W'(1)) >>> 1);
-      assign diff_out_q = OUT_W'((diff_q + SUM_W'(1)) >>> 1);
+      assign sum_out_i = OUT_W'(sum_i >>> 1);
+      assign sum_out_q = OUT_W'(sum_q >>> 1);
+      assign diff_out_i = OUT_W'(diff_i >>> 1);
+      assign diff_out_q = OUT_W'(diff_q >>> 1);
     end else begin : g_full
       assign sum_out_i = sum_i;
       assign sum_out_q = sum_q;

@@ -50,26 +50,28 @@ module mtr_fft_last #(
   end
 
   // BUTTERFLY
+  // The rotate select picks each adder's operand and direction ahead of the adders,
+  // and the rounding constant of the scaling goes into the same sum.
+  localparam logic signed [SUM_W-1:0] ROUND = SUM_W'(int'(PAIR));
+
   logic signed [RES_W-1:0] head_i;
   logic signed [RES_W-1:0] head_q;
+  logic signed [IN_W-1:0]  operand_i;
+  logic signed [IN_W-1:0]  operand_q;
   logic signed [SUM_W-1:0] sum_i;
   logic signed [SUM_W-1:0] sum_q;
   logic signed [SUM_W-1:0] diff_i;
   logic signed [SUM_W-1:0] diff_q;
 
-  always_comb begin
-    if (rotate) begin
-      sum_i = SUM_W'(head_i) + SUM_W'(in_q);
-      diff_i = SUM_W'(head_i) - SUM_W'(in_q);
-      sum_q = SUM_W'(head_q) - SUM_W'(in_i);
-      diff_q = SUM_W'(head_q) + SUM_W'(in_i);
-    end else begin
-      sum_i = SUM_W'(head_i) + SUM_W'(in_i);
-      diff_i = SUM_W'(head_i) - SUM_W'(in_i);
-      sum_q = SUM_W'(head_q) + SUM_W'(in_q);
-      diff_q = SUM_W'(head_q) - SUM_W'(in_q);
-    end
-  end
+  assign operand_i = rotate ? in_q : in_i;
+  assign operand_q = rotate ? in_i : in_q;
+
+  assign sum_i = SUM_W'(head_i) + SUM_W'(operand_i) + ROUND;
+  assign diff_i = SUM_W'(head_i) - SUM_W'(operand_i) + ROUND;
+  assign sum_q = rotate ? SUM_W'(head_q) - SUM_W'(operand_q) + ROUND
+                        : SUM_W'(head_q) + SUM_W'(operand_q) + ROUND;
+  assign diff_q = rotate ? SUM_W'(head_q) + SUM_W'(operand_q) + ROUND
+                         : SUM_W'(head_q) - SUM_W'(operand_q) + ROUND;
 
   logic signed [RES_W-1:0] sum_out_i;
   logic signed [RES_W-1:0] sum_out_q;
@@ -78,10 +80,10 @@ module mtr_fft_last #(
 
   generate
     if (PAIR) begin : g_scale
-      assign sum_out_i = RES_W'((sum_i + SUM_W'(1)) >>> 1);
-      assign sum_out_q = RES_W'((sum_q + SUM_W'(1)) >>> 1);
-      assign diff_out_i = RES_W'((diff_i + SUM_W'(1)) >>> 1);
-      assign diff_out_q = RES_W'((diff_q + SUM_W'(1)) >>> 1);
+      assign sum_out_i = RES_W'(sum_i >>> 1);
+      assign sum_out_q = RES_W'(sum_q >>> 1);
+      assign diff_out_i = RES_W'(diff_i >>> 1);
+      assign diff_out_q = RES_W'(diff_q >>> 1);
     end else begin : g_full
       assign sum_out_i = sum_i;
       assign sum_out_q = sum_q;
@@ -97,18 +99,36 @@ module mtr_fft_last #(
 
   // CONJUGATE AND SATURATE
   // The inverse conjugates the exact result and saturates afterwards, so
-  // -(-16384) never has to fit in 15 bits.
+  // -(-16384) never has to fit in 15 bits. The negated sum is formed beside the
+  // sum rather than after it: -((v + 1) >>> 1) equals (-v) >>> 1 with v the sum
+  // before rounding, which keeps one carry chain on the Q output.
+  localparam int NEG_W = SUM_W + 1;
+
+  logic signed [NEG_W-1:0] negated_full_q;
+  logic signed [RES_W:0]   negated_sum_q;
+  logic signed [RES_W:0]   negated_head_q;
   logic signed [RES_W-1:0] result_i;
-  logic signed [RES_W-1:0] result_q;
   logic signed [RES_W:0]   conj_q;
   logic                    high_i;
   logic                    low_i;
   logic                    high_q;
   logic                    low_q;
 
-  assign result_i = second ? sum_out_i : head_i;
-  assign result_q = second ? sum_out_q : head_q;
-  assign conj_q = conj ? -(RES_W+1)'(result_q) : (RES_W+1)'(result_q);
+  assign negated_full_q = rotate ? NEG_W'(operand_q) - NEG_W'(head_q)
+                                 : -NEG_W'(head_q) - NEG_W'(operand_q);
+  assign negated_sum_q = (RES_W+1)'(negated_full_q >>> int'(PAIR));
+  assign negated_head_q = -(RES_W+1)'(head_q);
+
+  always_comb begin
+    if (second) begin
+      result_i = sum_out_i;
+      conj_q = conj ? negated_sum_q : (RES_W+1)'(sum_out_q);
+    end else begin
+      result_i = head_i;
+      conj_q = conj ? negated_head_q : (RES_W+1)'(head_q);
+    end
+  end
+
   assign high_i = result_i > RES_W'(16383);
   assign low_i = result_i < -RES_W'(16384);
   assign high_q = conj_q > (RES_W+1)'(16383);

@@ -42,11 +42,13 @@ module mtr_fft_twiddle #(
   logic [LOG2Q+1:0] multiple;
   logic [5:0]       index;
 
-  assign offset = pos[LOG2Q-1:0];
-  assign quarter = pos[LOG2L-1:LOG2Q];
+  // The first sample of a frame always takes W(0), so the index is formed from the
+  // count alone and in_first only clears it at the end.
+  assign offset = count[LOG2Q-1:0];
+  assign quarter = count[LOG2L-1:LOG2Q];
   assign multiple = (quarter[1] ? (LOG2Q+2)'(offset) : '0)
                  + (quarter[0] ? (LOG2Q+2)'({offset, 1'b0}) : '0);
-  assign index = 6'(multiple) << (6 - LOG2L);
+  assign index = in_first ? '0 : 6'(multiple) << (6 - LOG2L);
 
   // QUARTER-WAVE TABLE
   // 16384 cos(2 pi angle / 64), rounded
@@ -132,9 +134,9 @@ module mtr_fft_twiddle #(
   end
 
   // STAGE 2: PARTIAL PRODUCTS
-  // Each constant is split into an upper and a lower byte, so a stage holds
-  // multipliers of eight bits only.
-  localparam int PART_W = WIDTH + 10;
+  // Each constant is split into an upper and a lower byte, and the six products are
+  // registered on their own, so this stage holds multipliers of eight bits only.
+  localparam int PART_W = WIDTH + 9;
 
   logic signed [PART_W-1:0] wide_i;
   logic signed [PART_W-1:0] wide_q;
@@ -145,12 +147,12 @@ module mtr_fft_twiddle #(
   logic signed [PART_W-1:0] d_low;
   logic signed [PART_W-1:0] e_high;
   logic signed [PART_W-1:0] e_low;
-  logic signed [PART_W-1:0] k1_high;
+  logic signed [PART_W-1:0] k1_high;       // C (ar + ai)
   logic signed [PART_W-1:0] k1_low;
-  logic signed [PART_W-1:0] real_high;
-  logic signed [PART_W-1:0] real_low;
-  logic signed [PART_W-1:0] imag_high;
-  logic signed [PART_W-1:0] imag_low;
+  logic signed [PART_W-1:0] k2_high;       // ai (C - S)
+  logic signed [PART_W-1:0] k2_low;
+  logic signed [PART_W-1:0] k3_high;       // ar (C + S)
+  logic signed [PART_W-1:0] k3_low;
 
   assign wide_i = PART_W'(a_i);
   assign wide_q = PART_W'(a_q);
@@ -161,14 +163,14 @@ module mtr_fft_twiddle #(
   assign d_low = PART_W'(d_reg[7:0]);
   assign e_high = PART_W'(e_reg[14:8]);
   assign e_low = PART_W'(e_reg[7:0]);
-  assign k1_high = wide_sum * c_high;
-  assign k1_low = wide_sum * c_low;
 
   always_ff @(posedge clk) begin
-    real_high <= k1_high - wide_q * d_high;
-    real_low <= k1_low - wide_q * d_low;
-    imag_high <= k1_high - wide_i * e_high;
-    imag_low <= k1_low - wide_i * e_low;
+    k1_high <= wide_sum * c_high;
+    k1_low <= wide_sum * c_low;
+    k2_high <= wide_q * d_high;
+    k2_low <= wide_q * d_low;
+    k3_high <= wide_i * e_high;
+    k3_low <= wide_i * e_low;
   end
 
   // STAGE 3: SUM AND ROUND
@@ -177,8 +179,10 @@ module mtr_fft_twiddle #(
   logic signed [FULL_W-1:0] real_full;
   logic signed [FULL_W-1:0] imag_full;
 
-  assign real_full = (FULL_W'(real_high) <<< 8) + FULL_W'(real_low) + FULL_W'(8192);
-  assign imag_full = (FULL_W'(imag_high) <<< 8) + FULL_W'(imag_low) + FULL_W'(8192);
+  assign real_full = (FULL_W'(k1_high) <<< 8) - (FULL_W'(k2_high) <<< 8)
+                   + FULL_W'(k1_low) - FULL_W'(k2_low) + FULL_W'(8192);
+  assign imag_full = (FULL_W'(k1_high) <<< 8) - (FULL_W'(k3_high) <<< 8)
+                   + FULL_W'(k1_low) - FULL_W'(k3_low) + FULL_W'(8192);
 
   always_ff @(posedge clk) begin
     out_i <= WIDTH'(real_full >>> 14);
