@@ -44,34 +44,38 @@ module mtr_cordic (
   state_t             state;
   logic signed [35:0] x;
   logic signed [35:0] y;
-  logic [3:0]         shift;
-  logic [3:0]         step;
+  logic [3:0]         step;                // shift of the normalisation, then the iteration
+  logic [15:0]        step_angle;          // arctan of step, ready with it
   logic [15:0]        z;
 
   // NORMALISATION
-  // bitlen(max(|x|, |y|)) equals bitlen(|x| | |y|), so no comparison is needed.
-  // The two negations also serve the half-turn.
-  logic signed [35:0] minus_x;
-  logic signed [35:0] minus_y;
-  logic [35:0]        magnitude;
-  logic [3:0]         excess;
+  // bitlen(max(|x|, |y|)) > b exactly when |x| or |y| reaches 2^b. For a negative value
+  // that holds unless the bits from b up are all ones and some bit below b is set, so
+  // the test needs no negation.
+  function automatic logic reaches(input logic signed [35:0] value, input int bit_index);
+    logic [35:0] upper;
+    upper = ~((36'd1 << bit_index) - 36'd1);
+    if (value[35]) begin
+      return ((value & upper) != upper) || ((value & ~upper) == '0);
+    end
+    return (value & upper) != '0;
+  endfunction
 
-  assign minus_x = -x;
-  assign minus_y = -y;
-  assign magnitude = (x[35] ? minus_x : x) | (y[35] ? minus_y : y);
+  logic [3:0] excess;
 
   always_comb begin
     excess = '0;
     for (int bit_index = 22; bit_index < 36; bit_index++) begin
-      if (magnitude[bit_index]) begin
+      if (reaches(x, bit_index) || reaches(y, bit_index)) begin
         excess = 4'(bit_index - 21);
       end
     end
   end
 
   // ITERATION
-  // One shifter per axis serves the normalisation and the iterations.
-  logic [3:0]               amount;
+  // One shifter per axis serves the normalisation and the iterations, both by step.
+  logic signed [35:0]       minus_x;
+  logic signed [35:0]       minus_y;
   logic signed [35:0]       x_shifted;
   logic signed [35:0]       y_shifted;
   logic signed [ITER_W-1:0] x_now;
@@ -80,22 +84,23 @@ module mtr_cordic (
   logic signed [ITER_W-1:0] y_step;
   logic [15:0]              z_next;
 
-  assign amount = (state == SHIFT) ? shift : step;
-  assign x_shifted = x >>> amount;
-  assign y_shifted = y >>> amount;
+  assign minus_x = -x;
+  assign minus_y = -y;
+  assign x_shifted = x >>> step;
+  assign y_shifted = y >>> step;
   assign x_now = ITER_W'(x);
   assign y_now = ITER_W'(y);
   assign x_step = ITER_W'(x_shifted);
   assign y_step = ITER_W'(y_shifted);
-  assign z_next = y[35] ? z - arctan(step) : z + arctan(step);
+  assign z_next = y[35] ? z - step_angle : z + step_angle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       x <= '0;
       y <= '0;
-      shift <= '0;
       step <= '0;
+      step_angle <= '0;
       z <= '0;
       done <= 1'b0;
       angle <= '0;
@@ -108,7 +113,7 @@ module mtr_cordic (
       end else begin
         case (state)
           MAGNITUDE: begin
-            shift <= excess;
+            step <= excess;
             state <= SHIFT;
           end
           SHIFT: begin
@@ -125,6 +130,7 @@ module mtr_cordic (
               z <= '0;
             end
             step <= '0;
+            step_angle <= arctan(4'd0);
             state <= ROTATE;
           end
           ROTATE: begin
@@ -137,6 +143,7 @@ module mtr_cordic (
             end
             z <= z_next;
             step <= step + 1'b1;
+            step_angle <= arctan(step + 1'b1);
             if (step == 4'd15) begin
               angle <= z_next;
               done <= 1'b1;
