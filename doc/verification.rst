@@ -26,7 +26,11 @@ Bench parts
 - The macro model gives one-cycle reads, the bit mask and write-through, selects the BIST
   port with A_BIST_EN, and holds A_DOUT between reads. It raises ``$error`` on any access
   (A_MEN or A_BIST_MEN high) at the last clock edge with the old A_BIST_EN level, the first
-  edge with the new level, or the edge after it, from its third clock edge on.
+  edge with the new level, or the edge after it, from its third clock edge on. It also
+  raises ``$error`` on a functional access other than a whole-word write while fetch fills
+  its bank. A fill runs from the whole-word write to address 0 up to the one to address 255,
+  in the order in which a chip's beats arrive. A fill that rst_n cuts short starts again at
+  address 0, and A_BIST_EN ends a fill.
   ``+sram_fault=TEXT`` picks the instances whose path contains TEXT (``/`` and ``.`` match
   each other), ``+sram_fault_kind=data`` makes bit ``+sram_fault_bit`` read as 1, and
   ``mask`` keeps that mask bit enabled on every write.
@@ -43,6 +47,13 @@ Checks in every run
   target could enter fetch (its acceptance, or the end of the previous target's fill) and
   the commits requested before its first read address. That commit must have held one whole
   configuration set of the case, and the beats are compared with that set's expectations.
+- A commit of the reset values (count 0, or a COMMIT of all-zero staging registers) puts
+  every bin of the chip at byte address 0. No case maps a scene word below 4N bytes, so every
+  read beat is a DECERR and the chip holds zeros. The bench then works out the whole target
+  itself: r0 = a0 = 0, flags 0x03, chip exponent -10, best pass 2 (every pass ties at zero
+  sharpness), rate 0, output exponent 0, centroid angle 18,182 (the sum of the CORDIC step
+  angles, so n_dc = 9), zero velocity and offset, and a zero chip. A case whose scene does
+  reach those addresses fails such a report.
 - The read bursts of each target are exactly those of the plan's chip placement for its
   set, bin by bin, twice, split at 4 KB boundaries. Addresses are multiples of 8, arlen is
   at most N/2 - 1, no burst crosses 4 KB and at most four bursts are outstanding. A report
@@ -109,14 +120,18 @@ Runs
    * - resets
      - both resets from a random start state (``+verilator+rand+reset+2``); rst_n alone at 15
        delays from a register request (read, write or COMMIT) during fetch, with a descriptor
-       held across the release; rst_n alone in the passes; reg_rst_n alone at 9 delays while
-       a target runs, the host repeating the access across the release; rst_n alone in the
-       drain; both resets together at 4 delays from a write; every reset 160 ns long
+       held across the release; rst_n alone 3,500 cycles after a full-scale target's fill
+       (in pass 2), with a descriptor held across the release that then runs on the reset
+       live set; reg_rst_n alone at 9 delays while that target runs, the host repeating the
+       access across the release; rst_n alone in the drain; both resets together at 4 delays
+       from a write; every reset 160 ns long
      - outputs low in reset; the access is carried out once, before the reset if its
        acknowledge was seen and after the release if the reset came within 46.5 ns of the
        request (the earliest the clk side can see it); a repeated COMMIT after reg_rst_n
-       counts one or two; after both resets nothing was carried out; the target disturbed
-       only by reg_rst_n matches up to chip beat 500 and the last target matches
+       counts one or two; after both resets nothing was carried out; the reset-set target
+       matches the bench's own report up to chip beat 500, so its output exponent is 0 and
+       owes nothing to the peak of the pass that rst_n cut; at least one report of the
+       reset set was checked; the last target matches
      - all checks hold
    * - bist
      - bist_mode dropped 600 cycles into a test, then a whole test with a descriptor waiting
@@ -190,6 +205,14 @@ RTL, a changed copy of a case file, or a changed copy of the bench. The copies a
      - the clk side's request synchronizer resets high
    * - A_BIST_EN guard
      - A_BIST_MEN rises in the cycle after A_BIST_EN
+   * - fill ownership in the macro model
+     - the enable of u_chip_pair2's bank 0 macro held high
+   * - report of the reset set
+     - the sharpness unit's running peak keeps its value through rst_n (output exponent 3
+       reported, 0 expected)
+   * - reset values with a scene at address 0, and a reset-set report in the resets run
+     - a copy of the workload case with mem_base 0; the bench takes the held descriptor
+       after the commit instead of across the release
    * - memory test waits, abort, fail bits
      - the test starts without waiting for idle; dropping bist_mode does not abort; a fault
        on bit 48, which does not exist; no ``+sram_fault``
@@ -212,9 +235,10 @@ Not tested
   bench sees only the interval between reports.
 - The exact clk cycle in which a descriptor enters fetch is not visible, so a COMMIT in that
   same cycle is covered by the commit-count bounds, not by the rule that the older set wins.
-- A target accepted in the first cycle after rst_n uses the reset live set. The cases have no
-  all-zero set, so such targets are checked only up to their read bursts and are then reset
-  away. A case with an all-zero set would let the bench check them to the end.
+- A target on the reset live set is checked only with a zero chip. A case with an all-zero
+  set and a scene at address 0 would check that configuration on real data.
+- The macro clock gate is not judged. The plan (section Memories) does not say when the gate
+  must close, and a gate left open changes nothing at the ports or at the macro's data pins.
 - The bist_fault runs cover one data fault and one mask fault in two of the twelve macros.
   Address decoder faults and coupling faults are not injected.
 - The bench checks that det_ready rises again once fewer than four descriptors wait, with

@@ -130,4 +130,24 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     changed_before = changed;
   end
 
+  // FILL OWNERSHIP
+  // Fetch owns a chip bank while it fills it, and it only writes whole words. The beats come
+  // bin by bin, so each macro of the bank is written from address 0 up to address 255. Any
+  // other functional access between those two writes comes from an owner that the bank does
+  // not have. A fill cut by rst_n restarts at address 0, and the memory test ends it.
+  bit   filling = 1'b0;
+
+  always @(posedge A_CLK) begin : fill_owner
+    bit whole;
+    if (A_BIST_EN !== 1'b0) filling = 1'b0;
+    else if (A_MEN !== 1'b0) begin
+      whole = A_MEN === 1'b1 && A_WEN === 1'b1 && A_BM === {48{1'b1}};
+      if (filling && !whole)
+        $error("%m: access other than a whole-word write while fetch fills the bank (A_WEN %b, A_ADDR %h)",
+               A_WEN, A_ADDR);
+      if (whole && A_ADDR === 8'h00) filling = 1'b1;
+      else if (whole && A_ADDR === 8'hFF) filling = 1'b0;
+    end
+  end
+
 endmodule

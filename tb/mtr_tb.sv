@@ -628,6 +628,37 @@ module mtr_tb;
                      2 * ((beat - REPORT_BEATS) % (N / 2)) + 1);
   endfunction
 
+  // REPORT OF THE RESET SET
+  // With every live register zero, each bin of a chip starts at byte address 0. No case maps
+  // a scene word below 4N bytes, so every beat is a DECERR and the chip holds zeros. Such a
+  // target has r0 = a0 = 0, the AXI error and geometry flags, chip exponent -10, zero
+  // sharpness in every pass (pass 2 wins the tie), output exponent 0 and a zero chip. Its
+  // centroid angle is the sum of the CORDIC step angles.
+  localparam real PI = 3.14159265358979323846;
+  int          reset_reports = 0;                // reports checked against the reset set
+
+  function automatic bit reset_set_known();
+    return mem_base >= 32'(4 * N) && {1'b0, mem_base} + {mem_words[29:0], 3'b0} <= 33'h1_0000_0000;
+  endfunction
+
+  function automatic logic [63:0] reset_set_beat(input int desc, input int beat);
+    int sum;
+    logic signed [15:0] theta;
+    int centroid_bin;
+    sum = 0;
+    for (int i = 0; i < 16; i++)
+      sum += int'($floor(65536.0 * $atan(1.0 / real'(1 << i)) / (2.0 * PI) + 0.5));
+    theta = 16'(sum);
+    centroid_bin = ((int'(theta) * N + 32768) >>> 16) & (N - 1);
+    case (beat)
+      0: return {8'h03, 8'h00, 16'h0, 16'h0, desc_value[desc][47:32]};
+      1: return {32'h0, 8'(centroid_bin), 8'd2, 8'd0, 8'hF6};
+      2: return 64'h0;
+      3: return {desc_value[desc][31:16], 16'h0, 16'h0, theta};
+      default: return 64'h0;
+    endcase
+  endfunction
+
   task automatic start_report(input logic [7:0] count);
     int low, high, found;
     low = tgt_low[out_target];
@@ -649,8 +680,8 @@ module mtr_tb;
                      out_target, count, low, high));
       return;
     end
-    // count 0 is the reset live set, usable only where the case has an all-zero set
-    if (found == 0)
+    // count 0 is the reset live set, an all-zero set of the case or else the bench's own report
+    if (found == 0) begin
       for (int s = set_count - 1; s >= 0; s--) begin
         bit zero;
         zero = 1'b1;
@@ -658,7 +689,14 @@ module mtr_tb;
           if ((set_value[s][r] & field_mask(REG_STAGE + 6'(r))) != 0) zero = 1'b0;
         if (zero) commit_set[0] = s;
       end
-    if (commit_set[found] < 0 || commit_set[found] >= set_count) begin
+      if (commit_set[0] < 0) commit_set[0] = set_count;
+    end
+    if (commit_set[found] == set_count && !reset_set_known()) begin
+      fail($sformatf("target %0d: commit %0d holds the reset values, and case %s maps scene words where they read",
+                     out_target, found, case_name));
+      return;
+    end
+    if (commit_set[found] < 0 || commit_set[found] > set_count) begin
       fail($sformatf("target %0d: commit %0d did not hold a whole configuration set of the case",
                      out_target, found));
       return;
@@ -681,7 +719,10 @@ module mtr_tb;
       tgt_report_cycle[out_target] = cycle;
       start_report(data[55:48]);
     end
-    expected = expect_mem[out_set * EXPECT_WORDS + desc * TARGET_BEATS + out_beat];
+    if (out_set == set_count) begin
+      expected = reset_set_beat(desc, out_beat);
+      if (out_beat == 0) reset_reports++;
+    end else expected = expect_mem[out_set * EXPECT_WORDS + desc * TARGET_BEATS + out_beat];
     if (out_beat == 0) expected[55:48] = out_commit;
     if (data !== expected)
       fail($sformatf("target %0d (descriptor %0d, set %0d) %s: got %h, expected %h", out_target, desc,
@@ -1336,12 +1377,20 @@ module mtr_tb;
       configure(0);
     end
 
-    // rst_n alone in the passes
-    wait (fill_total >= 1);
-    clk_wait(3000);
+    // the held target of the last step goes, and a full-scale target takes its place
+    wait (ar_bursts >= 2);
     pulse_reset(160.0, 1'b1, 1'b0, -1);
     configure(0);
     det_queue.push_back(1 % desc_count);
+
+    // rst_n alone in pass 2 of that target, a descriptor held across the release. The held
+    // target runs on the reset live set, so its chip is zero and its report must show output
+    // exponent 0 whatever peak the cut pass had reached.
+    wait (fill_total >= 1);
+    clk_wait(3500);
+    pulse_reset(160.0, 1'b1, 1'b0, 0);
+    wait (ar_started);
+    configure(0);
 
     // reg_rst_n alone across each phase of an access while the target runs
     wait (fill_total >= 1);
@@ -1377,6 +1426,8 @@ module mtr_tb;
     // the last target runs to the end
     wait_reports(1);
     finish_idle();
+    if (reset_reports == 0) fail("resets: no target of the reset live set reported");
+    $display("resets: %0d reports checked against the reset live set", reset_reports);
   endtask
 
   // BIST RUNS
