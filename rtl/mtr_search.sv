@@ -562,7 +562,8 @@ module mtr_search #(
 
   // CANDIDATE RATE AND WALK
   // p = RATE_CENTRE + (u RATE_STEP >>> 4) and w = sat_16(walk_dc + WALK_GAIN u), with
-  // both products formed one bit of u a cycle, most significant first.
+  // both products formed one bit of u a cycle, most significant first. p and w are
+  // registered in the idle eighth step, ahead of cand_ready.
   logic               cand_busy;
   logic [2:0]         cand_step;
   logic [6:0]         cand_bits;
@@ -575,14 +576,10 @@ module mtr_search #(
   logic signed [23:0] walk_total;
   logic               unused_rate_sum;
 
-  assign rate_term = !cand_bits[6] ? 39'sd0 :
-                     (cand_step == 3'd0) ? -39'(signed'(current.rate_step)) : 39'(signed'(current.rate_step));
-  assign walk_term = !cand_bits[6] ? 23'sd0 :
-                     (cand_step == 3'd0) ? -23'(signed'(current.walk_gain)) : 23'(signed'(current.walk_gain));
+  // The sums start from zero, so the sign bit's step is a negation alone.
+  assign rate_term = cand_bits[6] ? 39'(signed'(current.rate_step)) : 39'sd0;
+  assign walk_term = cand_bits[6] ? 23'(signed'(current.walk_gain)) : 23'sd0;
   assign walk_total = 24'(signed'(walk_dc)) + 24'(walk_sum);
-  assign cand_rate = current.rate_centre + rate_sum[35:4];
-  assign cand_walk = (walk_total > 24'sd32767) ? 16'sh7fff :
-                     (walk_total < -24'sd32768) ? -16'sh8000 : walk_total[15:0];
   assign unused_rate_sum = ^{rate_sum[38:36], rate_sum[3:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -611,8 +608,12 @@ module mtr_search #(
     end else if (cand_busy) begin
       if (cand_step != 3'd7) begin
         cand_bits <= {cand_bits[5:0], 1'b0};
-        rate_sum <= (rate_sum <<< 1) + rate_term;
-        walk_sum <= (walk_sum <<< 1) + walk_term;
+        rate_sum <= (cand_step == 3'd0) ? -rate_term : (rate_sum <<< 1) + rate_term;
+        walk_sum <= (cand_step == 3'd0) ? -walk_term : (walk_sum <<< 1) + walk_term;
+      end else begin
+        cand_rate <= current.rate_centre + rate_sum[35:4];
+        cand_walk <= (walk_total > 24'sd32767) ? 16'sh7fff :
+                     (walk_total < -24'sd32768) ? -16'sh8000 : walk_total[15:0];
       end
     end
   end
