@@ -95,13 +95,15 @@ module mtr_interp #(
     diff_q <= 13'(b_q_1) - 13'(a_q_1);
   end
 
-  // PRODUCT, ROUNDING AND SUM
+  // PRODUCT AND ROUNDING
   logic signed [18:0] prod_i;
   logic signed [18:0] prod_q;
   logic signed [18:0] round_i;
   logic signed [18:0] round_q;
-  logic signed [11:0] out_i_3;
-  logic signed [11:0] out_q_3;
+  logic signed [11:0] a_i_3;
+  logic signed [11:0] a_q_3;
+  logic signed [11:0] step_i_3;
+  logic signed [11:0] step_q_3;
   logic               unused_round;
 
   assign prod_i = diff_i * signed'({1'b0, frac_2});
@@ -110,16 +112,18 @@ module mtr_interp #(
   assign round_q = prod_q + 19'sd32;
   assign unused_round = ^{round_i[18], round_i[5:0], round_q[18], round_q[5:0]};
 
-  // The result lies between X_a and X_b, so 12 bits hold it.
   always_ff @(posedge clk) begin
-    out_i_3 <= a_i_2 + round_i[17:6];
-    out_q_3 <= a_q_2 + round_q[17:6];
+    a_i_3 <= a_i_2;
+    a_q_3 <= a_q_2;
+    step_i_3 <= round_i[17:6];
+    step_q_3 <= round_q[17:6];
   end
 
-  // OUTPUT REGISTER
+  // SUM
+  // The result lies between X_a and X_b, so 12 bits hold it.
   always_ff @(posedge clk) begin
-    out_i <= out_i_3;
-    out_q <= out_q_3;
+    out_i <= a_i_3 + step_i_3;
+    out_q <= a_q_3 + step_q_3;
   end
 
   assign out_valid = valid[3];
