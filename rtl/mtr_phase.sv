@@ -49,7 +49,7 @@ module mtr_phase #(
 
   // TABLE INDEX
   logic [31:0] phase;
-  logic [9:0]  index [4];                    // stage 3 to 6
+  logic [9:0]  index [3];                    // stage 3 to 5
   logic        unused_phase;
 
   assign phase = phase_low + {phase_high[25:0], 6'd0};
@@ -59,7 +59,6 @@ module mtr_phase #(
     index[0] <= phase[31:22];
     index[1] <= index[0];
     index[2] <= index[1];
-    index[3] <= index[2];
   end
 
   // QUARTER-WAVE LOOKUP
@@ -67,14 +66,14 @@ module mtr_phase #(
   logic [8:0]  mirror;
   logic [10:0] wave_near;
   logic [10:0] wave_far;
-  logic [10:0] near_7;
-  logic [10:0] far_7;
-  logic [1:0]  quadrant_7;
+  logic [10:0] near_6;
+  logic [10:0] far_6;
+  logic [1:0]  quadrant_6;
 
-  assign mirror = 9'd256 - 9'(index[3][7:0]);
+  assign mirror = 9'd256 - 9'(index[2][7:0]);
 
   mtr_sine_table u_near (
-    .index (9'(index[3][7:0])),
+    .index (9'(index[2][7:0])),
     .value (wave_near)
   );
 
@@ -84,14 +83,17 @@ module mtr_phase #(
   );
 
   always_ff @(posedge clk) begin
-    near_7 <= wave_near;
-    far_7 <= wave_far;
-    quadrant_7 <= index[3][9:8];
+    near_6 <= wave_near;
+    far_6 <= wave_far;
+    quadrant_6 <= index[2][9:8];
   end
 
   // SINE AND COSINE
   // The rotation uses three products: k1 = c (I + Q), k2 = I (-s - c), k3 = Q (c - s), so
-  // I' = k1 - k3 and Q' = k1 + k2. The two table sums are formed here, ahead of the sample.
+  // I' = k1 - k3 and Q' = k1 + k2. The quadrant and the two table sums take a cycle each,
+  // ahead of the sample.
+  logic signed [11:0] sin_6;
+  logic signed [11:0] cos_6;
   logic signed [11:0] sin_7;
   logic signed [11:0] cos_7;
   logic signed [11:0] cos_8;
@@ -99,27 +101,29 @@ module mtr_phase #(
   logic signed [12:0] diff_8;                // c - s
 
   always_comb begin
-    unique case (quadrant_7)
+    unique case (quadrant_6)
       2'd0: begin
-        sin_7 = 12'(near_7);
-        cos_7 = 12'(far_7);
+        sin_6 = 12'(near_6);
+        cos_6 = 12'(far_6);
       end
       2'd1: begin
-        sin_7 = 12'(far_7);
-        cos_7 = -12'(near_7);
+        sin_6 = 12'(far_6);
+        cos_6 = -12'(near_6);
       end
       2'd2: begin
-        sin_7 = -12'(near_7);
-        cos_7 = -12'(far_7);
+        sin_6 = -12'(near_6);
+        cos_6 = -12'(far_6);
       end
       default: begin
-        sin_7 = -12'(far_7);
-        cos_7 = 12'(near_7);
+        sin_6 = -12'(far_6);
+        cos_6 = 12'(near_6);
       end
     endcase
   end
 
   always_ff @(posedge clk) begin
+    sin_7 <= sin_6;
+    cos_7 <= cos_6;
     cos_8 <= cos_7;
     sum_neg_8 <= -13'(sin_7) - 13'(cos_7);
     diff_8 <= 13'(cos_7) - 13'(sin_7);
