@@ -39,6 +39,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and the test pins hold functional mode"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]"]
+reason = "bursts start on 64-bit beats, so the byte address is a multiple of 8"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "a range bin is N/2 = 16 beats at N = 32, so a burst is at most 16 beats long"
+
+[[allow]]
+what = "unread_input"
+names = ["det_data[48]", "det_data[49]", "det_data[50]", "det_data[51]", "det_data[52]", "det_data[53]", "det_data[54]", "det_data[55]", "det_data[56]", "det_data[57]", "det_data[58]", "det_data[59]", "det_data[60]", "det_data[61]", "det_data[62]", "det_data[63]"]
+reason = "descriptor bits 63:48 are not used by the engine (interface note, section Descriptor)"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
