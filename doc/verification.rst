@@ -208,8 +208,8 @@ RTL, a changed copy of a case file, or a changed copy of the bench. The copies a
    * - fill ownership in the macro model
      - the enable of u_chip_pair2's bank 0 macro held high
    * - report of the reset set
-     - the sharpness unit's running peak keeps its value through rst_n (output exponent 3
-       reported, 0 expected)
+     - the sharpness unit's running peak keeps its value through rst_n (a non-zero output
+       exponent reported, 0 expected)
    * - reset values with a scene at address 0, and a reset-set report in the resets run
      - a copy of the workload case with mem_base 0; the bench takes the held descriptor
        after the commit instead of across the release
