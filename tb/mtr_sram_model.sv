@@ -37,7 +37,8 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
 
   // FAULT SELECT
   // +sram_fault=TEXT picks every instance whose path contains TEXT, with '/' and '.' taken
-  // as the same separator so that flattened netlist names match too.
+  // as the same separator so that flattened netlist names match too. The match may start
+  // inside a name, since flattening can prefix the first level (u_u_chip_pair2.u_ram1).
   bit          fault_data;                 // bit fault_bit reads as 1
   bit          fault_mask;                 // bit fault_bit of the mask is always enabled
   int          fault_bit = 0;
@@ -60,6 +61,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   endfunction
 
   string       fault_text;
+  string       fault_part;
   string       fault_kind;
 
   initial begin
@@ -68,7 +70,9 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     if ($value$plusargs("sram_fault=%s", fault_text)) begin
       if (!$value$plusargs("sram_fault_kind=%s", fault_kind)) fault_kind = "data";
       if (!$value$plusargs("sram_fault_bit=%d", fault_bit)) fault_bit = 0;
-      if (path_contains(plain_path($sformatf("%m")), plain_path(fault_text))) begin
+      fault_part = plain_path(fault_text);
+      fault_part = fault_part.substr(1, fault_part.len() - 1);
+      if (path_contains(plain_path($sformatf("%m")), fault_part)) begin
         if (fault_kind == "mask") fault_mask = 1'b1;
         else fault_data = 1'b1;
         $display("sram model: %s fault on bit %0d in %m", fault_kind, fault_bit);
