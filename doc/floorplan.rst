@@ -1,7 +1,7 @@
 Unurgunite-MTR floorplan
 ========================
 
-The engine is laid out flat on a core of 2,220.00 x 1,391.04 um. Two columns of six
+The engine is laid out flat on a core of 2,336.16 x 1,459.08 um. Two columns of six
 SRAMs stand on the south edge at the west and east sides, with the datapath in the centre
 between them and the port logic in a band along the north edge. The layout flow builds
 this in stages (floorplan, macros, pins, scan swap, power grid, placement), each saving
@@ -19,13 +19,13 @@ Outline
 
 The core is a whole number of sites and rows, so nothing is lost to snapping:
 
-- width: 4,625 sites of 0.48 um = 2,220.00 um
-- height: 368 rows of 3.78 um = 1,391.04 um, a ratio of 1.596 to 1
-- core area: 3,088,109 um2
+- width: 4,867 sites of 0.48 um = 2,336.16 um
+- height: 386 rows of 3.78 um = 1,459.08 um, a ratio of 1.601 to 1
+- core area: 3,408,685 um2
 
 The die adds 10.08 um (21 sites) at the west and east and 11.34 um (3 rows) at the
 south and north, so the rows and the Metal1 to Metal5 tracks start on the core edge. The
-die is 2,240.16 x 1,413.72 um.
+die is 2,356.32 x 1,481.76 um.
 
 Metal1 to Metal5 carry tracks at 0.48 um in x and 0.42 um in y, which is the cells' pin
 grid. The kit's own track file misses that grid. TopMetal1 has tracks at 2.28 um and
@@ -36,10 +36,11 @@ Utilization
 ~~~~~~~~~~~
 
 Utilization counts standard cells and macros over the core. The twelve macros of
-596.48 x 118.78 um take 850,199 um2, which is 27.5% of the core, so the 53% target leaves
-786,500 um2 for standard cells. The outline is frozen once the RTL is, and the check
-judges the target only from then on (``outline_frozen`` in the flow's settings). Until
-then it reports the figure. The figures of each run are in the run records.
+596.48 x 118.78 um take 850,199 um2, which is 24.9% of the core. The outline was frozen
+with the RTL: the frozen design places 957,091 um2 of standard cells after placement
+repair, and (957,091 + 850,199) / 0.53 = 3,409,981 um2, which the whole sites and rows
+above meet at 53.0%. The check judges the target from then on (``outline_frozen`` in the
+flow's settings). The first placement used the architecture's 2,220 x 1,391 um core. The figures of each run are in the run records.
 
 Macros
 ------
@@ -70,7 +71,7 @@ pins facing south. The two pin edges face each other across the channel.
      - 686.46
      - 885.24
    * - u_chip_pair2
-     - east, x = 1,633.60
+     - east, x = 1,749.76
      - 11.34
      - 210.12
    * - u_chip_pair3
@@ -86,8 +87,8 @@ The sizes follow from the macro and the channel:
 
 - pair: 2 x 118.78 + 80 = 317.56 um
 - column: 3 x 317.56 + 2 x 20 = 992.68 um, from y = 11.34 to 1,004.02 um
-- north band: 1,391.04 - 992.68 = 398.36 um
-- centre: 2,220.00 - 2 x 596.48 = 1,027.04 um, from x = 606.56 to 1,633.60 um
+- north band: 1,459.08 - 992.68 = 466.40 um
+- centre: 2,336.16 - 2 x 596.48 = 1,143.20 um, from x = 606.56 to 1,749.76 um
 - channel: 80 um holds 190 Metal3 tracks for the pair's 120 or so signals
 
 Keep-outs

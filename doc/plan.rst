@@ -9,6 +9,9 @@ at 133 MHz, with about 49,000 cells around twelve 256x48 single-port SRAMs. This
 specification: what the ports and registers show is in the interface note, and every rule
 that the model, the RTL and the bench share is here.
 
+The RTL was frozen at commit 895ba05. From then on an RTL change needs a reason from a
+report, a review or a failing test, and the outline below is fixed.
+
 N is the transform length and R = 2048/N the range bins of a chip. The first synthesis set
 N = 32, so R = 64 (section Units). The RTL takes N = 32 or 64 from ``mtr_pkg``.
 
@@ -425,7 +428,7 @@ register within about 3 ns of wire and buffering.
 Floorplan
 ---------
 
-The core is about 2,220 x 1,390 um (1.6 to 1), sized at RTL freeze so that standard cells
+The core is 2,336.16 x 1,459.08 um (1.6 to 1), sized at RTL freeze so that standard cells
 and macros fill 53% of it. The macros stay unrotated (R0 and MX), so their Metal4 supply pins
 run upright under Metal5 straps.
 
@@ -436,7 +439,7 @@ run upright under Metal5 straps.
   column chip pairs 2 and 3 and then output pair 1.
 - The channels open toward the centre, which holds the interpolator, phase, transform,
   sharpness and correlator, as far south as the macros allow.
-- The north band of about 390 um holds the queue, fetch and the port registers under their
+- The north band of about 466 um holds the queue, fetch and the port registers under their
   pins, the drain under the stream pins, and the register file, BIST controller and test
   control at the west.
 - Read buses pass through the channels, not over the macros, where Metal5 and TopMetal1 carry
@@ -461,9 +464,11 @@ Main sizes
 - Core area at 53%: twelve macros of 596.48 x 118.78 um are 850,199 um2. The first
   synthesis at N = 32 gave 788,400 um2 of standard cells. Scan and repair add about a quarter
   (closing notes of the sign-off tool: 11 to 13% for scan, 15 to 20% for the tree and repair),
-  so about 985,000 um2, and the core needs (850,199 + 985,000) / 0.53 = 3.46 mm2, or
-  2,350 x 1,470 um at 1.6:1. Until the outline is frozen from the placed design, the layout
-  uses the architecture's 2,220 x 1,390 um.
+  so about 985,000 um2 was expected. At RTL freeze the placed design holds 957,091 um2 of
+  standard cells after placement repair, so the core needs (850,199 + 957,091) / 0.53 =
+  3.410 mm2. At 1.6:1 that is 2,336 x 1,460 um, and whole sites and rows give
+  2,336.16 x 1,459.08 um (4,867 sites of 0.48 um, 386 rows of 3.78 um), with a die of
+  2,356.32 x 1,481.76 um.
 - Column: three pairs of 2 x 118.78 + 80 um, with 20 um between pairs, is 3 x 317.6 + 2 x 20
   = 993 um.
 - Channel: 80 um holds about 190 Metal3 tracks at 0.42 um pitch for about 120 signals of a

@@ -30,13 +30,14 @@ set timing_corner slow
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set core_sites 4625                      ;# 2,220 um
-set core_rows 368                        ;# 1,391.04 um
+# Frozen at 53%: 957,091 um2 of placed cells and 850,199 um2 of macros over 3.409 mm2.
+set core_sites 4867                      ;# 2,336.16 um
+set core_rows 386                        ;# 1,459.08 um
 set core_margin_x 10.08                  ;# 21 sites
 set core_margin_y 11.34                  ;# 3 rows, so the rows start on the core edge
 set target_utilization 53.0
 set utilization_tolerance 3.0
-set outline_frozen 0                     ;# the target binds once the outline is frozen
+set outline_frozen 1                     ;# the target binds once the outline is frozen
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
