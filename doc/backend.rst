@@ -281,9 +281,10 @@ Each run is recorded in ``runs/``.
 Open points
 -----------
 
-- The kit's DRC deck has been run on a trial GDS only. It flags Metal1 pin shapes inside
-  the SRAM layout that lie off the 5 nm grid (``metal1_pin_Offgrid``), which the kit's
-  macro carries as shipped.
+- Sign-off's drc and lvs passed on the first real GDS without the kit's extra rules and
+  density. Run directly on a trial GDS, the kit's deck flags Metal1 pin shapes inside the
+  SRAM layout that lie off the 5 nm grid (``metal1_pin_Offgrid``), as the kit ships them.
+  Sign-off takes the SRAM as a black box.
 - With one corner loaded and scan_en held low, the router reads the worst path about
   0.2 ns worse than with scan_en free or at sign-off. The timing views are written from
   such sessions and may be pessimistic by that much.

@@ -69,8 +69,12 @@ slack, clocks and electrical on the final DEF, and all ten passed::
     PASS  clocks       24 of 24 items passed, 982 s
     figures: ... setup_slack_ns=0.69608 hold_slack_ns=0.049342
 
-Its other figures: clock latency 2.021 ns, clock skew 0.288 ns, port skew 0.143 ns, clock
-slew 58 ps, 3,251,007 um of signal wire and 456,358 vias. The worst hold, 0.049 ns, is at
+A second run, from a copy of the sign-off configuration with ``[decks] extra_rules =
+false``, passed drc (3 of 3 items) and lvs (10 of 10) on the final GDS in 22 minutes, with
+the SRAMs as black boxes. The kit's extra rules and density were not checked.
+
+The timing run's other figures: clock latency 2.021 ns, clock skew 0.288 ns, port skew
+0.143 ns, clock slew 58 ps, 3,251,007 um of signal wire and 456,358 vias. The worst hold, 0.049 ns, is at
 the fast corner in every mode.
 
 Clock tree
@@ -130,6 +134,16 @@ only the macro gate before the gate moved up the tree. The stage now removes tho
      - 1
      - 0
 
+Logic
+-----
+
+The structure check passed on the final netlist. The equivalence check against
+``files.synth`` failed on 74 registers of the transform, with 214 and 124 registers left
+without a partner. Synthesis had been run again on newer transform RTL after this
+placement was made, so that netlist is not the one the layout was built from. Against a
+netlist written from the placed database, with its nets renamed as the clock tree stage
+does, the final netlist passed the same check (6 of 6 items, scan_en and test_mode at 0).
+
 ECO
 ---
 
@@ -140,12 +154,12 @@ changed no cell, rerouted no net and passed its checks.
 Not done or not checked
 -----------------------
 
-- drc and lvs were not part of this record. The kit's deck was run, without its extra rules
-  and density, only on a trial GDS of the front flow's stand-in netlist. It found nothing
-  but 9,216 markers of metal1_pin_Offgrid inside the twelve SRAMs, whose own layout holds
-  513 Metal1 pin shapes off the 5 nm grid.
-- The sign-off checks power, ir, sdc, constrained, exceptions and all function and logic
-  checks were not run here.
+- The kit's extra DRC rules and the density rules were not run. The kit's own deck, run
+  directly on a trial GDS of the front flow's stand-in netlist, found 9,216 markers of
+  metal1_pin_Offgrid inside the twelve SRAMs, whose own layout holds 513 Metal1 pin
+  shapes off the 5 nm grid. Sign-off takes the SRAM as a black box and did not count them.
+- The sign-off checks power, ir, sdc, constrained, exceptions, the function checks and the
+  logic checks other than structure and equivalence were not run here.
 - The hand-off views were written but not read back by a parent design. In a session with
   one corner loaded and scan_en held low, the router reads the transform's worst path at
   +0.47 ns, against +0.75 ns with scan_en free and +0.696 ns at sign-off. The cause was not

@@ -4,5 +4,5 @@ synth_first_n32,489fd72,synthesis,-1.122,-144.73,,,,1637299,49100,"N = 32 from a
 place_first,2e17a8e,place,0.635,0.000,-0.293,30,,1796949,53962,"N = 32; flow scripts of 886e62f; slow corner, scan_en held low, 5% derates and uncertainty from the SDC; hold at the fast corner with ideal clocks; overflow from a trial global route (edges over the adjusted capacity); not routed, so no DRC; area with the twelve macros (850,199 um2); utilization 58.2%"
 route_first_cts,4f89569,cts,0.814,0.000,0.050,,,1832827,57706,"placement of place_first (2e17a8e); slow and fast corners together, estimated wires; hold at the fast corner with 0.15 ns of uncertainty at the macro clock pins; macro lead 0.798 ns slow, 0.336 fast; area with the twelve macros"
 route_first_route,4f89569,route,0.750,0.000,0.051,0,0,1834946,58003,"router's extraction; overflow 0 against the real capacity; router violations 0, antennas 0; macro lead 0.745 ns slow, 0.313 fast; area with the twelve macros"
-route_first_final,4f89569,final,0.696,0.000,0.049,0,0,1834946,58003,"sign-off figures, worst over func, shift and bist at three corners; placement, macros, grid, routing, antenna, parasitics, corners, slack, clocks and electrical passed; drc and lvs not run; 109,666 fill cells; area with the twelve macros"
+route_first_final,4f89569,final,0.696,0.000,0.049,0,0,1834946,58003,"sign-off figures, worst over func, shift and bist at three corners; placement, macros, grid, routing, antenna, parasitics, corners, slack, clocks, electrical and structure passed; drc and lvs passed without the extra rules and density; 109,666 fill cells; area with the twelve macros"
 route_first_eco,4f89569,eco,0.696,0.000,0.049,,0,1834946,58003,"sign-off SPEF read for slow and fast; nothing missed, so no cell changed and no net rerouted"
