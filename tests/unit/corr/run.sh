@@ -3,19 +3,24 @@ set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)
 here=$root/tests/unit/corr
-out=${UNIT_BUILD:-$root/build/unit_fft}/corr
+out=${UNIT_BUILD:-$root/build/unit}/corr
 threads=${UNIT_THREADS:-2}
 cordic_sources=(rtl/mtr_pkg.sv rtl/mtr_cordic.sv tests/unit/corr/mtr_cordic_tb.sv)
 corr_sources=(rtl/mtr_pkg.sv rtl/mtr_cordic.sv rtl/mtr_corr.sv tests/unit/corr/mtr_corr_tb.sv)
 passed=0
 failed=0
 
-for tool in python3 poppy verilator; do
+for tool in python3 verilator; do
   if ! command -v "$tool" > /dev/null; then
     echo "corr: $tool is missing, so the benches cannot run"
     exit 1
   fi
 done
+if ! "$root/tools/simulate" --version > /dev/null; then
+  echo "corr: the simulator is missing, so the benches cannot run"
+  exit 1
+fi
+simulate=("$root/tools/simulate" --threads=1 --build="$out/simulator")
 mkdir -p "$out"
 cd "$root"
 
@@ -60,7 +65,7 @@ verilate() {
 vectors=$out/n6
 python3 "$here/gen_corr.py" --log2n 6 --out "$vectors"
 result=fail
-cordic_bench poppy_cordic "$vectors" poppy sim --threads 1 --top mtr_cordic_tb "${cordic_sources[@]}" \
+cordic_bench simulator_cordic "$vectors" "${simulate[@]}" --top=mtr_cordic_tb "${cordic_sources[@]}" \
   && result=pass
 record "simulator CORDIC" pass "$result"
 result=fail
@@ -72,7 +77,7 @@ for log2n in 6 5; do
   vectors=$out/n$log2n
   [ "$log2n" = 6 ] || python3 "$here/gen_corr.py" --log2n "$log2n" --out "$vectors"
   result=fail
-  corr_bench poppy_corr "$vectors" poppy sim --threads 1 --top mtr_corr_tb -G LOG2N="$log2n" \
+  corr_bench simulator_corr "$vectors" "${simulate[@]}" --top=mtr_corr_tb --param=LOG2N="$log2n" \
     "${corr_sources[@]}" && result=pass
   record "simulator correlator N=$((1 << log2n))" pass "$result"
   result=fail
@@ -87,18 +92,18 @@ for corrupt in angle offset; do
   python3 "$here/gen_corr.py" --log2n 6 --out "$vectors" --corrupt "$corrupt" > /dev/null
 done
 result=fail
-cordic_bench poppy_cordic "$out/broken_angle" poppy sim --threads 1 --top mtr_cordic_tb "${cordic_sources[@]}" \
+cordic_bench simulator_cordic "$out/broken_angle" "${simulate[@]}" --top=mtr_cordic_tb "${cordic_sources[@]}" \
   && result=pass
 record "simulator catches a broken CORDIC angle" fail "$result"
 result=fail
-corr_bench poppy_corr "$out/broken_offset" poppy sim --threads 1 --top mtr_corr_tb -G LOG2N=6 \
+corr_bench simulator_corr "$out/broken_offset" "${simulate[@]}" --top=mtr_corr_tb --param=LOG2N=6 \
   "${corr_sources[@]}" && result=pass
 record "simulator catches a broken azimuth offset" fail "$result"
 result=fail
 corr_bench verilator_corr "$out/broken_offset" "$out/verilator_corr6/Vmtr_corr_tb" && result=pass
 record "verilator catches a broken azimuth offset" fail "$result"
 result=fail
-corr_bench poppy_late "$out/n6" poppy sim --threads 1 --top mtr_corr_tb -G LATENCY=38 "${corr_sources[@]}" \
+corr_bench simulator_late "$out/n6" "${simulate[@]}" --top=mtr_corr_tb --param=LATENCY=38 "${corr_sources[@]}" \
   && result=pass
 record "simulator catches a wrong result latency" fail "$result"
 

@@ -3,19 +3,24 @@ set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)
 here=$root/tests/unit/fft
-out=${UNIT_BUILD:-$root/build/unit_fft}/fft
+out=${UNIT_BUILD:-$root/build/unit}/fft
 threads=${UNIT_THREADS:-2}
 sources=(rtl/mtr_pkg.sv rtl/mtr_fft_butterfly.sv rtl/mtr_fft_twiddle.sv rtl/mtr_fft_last.sv
          rtl/mtr_fft.sv tests/unit/fft/mtr_fft_tb.sv)
 passed=0
 failed=0
 
-for tool in python3 poppy verilator; do
+for tool in python3 verilator; do
   if ! command -v "$tool" > /dev/null; then
     echo "fft: $tool is missing, so the benches cannot run"
     exit 1
   fi
 done
+if ! "$root/tools/simulate" --version > /dev/null; then
+  echo "fft: the simulator is missing, so the benches cannot run"
+  exit 1
+fi
+simulate=("$root/tools/simulate" --threads=1 --build="$out/simulator" --top=mtr_fft_tb)
 mkdir -p "$out"
 cd "$root"
 
@@ -57,7 +62,7 @@ for log2n in 6 5; do
   python3 "$here/gen_fft.py" --log2n "$log2n" --out "$vectors"
 
   result=fail
-  bench poppy "$vectors" poppy sim --threads 1 --top mtr_fft_tb -G LOG2N="$log2n" "${sources[@]}" \
+  bench simulator "$vectors" "${simulate[@]}" --param=LOG2N="$log2n" "${sources[@]}" \
     && result=pass
   record "simulator N=$((1 << log2n))" pass "$result"
 
@@ -76,7 +81,7 @@ for corrupt in word latency tag; do
   vectors=$out/broken_$corrupt
   python3 "$here/gen_fft.py" --log2n 6 --out "$vectors" --corrupt "$corrupt" > /dev/null
   result=fail
-  bench poppy "$vectors" poppy sim --threads 1 --top mtr_fft_tb -G LOG2N=6 "${sources[@]}" && result=pass
+  bench simulator "$vectors" "${simulate[@]}" --param=LOG2N=6 "${sources[@]}" && result=pass
   record "simulator catches a broken $corrupt" fail "$result"
 done
 result=fail
@@ -89,8 +94,8 @@ for corrupt in gap:no_gap first:frame_shape; do
   vectors=$out/broken_${corrupt%%:*}
   python3 "$here/gen_fft.py" --log2n 6 --out "$vectors" --corrupt "${corrupt%%:*}" > /dev/null
   result=silent
-  if ! bench poppy "$vectors" poppy sim --threads 1 --top mtr_fft_tb -G LOG2N=6 "${sources[@]}" \
-     && grep -q "${corrupt#*:}" "$vectors/poppy.log"; then
+  if ! bench simulator "$vectors" "${simulate[@]}" --param=LOG2N=6 "${sources[@]}" \
+     && grep -q "${corrupt#*:}" "$vectors/simulator.log"; then
     result=reported
   fi
   record "simulator assertion reports a broken ${corrupt%%:*}" reported "$result"

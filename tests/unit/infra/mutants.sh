@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 ROOT=$PWD
-W=$ROOT/build/unit_infra/mutants
+W=${UNIT_BUILD:-$ROOT/build/unit}/infra/mutants
 rm -rf "$W"; mkdir -p "$W"
 
 # name @@ bench group @@ file @@ text @@ replacement

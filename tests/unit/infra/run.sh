@@ -1,23 +1,24 @@
 #!/usr/bin/env bash
 # Unit benches of the infrastructure RTL (memory pair, MBIST, register port,
-# test control). Builds in build/unit_infra with Verilator (the simulator of
-# sign-off), runs each bench with a few seeds, and runs the pair bench once more
-# in poppy with the kit's own clock gate model. Exits non-zero on any failure.
+# test control). Builds in build/unit/infra with Verilator (the simulator of
+# sign-off), runs each bench with a few seeds, and runs the pair and MBIST benches
+# once more in the simulator with the kit's own clock gate model. Exits non-zero
+# on any failure.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 ROOT=$PWD
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 T=tests/unit/infra
-# RTL_DIR (default rtl) and B (build folder) may be set by mutants.sh; ONLY=pair|mbist|regs|poppy
+# RTL_DIR (default rtl) and B (build folder) may be set by mutants.sh; ONLY=pair|mbist|regs|simulator
 # runs one group (regs includes test control).
 R=${RTL_DIR:-rtl}
-B=${B:-$ROOT/build/unit_infra}
+B=${B:-${UNIT_BUILD:-$ROOT/build/unit}/infra}
 ONLY=${ONLY:-all}
 mkdir -p "$B"
 RTL="$R/mtr_pkg.sv $R/mtr_sync.sv $R/mtr_reset_sync.sv $R/mtr_clock_gate.sv $R/mtr_sram.sv
      $R/mtr_mem_pair.sv $R/mtr_mbist.sv $R/mtr_regs.sv $R/mtr_test_ctrl.sv"
-KIT_SRAM="+define+FUNCTIONAL $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+KIT_SRAM="$SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 VFLAGS="--binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-assign unique --x-initial unique"
 SEEDS=${SEEDS:-"1 2 3"}
 
@@ -52,13 +53,13 @@ want() { [ "$ONLY" = all ] || [ "$ONLY" = "$1" ]; }
 
 # 1. Memory pair against the kit model, gated clock from mtr_test_ctrl
 if ! want pair; then :
-elif build pair tb_pair $RTL $KIT_SRAM $T/models/sg13g2_slgcp_1.sv $T/tb_pair.sv; then
+elif build pair tb_pair $RTL +define+FUNCTIONAL $KIT_SRAM $T/models/sg13g2_slgcp_1.sv $T/tb_pair.sv; then
   run_seeds pair
 else result "pair build" 1; fi
 
 # 2. MBIST: good run on the kit model; faults on the bench-side fault model
 if ! want mbist; then :
-elif build mbist_kit tb_mbist $RTL $KIT_SRAM $T/models/sg13g2_slgcp_1.sv $T/tb_mbist.sv; then
+elif build mbist_kit tb_mbist $RTL +define+FUNCTIONAL $KIT_SRAM $T/models/sg13g2_slgcp_1.sv $T/tb_mbist.sv; then
   run_seeds mbist_kit +good_only
 else result "mbist_kit build" 1; fi
 if ! want mbist; then :
@@ -79,18 +80,21 @@ elif build test_ctrl tb_test_ctrl $RTL $T/models/sg13g2_slgcp_1.sv $T/tb_test_ct
   SEEDS=1 run_seeds test_ctrl
 else result "test_ctrl build" 1; fi
 
-# 5. The pair bench in poppy with the kit's clock gate and SRAM models
-if want poppy && command -v poppy >/dev/null; then
-  poppy sim --threads 2 --top tb_pair --seed 7 $RTL $KIT_SRAM -v $CELLS/sg13g2_stdcell.v -v $CELLS/sg13g2_udp.v \
-    $T/tb_pair.sv >"$B/pair_poppy.log" 2>&1
+# 5. The pair and MBIST benches in the simulator with the kit's clock gate and SRAM models
+SIMULATE="tools/simulate --threads=2 --build=$B/simulator --library=$CELLS/sg13g2_stdcell.v --library=$CELLS/sg13g2_udp.v"
+if ! want simulator; then :
+elif ! tools/simulate --version >/dev/null; then
+  result "simulator is installed" 1
+else
+  $SIMULATE --top=tb_pair --seed=7 --define=FUNCTIONAL $RTL $KIT_SRAM $T/tb_pair.sv >"$B/pair_simulator.log" 2>&1
   st=$?
-  grep -E "PASS|FAIL" "$B/pair_poppy.log" | tail -3
-  result "pair poppy (kit clock gate model)" $st
-  poppy sim --threads 2 --top tb_mbist --seed 5 +define+FAULT_MODEL $RTL $T/models/sram_fault_model.sv \
-    -v $CELLS/sg13g2_stdcell.v -v $CELLS/sg13g2_udp.v $T/tb_mbist.sv >"$B/mbist_poppy.log" 2>&1
+  grep -E "PASS|FAIL" "$B/pair_simulator.log" | tail -3
+  result "pair simulator (kit clock gate model)" $st
+  $SIMULATE --top=tb_mbist --seed=5 --define=FAULT_MODEL $RTL $T/models/sram_fault_model.sv $T/tb_mbist.sv \
+    >"$B/mbist_simulator.log" 2>&1
   st=$?
-  grep -E "PASS|FAIL" "$B/mbist_poppy.log" | tail -3
-  result "mbist_fault poppy (kit clock gate model)" $st
+  grep -E "PASS|FAIL" "$B/mbist_simulator.log" | tail -3
+  result "mbist_fault simulator (kit clock gate model)" $st
 fi
 
 echo "infra: $passed passed, $failed failed"

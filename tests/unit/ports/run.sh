@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 ROOT=$PWD
-B=$ROOT/build/unit_ports
+B=${UNIT_BUILD:-$ROOT/build/unit}/ports
 mkdir -p "$B"
 T=$ROOT/tests/unit/ports
 R=$ROOT/rtl
@@ -12,11 +12,13 @@ GATE_MODEL=$ROOT/tests/unit/infra/models/sg13g2_slgcp_1.sv
 SEEDS=${SEEDS:-"1 2 3"}
 THREADS=2
 
-KIT_SRAM="+define+FUNCTIONAL $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+# The kit's SRAM model needs FUNCTIONAL, which every bench gets.
+KIT_SRAM="$SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 INFRA="$R/mtr_pkg.sv $R/mtr_sync.sv $R/mtr_reset_sync.sv $R/mtr_clock_gate.sv $R/mtr_sram.sv
        $R/mtr_mem_pair.sv $R/mtr_test_ctrl.sv"
 VFLAGS="--binary --timing -j $THREADS --build-jobs $THREADS -Wno-fatal -Wno-lint -Wno-style
-        -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --unroll-count 4 --x-assign unique --x-initial unique"
+        -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --unroll-count 4 --x-assign unique --x-initial unique
+        +define+FUNCTIONAL"
 
 passed=0
 failed=0
@@ -30,9 +32,8 @@ result() {  # name status
   fi
 }
 
-for tool in poppy verilator; do
-  command -v "$tool" >/dev/null || { echo "ports: $tool is not installed"; exit 1; }
-done
+command -v verilator >/dev/null || { echo "ports: verilator is not installed"; exit 1; }
+tools/simulate --version >/dev/null || { echo "ports: the simulator is not installed"; exit 1; }
 
 # name top sources... ; sources are shared by both simulators
 run_bench() {
@@ -41,9 +42,9 @@ run_bench() {
   local log
 
   for s in $SEEDS; do
-    log=$B/$name.poppy.seed$s.log
-    poppy sim --threads $THREADS --top "$top" --seed "$s" "$@" -v "$CELLS/sg13g2_stdcell.v" \
-      -v "$CELLS/sg13g2_udp.v" +seed=$s >"$log" 2>&1
+    log=$B/$name.simulator.seed$s.log
+    tools/simulate --threads=$THREADS --build="$B/simulator" --top="$top" --seed="$s" --define=FUNCTIONAL \
+      --library="$CELLS/sg13g2_stdcell.v" --library="$CELLS/sg13g2_udp.v" "$@" +seed=$s >"$log" 2>&1
     local st=$?
     grep -q ": PASS" "$log" || st=1
     grep -E ": PASS|: FAIL|ERROR" "$log" | head -3

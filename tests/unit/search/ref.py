@@ -1,7 +1,20 @@
 import math
 import os
+import re
+from pathlib import Path
 
-LOG2N = int(os.environ.get("MTR_LOG2N", "6"))    # as mtr_pkg::LOG2N
+PACKAGE = Path(__file__).resolve().parents[3] / "rtl" / "mtr_pkg.sv"
+
+
+def package_log2n():
+    match = re.search(r"localparam int LOG2N = (\d+);", PACKAGE.read_text())
+    if not match:
+        raise SystemExit(f"ref: no LOG2N in {PACKAGE.name}")
+    return int(match.group(1))
+
+
+# MTR_LOG2N stands for a package copy at the other transform size.
+LOG2N = int(os.environ["MTR_LOG2N"]) if "MTR_LOG2N" in os.environ else package_log2n()
 N = 1 << LOG2N
 R = 2048 // N
 MASK32 = (1 << 32) - 1

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-B=build/unit_search
+B=${UNIT_BUILD:-build/unit}/search
 S=tests/unit/search
 mkdir -p "$B"
 
@@ -10,11 +10,9 @@ STANDINS="$S/standin_mem_pair.sv $S/standin_fft.sv $S/standin_corr.sv"
 VFLAGS="--binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style"
 SEEDS=${SEEDS:-"1 2"}
 
-# The simulator's command comes from the make include of the tools folder.
-SIM=${SIM:-$(sed -n 's/^SIM := *//p' tools/tools.mk 2>/dev/null)}
 simulate() {  # top files-and-arguments...
   local top=$1; shift
-  $SIM sim --threads 2 --top "$top" "$@"
+  tools/simulate --threads=2 --build="$B/simulator" --top="$top" "$@"
 }
 
 passed=0
@@ -28,8 +26,13 @@ refused() {  # name status: a broken input must make the check fail
   else failed=$((failed + 1)); echo "search: FAIL $1 passed a broken input"; fi
 }
 
-[ -n "$SIM" ]
-result "simulator command from tools/tools.mk" $?
+tools/simulate --version >/dev/null
+result "simulator is installed" $?
+
+# TRANSFORM SIZE
+LOG2N=$(sed -n 's/^ *localparam int LOG2N = \([0-9]*\);.*/\1/p' rtl/mtr_pkg.sv)
+[ -n "$LOG2N" ]
+result "transform size from the package (LOG2N = ${LOG2N:-none})" $?
 
 # GENERATED TABLE AND REFERENCE
 python3 scripts/gen_sine_table.py --out "$B/mtr_sine_table.sv"
@@ -111,7 +114,7 @@ FFT="rtl/mtr_fft_butterfly.sv rtl/mtr_fft_twiddle.sv rtl/mtr_fft_last.sv rtl/mtr
 dir=$B/search_transform
 rm -rf "$dir"
 python3 $S/search_case.py make "$dir" --seed 5 --targets 2 &&
-  simulate tb_search -G REAL_FFT=1 $UNITS rtl/mtr_search.sv $FFT $STANDINS $S/tb_search.sv \
+  simulate tb_search --param=REAL_FFT=1 $UNITS rtl/mtr_search.sv $FFT $STANDINS $S/tb_search.sv \
     "+dir=$dir" +targets=2 >"$dir.log" 2>&1 &&
   python3 $S/search_case.py check "$dir" "$dir/search.log" --seed 5 --targets 2 --real-transform >"$dir.check.log" 2>&1
 st=$?
@@ -129,28 +132,30 @@ st=$?
 tail -1 "$dir.check.log" 2>/dev/null
 result "search with the team's transform against the model, Verilator" $st
 
-# N = 32
-# The same benches with the package set to the shorter transform.
-mkdir -p "$B/n32"
-sed 's/localparam int LOG2N = 6;/localparam int LOG2N = 5;/' rtl/mtr_pkg.sv >"$B/n32/mtr_pkg.sv"
-if cmp -s rtl/mtr_pkg.sv "$B/n32/mtr_pkg.sv"; then
-  result "package at N = 32" 1
+# OTHER TRANSFORM SIZE
+# The same benches with a copy of the package at the other size the RTL takes.
+other=$(( ${LOG2N:-0} == 5 ? 6 : 5 ))
+size=$((1 << other))
+mkdir -p "$B/n$size"
+sed "s/localparam int LOG2N = ${LOG2N:-0};/localparam int LOG2N = $other;/" rtl/mtr_pkg.sv >"$B/n$size/mtr_pkg.sv"
+if ! grep -q "localparam int LOG2N = $other;" "$B/n$size/mtr_pkg.sv"; then
+  result "package copy at N = $size" 1
 else
-  UNITS32="$B/n32/mtr_pkg.sv ${UNITS#rtl/mtr_pkg.sv}"
+  UNITS_OTHER="$B/n$size/mtr_pkg.sv ${UNITS#rtl/mtr_pkg.sv}"
   for unit in interp phase sharp; do
-    dir=$B/n32/$unit
-    MTR_LOG2N=5 python3 $S/gen_vectors.py $unit "$dir" --seed 3
-    sim_run "tb_$unit" "$dir" $UNITS32 $S/tb_$unit.sv
-    result "$unit at N = 32, simulator" $?
+    dir=$B/n$size/$unit
+    MTR_LOG2N=$other python3 $S/gen_vectors.py $unit "$dir" --seed 3
+    sim_run "tb_$unit" "$dir" $UNITS_OTHER $S/tb_$unit.sv
+    result "$unit at N = $size, simulator" $?
   done
-  dir=$B/n32/search
+  dir=$B/n$size/search
   rm -rf "$dir"
-  MTR_LOG2N=5 python3 $S/search_case.py make "$dir" --seed 7 --targets 2 &&
-    simulate tb_search $UNITS32 rtl/mtr_search.sv $STANDINS $S/tb_search.sv "+dir=$dir" +targets=2 >"$dir.log" 2>&1 &&
-    MTR_LOG2N=5 python3 $S/search_case.py check "$dir" "$dir/search.log" --seed 7 --targets 2 >"$dir.check.log" 2>&1
+  MTR_LOG2N=$other python3 $S/search_case.py make "$dir" --seed 7 --targets 2 &&
+    simulate tb_search $UNITS_OTHER rtl/mtr_search.sv $STANDINS $S/tb_search.sv "+dir=$dir" +targets=2 >"$dir.log" 2>&1 &&
+    MTR_LOG2N=$other python3 $S/search_case.py check "$dir" "$dir/search.log" --seed 7 --targets 2 >"$dir.check.log" 2>&1
   st=$?
   tail -1 "$dir.check.log" 2>/dev/null
-  result "search at N = 32, simulator" $st
+  result "search at N = $size, simulator" $st
 fi
 
 # BROKEN INPUTS
@@ -187,9 +192,13 @@ mutant half 's/read_half <= p2_freq\[0\];/read_half <= 1'"'"'b0;/' \
 mutant late_free 's/assign free_bank = flight\[0\].valid \&\& flight\[0\].last/assign free_bank = flight[1].valid \&\& flight[1].last/' \
   "search check with the bank freed a cycle late"
 
-# a tail limit below the real tail must trip the pass-bound assertion
-sed 's/localparam int TAIL_LIMIT = 96;/localparam int TAIL_LIMIT = 80;/' rtl/mtr_pkg.sv >"$B/mtr_pkg_short_tail.sv"
-if cmp -s rtl/mtr_pkg.sv "$B/mtr_pkg_short_tail.sv"; then
+# a tail limit a few cycles below the measured tail must trip the pass-bound assertion
+tail=$(sed -n 's/^search: longest tail \([0-9]*\) cycles.*/\1/p' "$B/search_sim.check.log" 2>/dev/null)
+limit=$(( ${tail:-0} - 4 ))
+sed "s/localparam int TAIL_LIMIT = 96;/localparam int TAIL_LIMIT = $limit;/" rtl/mtr_pkg.sv >"$B/mtr_pkg_short_tail.sv"
+if [ -z "$tail" ]; then
+  result "tail measured in the three-target run" 1
+elif cmp -s rtl/mtr_pkg.sv "$B/mtr_pkg_short_tail.sv"; then
   result "mutant of the tail limit" 1
 else
   python3 $S/search_case.py make "$B/search_short_tail" --seed 1 --targets 1
@@ -198,7 +207,8 @@ else
   st=$?
   # The bench itself finishes its report, so a failure can only come from the assertions.
   grep -q "search: 1 reports by cycle" "$B/search_short_tail.log" || st=0
-  refused "pass-bound assertion with a 80-cycle tail limit" $st
+  grep -q "mtr_search\.sv" "$B/search_short_tail.log" || st=0
+  refused "pass-bound assertion with a $limit-cycle tail limit, the tail being $tail" $st
 fi
 
 echo "search: $passed passed, $failed failed"

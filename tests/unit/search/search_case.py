@@ -289,6 +289,7 @@ def check(folder, log_path, targets, min_results, real_transform=False):
         chk.expect((free_at(e[1]) >> e[3]) & 1, f"fill write at cycle {e[1]} to bank {e[3]}, which is not free")
 
     previous_result = None
+    longest_tail = None
     for t, target in enumerate(targets[:len(results)]):
         exp = expected_model(target) if real_transform else expected(target)
         done_cycle, bank = fills[t][1], fills[t][2]
@@ -366,6 +367,16 @@ def check(folder, log_path, targets, min_results, real_transform=False):
                        f"target {t}: last pass 18 write {stores[-1][1] - ends[18]} cycles after the last read")
             chk.expect(all(o[4] in ((1 << 24) - 1, ((1 << 24) - 1) << 24) for o in stores),
                        f"target {t}: pass 18 write with a whole-word mask")
+
+        # longest tail, from the last read to the pass's last result
+        tails = [stores[-1][1] - ends[18]] if stores else []
+        if writes and corr:
+            tails.append(max(writes[-1][1], corr[0][1]) - ends[1])
+        for number in range(2, 18):
+            tails += [s[1] - ends[number] for s in sharp_results if s[2] == number
+                      and ends[number] < s[1] <= ends[number] + TAIL_LIMIT]
+        if tails:
+            longest_tail = max(longest_tail or 0, *tails)
         result = results[t]
         names = ["tag", "range_origin", "azimuth_origin", "commit_count", "chip_exponent", "axi_error",
                  "geometry_error", "input_saturated", "output_exponent", "best_pass", "centroid_bin",
@@ -392,6 +403,8 @@ def check(folder, log_path, targets, min_results, real_transform=False):
             timeline[-1] += (interval,)
         previous_result = result[1]
 
+    if longest_tail is not None:
+        print(f"search: longest tail {longest_tail} cycles after a pass's last read")
     for entry in timeline:
         print(f"search: target {entry[0]} passes 1 to 18 in {entry[2] - entry[1] + 1} cycles, "
               f"dependency gaps {entry[3]}" + (f", {entry[4]} cycles since the previous report"
