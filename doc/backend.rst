@@ -79,9 +79,10 @@ The stage gets the lead after the tree is built:
 1. It follows the gate's clock input up the tree to the port and measures, for each net
    on the way with the same polarity and fewer than eight loads, the lead that the macros
    would have with the gate hung there.
-2. The gate is hung on the nearest of these nets that gives at least 0.75 ns. A leaf
-   buffer that fed only the gate now drives nothing and is removed, with its parent if
-   that too is left without loads.
+2. The gate is hung on the nearest of these nets that gives at least 0.75 ns, or, where
+   none does, on the one with most lead inside 0.5 to 1.0 ns. A leaf buffer that fed only
+   the gate now drives nothing and is removed, with its parent if that too is left without
+   loads.
 3. Levels of the tree lie 0.1 to 0.5 ns apart, so delay cells (``sg13g2_buf_1`` or
    ``sg13g2_dlygate4sd1_1`` to ``sd3_1``) go in front of the gate's clock pin while they
    bring the lead closer to 0.75 ns.

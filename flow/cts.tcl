@@ -190,9 +190,18 @@ foreach entry [lsort -real -index 0 $measured] {
     lappend above $entry
   }
 }
+# With no level ahead of the aim, the latest level inside the accepted window serves.
+if {[llength $above] == 0} {
+  foreach entry [lsort -real -decreasing -index 0 $measured] {
+    if {[lindex $entry 0] >= $macro_early_low && [lindex $entry 0] <= $macro_early_high} {
+      lappend above $entry
+      break
+    }
+  }
+}
 if {[llength $above] == 0} {
   $gate_clock connect $original_net
-  error "no net of the tree puts the macro clock $macro_early_aim ns ahead"
+  error "no net of the tree puts the macro clock $macro_early_low to $macro_early_high ns ahead"
 }
 lassign [lindex $above 0] lead chosen
 $gate_clock connect [$block findNet $chosen]
