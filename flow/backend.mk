@@ -35,7 +35,9 @@ backend_force:
 
 # STAGES
 # As in the front of the flow, a stage's stamp holds the hash of its inputs and of the
-# previous stage's stamp, and is rewritten only when that text changes.
+# previous stage's stamp, and is rewritten only when that text changes. A stage that
+# fails its checks still writes its files for inspection, so its .odb is removed to
+# keep the next stage from taking it.
 define backend_stage
 $(FLOW_BUILD)/$(1)/inputs.sha256: $(FLOW_BUILD)/$(BACKEND_PREVIOUS_$(1))/inputs.sha256 \
     flow/$(BACKEND_SCRIPT_$(1)).tcl $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
@@ -47,7 +49,7 @@ $(FLOW_BUILD)/$(1)/$(BACKEND_OUTPUT_$(1)).odb: $(FLOW_BUILD)/$(1)/inputs.sha256 
     | $(FLOW_BUILD)/$(BACKEND_PREVIOUS_$(1))/$(BACKEND_OUTPUT_$(BACKEND_PREVIOUS_$(1))).odb
 	@test -n "$$(PNR)" || { echo "PNR is not set: the tools' make include defines it"; exit 1; }
 	set -o pipefail; $(FLOW_ENV) $$(PNR) -exit flow/$(BACKEND_SCRIPT_$(1)).tcl 2>&1 \
-	  | tee $(FLOW_BUILD)/$(1)/$(1).log
+	  | tee $(FLOW_BUILD)/$(1)/$(1).log || { rm -f $$@; exit 1; }
 
 $(FLOW_BUILD)/$(1)/$(BACKEND_OUTPUT_$(1)).def: $(FLOW_BUILD)/$(1)/$(BACKEND_OUTPUT_$(1)).odb
 
@@ -107,7 +109,7 @@ $(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/eco.tcl 
 
 $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/eco/inputs.sha256 | $(FLOW_BUILD)/final/final.odb
 	set -o pipefail; ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(FLOW_ENV) \
-	  $(PNR) -exit flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco/eco.log
+	  $(PNR) -exit flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/eco/eco.log || { rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/eco/eco.gds: $(FLOW_BUILD)/eco/eco.odb $(FLOW_BUILD)/final/gds_inputs.sha256
 	set -o pipefail; $(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/eco/eco.def $(GDS_ARGS) \
