@@ -6,3 +6,4 @@ route_first_cts,4f89569,cts,0.814,0.000,0.050,,,1832827,57706,"placement of plac
 route_first_route,4f89569,route,0.750,0.000,0.051,0,0,1834946,58003,"router's extraction; overflow 0 against the real capacity; router violations 0, antennas 0; macro lead 0.745 ns slow, 0.313 fast; area with the twelve macros"
 route_first_final,4f89569,final,0.696,0.000,0.049,0,0,1834946,58003,"sign-off figures, worst over func, shift and bist at three corners; placement, macros, grid, routing, antenna, parasitics, corners, slack, clocks, electrical and structure passed; drc and lvs passed without the extra rules and density; 109,666 fill cells; area with the twelve macros"
 route_first_eco,4f89569,eco,0.696,0.000,0.049,,0,1834946,58003,"sign-off SPEF read for slow and fast; nothing missed, so no cell changed and no net rerouted"
+signoff_first,4f89569,signoff,0.696,0.000,0.049,0,0,3166959,58003,"whole sign-off on the pre-freeze layout (2,220 x 1,391 um core); IR 0.745%; power 83.3 mW; failed structure, gatesim, equiv, rtl, record; area is the die"
