@@ -1,0 +1,53 @@
+# OWN CHECKS
+# Each reads what the flow and the sign-off run left, and builds nothing: a missing input
+# fails the check.
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_THREADS ?= 3
+CHECKS_SIMULATE := tools/simulate
+CHECKS_FINAL_NETLIST ?= $(BUILD)/$(DESIGN)/views/mtr.v
+CHECKS_SYNTH_NETLIST ?= $(BUILD)/$(DESIGN)/synth/mtr.v
+CHECKS_DEF ?= $(BUILD)/$(DESIGN)/final/final.def
+CHECKS_SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
+CHECKS_PIN_ORDER ?= $(BUILD)/$(DESIGN)/views/pin_order.csv
+
+OWN_CHECKS := check-scan-shift check-reset-x check-utilization check-clock-tree \
+  check-pin-order check-current-density check-ir-drop
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+check-scan-shift:
+	python3 checks/scan_shift.py --netlist $(CHECKS_FINAL_NETLIST) --layout $(CHECKS_DEF) \
+	  --work $(CHECKS_DIR)/scan_shift --threads $(CHECKS_THREADS)
+
+check-reset-x:
+	RESET_X_SIMULATE=$(CHECKS_SIMULATE) RESET_X_NETLIST=$(CHECKS_SYNTH_NETLIST) \
+	  RESET_X_WORK=$(CHECKS_DIR)/reset_x checks/reset_x.sh
+
+check-utilization:
+	python3 checks/utilization.py --def $(CHECKS_DEF)
+
+check-clock-tree:
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	set -o pipefail; CLOCK_DEF=$(CHECKS_DEF) CLOCK_WORK=$(CHECKS_DIR)/clock_tree \
+	  CLOCK_THREADS=$(CHECKS_THREADS) openroad -no_init -exit checks/clock_tree.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/clock_tree/clock_tree.log | grep -E '^(clk|reg_clk|macro|  |PASS|FAIL|Error|\[ERROR)'
+
+check-pin-order:
+	python3 checks/pin_order.py --def $(CHECKS_DEF) --output $(CHECKS_PIN_ORDER)
+
+check-current-density:
+	python3 checks/current_density.py --run $(CHECKS_SIGNOFF_RUN)
+
+check-ir-drop:
+	python3 checks/ir_drop.py --run $(CHECKS_SIGNOFF_RUN)
+
+# Every check runs even after a failure, so one run shows every miss.
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else echo "own-checks: FAIL $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

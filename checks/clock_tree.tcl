@@ -1,0 +1,138 @@
+source [file join [file dirname [info script]] .. flow config.tcl]
+
+set def_file [env_or CLOCK_DEF build/mtr/final/final.def]
+set sdc_file [env_or CLOCK_SDC constraints/mtr_func.sdc]
+set spef_file [env_or CLOCK_SPEF ""]
+set work_dir [env_or CLOCK_WORK build/checks/clock_tree]
+set_thread_count [env_or CLOCK_THREADS 3]
+file mkdir $work_dir
+
+set lead_low 0.5
+set lead_high 1.0
+set judged_corner slow
+
+# DESIGN
+foreach path [list $def_file $sdc_file $tech_lef $cell_lef $macro_lef] {
+  if {![file isfile $path]} {
+    puts "FAIL clock tree: missing input $path"
+    exit 1
+  }
+}
+define_corners {*}[dict keys $corner_libs]
+dict for {corner libs} $corner_libs {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $macro_lef
+read_def $def_file
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The timer takes extracted parasitics only through a SPEF, so the extraction is
+# written out and read back.
+if {$spef_file eq ""} {
+  set spef_file [file join $work_dir mtr.spef]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+}
+read_spef $spef_file
+
+# ARRIVALS
+# The mid-point of the early and late arrival, so that the SDC's derates cancel. A pin
+# behind an odd number of inverters takes the falling edge of the port.
+proc arrival {pin corner} {
+  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(\S+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late \
+        fall_early fall_late]} {
+    error "no clock arrival at [get_full_name $pin] ($corner)"
+  }
+  if {[string is double -strict $rise_early]} {
+    return [expr {($rise_early + $rise_late) / 2.0}]
+  }
+  return [expr {($fall_early + $fall_late) / 2.0}]
+}
+
+proc summary {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+# Flop clock pins of a clock, without macros and clock gates.
+proc register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master ne $::macro_master && $master ne $::clock_gate_master} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set macro_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_master"] \
+  -filter "name == A_CLK"]
+
+# MEASURE
+set lines {}
+set failures 0
+set register_mean [dict create]
+foreach clock {clk reg_clk} {
+  set pins [register_pins $clock]
+  if {[llength $pins] == 0} {
+    puts "FAIL clock tree: no registers on $clock"
+    exit 1
+  }
+  foreach corner [dict keys $corner_libs] {
+    lassign [summary [lmap pin $pins {arrival $pin $corner}]] early mean late
+    dict set register_mean $clock $corner $mean
+    lappend lines [format "%-8s %-5s %5d registers  insertion %.3f / %.3f / %.3f ns  skew %.3f ns" \
+      $clock $corner [llength $pins] $early $mean $late [expr {$late - $early}]]
+  }
+}
+
+if {[llength $macro_pins] != 12} {
+  puts "FAIL clock tree: [llength $macro_pins] macro clock pins, not 12"
+  exit 1
+}
+foreach corner [dict keys $corner_libs] {
+  set reference [dict get $register_mean clk $corner]
+  set arrivals {}
+  foreach pin $macro_pins {
+    set time [arrival $pin $corner]
+    lappend arrivals $time
+    set lead [expr {$reference - $time}]
+    if {$corner eq $judged_corner && ($lead < $lead_low || $lead > $lead_high)} {
+      incr failures
+      lappend lines [format "  %s leads by %.3f ns, outside %.1f to %.1f" \
+        [get_full_name $pin] $lead $lead_low $lead_high]
+    }
+  }
+  lassign [summary $arrivals] early mean late
+  lappend lines [format "macro    %-5s %5d A_CLK pins  insertion %.3f / %.3f / %.3f ns  skew %.3f ns" \
+    $corner [llength $macro_pins] $early $mean $late [expr {$late - $early}]]
+  lappend lines [format "macro    %-5s lead on the mean clk register %.3f to %.3f ns%s" $corner \
+    [expr {$reference - $late}] [expr {$reference - $early}] \
+    [expr {$corner eq $judged_corner ? [format " (limit %.1f to %.1f)" $lead_low $lead_high] \
+      : " (reported only)"}]]
+}
+
+# REPORT
+set handle [open [file join $work_dir clock_tree.rpt] w]
+puts $handle "insertion: earliest / mean / latest arrival"
+foreach line $lines {
+  puts $line
+  puts $handle $line
+}
+close $handle
+if {$failures > 0} {
+  puts "FAIL clock tree: $failures macro clock pins outside the lead window at $judged_corner"
+  exit 1
+}
+puts "PASS clock tree: every macro clock pin leads the clk registers by $lead_low to $lead_high ns at $judged_corner"
+exit 0

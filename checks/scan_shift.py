@@ -1,0 +1,220 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+CHAINS = 8
+REPEATERS = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
+SCAN_MASTERS = re.compile(r"^sg13g2_sdf\w*$")
+
+
+def fail(message):
+    print("FAIL scan shift: %s" % message)
+    sys.exit(1)
+
+
+def run(command, log, timeout):
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=timeout)
+    except FileNotFoundError:
+        fail("%s is not installed" % command[0])
+    except subprocess.TimeoutExpired:
+        fail("%s timed out after %d s (log %s)" % (command[0], timeout, log))
+    return result.returncode
+
+
+# CELL MODELS
+def cell_models(liberty, path, log):
+    script = "read_liberty -ignore_miss_func %s; write_verilog -noattr %s" % (liberty, path)
+    if run(["yosys", "-q", "-p", script], log, 300) != 0 or not os.path.isfile(path):
+        fail("no cell models from %s (log %s)" % (liberty, log))
+
+
+def port_directions(models):
+    directions = {}
+    module = None
+    with open(models) as handle:
+        for line in handle:
+            words = line.replace(";", " ").replace(",", " ").split()
+            if not words:
+                continue
+            if words[0] == "module":
+                module = words[1].split("(")[0]
+                directions[module] = {}
+            elif words[0] in ("input", "output") and module:
+                directions[module][words[-1]] = words[0]
+    return directions
+
+
+# NETLIST
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    body = re.search(r"\bmodule\s+mtr_top\b.*?;(.*?)\bendmodule\b", text, re.S)
+    if not body:
+        fail("no module mtr_top in %s" % path)
+    cells = {}
+    for statement in body.group(1).split(";"):
+        match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match or match.group(1) in ("input", "output", "wire", "assign"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^(){}]*?|\{[^}]*\})\s*\)",
+                                   match.group(3)):
+            pins[pin] = net.strip()
+        cells[match.group(2).strip()] = (match.group(1), pins)
+    assigns = re.findall(r"\bassign\s+(\S+)\s*=\s*(\S+?)\s*;", body.group(1))
+    return cells, assigns
+
+
+def trace_chains(cells, assigns, directions):
+    loads = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if directions.get(master, {}).get(pin) == "input":
+                loads.setdefault(net, []).append((name, pin))
+    aliases = {}
+    for left, right in assigns:
+        aliases.setdefault(right, []).append(left)
+
+    # Steps from a net through repeaters to the next scan data pins and chain outputs.
+    def next_stops(net):
+        stops = []
+        queue = [(net, 0)]
+        seen = set()
+        while queue:
+            current, inverted = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if re.match(r"^scan_out\[\d+\]$", current):
+                stops.append(("port", current, inverted))
+            queue += [(alias, inverted) for alias in aliases.get(current, [])]
+            for name, pin in loads.get(current, []):
+                master = cells[name][0]
+                if pin == "SCD" and SCAN_MASTERS.match(master):
+                    stops.append(("flop", name, inverted))
+                elif REPEATERS.match(master):
+                    flip = 1 if master.startswith("sg13g2_inv") else 0
+                    for out, net_out in cells[name][1].items():
+                        if directions[master].get(out) == "output":
+                            queue.append((net_out, inverted ^ flip))
+        return stops
+
+    chains = []
+    for chain in range(CHAINS):
+        flops = []
+        inverted = 0
+        stops = next_stops("scan_in[%d]" % chain)
+        while True:
+            if len(stops) != 1:
+                fail("chain %d forks or stops after %d flops: %s"
+                     % (chain, len(flops), [stop[1] for stop in stops][:4]))
+            kind, name, flip = stops[0]
+            inverted ^= flip
+            if kind == "port":
+                if name != "scan_out[%d]" % chain:
+                    fail("chain %d ends on %s" % (chain, name))
+                break
+            if name in flops:
+                fail("chain %d loops back to %s" % (chain, name))
+            flops.append(name)
+            stops = next_stops(cells[name][1].get("Q", ""))
+        chains.append((flops, inverted))
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shifts a pattern through every scan chain "
+                                     "of a netlist in Verilator.")
+    parser.add_argument("--netlist", default="build/mtr/views/mtr.v")
+    parser.add_argument("--layout", help="the layout the netlist must not be older than")
+    parser.add_argument("--work", default="build/checks/scan_shift")
+    parser.add_argument("--liberty", default=os.path.expandvars(
+        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"))
+    parser.add_argument("--clock-gate", default="tests/unit/infra/models/sg13g2_slgcp_1.sv")
+    parser.add_argument("--macro", default="checks/sram_blackbox.v")
+    parser.add_argument("--bench", default="checks/scan_shift_tb.sv")
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    for path in (args.netlist, args.liberty, args.clock_gate, args.macro, args.bench):
+        if not os.path.isfile(path):
+            fail("missing input %s" % path)
+    if args.layout and (not os.path.isfile(args.layout)
+                        or os.path.getmtime(args.layout) > os.path.getmtime(args.netlist)):
+        fail("%s is older than the layout %s, or the layout is missing: write the views again"
+             % (args.netlist, args.layout))
+    os.makedirs(args.work, exist_ok=True)
+    models = os.path.join(args.work, "cells.v")
+    cell_models(args.liberty, models, os.path.join(args.work, "cells.log"))
+    directions = port_directions(models)
+    # The clock gate is a latch cell, which the Liberty reader leaves out.
+    directions["sg13g2_slgcp_1"] = {"CLK": "input", "GATE": "input", "SCE": "input",
+                                    "GCLK": "output"}
+
+    # TRACE
+    cells, assigns = read_netlist(args.netlist)
+    unknown = sorted({master for master, _ in cells.values()} - set(directions)
+                     - {"RM_IHPSG13_1P_256x48_c2_bm_bist"})
+    if unknown:
+        fail("cells without a model: %s" % ", ".join(unknown))
+    chains = trace_chains(cells, assigns, directions)
+    scan_flops = {name for name, (master, _) in cells.items() if SCAN_MASTERS.match(master)}
+    stitched = [name for flops, _ in chains for name in flops]
+    if len(stitched) != len(set(stitched)):
+        fail("a flop sits in two chains")
+    left_out = scan_flops - set(stitched)
+    if left_out:
+        fail("%d scan flops on no chain, such as %s" % (len(left_out), sorted(left_out)[0]))
+
+    # SIMULATE
+    build = os.path.join(args.work, "obj")
+    shutil.rmtree(build, ignore_errors=True)
+    command = ["verilator", "--binary", "--timing", "-j", str(args.threads),
+               "--top-module", "scan_shift_tb", "--Mdir", build, "-o", "sim",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--x-assign", "unique", "--x-initial", "unique",
+               models, args.clock_gate, args.macro, args.netlist, args.bench]
+    if run(command, os.path.join(args.work, "build.log"), 3600) != 0:
+        fail("the bench does not build (log %s)" % os.path.join(args.work, "build.log"))
+    longest = max(len(flops) for flops, _ in chains)
+    log = os.path.join(args.work, "sim.log")
+    status = run([os.path.join(build, "sim"), "+cycles=%d" % (longest + 256),
+                  "+verilator+seed+%d" % args.seed, "+verilator+rand+reset+2"], log, 1800)
+    with open(log) as handle:
+        lines = handle.read().splitlines()
+    measured = {}
+    for line in lines:
+        match = re.match(r"^chain (\d+) length (-?\d+) +(\w+)$", line)
+        if match:
+            measured[int(match.group(1))] = (int(match.group(2)), match.group(3))
+    passed = status == 0 and "BENCH PASS" in lines and not any("BENCH FAIL" in line
+                                                               for line in lines)
+
+    # COMPARE
+    print("chain  flops  shifted  polarity")
+    failed = 0
+    for chain, (flops, inverted) in enumerate(chains):
+        length, polarity = measured.get(chain, (None, "missing"))
+        expected = "inverted" if inverted else "true"
+        good = length == len(flops) and polarity == expected
+        failed += not good
+        print("%5d  %5d  %7s  %-8s %s" % (chain, len(flops), length, polarity,
+                                          "ok" if good else "FAIL, %s expected" % expected))
+    print("%d scan flops, all on a chain" % len(scan_flops))
+    if not passed:
+        fail("the shift run failed (exit %d, log %s)" % (status, log))
+    if failed:
+        fail("%d chains do not shift by their length" % failed)
+    print("PASS scan shift: %d chains" % len(chains))
+
+
+if __name__ == "__main__":
+    main()
