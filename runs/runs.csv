@@ -7,3 +7,5 @@ route_first_route,4f89569,route,0.750,0.000,0.051,0,0,1834946,58003,"router's ex
 route_first_final,4f89569,final,0.696,0.000,0.049,0,0,1834946,58003,"sign-off figures, worst over func, shift and bist at three corners; placement, macros, grid, routing, antenna, parasitics, corners, slack, clocks, electrical and structure passed; drc and lvs passed without the extra rules and density; 109,666 fill cells; area with the twelve macros"
 route_first_eco,4f89569,eco,0.696,0.000,0.049,,0,1834946,58003,"sign-off SPEF read for slow and fast; nothing missed, so no cell changed and no net rerouted"
 signoff_first,4f89569,signoff,0.696,0.000,0.049,0,0,3166959,58003,"whole sign-off on the pre-freeze layout (2,220 x 1,391 um core); IR 0.745%; power 83.3 mW; failed structure, gatesim, equiv, rtl, record; area is the die"
+route_frozen_cts,bf93ce6,cts,0.494,0.000,0.052,,,1852468,57817,"frozen outline (fc246b3); macro gate on the clk port net, lead 0.706 ns slow, 0.262 fast; hold at the fast corner with 0.15 ns of uncertainty at the macro clock pins; area with the twelve macros"
+route_frozen_route,bf93ce6,route,0.770,0.000,0.079,0,21,1854919,58058,"router's extraction; the 21 router markers are VDD grid vias that the placed design already held, so finishing stopped; sign-off slack +0.768 and hold +0.052 on the failed final DEF; area with the twelve macros"
