@@ -38,13 +38,17 @@ if {$centre_llx >= $centre_urx} {
   set centre_urx $core_urx
 }
 
-# Adds the straps of a set that fall inside a span, from the core's edge.
+# Adds the straps of a set that fall inside a span, from the core's edge. A strap keeps a
+# strap width clear of the span's ends, because one that straddles a macro's edge meets
+# the macro grid's vias there and breaks the cut spacing rules.
 proc add_straps {grid layer strap span_low span_high} {
   set width [dict get $strap width]
   set pitch [dict get $strap pitch]
-  set first [expr {ceil(($span_low - $::base_low) / $pitch)}]
+  set margin [expr {1.5 * $width}]
+  set first [expr {ceil(($span_low + $margin - $::base_low - [dict get $strap offset]) / $pitch)}]
   set offset [expr {[dict get $strap offset] + $first * $pitch}]
-  set count [expr {int(floor(($span_high - $::base_low - $offset) / $pitch)) + 1}]
+  # Each strap of the power net has one of the ground net half a pitch after it.
+  set count [expr {int(floor(($span_high - $margin - $::base_low - $offset - $pitch / 2) / $pitch)) + 1}]
   if {$count > 0} {
     add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset \
       -number_of_straps $count -extend_to_boundary
