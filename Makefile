@@ -17,8 +17,11 @@ bench:
 early: $(BUILD)/$(DESIGN)/place/placed.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
+# The own checks run even when the command fails, so one run shows every miss.
 signoff: views
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml -j 8; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after a failure, so one run shows every miss.
