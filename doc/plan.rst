@@ -394,15 +394,16 @@ replaces the synchronized resets by the reset pins. In bist, bist_mode is high a
 ``mtr_mbist`` runs at 133 MHz. bist_mode and bist_start pass through ``mtr_sync``.
 
 The twelve macro clock pins hang on their own gated branch, which is balanced to arrive
-0.5 to 1.0 ns before the register tree. Clock to data out of a macro is 5.3 to 5.6 ns at the
+0.5 to 1.0 ns before the register tree at the slow corner (about half that at the fast
+corner, where every delay shrinks). Clock to data out of a macro is 5.3 to 5.6 ns at the
 slow corner, so the early clock adds to the read path's margin and eases the macro's input
 hold times.
 
 Test
 ----
 
-Full scan with sg13g2 scan flip-flops in eight chains: seven balanced chains on clk of about
-1,000 flip-flops each, within 5%, and the eighth holding the reg_clk domain, so no lockup
+Full scan with sg13g2 scan flip-flops in eight chains: seven balanced chains on clk, within
+5% (1,186 or 1,187 flip-flops each in the frozen design), and the eighth holding the reg_clk domain, so no lockup
 latches are needed. No chain ends on a synchronizer's first stage. Clock gates are
 sg13g2_slgcp_1 with the test pin on scan_en.
 
