@@ -9,3 +9,4 @@ route_first_eco,4f89569,eco,0.696,0.000,0.049,,0,1834946,58003,"sign-off SPEF re
 signoff_first,4f89569,signoff,0.696,0.000,0.049,0,0,3166959,58003,"whole sign-off on the pre-freeze layout (2,220 x 1,391 um core); IR 0.745%; power 83.3 mW; failed structure, gatesim, equiv, rtl, record; area is the die"
 route_frozen_cts,bf93ce6,cts,0.494,0.000,0.052,,,1852468,57817,"frozen outline (fc246b3); macro gate on the clk port net, lead 0.706 ns slow, 0.262 fast; hold at the fast corner with 0.15 ns of uncertainty at the macro clock pins; area with the twelve macros"
 route_frozen_route,bf93ce6,route,0.770,0.000,0.079,0,21,1854919,58058,"router's extraction; the 21 router markers are VDD grid vias that the placed design already held, so finishing stopped; sign-off slack +0.768 and hold +0.052 on the failed final DEF; area with the twelve macros"
+signoff_frozen,d348206,signoff,0.758,0.000,0.035,0,0,3491500,58045,"frozen RTL 895ba05; SIGNOFF PASS; IR 0.671% (0.838% at 1.25x); power 84.2 mW; utilization 54.4% routed; area is the die"
