@@ -29,7 +29,7 @@ CI_STEPS := model-check unit ci-bench place equiv early check-floorplan
 
 .PHONY: ci ci-bench
 ci-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-bench
 
 ci:
 	@passed=0; failed=0; \
