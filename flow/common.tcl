@@ -63,3 +63,25 @@ proc write_report {stage lines} {
   }
   close $handle
 }
+
+# Mean of early and late arrival of the clock's rising edge at a pin, which an
+# inverter of the tree may turn into a falling one.
+proc clock_arrival {pin corner} {
+  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(\S+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late \
+        fall_early fall_late]} {
+    error "no clock arrival at [get_full_name $pin] ($corner)"
+  }
+  if {[string is double -strict $rise_early]} {
+    return [expr {($rise_early + $rise_late) / 2.0}]
+  }
+  return [expr {($fall_early + $fall_late) / 2.0}]
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}

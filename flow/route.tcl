@@ -28,26 +28,6 @@ set macro_hold_uncertainty 0.15          ;# the SDC's 0.05 and a margin of 0.10
 set hold_margin 0.05
 set setup_margin 0.05
 
-proc clock_arrival {pin corner} {
-  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  if {![regexp {\(\S+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late \
-        fall_early fall_late]} {
-    error "no clock arrival at [get_full_name $pin] ($corner)"
-  }
-  if {[string is double -strict $rise_early]} {
-    return [expr {($rise_early + $rise_late) / 2.0}]
-  }
-  return [expr {($fall_early + $fall_late) / 2.0}]
-}
-
-proc mean_arrival {pins corner} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin $corner]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
 # MACRO PINS
 set macro_clock_pins {}
 set macro_inputs {}
