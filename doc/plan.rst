@@ -469,7 +469,8 @@ Main sizes
   standard cells after placement repair, so the core needs (850,199 + 957,091) / 0.53 =
   3.410 mm2. At 1.6:1 that is 2,336 x 1,460 um, and whole sites and rows give
   2,336.16 x 1,459.08 um (4,867 sites of 0.48 um, 386 rows of 3.78 um), with a die of
-  2,356.32 x 1,481.76 um.
+  2,356.32 x 1,481.76 um. This outline is a goal of the specification: the die area must lie
+  between 3,490,000 and 3,493,000 um2 (3,491,500 um2 as frozen).
 - Column: three pairs of 2 x 118.78 + 80 um, with 20 um between pairs, is 3 x 317.6 + 2 x 20
   = 993 um.
 - Channel: 80 um holds about 190 Metal3 tracks at 0.42 um pitch for about 120 signals of a

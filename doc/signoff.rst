@@ -22,7 +22,9 @@ and the three mode constraints (func, shift and bist). The checks fall in these 
 - decks: the kit's DRC and LVS on the GDS
 - timing: every mode at the slow, typical and fast corner on extracted parasitics, with
   slack, clock slew, port budgets, electrical limits and the constraints themselves
-- project: the locked files, the goals (cycles between reports) and the run record
+- project: the locked files, the goals and the run record. The specification sets two
+  goals: at most 39,000 cycles between target reports in the bench (bench_target_cycles),
+  and the frozen outline, a die area of 3,490,000 to 3,493,000 um2 (die_area_um2)
 
 Flat timing across a hierarchy (``read_spef -path`` over hardened blocks) does not apply
 here, because mtr is a single flat level with no hardened block below it. The levels check

@@ -69,6 +69,12 @@ name = ["bist_done", "bist_fail", "scan_out*"]
 modes = ["func", "bist"]
 output_ns = [0.0, 3.75]
 
+# scan inputs outside scan shift reach only scan multiplexers, timed like the scan outputs
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.75]
+
 # tester budget in scan shift, a quarter of the 40 ns shift period
 [[timing.port]]
 name = ["*"]
@@ -87,3 +93,11 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_target_cycles"
 max = 39000
+
+# OUTLINE
+# fixed at RTL freeze: die 2,356.32 x 1,481.76 um around a 2,336.16 x 1,459.08 um core,
+# 1.60:1, which the frozen design fills to 53%
+[[goal]]
+figure = "die_area_um2"
+min = 3490000
+max = 3493000

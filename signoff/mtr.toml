@@ -19,14 +19,6 @@ sdc = ["constraints/mtr_shift.sdc"]
 name = "bist"
 sdc = ["constraints/mtr_bist.sdc"]
 
-# PORTS
-# The locked limits give the scan inputs no budget outside shift, where they reach only
-# scan multiplexers. They get the scan outputs' 3.75 ns of the clock of their chain.
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func", "bist"]
-input_ns = [0.0, 3.75]
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
