@@ -4,6 +4,9 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
+# Settings of the router's timer for the hand-off views
+VIEWS_TIMER_HOOK := tools/views_timer.tcl
+
 # KIT VIEWS FOR SYNTHESIS
 # The first Liberty file sets the units, so the macro's comes last.
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref

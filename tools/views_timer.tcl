@@ -1,0 +1,4 @@
+# The router's timer takes gate inputs that carry one signal as switching together, which
+# slows stacked gates by up to half their delay. Sign-off's timer does not, so the views are
+# written with it off, and their arcs then match sign-off's reading of the block.
+set_joint_inputs 0
