@@ -71,29 +71,36 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/gds_inputs.sha256 | $(FLOW_BU
 gds: $(FLOW_BUILD)/final/final.gds
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own.
+# Each corner's timing view and each mode's constraints are written in a session of
+# their own.
 VIEWS_DIR := $(FLOW_BUILD)/views
-VIEWS_SESSIONS := netlist slow typ fast
+VIEWS_SESSIONS := netlist func shift bist slow typ fast
 VIEWS_OUTPUT_netlist := mtr.v
+VIEWS_OUTPUT_func := mtr_func.sdc
+VIEWS_OUTPUT_shift := mtr_shift.sdc
+VIEWS_OUTPUT_bist := mtr_bist.sdc
 VIEWS_OUTPUT_slow := mtr_slow.lib
 VIEWS_OUTPUT_typ := mtr_typ.lib
 VIEWS_OUTPUT_fast := mtr_fast.lib
 
 $(VIEWS_DIR)/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/views.tcl \
-    $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
+    $(VIEWS_TIMER_HOOK) $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
 	@mkdir -p $(@D)
 	@{ $(PNR) -version; sha256sum $(filter-out backend_force,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define views_session
 $(VIEWS_DIR)/$(VIEWS_OUTPUT_$(1)): $(VIEWS_DIR)/inputs.sha256 | $(FLOW_BUILD)/final/final.odb
-	set -o pipefail; VIEWS_CORNER=$(1) $(FLOW_ENV) $$(PNR) -exit flow/views.tcl 2>&1 \
-	  | tee $(VIEWS_DIR)/$(1).log
+	set -o pipefail; VIEWS_CORNER=$(1) VIEWS_TIMER_HOOK=$(VIEWS_TIMER_HOOK) $(FLOW_ENV) \
+	  $$(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1).log
 endef
 $(foreach session,$(VIEWS_SESSIONS),$(eval $(call views_session,$(session))))
 
+$(VIEWS_DIR)/mtr.gds: $(FLOW_BUILD)/final/final.gds
+	cp $< $@
+
 views: $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_DIR)/$(VIEWS_OUTPUT_$(session))) \
-  $(FLOW_BUILD)/final/final.gds
+  $(VIEWS_DIR)/mtr.gds
 
 # ECO
 # A round on the final layout, against sign-off's own parasitics once a sign-off run

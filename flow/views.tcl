@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 
-# One session writes one corner's timing view, or the netlist, abstract and
-# constraints. With several corners loaded, a view takes another corner's
+# One session writes one corner's timing view, one mode's constraints, or the netlists
+# and abstract. With several corners loaded, a view takes another corner's
 # clock-to-output and hides hold misses at the top.
 set view [env_or VIEWS_CORNER netlist]
 set final_db [env_or VIEWS_DB $build_dir/final/final.odb]
@@ -15,8 +15,10 @@ set view_libs [dict create \
   typ  [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              $sram_dir/lib/${macro_master}_typ_1p20V_25C.lib] \
   fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $sram_dir/lib/${macro_master}_fast_1p32V_m55C.lib] \
-  netlist [dict get $corner_libs slow]]
+             $sram_dir/lib/${macro_master}_fast_1p32V_m55C.lib]]
+foreach mode {netlist func shift bist} {
+  dict set view_libs $mode [dict get $corner_libs slow]
+}
 if {![dict exists $view_libs $view]} {
   error "VIEWS_CORNER is $view, not one of [dict keys $view_libs]"
 }
@@ -24,15 +26,28 @@ foreach lib [dict get $view_libs $view] {
   read_liberty $lib
 }
 read_db $final_db
-source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 
-# NETLIST, ABSTRACT AND CONSTRAINTS
+# The router's timer reads some gates slower than sign-off's does. The tools' own
+# settings that align the two come from a hook, if the make include names one.
+if {[env_or VIEWS_TIMER_HOOK ""] ne ""} {
+  source $::env(VIEWS_TIMER_HOOK)
+}
+
+# NETLISTS AND ABSTRACT
 if {$view eq "netlist"} {
-  read_sdc $sdc_file
-  write_sdc -no_timestamp $views_dir/mtr.sdc
   write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $views_dir/mtr.v
+  write_verilog $views_dir/mtr_fill.v
   write_abstract_lef -bloat_occupied_layers $views_dir/mtr.lef
+  exit
+}
+
+# MODE CONSTRAINTS
+# Each mode's constraints as sign-off reads them, with the reference pins of the port
+# budgets resolved on this layout.
+if {$view in {func shift bist}} {
+  read_sdc [file join [file dirname $sdc_file] mtr_$view.sdc]
+  write_sdc -no_timestamp $views_dir/mtr_$view.sdc
   exit
 }
 
@@ -57,16 +72,36 @@ foreach source [glob [file join [file dirname $sdc_file] *.sdc]] {
 }
 read_sdc [file join $sdc_copy [file tail $sdc_file]]
 
-# The kit's extraction rules hold one model, so the slow and fast files carry the
-# same parasitics and differ in the libraries alone.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-if {$view eq "typ"} {
-  extract_parasitics -for_timing
-} else {
-  extract_parasitics
-  write_spef $views_dir/mtr_$view.spef
-  read_spef $views_dir/mtr_$view.spef
+# PARASITICS
+# Extracted as sign-off does: the kit's rules and the technology LEF's resistance of
+# each cut. The layout stages load the platform's via values, which are ten times
+# lower. The rules hold one model, so the three files differ only in name.
+set tech_cuts {}
+set handle [open $tech_lef]
+set layer ""
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line -> ohms]} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {[$tech_layer getType] eq "CUT"} {
+      $tech_layer setResistance $ohms
+      lappend tech_cuts $layer $ohms
+    }
+  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+    set layer ""
+  }
 }
+close $handle
+if {![llength $tech_cuts]} {
+  error "no cut resistance in $tech_lef"
+}
+puts "cut resistances (ohm): $tech_cuts"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/mtr_$view.spef
+read_spef $views_dir/mtr_$view.spef
+
 write_timing_model -library_name mtr_$view -cell_name $design_top $views_dir/mtr_$view.lib
 report_worst_slack -max
 report_worst_slack -min
