@@ -30,6 +30,25 @@ Flat timing across a hierarchy (``read_spef -path`` over hardened blocks) does n
 here, because mtr is a single flat level with no hardened block below it. The levels check
 has nothing to judge for the same reason.
 
+Modes
+-----
+
+The specification names three modes, and each is timed at every corner:
+
+- func holds test_mode and scan_en low. bist_mode and bist_start stay free, because they are
+  asynchronous pins that reach the logic only through their synchronizers.
+- shift holds test_mode and scan_en high, with the tester's 40 ns clock on clk and reg_clk
+  and its 10 ns budgets on every port.
+- bist reads the func constraints unchanged.
+
+The bist mode adds no path of its own. Because bist_mode is not constant in func, the memory
+test's paths are timed there already: the BIST controller into the collar registers
+(``b_*_q`` in each ``mtr_mem_pair``), the collar registers into the macros' A_BIST_* pins
+with their setup and hold against A_BIST_CLK, and the read data into the fail compare. We
+keep bist as a mode of its own on purpose, so that the memory test is signed off by name,
+and so that a later constant on bist_mode in func would show as a difference between the two
+modes' reports rather than as a silently untimed collar.
+
 What it leaves to us
 --------------------
 
