@@ -141,10 +141,6 @@ VDD and VSS join the macros' VDD!, VDDARRAY! and VSS! pins. The grid has these l
      - straps across the macros' Metal4 pins
      - 2.0
      - 16.0
-   * - Metal5, over logic
-     - straps halfway between two rails
-     - 1.6
-     - 52.92
    * - TopMetal1
      - north to south over the whole core
      - 6.0
@@ -154,9 +150,10 @@ VDD and VSS join the macros' VDD!, VDDARRAY! and VSS! pins. The grid has these l
      - 6.0
      - 75.6, halved over the north band
 
-The rails reach TopMetal1 through via stacks. A Metal5 strap over a rail would block
-that stack, so the logic's Metal5 straps lie halfway between rails, 14 rows apart. The
-second set of TopMetal1 and TopMetal2 straps is a quarter pitch from the first, so over
+The rails reach TopMetal1 through via stacks at every TopMetal1 strap. The logic has no
+Metal5 straps. Metal5 runs east to west like the rails, so a strap there would meet no rail
+and only share current between TopMetal1 straps, which TopMetal2 already does, while it
+took Metal5 tracks from the router. The second set of TopMetal1 and TopMetal2 straps is a quarter pitch from the first, so over
 the centre and the north band the straps of the two nets alternate every 18.9 um. These
 regions are farthest from the taps and draw the most current.
 

@@ -451,7 +451,8 @@ Power grid
 
 The chip's core ring feeds the block through five TopMetal2 taps per rail, three on the south
 edge and two on the east. Metal1 rails run under every row. Metal5 straps cross the macros'
-Metal4 supply pins and run through the logic. TopMetal1 straps run north to south over the
+Metal4 supply pins and stay over the macros, since over the logic they would run parallel to
+the rails and meet none of them. TopMetal1 straps run north to south over the
 whole core and TopMetal2 straps east to west, both denser over the north band and the
 centre, which are farthest from the taps and draw the most current. The specification allows
 2% of static drop and 70% of each layer's and via's DC current density limit, both at 1.25

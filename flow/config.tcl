@@ -96,9 +96,6 @@ set power_net VDD
 set ground_net VSS
 set rail_width 0.44
 set macro_strap {width 2.0 pitch 16.0 offset 4.0}
-# Metal5 straps run halfway between two rails. Over a rail they would block its via
-# stack to TopMetal1, and the rail would be left unconnected.
-set metal5_strap {width 1.6 pitch 52.92 offset 9.45}  ;# 14 rows
 set top1_strap {width 6.0 pitch 75.6 offset 18.9}
 set top2_strap {width 6.0 pitch 75.6 offset 18.9}
 set south_taps 3

@@ -56,10 +56,11 @@ proc add_straps {grid layer strap span_low span_high} {
 }
 
 # CORE GRID
+# The logic gets no Metal5 straps. Metal5 runs parallel to the rails, so a strap there
+# meets no rail and only shares current between TopMetal1 straps, which TopMetal2 does,
+# while it takes Metal5 tracks from the router.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5 -width [dict get $metal5_strap width] \
-  -pitch [dict get $metal5_strap pitch] -offset [dict get $metal5_strap offset]
 
 # TopMetal1 runs north to south over the whole core. Over the centre a second set,
 # a quarter pitch on, halves the distance between straps.
@@ -79,7 +80,6 @@ set dense_top2 [dict replace $top2_strap offset \
 add_straps core TopMetal2 $dense_top2 $column_top $core_ury
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID
