@@ -17,11 +17,24 @@ bench:
 early: $(BUILD)/$(DESIGN)/place/placed.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
-# The own checks run even when the command fails, so one run shows every miss.
+# The own checks run even when the command fails, so one run shows every miss. A release
+# run adds SIGNOFF_FLAGS=--release, under which no item may stay open.
+SIGNOFF_FLAGS ?=
 signoff: views
-	signoff run signoff/$(DESIGN).toml -j 8; status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# HAND-OFF
+# The power results come from the sign-off run, and the manifest comes last, over the
+# whole views folder.
+HANDOFF_DIR := $(BUILD)/$(DESIGN)/views
+.PHONY: handoff
+handoff:
+	python3 scripts/power_results.py --run $(BUILD)/signoff/$(DESIGN) \
+	  --def $(BUILD)/$(DESIGN)/final/final.def --out $(HANDOFF_DIR)/power
+	python3 scripts/manifest.py $(HANDOFF_DIR)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after a failure, so one run shows every miss.

@@ -33,7 +33,7 @@ check-clock-tree:
 	  | tee $(CHECKS_DIR)/clock_tree/clock_tree.log | grep -E '^(clk|reg_clk|macro|  |PASS|FAIL|Error|\[ERROR)'
 
 check-pin-order:
-	python3 checks/pin_order.py --def $(CHECKS_DEF) --output $(CHECKS_PIN_ORDER)
+	python3 checks/pin_order.py --def $(CHECKS_DEF) --output $(CHECKS_PIN_ORDER) --supply
 
 check-current-density:
 	python3 checks/current_density.py --run $(CHECKS_SIGNOFF_RUN)
@@ -51,3 +51,21 @@ own-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# READ-BACK OF THE VIEWS
+# The views read as a parent reads them, against the sign-off run. It is recorded once for
+# a release and is no own check: a parent takes the port budgets from its clock port, the
+# block from its registers' mean clock arrival, so port slack differs by that arrival.
+CHECKS_VIEWS ?= $(BUILD)/$(DESIGN)/views
+CHECKS_READBACK_CORNERS ?= slow fast
+
+.PHONY: readback
+readback:
+	@mkdir -p $(CHECKS_DIR)/readback
+	set -o pipefail; for corner in $(CHECKS_READBACK_CORNERS); do \
+	  READBACK_CORNER=$$corner READBACK_VIEWS=$(CHECKS_VIEWS) READBACK_WORK=$(CHECKS_DIR)/readback \
+	  READBACK_THREADS=$(CHECKS_THREADS) $(PNR) -exit checks/readback/readback.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/readback/readback_$$corner.log || exit 1; done
+	python3 checks/readback/compare.py --views $(CHECKS_VIEWS) --signoff $(CHECKS_SIGNOFF_RUN) \
+	  --readback $(CHECKS_DIR)/readback $(addprefix --corner ,$(CHECKS_READBACK_CORNERS)) \
+	  | tee $(CHECKS_DIR)/readback/compare.txt

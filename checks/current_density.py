@@ -244,6 +244,8 @@ def read_supply(def_file, net, lefs):
 
 
 # CURRENTS
+# The worst item of each layer is (density, mA, width in um or cuts, x, y), the density in
+# mA per um or per cut.
 def judge(current_file, index, via_index, cells, cuts, limits, scale):
     worst = {}
     via_current = defaultdict(float)
@@ -260,8 +262,11 @@ def judge(current_file, index, via_index, cells, cuts, limits, scale):
             if len(row) != 7:
                 raise ReadError("line %d of %s has %d fields" % (rows + 2, current_file, len(row)))
             layer0, layer1 = row[0], row[3]
-            x0, y0, x1, y1 = float(row[1]), float(row[2]), float(row[4]), float(row[5])
-            amps = abs(float(row[6])) * scale
+            try:
+                x0, y0, x1, y1 = float(row[1]), float(row[2]), float(row[4]), float(row[5])
+                amps = abs(float(row[6])) * scale
+            except ValueError as error:
+                raise ReadError("cannot read line %d of %s (%s)" % (rows + 2, current_file, error))
             rows += 1
             if layer0 != layer1:
                 pair = (layer0, layer1) if (layer0, layer1) in cuts else (layer1, layer0)
@@ -294,15 +299,20 @@ def judge(current_file, index, via_index, cells, cuts, limits, scale):
                 width = max(min(box[2] - box[0], box[3] - box[1]) for box in found)
             density = 1000.0 * amps / width
             if layer0 not in worst or density > worst[layer0][0]:
-                worst[layer0] = (density, "%.3f mA over %.2f um at (%.2f %.2f)"
-                                 % (1000.0 * amps, width, (x0 + x1) / 2, (y0 + y1) / 2))
+                worst[layer0] = (density, 1000.0 * amps, width, (x0 + x1) / 2, (y0 + y1) / 2)
     # A via array shares its current evenly among its cuts.
     for (cut, (name, x, y, count)), amps in via_current.items():
         density = 1000.0 * amps / count
         if cut not in worst or density > worst[cut][0]:
-            worst[cut] = (density, "%.3f mA over %d cuts at (%.2f %.2f)"
-                          % (1000.0 * amps, count, x, y))
+            worst[cut] = (density, 1000.0 * amps, count, x, y)
     return rows, in_cells, worst, unmatched
+
+
+def describe(item, is_cut):
+    _, current, size, x, y = item
+    if is_cut:
+        return "%.3f mA over %d cuts at (%.2f %.2f)" % (current, size, x, y)
+    return "%.3f mA over %.2f um at (%.2f %.2f)" % (current, size, x, y)
 
 
 def main():
@@ -341,7 +351,8 @@ def main():
             order = list(limits)
             for layer in sorted(worst, key=lambda name: order.index(name) if name in order
                                 else len(order)):
-                density, where = worst[layer]
+                density = worst[layer][0]
+                where = describe(worst[layer], layer in cuts.values())
                 if layer not in limits:
                     print("  %-10s the LEF gives no limit" % layer)
                     unread += 1

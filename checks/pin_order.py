@@ -9,7 +9,12 @@ from layout_files import ReadError, def_statements, read_outline
 
 NORTH_PREFIXES = ("det_", "m_axi_", "m_axis_")     # the three wide interfaces
 ORIENTS_TURNED = ("E", "W", "FE", "FW")
-DIRECTIONS = {"INPUT": "in", "OUTPUT": "out"}
+# Each edge is listed in reading order, west to east or north to south.
+EDGE_ORDER = (("north", 0, 1), ("west", 1, -1), ("south", 0, 1), ("east", 1, -1))
+DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
+ORIENT = r"(N|S|E|W|FN|FS|FE|FW)(?=[ ;])"
+SUPPLY_PORT = re.compile(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*"
+                         r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) " + ORIENT)
 
 
 def interface_ports(path):
@@ -36,32 +41,48 @@ def interface_ports(path):
     return ports
 
 
+def placed_box(shape, x, y, orient):
+    x1, y1, x2, y2 = shape
+    if orient in ORIENTS_TURNED:
+        x1, y1, x2, y2 = y1, x1, y2, x2
+    return (x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2))
+
+
 def built_pins(def_file):
+    # Signal pins by name, and every port of the supply pins (the taps) in a list.
     header = []
     pins = {}
+    supplies = []
     for section, statement in def_statements(def_file, ["PINS"]):
         if section == "HEADER":
             header.append(statement)
             continue
-        if "+ SPECIAL" in statement:
-            continue
         name = statement.split()[1]
         direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        if not direction:
+            raise ReadError("pin %s has no direction" % name)
+        direction = DIRECTIONS.get(direction.group(1), direction.group(1))
+        if "+ SPECIAL" in statement:
+            ports = SUPPLY_PORT.findall(statement)
+            if not ports or len(ports) != max(statement.count("+ PORT"), 1):
+                raise ReadError("cannot read every port of the supply pin %s" % name)
+            for port in ports:
+                box = placed_box([int(value) for value in port[1:5]], int(port[5]), int(port[6]),
+                                 port[7])
+                supplies.append({"name": name, "direction": direction, "layer": port[0],
+                                 "box": box})
+            continue
         shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
-        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
-        if not direction or not shape or not place:
-            raise ReadError("pin %s has no direction, shape or place" % name)
-        x1, y1, x2, y2 = (int(value) for value in shape.groups()[1:])
-        if place.group(3) in ORIENTS_TURNED:
-            x1, y1, x2, y2 = y1, x1, y2, x2
-        x, y = int(place.group(1)), int(place.group(2))
-        pins[name] = {"direction": DIRECTIONS.get(direction.group(1), direction.group(1)),
-                      "layer": shape.group(1),
-                      "box": (x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2))}
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) " + ORIENT, statement)
+        if not shape or not place:
+            raise ReadError("pin %s has no shape or place" % name)
+        pins[name] = {"direction": direction, "layer": shape.group(1),
+                      "box": placed_box([int(value) for value in shape.groups()[1:]],
+                                        int(place.group(1)), int(place.group(2)), place.group(3))}
     units, die, _ = read_outline(header)
-    for pin in pins.values():
+    for pin in list(pins.values()) + supplies:
         pin["box"] = tuple(value / units for value in pin["box"])
-    return die, pins
+    return die, pins, supplies
 
 
 def edge_of(box, die):
@@ -71,18 +92,27 @@ def edge_of(box, die):
     return edge if gaps[edge] < 0.01 else "inside"
 
 
+def remove_listing(path):
+    # A stale listing must not outlive a layout that breaks the order.
+    if os.path.exists(path):
+        os.remove(path)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Pin order of a DEF against the fabric's, "
                                      "written out as built.")
     parser.add_argument("--def", dest="def_file", default="build/mtr/final/final.def")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--output", default="build/mtr/views/pin_order.csv")
+    parser.add_argument("--supply", action="store_true",
+                        help="list the supply taps as well, after the signal pins")
     args = parser.parse_args()
 
     try:
         ports = interface_ports(args.interface)
-        die, pins = built_pins(args.def_file)
+        die, pins, supplies = built_pins(args.def_file)
     except (ReadError, OSError) as error:
+        remove_listing(args.output)
         print("FAIL pin order: %s" % error)
         return 1
 
@@ -120,6 +150,16 @@ def main():
     built_west = sorted((name for name in pins if pins[name]["edge"] == "west"),
                         key=lambda name: -centre(pins[name], 1))
 
+    # SUPPLY TAPS
+    if args.supply:
+        if not supplies:
+            faults.append("the DEF has no supply pins")
+        for pin in supplies:
+            pin["edge"] = edge_of(pin["box"], die)
+            if pin["edge"] == "inside":
+                faults.append("a %s tap at (%.2f %.2f) is on no edge"
+                              % (pin["name"], centre(pin, 0), centre(pin, 1)))
+
     print("%d pins: %d north, %d west, %d elsewhere" % (len(pins), len(built_north),
           len(built_west), len(pins) - len(built_north) - len(built_west)))
     print("north, west to east: %s ... %s" % (", ".join(built_north[:3]),
@@ -129,22 +169,33 @@ def main():
     if len(faults) > 20:
         print("  and %d more" % (len(faults) - 20))
     if faults:
-        # A stale listing must not outlive a layout that breaks the order.
-        if os.path.exists(args.output):
-            os.remove(args.output)
+        remove_listing(args.output)
         print("FAIL pin order: %d faults, no listing written" % len(faults))
         return 1
 
     # HAND-OFF
+    # The fabric index counts the Ports table's bits, and the taps have none.
+    fabric_index = {name: index for index, (name, _) in enumerate(ports)}
+    listed = [(name, pin, fabric_index[name]) for name, pin in pins.items()]
+    if args.supply:
+        listed += [(pin["name"], pin, "") for pin in supplies]
     os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
     with open(args.output, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["edge", "index", "port", "direction", "layer", "x_um", "y_um"])
-        for edge, names in (("north", built_north), ("west", built_west)):
-            for index, name in enumerate(names):
-                pin = pins[name]
+        writer.writerow(["edge", "index", "port", "direction", "layer", "x_um", "y_um",
+                         "width_um", "height_um", "fabric_index"])
+        for edge, axis, sense in EDGE_ORDER:
+            on_edge = sorted((entry for entry in listed if entry[1]["edge"] == edge),
+                             key=lambda entry: sense * centre(entry[1], axis))
+            for index, (name, pin, fabric) in enumerate(on_edge):
+                box = pin["box"]
                 writer.writerow([edge, index, name, pin["direction"], pin["layer"],
-                                 "%.3f" % centre(pin, 0), "%.3f" % centre(pin, 1)])
+                                 "%.3f" % centre(pin, 0), "%.3f" % centre(pin, 1),
+                                 "%.3f" % (box[2] - box[0]), "%.3f" % (box[3] - box[1]),
+                                 fabric])
+    if args.supply:
+        print("%d supply taps: %s" % (len(supplies), ", ".join(
+            "%s %s" % (pin["name"], pin["edge"]) for pin in supplies)))
     print("PASS pin order: north as the fabric's, the rest west; listing in %s" % args.output)
     return 0
 
