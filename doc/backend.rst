@@ -32,8 +32,7 @@ runs again only when the hash of its inputs changes, as in the front of the flow
    * - ``views``
      - ``flow/views.tcl``
      - ``final/final.odb``
-     - ``views/mtr.lef``, ``mtr.v``, ``mtr.sdc``, ``mtr_slow.lib``, ``mtr_typ.lib``,
-       ``mtr_fast.lib``, ``mtr_slow.spef``, ``mtr_fast.spef``
+     - ``views/``: see Views below
    * - ``eco``
      - ``flow/eco.tcl``
      - ``final/final.odb``
@@ -197,22 +196,34 @@ parent.
      - Writes
    * - netlist
      - slow
-     - ``mtr.v`` (without fill), ``mtr.lef`` (abstract), ``mtr.sdc``
-   * - slow
+     - ``mtr.v`` (without fill cells), ``mtr_fill.v`` (with them), ``mtr.lef`` (abstract)
+   * - func, shift, bist
      - slow
-     - ``mtr_slow.lib``, ``mtr_slow.spef``
-   * - typ
-     - typical
-     - ``mtr_typ.lib``
-   * - fast
-     - fast
-     - ``mtr_fast.lib``, ``mtr_fast.spef``
+     - ``mtr_func.sdc``, ``mtr_shift.sdc``, ``mtr_bist.sdc``
+   * - slow, typ, fast
+     - that corner's
+     - ``mtr_CORNER.lib``, ``mtr_CORNER.spef``
 
-The timing views are written from a copy of the constraints without
+The GDS (``mtr.gds``) is the merged final GDS with the kit's SRAM layouts. The kit needs no
+tap cells, so the netlists differ only in the fill cells.
+
+Each mode's constraints are written as the timer reads the mode's file, so the reference
+pins of the port budgets are resolved on this layout and the parent needs no helper script.
+
+The timing views are written from a copy of the functional constraints without
 ``set_driving_cell``, since a view would count the slow buffer at each input into every
-arc. ``mtr.sdc`` is the functional constraints as the router reads them, drivers included.
-The kit's extraction rules hold a single model, so both SPEF files carry the same nominal
-parasitics and the corners differ in their libraries alone.
+arc. Parasitics are extracted as sign-off extracts them: the kit's rules file and the
+technology LEF's resistance of each cut (20 ohm for Via1 to Via4). The layout stages carry
+the platform's via values, ten times lower. The
+kit's rules hold a single model, so the three SPEF files carry the same nominal parasitics
+and the corners differ in their libraries alone.
+
+The router's timer takes gate inputs that carry one signal as switching together, which
+sign-off's timer does not. On the frozen layout this read the transform's worst path
+(``u_fft/g_32.u_twiddle1`` into ``k2_low[23]``) at +0.41 ns against +0.76 ns, the same
+gates each 10 to 50% slower. The views session turns that reading off through the tools'
+hook, so the timing views carry sign-off's arcs. The layout stages keep it, as a margin for
+repair.
 
 ECO
 ---

@@ -30,7 +30,7 @@ GDS_TECH := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
 GDS_ARGS = --top mtr_top --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
   $(addprefix --lef ,$(GDS_LEF)) $(addprefix --gds ,$(GDS_CELLS))
 
-.PHONY: cts route final gds views eco backend_force
+.PHONY: cts route final gds views eco image-routed backend_force
 backend_force:
 
 # STAGES
@@ -70,10 +70,17 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/gds_inputs.sha256 | $(FLOW_BU
 
 gds: $(FLOW_BUILD)/final/final.gds
 
+# PICTURE OF THE ROUTED BLOCK
+image-routed: $(FLOW_BUILD)/final/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) FLOW_IMAGE_DEF=$< \
+	  FLOW_IMAGE=doc/layout_routed.png FLOW_IMAGE_WIDTH=640 openroad -no_init -exit flow/image.tcl
+
 # HAND-OFF VIEWS
 # Each corner's timing view and each mode's constraints are written in a session of
-# their own.
+# their own. The views folder holds only what the chip team takes; stamps, logs and
+# working copies go beside it.
 VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_WORK := $(FLOW_BUILD)/views_work
 VIEWS_SESSIONS := netlist func shift bist slow typ fast
 VIEWS_OUTPUT_netlist := mtr.v
 VIEWS_OUTPUT_func := mtr_func.sdc
@@ -83,20 +90,23 @@ VIEWS_OUTPUT_slow := mtr_slow.lib
 VIEWS_OUTPUT_typ := mtr_typ.lib
 VIEWS_OUTPUT_fast := mtr_fast.lib
 
-$(VIEWS_DIR)/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/views.tcl \
+$(VIEWS_WORK)/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/views.tcl \
     $(VIEWS_TIMER_HOOK) $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
 	@mkdir -p $(@D)
 	@{ $(PNR) -version; sha256sum $(filter-out backend_force,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define views_session
-$(VIEWS_DIR)/$(VIEWS_OUTPUT_$(1)): $(VIEWS_DIR)/inputs.sha256 | $(FLOW_BUILD)/final/final.odb
-	set -o pipefail; VIEWS_CORNER=$(1) VIEWS_TIMER_HOOK=$(VIEWS_TIMER_HOOK) $(FLOW_ENV) \
-	  $$(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1).log
+$(VIEWS_DIR)/$(VIEWS_OUTPUT_$(1)): $(VIEWS_WORK)/inputs.sha256 | $(FLOW_BUILD)/final/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	set -o pipefail; VIEWS_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	  VIEWS_TIMER_HOOK=$(VIEWS_TIMER_HOOK) $(FLOW_ENV) \
+	  $$(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/$(1).log
 endef
 $(foreach session,$(VIEWS_SESSIONS),$(eval $(call views_session,$(session))))
 
 $(VIEWS_DIR)/mtr.gds: $(FLOW_BUILD)/final/final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 views: $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_DIR)/$(VIEWS_OUTPUT_$(session))) \

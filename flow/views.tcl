@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] config.tcl]
 set view [env_or VIEWS_CORNER netlist]
 set final_db [env_or VIEWS_DB $build_dir/final/final.odb]
 set views_dir [env_or VIEWS_DIR $build_dir/views]
-file mkdir $views_dir
+set views_work [env_or VIEWS_WORK $build_dir/views_work]
+file mkdir $views_dir $views_work
 set_thread_count $threads
 
 set view_libs [dict create \
@@ -54,7 +55,7 @@ if {$view in {func shift bist}} {
 # TIMING VIEW
 # The timing view must not carry the slow library's input drivers into every arc, so
 # it is written from a copy of the constraints without set_driving_cell.
-set sdc_copy [file join $views_dir constraints_$view]
+set sdc_copy [file join $views_work constraints_$view]
 file mkdir $sdc_copy
 foreach source [glob [file join [file dirname $sdc_file] *.sdc]] {
   set handle [open $source]
