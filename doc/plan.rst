@@ -361,6 +361,11 @@ bin r-1 or r-2 is written to another group, which holds while the transform late
 3N cycles. A chip pair selects the searched bank and the sample half in its channel, so only 24
 read bits of each group leave it. The drain reads whole words from the output pairs.
 
+To save power the macro clock stops when fetch, search, the drain and the memory test are all
+idle. The macro clock pins then see at most TAIL_CYCLES = 3 edges after the one that serves the
+last busy cycle (the drain is busy until its last beat is taken), and the clock restarts before
+the next macro access.
+
 Clocks, resets and modes
 ------------------------
 

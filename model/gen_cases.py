@@ -311,8 +311,93 @@ def pair_case():
     return ship_case("pair", scene, cfg, [Ship(0, 0, 0.2, -7), Ship(R, N, -0.35, 9)])
 
 
+# CENTROID EDGE
+# A lag-one sum of exactly -2^b is the one negative value whose magnitude reaches 2^b while
+# its bits from b up are all ones, so the CORDIC must shift it one bit further than its
+# neighbour -(2^b - 1). A tone fills the chip to near the edge, and bin 0 of the chip makes
+# up the exact remainder, in chip units of at most SETTLE_LIMIT.
+SETTLE_LIMIT = 512
+
+
+def lag_one_sums(scene, cfg, desc):
+    r0, a0, _ = model.chip_placement(cfg, desc)
+    raw_i, raw_q, _ = model.fetch_sweep(scene.memory(), cfg, r0, a0)
+    exponent = model.chip_exponent(raw_i, raw_q)
+    chip_i, chip_q, _ = model.scale_chip(raw_i, raw_q, exponent)
+    return complex(*model.correlation(chip_i, chip_q)), exponent
+
+
+def settling_bin(remainder, turn):
+    # a run of SETTLE_LIMIT turn^n adds SETTLE_LIMIT^2 turn per pair, and a sample b after a
+    # real sample a adds a b
+    square = SETTLE_LIMIT ** 2
+    steps = int(abs(remainder.real if turn.real else remainder.imag)) // square
+    fine = remainder - steps * square * turn
+    high_i, low_i = divmod(int(fine.real), SETTLE_LIMIT)
+    high_q, low_q = divmod(int(fine.imag), SETTLE_LIMIT)
+    samples = [SETTLE_LIMIT * turn ** n for n in range(steps + 1)] if steps else []
+    samples += [0, SETTLE_LIMIT, complex(high_i, high_q), 0, 1, complex(low_i, low_q)]
+    if len(samples) > N or max(abs(high_i), abs(high_q)) > SETTLE_LIMIT:
+        raise ValueError("centroid_edge: remainder too large for one bin")
+    return np.array(samples + [0] * (N - len(samples)))
+
+
+def sensitive(edge, other, axis):
+    # the angle at -2^b differs from the one at its neighbour -(2^b - 1)
+    pairs = [(edge, other), (edge + 1, other)] if axis == 0 else [(other, edge), (other, edge + 1)]
+    return model.cordic_angle(*pairs[0]) != model.cordic_angle(*pairs[1])
+
+
+def edge_chip(scene, cfg, desc, doppler, width, axis, bits, amplitude=28000.0):
+    r0, a0, _ = model.chip_placement(cfg, desc)
+    rows = np.arange(1, R)
+    profile = np.exp(-0.5 * ((rows - R / 2) / width) ** 2)[:, None]
+    phases = np.array([scene.random.random() for _ in rows])[:, None]
+    tone = profile * np.exp(2j * np.pi * (doppler * np.arange(N)[None, :] + phases))
+    edge = -(1 << bits)
+    base_i, base_q = scene.i.copy(), scene.q.copy()
+
+    # amplitude for a sum just short of the edge, then the exact remainder in bin 0
+    for _ in range(8):
+        scene.i, scene.q = base_i.copy(), base_q.copy()
+        scene.add(r0 + 1, a0, amplitude * tone)
+        sums, exponent = lag_one_sums(scene, cfg, desc)
+        reached = sums.real if axis == 0 else sums.imag
+        if edge < reached < 0.99 * edge and exponent >= 0:
+            break
+        amplitude *= (0.995 * edge / reached) ** 0.5
+    else:
+        raise ValueError("centroid_edge: the tone does not come near the edge")
+    other = int(sums.imag if axis == 0 else sums.real)
+    for step in range(1, 2 * (SETTLE_LIMIT - 1) ** 2):
+        other += step if step % 2 else -step
+        if sensitive(edge, other, axis):
+            break
+    else:
+        raise ValueError("centroid_edge: no angle near the tone's shows the shift")
+    target = complex(edge, other) if axis == 0 else complex(other, edge)
+    turn = (-1 if axis == 0 else -1j)
+    settle = settling_bin(target - sums, turn) * (1 << exponent)
+    scene.i[r0, a0:a0 + N] = settle.real.astype(np.int64)
+    scene.q[r0, a0:a0 + N] = settle.imag.astype(np.int64)
+    if lag_one_sums(scene, cfg, desc) != (target, exponent):
+        raise ValueError("centroid_edge: bin 0 did not settle the sums")
+    return int(target.real), int(target.imag)
+
+
+def centroid_edge_case():
+    scene = Scene(0x00600000, 2 * R, N, seed=19)
+    cfg = ship_config(scene.base, 2 * R, N)
+    descriptors = [Descriptor(R // 2, N // 2, 0x600), Descriptor(3 * R // 2, N // 2, 0x601)]
+    sums = [edge_chip(scene, cfg, descriptors[0], 0.48, 12.0, 0, 29),
+            edge_chip(scene, cfg, descriptors[1], -0.27, 3.0, 1, 27)]
+    notes = [f"Doppler +0.48 PRF, C_I = -2^29 and C_Q = {sums[0][1]}",
+             f"Doppler -0.27 PRF, C_I = {sums[1][0]} and C_Q = -2^27"]
+    return CaseSpec("centroid_edge", scene.memory(), [cfg], descriptors, notes)
+
+
 BUILDERS = (workload_case, point_case, smeared_case, impulse_random_case, edges_case,
-            geometry_case, config_case, pair_case)
+            geometry_case, config_case, pair_case, centroid_edge_case)
 
 
 def build_cases(names=None):

@@ -1,5 +1,12 @@
 `timescale 1ns / 1ps
 
+// Clock edges seen at the pins of every macro instance together. The testbench reads them here
+// because the netlists keep no hierarchy that would lead to the gated clock.
+package mtr_sram_clock;
+  longint  edges = 0;
+  realtime last_edge = 0.0;
+endpackage
+
 module RM_IHPSG13_1P_256x48_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -102,6 +109,17 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
       dout <= 'x;
       if (wen !== 1'b0) memory[addr] <= 'x;
     end
+  end
+
+  // CLOCK EDGES
+  always @(posedge A_CLK) begin
+    mtr_sram_clock::edges++;
+    mtr_sram_clock::last_edge = $realtime;
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    mtr_sram_clock::edges++;
+    mtr_sram_clock::last_edge = $realtime;
   end
 
   // A_BIST_EN GUARD

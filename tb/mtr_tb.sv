@@ -354,6 +354,7 @@ module mtr_tb;
   logic [PLANS-1:0] tgt_sets [MAX_TARGETS];
   longint      tgt_accept_cycle [MAX_TARGETS];
   longint      tgt_report_cycle [MAX_TARGETS];
+  realtime     tgt_report_time [MAX_TARGETS];
   int          fill_total = 0;
   int          fill_commits [MAX_TARGETS];
   longint      fill_cycle [MAX_TARGETS];
@@ -447,6 +448,7 @@ module mtr_tb;
     tgt_sets[tgt_total] = '0;
     tgt_accept_cycle[tgt_total] = cycle;
     tgt_report_cycle[tgt_total] = -1;
+    tgt_report_time[tgt_total] = 0.0;
     tgt_total++;
     last_progress = cycle;
   endfunction
@@ -617,6 +619,7 @@ module mtr_tb;
   int          out_beat = 0;
   int          out_set = 0;
   logic [7:0]  out_commit = '0;
+  realtime     last_beat_time = 0.0;
   bit          t_wait = 1'b0;
   logic [63:0] t_data_q = '0;
   logic        t_last_q = 1'b0;
@@ -717,6 +720,7 @@ module mtr_tb;
     desc = tgt_desc[out_target];
     if (out_beat == 0) begin
       tgt_report_cycle[out_target] = cycle;
+      tgt_report_time[out_target] = $realtime;
       start_report(data[55:48]);
     end
     if (out_set == set_count) begin
@@ -730,6 +734,7 @@ module mtr_tb;
     if (last !== (out_beat == TARGET_BEATS - 1))
       fail($sformatf("target %0d %s: m_axis_tlast is %b", out_target, beat_name(out_beat), last));
     out_beat++;
+    last_beat_time = $realtime;
     if (out_beat == TARGET_BEATS) begin
       out_beat = 0;
       out_target++;
@@ -977,8 +982,34 @@ module mtr_tb;
     clk_wait(400);
     if (out_target != reports || ar_started || q_head != q_tail)
       fail("traffic after the last expected report");
+    check_macro_clock_after_beats();
+    check_macro_clock_stopped("idle after the last report");
     reg_expect(REG_STATUS, {16'h0, 8'(out_target), 8'h01}, "idle status");
     reg_expect(REG_COMMIT, {24'h0, 8'(commit_ack_count)}, "commit count");
+  endtask
+
+  // MACRO CLOCK GATE
+  // The drain is busy until its last beat is taken, and nothing else is left to do after the
+  // last beat of a run. The macros may then see the edge that serves the last busy cycle and
+  // TAIL_CYCLES more.
+  localparam int TAIL_CYCLES = 3;
+  localparam int IDLE_WATCH = 64;
+
+  task automatic check_macro_clock_after_beats();
+    real late;
+    late = (mtr_sram_clock::last_edge - last_beat_time) / clk_period;
+    $display("macro clock: last edge %0.1f cycles after the last stream beat", late);
+    if (late > real'(TAIL_CYCLES + 1) + 0.01)
+      fail($sformatf("macro clock still ran %0.1f cycles after the last stream beat, the limit is %0d",
+                     late, TAIL_CYCLES + 1));
+  endtask
+
+  task automatic check_macro_clock_stopped(input string when);
+    longint edges;
+    edges = mtr_sram_clock::edges;
+    clk_wait(IDLE_WATCH);
+    if (mtr_sram_clock::edges != edges)
+      fail($sformatf("%s: %0d macro clock edges in %0d cycles", when, mtr_sram_clock::edges - edges, IDLE_WATCH));
   endtask
 
   // BIST
@@ -1044,6 +1075,8 @@ module mtr_tb;
       $display("workload: first descriptor taken at cycle %0d, its reads done at %0d, reports start at %0d .. %0d",
                tgt_accept_cycle[0], fill_cycle[0], tgt_report_cycle[0], tgt_report_cycle[desc_count - 1]);
       $display("FIGURE target_cycles %0d", (total + intervals / 2) / intervals);
+      $display("FIGURE peak_from_ns %0d", longint'(tgt_report_time[1]));
+      $display("FIGURE peak_to_ns %0d", longint'(tgt_report_time[desc_count - 1]));
       if (total > longint'(TARGET_LIMIT) * intervals)
         fail($sformatf("workload: %0d cycles between reports, the limit is %0d", total / intervals, TARGET_LIMIT));
     end
@@ -1051,7 +1084,7 @@ module mtr_tb;
   endtask
 
   task automatic test_targets();
-    string cases [3] = '{"point", "smeared", "impulse_random"};
+    string cases [4] = '{"point", "smeared", "impulse_random", "centroid_edge"};
     ar_stall = 10;
     r_stall = 10;
     t_stall = 10;
@@ -1480,6 +1513,7 @@ module mtr_tb;
     power_on(200.0);
     run_bist(12'd1 << bit_index, $sformatf("bist_fault %s", text));
     end_bist();
+    check_macro_clock_stopped("idle after the memory test");
   endtask
 
   task automatic test_bist_midpass();

@@ -1,6 +1,7 @@
 """Write stimulus and expected words for the CORDIC and correlator testbenches."""
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -34,6 +35,28 @@ def vectors(rng):
     for step in range(256):
         turn = 2 * math.pi * (step + 0.5) / 256
         yield round(3e9 * math.cos(turn)), round(3e9 * math.sin(turn))
+
+
+def sign_edges(rng, picks=2):
+    """CORDIC inputs with a component of exactly -2^b, b = 22 to 35."""
+    # -2^b needs one more bit of shift than its neighbour -(2^b - 1), but few angles show that
+    # bit, so the other component is drawn until the two angles differ.
+    for bits in range(22, 36):
+        edge = -(1 << bits)
+        yield edge, 0
+        yield 0, edge
+        yield edge, edge
+        yield edge, -edge - 1
+        yield -edge - 1, edge
+        for axis in range(2):
+            found = 0
+            while found < picks:
+                other = rng.randrange(edge + 1, -edge)
+                vector, neighbour = ((edge, other), (edge + 1, other)) if axis == 0 else \
+                    ((other, edge), (other, edge + 1))
+                if cordic(*vector) != cordic(*neighbour):
+                    found += 1
+                    yield vector
 
 
 def targets(n, rng):
@@ -72,7 +95,7 @@ def main():
 
     angles = []
     with open(os.path.join(args.out, "cordic_stimulus.hex"), "w") as handle:
-        for x, y in vectors(rng):
+        for x, y in itertools.chain(vectors(rng), sign_edges(random.Random(args.seed + 1))):
             handle.write("%09x%09x\n" % (x & (LIMIT * 2 - 1), y & (LIMIT * 2 - 1)))
             angles.append(cordic(x, y) & 0xFFFF)
     if args.corrupt == "angle":
