@@ -38,9 +38,13 @@ handoff:
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after a failure, so one run shows every miss.
-CI_STEPS := model-check unit ci-bench place equiv early check-floorplan
+CI_STEPS := model-check unit formal ci-bench place equiv early check-floorplan
 
-.PHONY: ci ci-bench
+.PHONY: ci ci-bench formal
+# Proofs that two surviving mutants of the fetch unit change nothing where it is read
+formal:
+	bash tests/formal/run.sh
+
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-bench
 
