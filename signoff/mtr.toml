@@ -19,6 +19,13 @@ sdc = ["constraints/mtr_shift.sdc"]
 name = "bist"
 sdc = ["constraints/mtr_bist.sdc"]
 
+# POWER
+# The peak workload: from the second target's report to the last, with fetch, search and
+# drain overlapped on back-to-back targets of full-scale random-phase data.
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
