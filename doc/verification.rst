@@ -88,8 +88,8 @@ Runs
      - beats, ordering, the mean interval between report starts from the second target on
      - all beats match and the interval is at most 39,000 cycles
    * - targets
-     - the point, smeared and impulse_random cases one after another, 10% random stalls on
-       arready, rvalid and tready
+     - the point, smeared, impulse_random and centroid_edge cases one after another, 10%
+       random stalls on arready, rvalid and tready
      - beats, ordering, bursts, idle STATUS and commit count at the end
      - all beats match
    * - stalls
@@ -163,6 +163,20 @@ Figures
    * - ``FIGURE target_cycles N``
      - workload
      - mean clk cycles between report starts of targets 1 to 5, rounded (bench_target_cycles)
+   * - ``FIGURE peak_from_ns N``, ``FIGURE peak_to_ns N``
+     - workload
+     - simulation time of the report starts of target 1 and of the last target, the window
+       over which sign-off takes power and drop
+
+Every run that ends idle checks the macro clock gate at the SRAM models' clock pins. The
+macros may see at most TAIL_CYCLES + 1 = 4 clock edges after the last stream beat, and none
+in a further 64 idle cycles. The bist_fault runs check the same 64 cycles after the memory
+test. The models count their edges into a package, so the check needs no design hierarchy
+and runs unchanged on the netlists.
+
+The centroid_edge case drives the correlation sums to exactly -2^29 (first target, C_I) and
+-2^27 (second target, C_Q), where the CORDIC's normalisation changes its shift. The CORDIC's
+own unit bench covers -2^b on each axis for every b from 22 to 35.
 
 The runs also print each case they load, the report start cycles, the memory test length,
 and for each reset the release-to-acceptance delay of the held descriptor.
@@ -223,10 +237,33 @@ RTL, a changed copy of a case file, or a changed copy of the bench. The copies a
        the placement
    * - watchdog
      - the drain never raises m_axis_tvalid
+   * - macro clock gate
+     - the gate's tail counter stuck at 1 (8 of 11 runs fail)
+   * - CORDIC at a sum of -2^b
+     - the normalisation's test of the x component at bit 29 removed (targets fails on
+       centroid_edge, and the unit bench on two vectors)
 
 No bad input was tried for the checks on unknown outputs, a stream beat or a read address
 with no descriptor, a report before its reads, reg_ack without an access, the BIST_STATUS
 running bit, and the run's cycle limit.
+
+Mutants that no port sequence shows
+-----------------------------------
+
+Two mutants of the fetch unit survive the bench, and ``make formal`` proves that they change
+nothing where the fetch is read.
+
+- The AXI error and input saturation flags cleared in IDLE rather than in CLAMP. The flags
+  leave the fetch only with the fill, which the search samples when fill_done is high, and
+  fill_done is high only in HANDOVER. Both versions leave CLAMP with the flags low and set
+  them alike from there, so they differ only in IDLE and CLAMP, where nothing reads them.
+- The beat counter without a reset. Every sweep clears it before its first beat, so the end
+  of a sweep is seen alike, and between sweeps the stale count reaches only the fill address,
+  which a macro takes only while its write enable is high.
+
+Each proof runs the fetch unit with a shadow copy of the mutated register beside the real one
+and shows by k-induction that they agree wherever they are read. A shadow that really
+differs (flags cleared in DONE, a count never cleared) does not pass.
 
 Not tested
 ----------
@@ -237,8 +274,6 @@ Not tested
   same cycle is covered by the commit-count bounds, not by the rule that the older set wins.
 - A target on the reset live set is checked only with a zero chip. A case with an all-zero
   set and a scene at address 0 would check that configuration on real data.
-- The macro clock gate is not judged. The plan (section Memories) does not say when the gate
-  must close, and a gate left open changes nothing at the ports or at the macro's data pins.
 - The bist_fault runs cover one data fault and one mask fault in two of the twelve macros.
   Address decoder faults and coupling faults are not injected.
 - The bench checks that det_ready rises again once fewer than four descriptors wait, with
