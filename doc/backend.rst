@@ -200,9 +200,12 @@ parent.
    * - func, shift, bist
      - slow
      - ``mtr_func.sdc``, ``mtr_shift.sdc``, ``mtr_bist.sdc``
+   * - extract (OpenROAD)
+     - none
+     - ``mtr_slow.spef``, ``mtr_typ.spef``, ``mtr_fast.spef``
    * - slow, typ, fast
      - that corner's
-     - ``mtr_CORNER.lib``, ``mtr_CORNER.spef``
+     - ``mtr_CORNER.lib``, read with that corner's SPEF
 
 The GDS (``mtr.gds``) is the merged final GDS with the kit's SRAM layouts. The kit needs no
 tap cells, so the netlists differ only in the fill cells.
@@ -212,16 +215,18 @@ pins of the port budgets are resolved on this layout and the parent needs no hel
 
 The timing views are written from a copy of the functional constraints without
 ``set_driving_cell``, since a view would count the slow buffer at each input into every
-arc. Parasitics are extracted as sign-off extracts them: the kit's rules file and the
-technology LEF's resistance of each cut (20 ohm for Via1 to Via4). The layout stages carry
-the platform's via values, ten times lower. The
-kit's rules hold a single model, so the three SPEF files carry the same nominal parasitics
-and the corners differ in their libraries alone.
+arc. Their parasitics come from an OpenROAD session on the final DEF that extracts exactly
+as sign-off does: the kit's rules file and the technology LEF's resistance of each cut
+(20 ohm for Via1 to Via4, where the layout stages carry the platform's 2 ohm). The kit's rules
+hold one nominal model, and sign-off makes its RC corners by scaling capacitance by 1.12 at
+slow and 0.88 at fast through the SPEF's capacitance unit, so the views do the same. The
+three SPEF files then equal sign-off's line for line, but for the date. The router's own
+extraction of the same layout gave 4% more capacitance, so it does not write them.
 
 The router's timer takes gate inputs that carry one signal as switching together, which
 sign-off's timer does not. On the frozen layout this read the transform's worst path
 (``u_fft/g_32.u_twiddle1`` into ``k2_low[23]``) at +0.41 ns against +0.76 ns, the same
-gates each 10 to 50% slower. The views session turns that reading off through the tools'
+gates each 10 to 50% slower. The views sessions turn that reading off through the tools'
 hook, so the timing views carry sign-off's arcs. The layout stages keep it, as a margin for
 repair.
 

@@ -96,6 +96,16 @@ $(VIEWS_WORK)/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/views.tcl \
 	@{ $(PNR) -version; sha256sum $(filter-out backend_force,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# OpenROAD extracts the parasitics from the final DEF as sign-off does, and the timing
+# views read them.
+$(VIEWS_DIR)/mtr_slow.spef: $(VIEWS_WORK)/inputs.sha256 flow/extract.tcl | $(FLOW_BUILD)/final/final.def
+	@mkdir -p $(VIEWS_DIR)
+	set -o pipefail; VIEWS_DIR=$(VIEWS_DIR) $(FLOW_ENV) openroad -no_init -exit flow/extract.tcl 2>&1 \
+	  | tee $(VIEWS_WORK)/extract.log
+$(VIEWS_DIR)/mtr_typ.spef $(VIEWS_DIR)/mtr_fast.spef: $(VIEWS_DIR)/mtr_slow.spef
+
+$(foreach corner,slow typ fast,$(VIEWS_DIR)/mtr_$(corner).lib): $(VIEWS_DIR)/mtr_slow.spef
+
 define views_session
 $(VIEWS_DIR)/$(VIEWS_OUTPUT_$(1)): $(VIEWS_WORK)/inputs.sha256 | $(FLOW_BUILD)/final/final.odb
 	@mkdir -p $(VIEWS_DIR)

@@ -91,6 +91,9 @@ set chain_end_barred {stage_first}
 set scan_band_height 60.0
 set scan_enable_buffer sg13g2_buf_4
 
+# VIEWS
+set spef_cap_scale {slow 1.12 typ 1 fast 0.88}  ;# sign-off's RC corners
+
 # POWER GRID
 set power_net VDD
 set ground_net VSS

@@ -74,33 +74,7 @@ foreach source [glob [file join [file dirname $sdc_file] *.sdc]] {
 read_sdc [file join $sdc_copy [file tail $sdc_file]]
 
 # PARASITICS
-# Extracted as sign-off does: the kit's rules and the technology LEF's resistance of
-# each cut. The layout stages load the platform's via values, which are ten times
-# lower. The rules hold one model, so the three files differ only in name.
-set tech_cuts {}
-set handle [open $tech_lef]
-set layer ""
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer $name
-  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line -> ohms]} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    if {[$tech_layer getType] eq "CUT"} {
-      $tech_layer setResistance $ohms
-      lappend tech_cuts $layer $ohms
-    }
-  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
-    set layer ""
-  }
-}
-close $handle
-if {![llength $tech_cuts]} {
-  error "no cut resistance in $tech_lef"
-}
-puts "cut resistances (ohm): $tech_cuts"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/mtr_$view.spef
+# Sign-off's parasitics, which the extraction session wrote beside the views.
 read_spef $views_dir/mtr_$view.spef
 
 write_timing_model -library_name mtr_$view -cell_name $design_top $views_dir/mtr_$view.lib
