@@ -95,6 +95,60 @@ test or run that shows the fix. Bench runs are those of the verification plan.
        then the complementary mask, each read back.
      - bench run bist_fault (mask bit stuck at enabled)
 
+Back-end review
+---------------
+
+A reading of the signed-off layout, the views and the run records (run signoff_frozen) found
+B1 to B4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - The Metal5 straps over the logic ran parallel to the Metal1 rails, halfway between
+       them, and met none. Sign-off's current file showed at most 0.46 mA (VDD) and 0.68 mA
+       (VSS) on them, all of it shared between TopMetal1 straps near the south taps, while
+       they took Metal5 tracks.
+     - low
+     - Metal5 straps kept over the macros only, with the reason in the grid script. Drop at
+       1.25 times power 0.838% before and 0.846% after; the worst Metal1 rail 0.63 and 0.67
+       of the 70% bar; no layer or cut above 0.67.
+     - run signoff_grid (power, ir, slack, routing) and release_1_0
+   * - B2
+     - The router's timer read the transform's worst path at +0.41 ns where sign-off reads
+       +0.76 ns, and the timing views came from such sessions, so a parent saw the block
+       slower than signed off.
+     - medium
+     - Cause: the router's timer takes gate inputs that carry one signal as switching
+       together, which slows stacked gates by 10 to 50%. The views turn that off through the
+       tools' hook. Their parasitics had a second fault: the router's extraction gave 4% more
+       capacitance than sign-off's and no RC corners. OpenROAD now extracts them as sign-off
+       does, with its capacitance scaling of 1.12 at slow and 0.88 at fast, and the three
+       SPEF files equal sign-off's. The views' slow session reads +0.76 ns on the frozen
+       layout and +0.69 ns on the released one, as sign-off does.
+     - run signoff_grid; views of release_1_0 and their read-back
+   * - B3
+     - The worst paths of the final sign-off were not committed, so the hold margin of
+       +0.035 ns could not be placed in a path class.
+     - low
+     - Excerpts of the worst setup path at slow and the worst hold path at fast of each mode,
+       with their classes, are in the release record. The worst hold is a port path
+       (m_axi_rdata into the fetch's beat register), and the macro inputs hold +0.19 ns.
+     - release_1_0
+   * - B4
+     - The bist mode reads the func constraints, which looked like a mode timed twice by
+       mistake.
+     - low
+     - The sign-off note (section Modes) says what bist adds: nothing beyond func, because
+       bist_mode is not constant in func, and why it stays a mode of its own.
+     - release_1_0 (both modes timed at every corner)
+
 Known weaknesses
 ----------------
 
