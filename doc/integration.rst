@@ -1,0 +1,247 @@
+Unurgunite-MTR integration notes
+================================
+
+The engine is delivered as one hardened block, mtr_top, built flat in IHP SG13G2 with twelve
+RM_IHPSG13_1P_256x48_c2_bm_bist macros inside it. These notes tell the chip team how to place,
+supply, clock, reset and test it, and which views to use. The figures come from the release
+run release_1_0 (runs/, release record) unless a line names another run.
+
+Views
+-----
+
+``make views`` writes the views from the signed-off layout into ``build/mtr/views``, and
+``make signoff`` adds the pin listing, the power results and a manifest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``mtr.gds``
+     - layout with the kit's SRAM layouts merged, top cell mtr_top
+   * - ``mtr.lef``
+     - abstract: size, pins, and every layer from Metal1 to TopMetal2 obstructed over the
+       whole block
+   * - ``mtr.v``, ``mtr_fill.v``
+     - final netlist without and with the fill cells (the kit needs no tap cells)
+   * - ``mtr_slow.lib``, ``mtr_typ.lib``, ``mtr_fast.lib``
+     - timing models of the func mode, one corner each
+   * - ``mtr_slow.spef``, ``mtr_typ.spef``, ``mtr_fast.spef``
+     - sign-off's parasitics: one nominal extraction, with capacitance scaled by 1.12 at
+       slow and 0.88 at fast
+   * - ``mtr_func.sdc``, ``mtr_shift.sdc``, ``mtr_bist.sdc``
+     - the block's constraints of each mode as signed off
+   * - ``pin_order.csv``
+     - every signal pin and supply tap as built: edge, layer, centre, size, and the
+       signal's index in the fabric order
+   * - ``power/``
+     - drop per rail, worst current density per layer and cut, current per tap
+   * - ``MANIFEST.txt``
+     - size and SHA-256 of every file, and the commit it was built from
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 2,356.32 x 1,481.76 um, origin at its lower left corner
+   * - core
+     - 2,336.16 x 1,459.08 um, from (10.08, 11.34) um
+   * - signal routing
+     - Metal1 to TopMetal1
+   * - supply grid
+     - Metal1 rails, Metal5 over the macros, TopMetal1 straps north to south and TopMetal2
+       straps east to west over the whole core
+   * - signal pins
+     - 244 on the north edge in Metal4, 99 on the west edge in Metal3
+   * - supply pins
+     - five taps a rail in TopMetal2, on the south and east edges
+
+The block uses every layer over its whole area, so nothing may be routed over it. The parent
+reaches the signal pins from outside the die edge on the pin's own layer. The north pins
+follow the fabric's order from west to east, each bus least significant bit first (interface
+note, section Ports), so the fabric's buses arrive without crossing.
+
+Supply
+------
+
+The chip's core ring must meet each rail at its five TopMetal2 taps. The south taps are
+10 x 12 um, each over a TopMetal1 strap of its net, and the east taps are 12 um deep and
+6 um wide, each at the end of a TopMetal2 strap. The ring on the south and east sides of the
+block must reach all ten. The currents below are at the peak workload, back-to-back targets
+of full-scale random-phase data with fetch, search and drain overlapped (84.1 mW, 70.1 mA a
+rail).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - VDD at (x, y) um
+     - VDD mA
+     - VSS at (x, y) um
+     - VSS mA
+   * - south 0
+     - (369.18, 6.00)
+     - 12.06
+     - (406.98, 6.00)
+     - 14.91
+   * - south 1
+     - (1,200.78, 6.00)
+     - 11.26
+     - (1,181.88, 6.00)
+     - 13.84
+   * - south 2
+     - (1,956.78, 6.00)
+     - 8.05
+     - (1,994.58, 6.00)
+     - 10.97
+   * - east 0
+     - (2,350.32, 1,126.44)
+     - 20.47
+     - (2,350.32, 1,107.54)
+     - 16.64
+   * - east 1
+     - (2,350.32, 370.44)
+     - 18.27
+     - (2,350.32, 332.64)
+     - 13.76
+
+With ideal supplies at the taps, the block's own static drop is 0.676% on VDD and 0.674% on
+VSS at that power, and 0.846% and 0.843% at 1.25 times it, against the specification's 2%.
+Every strap and via array stays within 70% of its DC current density limit at 1.25 times the
+power. The highest is a Metal1 rail of VSS at 0.67 of that bar, and the highest above Metal1
+a TopVia1 array of VSS at 0.48. The ring's own drop comes on top of these figures.
+
+Clocks
+------
+
+clk runs at 133 MHz (7.518 ns) and reg_clk at 50 MHz (20 ns). Both trees are balanced inside
+the block. The insertion delays below run from the clock pin, with an ideal edge there, to the
+register clock pins (own clock tree check, routed parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, min / mean / max (ns)
+     - Skew (ns)
+   * - clk
+     - slow
+     - 2.037 / 2.109 / 2.224
+     - 0.187
+   * - clk
+     - fast
+     - 0.868 / 0.896 / 0.957
+     - 0.089
+   * - reg_clk
+     - slow
+     - 0.419 / 0.422 / 0.428
+     - 0.009
+   * - reg_clk
+     - fast
+     - 0.179 / 0.184 / 0.191
+     - 0.012
+
+The twelve macro clock pins hang on their own branch from the clk pin, behind the macro clock
+gate. They are reached after 1.359 ns at slow and 0.580 ns at fast, 0.74 to 0.76 ns and 0.31
+to 0.32 ns ahead of the registers, which gives the macros' read data time to settle. clk and
+reg_clk are asynchronous to each other, and the block crosses between them only through its
+own synchronizers, so the parent needs no relation between the two trees.
+
+In scan shift the tester drives clk and reg_clk at 25 MHz (40 ns).
+
+Port timing
+-----------
+
+Sign-off times every port against a budget measured from the block's mean register clock
+arrival, not from the clock pin. A parent that uses the timing models must therefore place
+its port timing against that arrival: add the clk insertion above (2.11 ns at slow, 0.90 ns
+at fast, and 0.42 and 0.18 ns for reg_clk) to the external delays, or time flat with the
+netlist and SPEF. The read-back of the views (runs/, release record) shows how far the models
+and sign-off agree once that is done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Timing view
+     - Constraints
+   * - func
+     - ``mtr_slow.lib``, ``mtr_typ.lib``, ``mtr_fast.lib``
+     - ``mtr_func.sdc``
+   * - bist
+     - the func views, since bist times the same paths
+     - ``mtr_bist.sdc``
+   * - shift
+     - none: time flat with ``mtr.v`` and the SPEF, since the models hold scan_en low
+     - ``mtr_shift.sdc``
+
+Resets
+------
+
+rst_n resets the clk domain and reg_rst_n the reg_clk domain. Each asserts asynchronously and
+releases through a two-stage synchronizer. Each must be held low for at least 160 ns (eight
+reg_clk cycles and 22 clk cycles) with both clocks running, so that the other domain sees the
+register handshake clear before release. The outputs
+that hold a level during reset are listed in the interface note, section Resets.
+
+Test
+----
+
+test_mode and scan_en must be held low in operation. In scan test test_mode is high, so every
+clock gate is open and the reset pins reach the flops directly, and scan_en selects shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - scan_in[0] to scan_in[6]
+     - clk
+     - 1,186 or 1,187 each
+   * - scan_in[7]
+     - reg_clk
+     - 119
+
+The chains have no lockup latches. Chain 7 holds the whole reg_clk domain, so each chain
+stays in one clock domain.
+
+The memory test runs on clk with test_mode low:
+
+1. Raise bist_mode. det_ready falls and descriptors wait at the port.
+2. Raise bist_start and hold it high for at least three clk cycles, since both pins pass
+   through two-stage synchronizers. A test started while the engine is busy waits until the
+   engine is idle.
+3. bist_done rises when the test ends, 7,400 to 7,900 clk cycles after bist_start in the
+   testbench, which polls every 500 cycles (about 60 us at 133 MHz). bist_fail then shows
+   whether any macro failed, and BIST_STATUS (interface note, section Registers) holds a
+   sticky fail bit for each macro.
+4. Keep bist_mode high until bist_done, because dropping it earlier aborts the test without
+   a done indication. Then lower bist_start and bist_mode.
+
+Fill
+----
+
+Fill cells are placed in every free site, without decap cells. The block has no metal fill,
+and the kit's density rules were not run on it. The chip's fill must be added over the merged
+layout with the block in place, and its density windows must count the block's own metal.
+
+Not checked
+-----------
+
+- The kit's density rules, on the block and at the chip.
+- The SRAM layouts from the kit are black boxes to our checks. Their GDS carries 513 Metal1
+  pin labels (layer 8, datatype 2) off the 5 nm grid. Sign-off's DRC passes the merged layout,
+  and we did not judge them further.
+- Timing with the parent's own clock tree, drivers and loads. The block was timed with a
+  sg13g2_buf_4 on each input and 15 fF on each output.
+- The SPEF files rest on the kit's single nominal extraction model. Their RC corners are
+  sign-off's capacitance scaling, not extractions of their own.
+- Power of glitches: the workload's activity comes from a run without cell delays.
