@@ -74,7 +74,7 @@ The chip's core ring must meet each rail at its five TopMetal2 taps. The south t
 10 x 12 um, each over a TopMetal1 strap of its net, and the east taps are 12 um deep and
 6 um wide, each at the end of a TopMetal2 strap. The ring on the south and east sides of the
 block must reach all ten. The currents below are at the peak workload, back-to-back targets
-of full-scale random-phase data with fetch, search and drain overlapped (84.1 mW, 70.1 mA a
+of full-scale random-phase data with fetch, search and drain overlapped (85.0 mW, 70.8 mA a
 rail).
 
 .. list-table::
@@ -87,35 +87,36 @@ rail).
      - VSS mA
    * - south 0
      - (369.18, 6.00)
-     - 12.06
+     - 12.19
      - (406.98, 6.00)
-     - 14.91
+     - 15.06
    * - south 1
      - (1,200.78, 6.00)
-     - 11.26
+     - 11.38
      - (1,181.88, 6.00)
-     - 13.84
+     - 13.98
    * - south 2
      - (1,956.78, 6.00)
-     - 8.05
+     - 8.14
      - (1,994.58, 6.00)
-     - 10.97
+     - 11.09
    * - east 0
      - (2,350.32, 1,126.44)
-     - 20.47
+     - 20.67
      - (2,350.32, 1,107.54)
-     - 16.64
+     - 16.80
    * - east 1
      - (2,350.32, 370.44)
-     - 18.27
+     - 18.46
      - (2,350.32, 332.64)
-     - 13.76
+     - 13.90
 
-With ideal supplies at the taps, the block's own static drop is 0.676% on VDD and 0.674% on
-VSS at that power, and 0.846% and 0.843% at 1.25 times it, against the specification's 2%.
-Every strap and via array stays within 70% of its DC current density limit at 1.25 times the
-power. The highest is a Metal1 rail of VSS at 0.67 of that bar, and the highest above Metal1
-a TopVia1 array of VSS at 0.48. The ring's own drop comes on top of these figures.
+The east taps carry the most, 20.7 mA at the workload and 25.8 mA at 1.25 times it. With
+ideal supplies at the taps, the block's own static drop is 0.682% on VDD and 0.680% on VSS at
+that power, and 0.853% and 0.850% at 1.25 times it, against the specification's 2%. Every
+strap and via array stays within 70% of its DC current density limit at 1.25 times the power.
+The highest is a Metal1 rail of VSS at 0.68 of that bar, and the highest above Metal1 a
+TopVia1 array of VSS at 0.49. The ring's own drop comes on top of these figures.
 
 Clocks
 ------
