@@ -66,6 +66,6 @@ readback:
 	  READBACK_CORNER=$$corner READBACK_VIEWS=$(CHECKS_VIEWS) READBACK_WORK=$(CHECKS_DIR)/readback \
 	  READBACK_THREADS=$(CHECKS_THREADS) $(PNR) -exit checks/readback/readback.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/readback/readback_$$corner.log || exit 1; done
-	python3 checks/readback/compare.py --views $(CHECKS_VIEWS) --signoff $(CHECKS_SIGNOFF_RUN) \
+	set -o pipefail; python3 checks/readback/compare.py --views $(CHECKS_VIEWS) --signoff $(CHECKS_SIGNOFF_RUN) \
 	  --readback $(CHECKS_DIR)/readback $(addprefix --corner ,$(CHECKS_READBACK_CORNERS)) \
 	  | tee $(CHECKS_DIR)/readback/compare.txt
