@@ -95,6 +95,7 @@ def main():
     parser = argparse.ArgumentParser(description="Worst setup path at slow and worst hold path "
                                      "at fast of each mode, from a sign-off run.")
     parser.add_argument("--run", default="build/signoff/mtr", help="a sign-off run folder")
+    parser.add_argument("--name", default="", help="the run's name for the title line")
     args = parser.parse_args()
 
     rows = []
@@ -123,6 +124,9 @@ def main():
         print("FAIL path excerpts: %s" % error)
         return 1
 
+    print("Worst paths of sign-off run %s, written by scripts/path_excerpts.py"
+          % (args.name or args.run))
+    print()
     print("mode   check  corner            slack (ns)  class                 startpoint -> endpoint")
     for mode, check, corner, slack, kind, start, end in rows:
         print("%-6s %-6s %-17s %10.4f  %-21s %s -> %s" % (mode, check, corner, slack, kind,
