@@ -10,3 +10,6 @@ signoff_first,4f89569,signoff,0.696,0.000,0.049,0,0,3166959,58003,"whole sign-of
 route_frozen_cts,bf93ce6,cts,0.494,0.000,0.052,,,1852468,57817,"frozen outline (fc246b3); macro gate on the clk port net, lead 0.706 ns slow, 0.262 fast; hold at the fast corner with 0.15 ns of uncertainty at the macro clock pins; area with the twelve macros"
 route_frozen_route,bf93ce6,route,0.770,0.000,0.079,0,21,1854919,58058,"router's extraction; the 21 router markers are VDD grid vias that the placed design already held, so finishing stopped; sign-off slack +0.768 and hold +0.052 on the failed final DEF; area with the twelve macros"
 signoff_frozen,d348206,signoff,0.758,0.000,0.035,0,0,3491500,58045,"frozen RTL 895ba05; SIGNOFF PASS; IR 0.671% (0.838% at 1.25x); power 84.2 mW; utilization 54.4% routed; area is the die"
+signoff_grid,1bc1432,signoff,0.692,0.000,0.027,0,0,3491500,58038,"power, ir, slack and routing only, on the grid without logic Metal5 straps; power 84.1 mW over the whole workload; IR 0.677% (0.846% at 1.25x); area is the die"
+signoff_record,7baf6d3,signoff,0.692,0.000,0.027,0,,3491500,58038,"every check but drc and lvs, with --record (27 passed); power 85.0 mW over the peak window; IR 0.682%; mutants 96.7% and 95%; area is the die"
+release_1_0,df8f846,signoff,0.692,0.000,0.027,0,0,3491500,58038,"release 1.0 from a clean checkout, make signoff SIGNOFF_FLAGS=--release, 34.7 min; SIGNOFF PASS (30 passed); own checks 7 of 7; IR 0.682% (0.853% at 1.25x); power 85.0 mW over the peak window; area is the die"
