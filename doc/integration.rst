@@ -160,12 +160,24 @@ In scan shift the tester drives clk and reg_clk at 25 MHz (40 ns).
 Port timing
 -----------
 
-Sign-off times every port against a budget measured from the block's mean register clock
-arrival, not from the clock pin. A parent that uses the timing models must therefore place
-its port timing against that arrival: add the clk insertion above (2.11 ns at slow, 0.90 ns
-at fast, and 0.42 and 0.18 ns for reg_clk) to the external delays, or time flat with the
-netlist and SPEF. The read-back of the views (runs/, release record) shows how far the models
-and sign-off agree once that is done.
+Sign-off times every port against a budget measured from the block's register clock arrival,
+not from the clock pin. The reference is a register near the mean arrival: 2.229 ns at slow
+and 0.877 ns at fast for clk, and 0.431 and 0.193 ns for reg_clk, with a sg13g2_buf_4 driving
+each clock pin. A budget of 3.4 ns on an input thus means that the data arrives at most 3.4 ns
+after the clock edge reaches the block's registers. The timing models carry the clock tree
+from the pin, so a parent that applies the budgets at its own clock port sees every input
+fail hold and the late outputs fail setup by about that arrival. The parent must place its
+external delays against the arrival at the block's registers, or time flat with the netlist
+and SPEF.
+
+Once that arrival is taken out, the models and sign-off agree at every synchronous port to
+within -0.03 to +0.09 ns at fast and -0.03 to +0.18 ns at slow, where a positive figure means
+that the model reads the better slack (read-back of release_1_0). A parent that times with
+the models should keep 0.18 ns of margin at slow and 0.09 ns at fast on the port paths. The worst hold of the block, +0.027 ns at fast on m_axi_rdata, reads +0.037 ns
+in the model. rst_n's arc holds only its rising edge, and bist_mode and bist_start read about
+1.8 ns better than sign-off at slow, because the model folds the synchronizer's clock latency
+into their arcs. These inputs are asynchronous and are bounded by the crossing rules of the
+interface note, not by the models.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +232,9 @@ The memory test runs on clk with test_mode low:
 2. Raise bist_start and hold it high for at least three clk cycles, since both pins pass
    through two-stage synchronizers. A test started while the engine is busy waits until the
    engine is idle.
-3. bist_done rises when the test ends, 7,400 to 7,900 clk cycles after bist_start in the
-   testbench, which polls every 500 cycles (about 60 us at 133 MHz). bist_fail then shows
+3. bist_done rises when the test ends, about 7,700 clk cycles later (58 us at 133 MHz). The
+   controller's unit bench counts 7,693 cycles a test, and the top-level bench, which polls
+   every 500 cycles, sees 7,400 to 7,900. bist_fail then shows
    whether any macro failed, and BIST_STATUS (interface note, section Registers) holds a
    sticky fail bit for each macro.
 4. Keep bist_mode high until bist_done, because dropping it earlier aborts the test without

@@ -17,7 +17,8 @@ and the three mode constraints (func, shift and bist). The checks fall in these 
   the synthesized and the final netlist from random starts
 - logic: cell count, equivalence of the final netlist to the synthesized one and to the
   RTL, netlist structure, and every clock-domain crossing against its listed scheme
-- layout: placement, macros, the supply grid, routing, antennas, power on the workload, and
+- layout: placement, macros, the supply grid, routing, antennas, power over the workload's
+  peak window (from the second target's report to the last), and
   the static drop at that power (limit 1.6%, which is the plan's 2% at 1.25 times power)
 - decks: the kit's DRC and LVS on the GDS
 - timing: every mode at the slow, typical and fast corner on extracted parasitics, with
@@ -165,8 +166,10 @@ The fabric order comes from the Ports table of the interface note: the det, m_ax
 m_axis ports in the table's order, each bus least significant bit first, west to east on
 the north edge. Every other port must be on the west edge, and the DEF must have exactly the
 table's ports with the table's directions. On a pass the script writes the pins as built to
-``build/mtr/views/pin_order.csv`` (edge, index along the edge, port, direction, layer and
-centre in um), the north edge west to east and the west edge north to south. On a failure
+``build/mtr/views/pin_order.csv`` (edge, index along the edge, port, direction, layer,
+centre and size in um, and the index in the fabric order), the north edge west to east and
+the west edge north to south, followed by the ten supply taps, which must each lie on an
+edge (``--supply``). On a failure
 it writes no listing and removes an old one. The floorplan check holds the pin sides of the
 placed design in CI, and this one adds the order as built on the final layout.
 
