@@ -212,7 +212,9 @@ with this run's sign-off.
 
 The integration notes (section Port timing) tell the parent to place its port timing against
 the registers' arrival, and give the margin that the models need. The two failing items stay
-as the read-back reports them.
+as the read-back reports them. At the released commit ``make readback`` still exited 0 on
+them, because its comparison ran through tee without pipefail; commit 963f605 mends that,
+and the figures above are those that the comparison printed.
 
 Not run or not checked
 ----------------------
