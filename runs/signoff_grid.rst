@@ -15,6 +15,7 @@ of it ran between TopMetal1 straps. No rail drew from them, since no via joins a
 rail. We removed them (commit 1bc1432) and kept the macro grid's Metal5 straps, which cross
 the macros' Metal4 supply pins. The layout was rebuilt from the grid stage with four threads
 (build ``build/b1``), and ``signoff run --only power,ir,slack,routing -j 8`` judged it
+through an uncommitted copy of the configuration, b1_trial, whose files point at that build
 (run signoff_grid).
 
 .. code-block:: text
