@@ -34,6 +34,9 @@ tables. It ended with exit status 0 after 2,084 s (34.7 minutes): 4.8 minutes to
    PASS power results: tables in build/mtr/views/power
    manifest of 18 files at commit df8f846803fa14f190e3ac066159c59c039e47f3
 
+CI (``.ci/run``, which calls ``make ci``) ran on a second fresh clone of the released commit
+with an empty HOME: 8 passed, 0 failed, in 17.7 minutes, the fetch proofs included.
+
 The record check compared the run with runs/signoff.csv, which the run signoff_record
 (commit 7baf6d3, every check but DRC and LVS, with ``--record``) had written, and all 18
 figures agreed. The final DEF has the same checksum as that of signoff_grid and
