@@ -17,8 +17,9 @@ for tool in sby yosys yices-smt2; do
   fi
 done
 
+# A bad proof is its good one with the shadow's update changed by one sed edit.
 prove() {
-  local name=$1 expect=$2
+  local name=$1 shadow=$2 expect=$3 edit=${4:-}
   local work=$out/$name
   rm -rf "$work"
   mkdir -p "$work"
@@ -27,7 +28,15 @@ prove() {
     echo "formal: no endmodule in rtl/mtr_fetch.sv"
     exit 1
   fi
-  awk -v props="$root/tests/formal/$name.sv" '
+  cp "$root/tests/formal/$shadow.sv" "$work/shadow.sv"
+  if [ -n "$edit" ]; then
+    sed -i "$edit" "$work/shadow.sv"
+    if cmp -s "$root/tests/formal/$shadow.sv" "$work/shadow.sv"; then
+      echo "formal: the edit '$edit' changed nothing in $shadow.sv"
+      exit 1
+    fi
+  fi
+  awk -v props="$work/shadow.sv" '
     /^endmodule/ { while ((getline line < props) > 0) print line; print ""; }
     { print }' "$root/rtl/mtr_fetch.sv" > "$work/mtr_fetch.sv"
   cat > "$work/$name.sby" <<SBY
@@ -58,10 +67,10 @@ SBY
   fi
 }
 
-prove fetch_flags PASS
-prove fetch_flags_bad FAIL
-prove fetch_count PASS
-prove fetch_count_bad 'not PASS'
+prove fetch_flags fetch_flags PASS
+prove fetch_flags_bad fetch_flags FAIL 's/if (state == IDLE) begin/if (state == DONE) begin/'
+prove fetch_count fetch_count PASS
+prove fetch_count_bad fetch_count 'not PASS' "s/if (sweep_begin) begin/if (1'b0) begin/"
 
 echo "formal: $passed passed, $failed failed"
 test "$failed" -eq 0
