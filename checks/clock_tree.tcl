@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. flow config.tcl]
+source [file join [file dirname [info script]] .. flow common.tcl]
 
 set def_file [env_or CLOCK_DEF build/mtr/final/final.def]
 set sdc_file [env_or CLOCK_SDC constraints/mtr_func.sdc]
@@ -18,12 +18,7 @@ foreach path [list $def_file $sdc_file $tech_lef $cell_lef $macro_lef] {
     exit 1
   }
 }
-define_corners {*}[dict keys $corner_libs]
-dict for {corner libs} $corner_libs {
-  foreach lib $libs {
-    read_liberty -corner $corner $lib
-  }
-}
+read_libraries
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $macro_lef
@@ -43,20 +38,8 @@ if {$spef_file eq ""} {
 read_spef $spef_file
 
 # ARRIVALS
-# The mid-point of the early and late arrival, so that the SDC's derates cancel. A pin
-# behind an odd number of inverters takes the falling edge of the port.
-proc arrival {pin corner} {
-  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  if {![regexp {\(\S+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late \
-        fall_early fall_late]} {
-    error "no clock arrival at [get_full_name $pin] ($corner)"
-  }
-  if {[string is double -strict $rise_early]} {
-    return [expr {($rise_early + $rise_late) / 2.0}]
-  }
-  return [expr {($fall_early + $fall_late) / 2.0}]
-}
-
+# clock_arrival of the flow's common procedures takes the mid-point of the early and late
+# arrival, so that the SDC's derates cancel.
 proc summary {values} {
   set sorted [lsort -real $values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -89,7 +72,7 @@ foreach clock {clk reg_clk} {
     exit 1
   }
   foreach corner [dict keys $corner_libs] {
-    lassign [summary [lmap pin $pins {arrival $pin $corner}]] early mean late
+    lassign [summary [lmap pin $pins {clock_arrival $pin $corner}]] early mean late
     dict set register_mean $clock $corner $mean
     lappend lines [format "%-8s %-5s %5d registers  insertion %.3f / %.3f / %.3f ns  skew %.3f ns" \
       $clock $corner [llength $pins] $early $mean $late [expr {$late - $early}]]
@@ -104,7 +87,7 @@ foreach corner [dict keys $corner_libs] {
   set reference [dict get $register_mean clk $corner]
   set arrivals {}
   foreach pin $macro_pins {
-    set time [arrival $pin $corner]
+    set time [clock_arrival $pin $corner]
     lappend arrivals $time
     set lead [expr {$reference - $time}]
     if {$corner eq $judged_corner && ($lead < $lead_low || $lead > $lead_high)} {
