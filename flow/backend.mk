@@ -58,15 +58,20 @@ endef
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
 
 # GDS
-$(FLOW_BUILD)/final/gds_inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/gds.py \
+# The rules of the GDS and the views are written once for a layout folder, so that an ECO's
+# layout gets the same views as the layout it changes.
+define gds_rules
+$(1)/final/gds_inputs.sha256: $(1)/final/inputs.sha256 flow/gds.py \
     $(GDS_LEF) $(GDS_CELLS) $(GDS_TECH) backend_force
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out backend_force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out backend_force,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/gds_inputs.sha256 | $(FLOW_BUILD)/final/final.def
-	set -o pipefail; $(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/final/final.def $(GDS_ARGS) \
-	  --output $@ 2>&1 | tee $(FLOW_BUILD)/final/gds.log
+$(1)/final/final.gds: $(1)/final/gds_inputs.sha256 | $(1)/final/final.def
+	set -o pipefail; $(GDS_PYTHON) flow/gds.py --def $(1)/final/final.def $(GDS_ARGS) \
+	  --output $$@ 2>&1 | tee $(1)/final/gds.log
+endef
+$(eval $(call gds_rules,$(FLOW_BUILD)))
 
 gds: $(FLOW_BUILD)/final/final.gds
 
@@ -79,8 +84,6 @@ image-routed: $(FLOW_BUILD)/final/final.def
 # Each corner's timing view and each mode's constraints are written in a session of
 # their own. The views folder holds only what the chip team takes; stamps, logs and
 # working copies go beside it.
-VIEWS_DIR := $(FLOW_BUILD)/views
-VIEWS_WORK := $(FLOW_BUILD)/views_work
 VIEWS_SESSIONS := netlist func shift bist slow typ fast
 VIEWS_OUTPUT_netlist := mtr.v
 VIEWS_OUTPUT_func := mtr_func.sdc
@@ -89,40 +92,45 @@ VIEWS_OUTPUT_bist := mtr_bist.sdc
 VIEWS_OUTPUT_slow := mtr_slow.lib
 VIEWS_OUTPUT_typ := mtr_typ.lib
 VIEWS_OUTPUT_fast := mtr_fast.lib
+views_files = $(foreach session,$(VIEWS_SESSIONS),$(1)/views/$(VIEWS_OUTPUT_$(session))) $(1)/views/mtr.gds
 
-$(VIEWS_WORK)/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256 flow/views.tcl \
-    $(VIEWS_TIMER_HOOK) $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
-	@mkdir -p $(@D)
-	@{ $(PNR) -version; sha256sum $(filter-out backend_force,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define views_session
+$(1)/views/$(VIEWS_OUTPUT_$(2)): $(1)/views_work/inputs.sha256 | $(1)/final/final.odb
+	@mkdir -p $(1)/views
+	set -o pipefail; VIEWS_CORNER=$(2) VIEWS_DIR=$(1)/views VIEWS_WORK=$(1)/views_work \
+	  VIEWS_TIMER_HOOK=$(VIEWS_TIMER_HOOK) FLOW_BUILD=$(1) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS) \
+	  $$(PNR) -exit flow/views.tcl 2>&1 | tee $(1)/views_work/$(2).log
+
+endef
 
 # OpenROAD extracts the parasitics from the final DEF as sign-off does, and the timing
 # views read them.
-$(VIEWS_DIR)/mtr_slow.spef: $(VIEWS_WORK)/inputs.sha256 flow/extract.tcl | $(FLOW_BUILD)/final/final.def
-	@mkdir -p $(VIEWS_DIR)
-	set -o pipefail; VIEWS_DIR=$(VIEWS_DIR) $(FLOW_ENV) openroad -no_init -exit flow/extract.tcl 2>&1 \
-	  | tee $(VIEWS_WORK)/extract.log
-$(VIEWS_DIR)/mtr_typ.spef $(VIEWS_DIR)/mtr_fast.spef: $(VIEWS_DIR)/mtr_slow.spef
+define views_rules
+$(1)/views_work/inputs.sha256: $(1)/final/inputs.sha256 flow/views.tcl \
+    $(VIEWS_TIMER_HOOK) $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
+	@mkdir -p $$(@D)
+	@{ $$(PNR) -version; sha256sum $$(filter-out backend_force,$$^); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(foreach corner,slow typ fast,$(VIEWS_DIR)/mtr_$(corner).lib): $(VIEWS_DIR)/mtr_slow.spef
+$(1)/views/mtr_slow.spef: $(1)/views_work/inputs.sha256 flow/extract.tcl | $(1)/final/final.def
+	@mkdir -p $(1)/views
+	set -o pipefail; VIEWS_DIR=$(1)/views FLOW_BUILD=$(1) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS) \
+	  openroad -no_init -exit flow/extract.tcl 2>&1 | tee $(1)/views_work/extract.log
+$(1)/views/mtr_typ.spef $(1)/views/mtr_fast.spef: $(1)/views/mtr_slow.spef
 
-define views_session
-$(VIEWS_DIR)/$(VIEWS_OUTPUT_$(1)): $(VIEWS_WORK)/inputs.sha256 | $(FLOW_BUILD)/final/final.odb
-	@mkdir -p $(VIEWS_DIR)
-	set -o pipefail; VIEWS_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
-	  VIEWS_TIMER_HOOK=$(VIEWS_TIMER_HOOK) $(FLOW_ENV) \
-	  $$(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/$(1).log
+$(foreach corner,slow typ fast,$(1)/views/mtr_$(corner).lib): $(1)/views/mtr_slow.spef
+
+$(foreach session,$(VIEWS_SESSIONS),$(call views_session,$(1),$(session)))
+
+$(1)/views/mtr.gds: $(1)/final/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
-$(foreach session,$(VIEWS_SESSIONS),$(eval $(call views_session,$(session))))
+$(eval $(call views_rules,$(FLOW_BUILD)))
 
-$(VIEWS_DIR)/mtr.gds: $(FLOW_BUILD)/final/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+views: $(call views_files,$(FLOW_BUILD))
 
-views: $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_DIR)/$(VIEWS_OUTPUT_$(session))) \
-  $(VIEWS_DIR)/mtr.gds
-
-# ECO
+# TIMING ECO
 # A round on the final layout, against sign-off's own parasitics once a sign-off run
 # has left them.
 ECO_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
