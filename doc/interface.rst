@@ -279,6 +279,43 @@ bits 31:16, each a 12-bit value sign-extended to 16 bits. Reports leave in descr
    * - 63:62
      - zero
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 stores the forward spectrum at a quarter of release 1.0's scale (plan, section
+"Release 1.1 change"). The ports, the register map, the beat layout and the timing of the
+stream do not change. What a reader of the stream sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Field
+     - Release 1.0
+     - Release 1.1
+   * - output chip samples
+     - the best pass's inverse output, shifted right by e_o
+     - a quarter of 1.0's inverse output, shifted right by e_o, so o x 2^(e_o + 2) is at
+       1.0's scale
+   * - output exponent e_o
+     - 0 to 4, and 1 or 2 on full-scale random-phase chips
+     - the same rule on the quarter-scale peak, about two lower for the same chip (0 on
+       random-phase chips, 1 on a chip smeared over all its lines)
+   * - sharpness
+     - sum of q^2 with q = (I^2 + Q^2 + 8192) >>> 14
+     - the same scale, with q = (I^2 + Q^2 + 512) >>> 10 on the quarter-scale output
+   * - transform flag (bit 59)
+     - set on every full-scale random-phase chip, by clamps in the store
+     - set only by a coherent tone near full scale (plan, section "Store bound")
+   * - phase flag (bit 60)
+     - set with the store clamps, since a clamped component can rotate past 12 bits
+     - set only where a stored magnitude exceeds 2,047
+   * - best pass, rate and centroid
+     - as specified
+     - the centroid is unchanged. The best pass is the same on 31 of 36 committed targets.
+       It changes on three that clamped in 1.0 and on two where 1.0's two best passes lay
+       within 0.3% of each other
+
 Register port
 -------------
 

@@ -103,8 +103,10 @@ Forward pass
 ~~~~~~~~~~~~
 
 Pass 1 reads each range bin's N time samples in order, transforms them, and writes output
-position k of bin r to sample bitrev(k) of the same bin, as sat_12 of the output (the
-transform flag again). The bank then holds each bin's spectrum in natural frequency order.
+position k of bin r to sample bitrev(k) of the same bin. Each output component v is stored as
+sat_12((v + 2) >>> 2), and a clamp sets the transform flag. The bank then holds each bin's
+spectrum in natural frequency order, at a quarter of the transform's scale. Release 1.0
+stored sat_12(v) (section Release 1.1 change).
 
 On the way in, pass 1 sums the lag-one correlation over the chip's time samples:
 
@@ -178,7 +180,8 @@ Sharpness, peak and best pass
 
 For each inverse output y (15-bit I and Q):
 
-- q = min(65535, (I^2 + Q^2 + 8192) >>> 14)
+- q = min(65535, (I^2 + Q^2 + 512) >>> 10), which is release 1.0's q, (I^2 + Q^2 + 8192) >>> 14,
+  at the quarter-scale store
 - the pass's sharpness is min(2^44 - 1, the sum of q^2 over the pass), which never wraps
 - the pass's peak is the largest |I| or |Q| of the pass
 
@@ -481,3 +484,135 @@ Main sizes
   = 993 um.
 - Channel: 80 um holds about 190 Metal3 tracks at 0.42 um pitch for about 120 signals of a
   chip pair (two macros' address, enables, data and mask, and 24 read bits).
+
+Release 1.1 change
+------------------
+
+Release 1.0 stored the forward spectrum as sat_12 of the 15-bit transform output. On
+full-scale random-phase chips a component of that output has a standard deviation of about
+1,000, so 150 to 210 of a chip's 4,096 stored components clamped, and the transform flag was
+set on every report of the peak workload. Release 1.1 stores a quarter of the output,
+rounded, and leaves every other rule as it was except the sharpness's rounding.
+
+What the quarter scale means downstream:
+
+- Search passes keep their arithmetic. The interpolator and the rotation see a quarter of
+  1.0's values, so the phase flag, which 1.0 raised on every clamped chip, is set only where
+  a stored magnitude exceeds 2,047.
+- The inverse transform keeps its 12-bit input and 15-bit output. Its output is a quarter of
+  1.0's, rounded.
+- The sharpness rounds I^2 + Q^2 at 2^10 instead of 2^14, so q and the sharpness keep 1.0's
+  scale. q now needs the clamp at 65,535 (15-bit outputs reach 2^19 at that rounding).
+- The peak and the output exponent keep their rules, applied to the quarter-scale inverse
+  output. For the same chip e_o is about two lower than in 1.0, and the output chip is at a
+  quarter of 1.0's scale: o x 2^(e_o + 2) is 1.0's inverse output.
+- The centroid comes from the chip's time samples and does not change.
+
+Store bound
+~~~~~~~~~~~
+
+Scaled samples have |I| and |Q| of at most 1,024, so a sample's magnitude is at most
+1,448. A component of the forward output is at most a quarter of the sum of the bin's 32
+magnitudes, plus the transform's rounding, which adds at most 3. The store clamps only
+where (v + 2) >>> 2 exceeds 2,047, so v must reach 8,190, which needs the 32 samples of a bin
+to add in phase at one Doppler frequency with a mean magnitude above 1,023.
+
+- A chip of random phase adds in phase at no frequency. Its stored components have a
+  standard deviation of about 250, and 2,047 lies more than eight deviations away.
+- A coherent tone at full scale does clamp. On an axis it reaches 8,192, one step over the
+  limit. At 45 degrees, with both components at 1,024, it reaches 11,585, so 2,896 is
+  clamped to 2,047 (a factor of 1.41). Such a chip holds one Doppler line at full scale over
+  the whole chip, not a ship's band-wide response, and the transform flag reports it. A
+  further bit of scale would cost every spectrum resolution to cover it, so it is accepted.
+
+Candidates
+~~~~~~~~~~
+
+We counted at synthesis the cells in the fan-in cones of the registers that each candidate
+changes, which is what an ECO must carry into the routed block. Release 1.0's own cones of
+the same registers are given for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Registers changed
+     - Cone cells (1.0)
+     - Store clamps on random-phase chips
+   * - store at half scale
+     - 26 in mtr_search
+     - 328 (261)
+     - 35 of 240 targets clamp one or two components
+   * - store at a quarter scale
+     - 26 in mtr_search
+     - 314 (261)
+     - none, but ties and flips of the best pass on 10 of 36 committed targets
+   * - quarter scale, power rounded at 2^10 (chosen)
+     - 26 in mtr_search, 16 in mtr_sharp
+     - 642 (551)
+     - none
+   * - quarter scale, inverse output times four into the sharpness
+     - 131 in mtr_search and mtr_sharp
+     - 1,167 (1,210)
+     - none
+
+The half scale leaves clamps, and the quarter scale alone rounds most of the sharpness away,
+so two candidate rates often tie. The chosen change is the smallest that removes the clamps
+and keeps the sharpness's resolution. It changes one register group outside the search unit,
+the sharpness unit's rounded power (``level_2``).
+
+Measured effect
+~~~~~~~~~~~~~~~
+
+``make store-effect`` runs both releases' models on every committed case and on 240 new
+random-phase targets at full scale (half at amplitude 32,000, half at 32,767), and writes
+runs/store_effect.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Targets
+     - Release
+     - With store clamps
+     - Largest stored
+     - Output exponents
+     - Transform flag set
+   * - 36 committed
+     - 1.0
+     - 9 (up to 189 components)
+     - 5,779
+     - 0 to 2
+     - 9
+   * - 36 committed
+     - 1.1
+     - 0
+     - 1,445
+     - 0
+     - 0
+   * - 240 random-phase
+     - 1.0
+     - 240 (up to 207 components)
+     - 4,778
+     - 1 and 2
+     - 240
+   * - 240 random-phase
+     - 1.1
+     - 0
+     - 1,194
+     - 0
+     - 0
+
+The centroid is the same on every target. The best pass changes on 5 of the 36 committed
+targets:
+
+- centroid_edge (both chips) and the random-phase chip of impulse_random clamped 17 to 189
+  components in 1.0. The change there is the clamp's removal.
+- point's ship at Doppler 0 moves from pass 14 (u = 9, the true offset) to pass 6 (u = 8),
+  and config's second set's ship at -0.30 PRF from pass 5 (u = -8) to pass 13 (u = -9), both
+  a sixteenth of RATE_STEP from 1.0's choice. 1.0's margin between the best and the
+  second-best pass was 0.24% and 0.02% there, and 1.1's is 0.26% and 0.33%. The quarter
+  scale drops two bits of every stored component, and these flips are that loss of
+  resolution. The model's point check, which asks for the true offset, fails on the first.
+
+On random-phase chips the best pass changes on 58 of 240, where the median margin is 0.8%:
+such chips have no focus, so their best pass is decided by noise in either release.
