@@ -7,7 +7,8 @@ BUILD := build
 DESIGN := mtr
 THREADS ?= 4
 
-include $(wildcard model/model.mk tests/unit/unit.mk tools/tools.mk flow/flow.mk flow/backend.mk checks/checks.mk)
+include $(wildcard model/model.mk tests/unit/unit.mk tools/tools.mk flow/flow.mk flow/backend.mk checks/checks.mk \
+  eco/eco.mk)
 
 # SIGN-OFF
 .PHONY: bench early signoff
