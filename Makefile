@@ -19,27 +19,30 @@ early: $(BUILD)/$(DESIGN)/place/placed.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
 # The own checks run even when the command fails, so one run shows every miss. A release
-# run adds SIGNOFF_FLAGS=--release, under which no item may stay open.
+# run adds SIGNOFF_FLAGS=--release, under which no item may stay open. Release 1.1 follows,
+# since its ECO starts from 1.0's layout and repairs against 1.0's sign-off parasitics.
 SIGNOFF_FLAGS ?=
 signoff: views
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # HAND-OFF
 # The power results come from the sign-off run, and the manifest comes last, over the
 # whole views folder.
-HANDOFF_DIR := $(BUILD)/$(DESIGN)/views
+HANDOFF_DIR ?= $(BUILD)/$(DESIGN)/views
+HANDOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
+HANDOFF_DEF ?= $(BUILD)/$(DESIGN)/final/final.def
 .PHONY: handoff
 handoff:
-	python3 scripts/power_results.py --run $(BUILD)/signoff/$(DESIGN) \
-	  --def $(BUILD)/$(DESIGN)/final/final.def --out $(HANDOFF_DIR)/power
+	python3 scripts/power_results.py --run $(HANDOFF_RUN) --def $(HANDOFF_DEF) --out $(HANDOFF_DIR)/power
 	python3 scripts/manifest.py $(HANDOFF_DIR)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after a failure, so one run shows every miss.
-CI_STEPS := model-check unit formal ci-bench place equiv early check-floorplan
+CI_STEPS := model-check unit formal ci-bench ci-eco-bench place equiv early check-floorplan
 
 .PHONY: ci ci-bench formal
 # Proofs that two surviving mutants of the fetch unit change nothing where it is read
@@ -48,6 +51,10 @@ formal:
 
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-bench
+
+ci-eco-bench: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci-eco-bench
 
 ci:
 	@passed=0; failed=0; \

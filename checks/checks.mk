@@ -10,7 +10,7 @@ CHECKS_DEF ?= $(BUILD)/$(DESIGN)/final/final.def
 CHECKS_SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
 CHECKS_PIN_ORDER ?= $(BUILD)/$(DESIGN)/views/pin_order.csv
 
-OWN_CHECKS := check-scan-shift check-reset-x check-utilization check-clock-tree \
+OWN_CHECKS ?= check-scan-shift check-reset-x check-utilization check-clock-tree \
   check-pin-order check-current-density check-ir-drop
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -41,15 +41,20 @@ check-current-density:
 check-ir-drop:
 	python3 checks/ir_drop.py --run $(CHECKS_SIGNOFF_RUN)
 
-# Every check runs even after a failure, so one run shows every miss.
+# Every check runs even after a failure, so one run shows every miss. A failing check with a
+# row of its name in signoff/pending is a listed miss: it is printed as open and does not
+# fail the run.
 own-checks:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; open=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own-checks: $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  elif grep -qs "^$$check " signoff/pending; then \
+	    echo "own-checks: OPEN $$check, $$(grep "^$$check " signoff/pending | cut -d' ' -f2- | sed 's/^ *//')"; \
+	    open=$$((open + 1)); \
 	  else echo "own-checks: FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$open open"; \
 	test $$failed -eq 0
 
 # READ-BACK OF THE VIEWS

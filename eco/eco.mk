@@ -86,3 +86,28 @@ eco-views: $(call views_files,$(ECO_BUILD))
 store-effect: $(ECO_SOURCE)/design.json
 	PYTHONDONTWRITEBYTECODE=1 OMP_NUM_THREADS=1 python3 scripts/store_effect.py --before model \
 	  --after $(ECO_SOURCE)/model --cases tests/cases --output runs/store_effect.txt
+
+# SIGN-OFF OF RELEASE 1.1
+# The own checks read the ECO layout, its netlist and its sign-off run, and the patched
+# model's checks join them.
+ECO_CHECKS := CHECKS_DIR=$(BUILD)/checks_eco CHECKS_FINAL_NETLIST=$(ECO_BUILD)/views/mtr.v \
+  CHECKS_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) CHECKS_DEF=$(ECO_BUILD)/final/final.def \
+  CHECKS_SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_eco CHECKS_PIN_ORDER=$(ECO_BUILD)/views/pin_order.csv \
+  OWN_CHECKS="$(OWN_CHECKS) eco-model-check"
+.PHONY: signoff-eco eco-bench-release-1-0
+signoff-eco:
+	$(MAKE) --no-print-directory eco-layout eco-views || exit 1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_BUILD)/views \
+	  HANDOFF_RUN=$(BUILD)/signoff/$(DESIGN)_eco HANDOFF_DEF=$(ECO_BUILD)/final/final.def || status=1; \
+	exit $$status
+
+# The patched bench and cases on release 1.0's RTL, which must show the miss that 1.1 removes
+ECO_RELEASE_1_0 := $(ECO_BUILD)/bench_release_1_0
+eco-bench-release-1-0: $(ECO_SOURCE)/design.json
+	@mkdir -p $(ECO_RELEASE_1_0)
+	cp $(ECO_SOURCE)/design.json $(ECO_RELEASE_1_0)/design.json
+	python3 eco/relocate.py --design $(ECO_RELEASE_1_0)/design.json --rtl-from $(ECO_SOURCE) --rtl-to .
+	-signoff run signoff/$(DESIGN)_eco.toml --only design,bench -D eco_design=$(ECO_RELEASE_1_0)/design.json \
+	  --out $(BUILD)/signoff/eco_bench_release_1_0 | tee $(ECO_RELEASE_1_0)/bench.log

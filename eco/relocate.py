@@ -7,12 +7,22 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
-    parser.add_argument("--root", required=True)
+    parser.add_argument("--root")
+    parser.add_argument("--rtl-from", help="point a relocated copy's RTL back to another root")
+    parser.add_argument("--rtl-to")
     arguments = parser.parse_args()
 
     # The copy's paths are made to count from the project's root, where sign-off runs.
     with open(arguments.design) as handle:
         design = json.load(handle)
+    if arguments.rtl_from:
+        old, new = arguments.rtl_from.rstrip("/") + "/", arguments.rtl_to.rstrip("/") + "/"
+        design["files"] = [new + path[len(old):] if path.startswith(old) else path for path in design["files"]]
+        design["files"] = [path[2:] if path.startswith("./") else path for path in design["files"]]
+        with open(arguments.design, "w") as handle:
+            json.dump(design, handle, indent=2)
+            handle.write("\n")
+        return 0
     root = arguments.root.rstrip("/") + "/"
     design["files"] = [root + path for path in design["files"]]
     design["model"] = root + design["model"]

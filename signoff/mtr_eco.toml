@@ -1,5 +1,8 @@
 include = ["signoff/mtr.limits.toml", "signoff/mtr_eco_removed.toml"]
-design = "build/eco/source/design.json"
+design = "$eco_design"
+
+[vars]
+eco_design = "build/eco/source/design.json"   # another design file for the bench on 1.0's RTL
 
 # Release 1.1: the quarter-scale spectrum store, built as an ECO on release 1.0's routed
 # block. The design file is the patched copy that make writes.
