@@ -19,6 +19,10 @@ def main():
         old, new = arguments.rtl_from.rstrip("/") + "/", arguments.rtl_to.rstrip("/") + "/"
         design["files"] = [new + path[len(old):] if path.startswith(old) else path for path in design["files"]]
         design["files"] = [path[2:] if path.startswith("./") else path for path in design["files"]]
+        # The simulator stops at the first error by default, and this run must go on to print
+        # its figures.
+        design["bench"]["plusargs"] = [entry + " +verilator+error+limit+100000"
+                                       for entry in design["bench"]["plusargs"]]
         with open(arguments.design, "w") as handle:
             json.dump(design, handle, indent=2)
             handle.write("\n")
