@@ -1,6 +1,6 @@
 diff -ruN a/model/mtr_model.py b/model/mtr_model.py
 --- a/model/mtr_model.py	2026-12-23 07:04:48.000000000 +0000
-+++ b/model/mtr_model.py	2026-12-23 07:59:49.530291311 +0000
++++ b/model/mtr_model.py	2026-12-23 08:45:35.912063240 +0000
 @@ -13,6 +13,8 @@
  MASK16 = (1 << 16) - 1
  MASK32 = (1 << 32) - 1
@@ -37,6 +37,15 @@ diff -ruN a/model/mtr_model.py b/model/mtr_model.py
      total = min(SHARPNESS_LIMIT, int((power * power).sum()))
      peak = int(max(np.abs(out_i).max(), np.abs(out_q).max()))
      return total, peak
+@@ -502,7 +508,7 @@
+ def report_beats(target, commit_count=0):
+     beat0 = (target.desc.tag | (target.r0 & MASK16) << 16 | (target.a0 & MASK16) << 32
+              | (commit_count & 0xFF) << 48 | target.flags() << 56)
+-    beat1 = ((target.chip_exponent & 0xFF) | target.output_exponent << 8
++    beat1 = ((target.chip_exponent & 0xFF) | (target.output_exponent + STORE_SHIFT) << 8
+              | target.best.number << 16 | target.centroid.bin << 24 | target.best.rate << 32)
+     beat2 = target.best.sharpness
+     beat3 = ((target.centroid.angle & MASK16) | (target.centroid.velocity & MASK16) << 16
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py	2026-12-23 07:04:48.000000000 +0000
 +++ b/model/test_model.py	2026-12-23 08:01:52.482993812 +0000

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/mtr_search.sv b/rtl/mtr_search.sv
 --- a/rtl/mtr_search.sv	2026-12-23 07:04:48.000000000 +0000
-+++ b/rtl/mtr_search.sv	2026-12-23 07:59:49.527760715 +0000
++++ b/rtl/mtr_search.sv	2026-12-23 08:45:35.909445871 +0000
 @@ -809,6 +809,8 @@
    logic             forward_out;
    logic             search_out;
@@ -25,7 +25,29 @@ diff -ruN a/rtl/mtr_search.sv b/rtl/mtr_search.sv
    assign scaled_i = fft_out_i >>> output_exponent;
    assign scaled_q = fft_out_q >>> output_exponent;
    assign final_i = clamp_12(scaled_i);
-@@ -1078,7 +1084,7 @@
+@@ -1053,6 +1059,12 @@
+     end
+   end
+ 
++  // The report counts the store's quarter scale into the output exponent, so that
++  // o x 2^e keeps release 1.0's meaning.
++  logic [2:0] reported_exponent;
++
++  assign reported_exponent = output_exponent + 3'd2;
++
+   always_comb begin
+     result = '0;
+     result.target.cfg.commit_count = reported.commit_count;
+@@ -1063,7 +1075,7 @@
+     result.target.axi_error = reported.axi_error;
+     result.target.geometry_error = reported.geometry_error;
+     result.target.input_saturated = reported.input_saturated;
+-    result.output_exponent = 8'(output_exponent);
++    result.output_exponent = 8'(reported_exponent);
+     result.best_pass = 8'(sharp_best_pass);
+     result.centroid_bin = centroid_bin;
+     result.best_rate = pass_rate;
+@@ -1078,7 +1090,7 @@
    end
  
    logic unused_inputs;
