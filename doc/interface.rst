@@ -295,18 +295,19 @@ stream do not change. What a reader of the stream sees:
      - Release 1.1
    * - output chip samples
      - the best pass's inverse output, shifted right by e_o
-     - a quarter of 1.0's inverse output, shifted right by e_o, so o x 2^(e_o + 2) is at
-       1.0's scale
-   * - output exponent e_o
-     - 0 to 4, and 1 or 2 on full-scale random-phase chips
-     - the same rule on the quarter-scale peak, about two lower for the same chip (0 on
-       random-phase chips, 1 on a chip smeared over all its lines)
+     - a quarter of 1.0's inverse output, shifted right by e_o. A chip whose 1.1 peak is
+       under 1,024 (a point target) uses one or two fewer bits of the word than in 1.0
+   * - output exponent (beat 1, bits 15:8)
+     - e_o, the output shift, 0 to 4
+     - e_o + 2, 2 to 6, so that o x 2^(output exponent) has 1.0's meaning. The shift e_o
+       itself is max(0, 1.0's e_o - 2), or one less where 1.0's peak lay just over a power of
+       two
    * - sharpness
      - sum of q^2 with q = (I^2 + Q^2 + 8192) >>> 14
      - the same scale, with q = (I^2 + Q^2 + 512) >>> 10 on the quarter-scale output
    * - transform flag (bit 59)
      - set on every full-scale random-phase chip, by clamps in the store
-     - set only by a coherent tone near full scale (plan, section "Store bound")
+     - set only by a coherent Doppler line near full scale (plan, section "Store bound")
    * - phase flag (bit 60)
      - set with the store clamps, since a clamped component can rotate past 12 bits
      - set only where a stored magnitude exceeds 2,047
@@ -314,7 +315,8 @@ stream do not change. What a reader of the stream sees:
      - as specified
      - the centroid is unchanged. The best pass is the same on 31 of 36 committed targets.
        It changes on three that clamped in 1.0 and on two where 1.0's two best passes lay
-       within 0.3% of each other
+       within 0.3% of each other. The rate is resolved to a sixteenth of RATE_STEP where
+       the sharpness margin exceeds about 0.8%, and to one fine step otherwise
 
 Register port
 -------------

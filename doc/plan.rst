@@ -195,7 +195,8 @@ Pass 18 repeats the best pass. The output exponent is e_o = max(0, bitlen(peak) 
 the best pass's peak, and each output component is sat_12(v >>> e_o). The pass writes
 position k of output bin r to sample bitrev(k) of bin r of the output bank. The output flag is
 set if a clamp happens. The report carries p, the sharpness and the pass number of the best
-pass.
+pass, and e_o + 2 as the output exponent (release 1.0 reported e_o, section Release 1.1
+change).
 
 Pass schedule and throughput
 ----------------------------
@@ -503,9 +504,11 @@ What the quarter scale means downstream:
   1.0's, rounded.
 - The sharpness rounds I^2 + Q^2 at 2^10 instead of 2^14, so q and the sharpness keep 1.0's
   scale. q now needs the clamp at 65,535 (15-bit outputs reach 2^19 at that rounding).
-- The peak and the output exponent keep their rules, applied to the quarter-scale inverse
-  output. For the same chip e_o is about two lower than in 1.0, and the output chip is at a
-  quarter of 1.0's scale: o x 2^(e_o + 2) is 1.0's inverse output.
+- The peak and the output shift e_o keep their rules, applied to the quarter-scale inverse
+  output, so e_o is max(0, e_o of 1.0 - 2), or one less where 1.0's peak lay just over a
+  power of two. The report carries e_o + 2 (2 to 6), so that o x 2^(reported exponent) keeps
+  1.0's meaning. A chip whose 1.1 peak is under 1,024, such as a point target, uses one or two
+  fewer bits of the output word than in 1.0.
 - The centroid comes from the chip's time samples and does not change.
 
 Store bound
@@ -513,17 +516,20 @@ Store bound
 
 Scaled samples have |I| and |Q| of at most 1,024, so a sample's magnitude is at most
 1,448. A component of the forward output is at most a quarter of the sum of the bin's 32
-magnitudes, plus the transform's rounding, which adds at most 3. The store clamps only
-where (v + 2) >>> 2 exceeds 2,047, so v must reach 8,190, which needs the 32 samples of a bin
-to add in phase at one Doppler frequency with a mean magnitude above 1,023.
+magnitudes, plus the transform's rounding. That rounding adds 4.5 at most on random
+full-scale input, and under 10 by a count of its rounding stages. The store clamps only where
+(v + 2) >>> 2 exceeds 2,047, so v must reach 8,190, which needs the 32 samples of a bin to
+add in phase at one Doppler frequency with a mean projected magnitude above 1,022.
 
 - A chip of random phase adds in phase at no frequency. Its stored components have a
   standard deviation of about 250, and 2,047 lies more than eight deviations away.
-- A coherent tone at full scale does clamp. On an axis it reaches 8,192, one step over the
-  limit. At 45 degrees, with both components at 1,024, it reaches 11,585, so 2,896 is
-  clamped to 2,047 (a factor of 1.41). Such a chip holds one Doppler line at full scale over
-  the whole chip, not a ship's band-wide response, and the transform flag reports it. A
-  further bit of scale would cost every spectrum resolution to cover it, so it is accepted.
+- A coherent tone at full scale does clamp. On an axis, or at 45 degrees with both
+  components at 1,024, each component reaches 8,192 and is stored as 2,048, one step over the
+  limit. The largest clamp comes from a hard-limited tone (every component +-1,024, following
+  one Doppler frequency), whose output reaches 10,397, stored as 2,599 and clamped to 2,047
+  (21% lost). Such a chip holds one Doppler line at full scale over the whole chip, not a
+  ship's band-wide response, and the transform flag reports it. A further bit of scale would
+  cost every spectrum resolution to cover it, so it is accepted.
 
 Candidates
 ~~~~~~~~~~
@@ -547,9 +553,13 @@ the same registers are given for comparison.
      - 26 in mtr_search
      - 314 (261)
      - none, but ties and flips of the best pass on 10 of 36 committed targets
-   * - quarter scale, power rounded at 2^10 (chosen)
+   * - quarter scale, power rounded at 2^10
      - 26 in mtr_search, 16 in mtr_sharp
      - 642 (551)
+     - none
+   * - the same, with e_o + 2 in the report (chosen)
+     - 26 in mtr_search, 16 in mtr_sharp, 3 in mtr_drain
+     - 655 (566)
      - none
    * - quarter scale, inverse output times four into the sharpness
      - 131 in mtr_search and mtr_sharp
@@ -558,8 +568,17 @@ the same registers are given for comparison.
 
 The half scale leaves clamps, and the quarter scale alone rounds most of the sharpness away,
 so two candidate rates often tie. The chosen change is the smallest that removes the clamps
-and keeps the sharpness's resolution. It changes one register group outside the search unit,
-the sharpness unit's rounded power (``level_2``).
+without that rounding. It changes two register groups outside the search unit: the
+sharpness unit's rounded power (``level_2``) and the three bits of the drain's report beat 1
+that carry the output exponent. The last adds 13 cells to the chosen candidate's cones, 655
+in all.
+
+The stored spectrum still loses two bits, and the best pass shows it where neighbouring
+candidates differ little. On a chirp whose true offset is u = 9 and whose sharpness at
+u = 8 is 0.17% lower, 1.0 picks u = 9 on every seed and 1.1 on about four in five, because
+the noise on that difference grows from 0.06% to 0.23%. At twice the RATE_STEP the margin is
+0.69% and 1.1 misses 2 of 100. Release 1.1 therefore resolves the rate to a sixteenth of
+RATE_STEP only where the sharpness margin exceeds about 0.8%, and to one fine step otherwise.
 
 Measured effect
 ~~~~~~~~~~~~~~~
@@ -575,7 +594,7 @@ runs/store_effect.txt.
      - Release
      - With store clamps
      - Largest stored
-     - Output exponents
+     - Output shift e_o
      - Transform flag set
    * - 36 committed
      - 1.0

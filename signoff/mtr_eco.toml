@@ -1,11 +1,11 @@
 include = ["signoff/mtr.limits.toml", "signoff/mtr_eco_removed.toml"]
 design = "$eco_design"
 
+# Release 1.1: the quarter-scale spectrum store, built as an ECO on release 1.0's routed
+# block. The design file is the patched copy that make writes.
 [vars]
 eco_design = "build/eco/source/design.json"   # another design file for the bench on 1.0's RTL
 
-# Release 1.1: the quarter-scale spectrum store, built as an ECO on release 1.0's routed
-# block. The design file is the patched copy that make writes.
 [files]
 synth = "build/eco/synth/mtr.v"
 def = "build/eco/final/final.def"
@@ -17,18 +17,18 @@ gds = "build/eco/final/final.gds"
 [frozen]
 start = "build/mtr/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the cells of 1.0's cones of the changed registers (write data, transform flags, rounded power) and the repair buffers on them are removed, and nothing else of 1.0 may move or go"
+reason = "the cells of 1.0's cones of the changed registers (bank write data, transform flags, rounded power, reported output exponent) and the repair buffers on them are removed, and nothing else of 1.0 may move or go"
 
 [[rebuilt]]
 committed = "signoff/mtr_eco_removed.toml"
 built = "build/eco/final/mtr_eco_removed.toml"
 
 # ECO TARGETS
-# Synthesis of the patched RTL puts 642 cells in the cones of the 42 changed registers.
-# The allowance for repair is a tenth of that, 64 buffers, set before the first ECO run.
+# Synthesis of the patched RTL puts 655 cells in the cones of the 45 changed registers. The
+# allowance for repair is a tenth of the cone, set before the first ECO run: 66 buffers.
 [[goal]]
 figure = "cells_added"
-max = 706
+max = 721
 
 [[goal]]
 figure = "cells_resized"
@@ -38,13 +38,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The first trial route moved 1,689 nets: 696 new nets of the added cells, 457 nets of the
-# removed ones, 251 nets whose pins changed (cone inputs and repaired nets), 282 signal nets
-# beside new pins and 4 clock leaf nets that the router moved to reach them. The bound
-# leaves 4% over that trial.
+# The first trial route of this change moved 1,765 nets: 708 new nets of the added cells,
+# 463 nets of the removed ones, 259 nets whose pins changed (cone inputs and repaired nets),
+# 330 signal nets beside new pins and 5 clock leaf nets that the router moved to reach them.
+# The bound leaves 4% over that trial.
 [[goal]]
 figure = "nets_rerouted"
-max = 1760
+max = 1835
 
 [[goal]]
 figure = "bench_workload_transform_flags"
