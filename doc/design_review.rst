@@ -149,17 +149,112 @@ B1 to B4.
        bist_mode is not constant in func, and why it stays a mode of its own.
      - release_1_0 (both modes timed at every corner)
 
+Release 1.1 review
+------------------
+
+The change of release 1.1 (plan, section Release 1.1 change) was reviewed by two readers who
+had no part in it and had only the requirements and the changed plan. They worked chips
+through it from the plan's rules with programs of their own. Rows E1 to E8 are their
+findings. They also found, outside the change, that one -32,768 word forces e = 6 and halves
+the whole chip's scale (listed under Known weaknesses).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A chirp over all 32 lines at 32,767 refocuses to an output peak of 1,447 with e_o = 3
+       in 1.0 and 1,448 with e_o = 1 in 1.1, and nothing in the report tells the releases
+       apart, so a host that rebuilds o x 2^(e + e_o) reads every 1.1 target 12 dB low.
+     - high
+     - The report carries e_o + 2, so o x 2^(output exponent) keeps 1.0's meaning. The shift
+       rule is unchanged.
+     - model (report beat 1); bench run store_clamp, whose ship 0x703 reports 3
+   * - E2
+     - On a chirp whose true offset is u = 9 and whose sharpness at u = 8 is 0.17% lower,
+       1.0 picks u = 9 on 150 of 150 seeds and 1.1 on 122, since the two lost bits of the
+       store raise the noise on that difference from 0.06% to 0.23%.
+     - medium
+     - None after the store. The plan states 1.1's rate resolution (a sixteenth of
+       RATE_STEP where the sharpness margin exceeds about 0.8%, one fine step otherwise).
+       The model's point check still asks for the true offset and fails on the ship at
+       Doppler 0 (u = 8, margin 0.26%). It asks more than 1.1 specifies and stays as a
+       listed miss, not restated.
+     - make store-effect (runs/store_effect.txt); make eco-model-check (check_point)
+   * - E3
+     - Pass 18 repeats the best pass exactly, so every output is at most the peak, and
+       v >>> e_o always fits 12 bits. The output flag can never be set, in either release.
+     - low
+     - None: the flag stays as a consistency check, as in 1.0 (section Known weaknesses).
+     - bench (every report's flags against the model)
+   * - E4
+     - The plan's store bound gave the 45-degree tone as 11,585 stored as 2,896, and the
+       transform's rounding as at most 3. Each component of that tone is 8,192 (one step
+       over), a hard-limited tone reaches 10,397 (stored 2,599, 21% clamped), and the
+       rounding reached 4.46 on random input and 4.74 on a tone at bin 1, which then reaches
+       8,190 and clamps.
+     - low
+     - Figures corrected in the plan (section Store bound), the negative threshold of
+       -8,195 added, and the rounding given as found, not as proved.
+     - model check check_store_bound (tone on an axis)
+   * - E5
+     - The plan said that e_o is about two lower in 1.1. A full-scale impulse keeps e_o = 0
+       in both releases with its peak going from 2,046 to 512, and a chip whose 1.0 peak is
+       just over a power of two drops by one, not two.
+     - low
+     - The plan and the interface note give e_o as max(0, 1.0's e_o - 2), or one less at a
+       power-of-two edge, and say that peaks under 1,024 use one or two fewer output bits.
+     - runs/store_effect.txt (e_o of both releases on every case)
+   * - E7
+     - Range bins 0 to 31 each hold a hard-limited tone cut just below the store's limit, and
+       a walk of 4,096 gathers them into one output at pass 6, which reaches 18,352 and
+       clamps in the inverse. The transform flag is set with a clean store, which the
+       interface note did not allow for.
+     - low
+     - The interface note now says that the flag also marks inverse clamps. No design
+       change: 1.0 sets the same flag there.
+     - no bench case; found by review
+   * - E8
+     - On a ship that walks one range bin per frequency bin at 32,700, q clamps at 65,535 on
+       one or two outputs a pass, the sharpness dips at the true u = 9 and peaks at u = 7 and
+       11, and the best pass lands at u = 7 with every flag clear. 1.0 flags this chip
+       (store and phase clamps).
+     - low
+     - None in 1.1: the plan states that the q clamp raises no flag. Raising one, or a 19-bit
+       q with its squarer, would add cones to the ECO for a chip that needs a walk of a whole
+       range bin per frequency bin.
+     - no bench case; found by review
+   * - E6
+     - A chip with no lag-one correlation (all zeros, or a lone impulse) gives C_I = C_Q = 0,
+       and the CORDIC returns 18,182, so n_dc = 9 and the report shows a velocity and an
+       offset. This holds in 1.0 as well.
+     - low
+     - None in 1.1, which changes no arithmetic of the centroid. The known weakness below now
+       gives the bin at N = 32.
+     - no test; listed under Known weaknesses
+
 Known weaknesses
 ----------------
 
-- The forward pass stores its spectra in 12-bit words. A chip of constant full amplitude and
-  random phase keeps a per-component deviation of about 0.7 times its peak through the scaled
-  transform, so some components still clamp: the model's workload case clamps 10 to 18 of
-  4,096 per target (spectrum peaks of 2,272 to 2,873), and the transform flag is set on every
-  workload report. R2's fix holds for the refocused output, not for this store.
+- Release 1.0 stores its spectra in 12-bit words at the transform's scale. A chip of
+  constant full amplitude and random phase keeps a per-component deviation of about its
+  peak through the scaled transform, so the model's workload case clamps 158 to 180 of 4,096
+  components per target (largest 3,298 to 4,114), and the transform flag is set on every
+  workload report. An earlier version of this note gave 10 to 18, which was wrong. R2's fix
+  holds for the refocused output, not for this store. Release 1.1 stores a quarter of the
+  output and clamps none of them (section Release 1.1 review, and the plan).
 - Scaled samples lie in -1,024 to 1,024, so the chip exponent leaves one guard bit, and the
   input and output saturation flags can never be set. They stay, at a few cells, as checks.
 - The CORDIC never shifts a small correlation up, so below 2^16 its angle error grows to
-  about 140 of 65,536. A zero correlation (an impulse chip) reads as 18,182, centroid bin 18.
+  about 140 of 65,536. A zero correlation (an impulse chip) reads as 18,182, centroid bin 9
+  at N = 32.
+- One word of -32,768 makes the peak 32,768, so e = 6 and every sample lands at 512 or less:
+  a random-phase chip at 32,767 then stores at most 531 instead of 998. Taking the peak as
+  min(32,767, ...) would avoid it, and neither release does.
 - The candidate grid never tries RATE_CENTRE itself (offsets are odd multiples of half a
   step), and fine passes reach only odd sixteenths.

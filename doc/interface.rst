@@ -307,7 +307,9 @@ stream do not change. What a reader of the stream sees:
      - the same scale, with q = (I^2 + Q^2 + 512) >>> 10 on the quarter-scale output
    * - transform flag (bit 59)
      - set on every full-scale random-phase chip, by clamps in the store
-     - set only by a coherent Doppler line near full scale (plan, section "Store bound")
+     - set by a store clamp, which needs a coherent Doppler line near full scale (plan,
+       section "Store bound"), or by an inverse clamp where the walk gathers many full-scale
+       range bins into one output
    * - phase flag (bit 60)
      - set with the store clamps, since a clamped component can rotate past 12 bits
      - set only where a stored magnitude exceeds 2,047

@@ -503,7 +503,9 @@ What the quarter scale means downstream:
 - The inverse transform keeps its 12-bit input and 15-bit output. Its output is a quarter of
   1.0's, rounded.
 - The sharpness rounds I^2 + Q^2 at 2^10 instead of 2^14, so q and the sharpness keep 1.0's
-  scale. q now needs the clamp at 65,535 (15-bit outputs reach 2^19 at that rounding).
+  scale. q now needs the clamp at 65,535 (15-bit outputs reach 2^19 at that rounding). It
+  acts only where an output reaches 8,192, which one range bin cannot give (at most 4,096):
+  the walk must gather some 32 full-scale bins into one. It raises no flag.
 - The peak and the output shift e_o keep their rules, applied to the quarter-scale inverse
   output, so e_o is max(0, e_o of 1.0 - 2), or one less where 1.0's peak lay just over a
   power of two. The report carries e_o + 2 (2 to 6), so that o x 2^(reported exponent) keeps
@@ -516,10 +518,11 @@ Store bound
 
 Scaled samples have |I| and |Q| of at most 1,024, so a sample's magnitude is at most
 1,448. A component of the forward output is at most a quarter of the sum of the bin's 32
-magnitudes, plus the transform's rounding. That rounding adds 4.5 at most on random
-full-scale input, and under 10 by a count of its rounding stages. The store clamps only where
-(v + 2) >>> 2 exceeds 2,047, so v must reach 8,190, which needs the 32 samples of a bin to
-add in phase at one Doppler frequency with a mean projected magnitude above 1,022.
+magnitudes, plus the transform's rounding, which reached 4.74 on a tone at bin 1 and is not
+proved to stop there (it is exactly 3 at bin 0, where no twiddle acts). The store clamps only
+where (v + 2) >>> 2 leaves -2,048 to 2,047, so v must reach 8,190 or fall below -8,195, which
+needs the 32 samples of a bin to add in phase at one Doppler frequency with a mean projected
+magnitude above 1,023.
 
 - A chip of random phase adds in phase at no frequency. Its stored components have a
   standard deviation of about 250, and 2,047 lies more than eight deviations away.
@@ -527,7 +530,7 @@ add in phase at one Doppler frequency with a mean projected magnitude above 1,02
   components at 1,024, each component reaches 8,192 and is stored as 2,048, one step over the
   limit. The largest clamp comes from a hard-limited tone (every component +-1,024, following
   one Doppler frequency), whose output reaches 10,397, stored as 2,599 and clamped to 2,047
-  (21% lost). Such a chip holds one Doppler line at full scale over the whole chip, not a
+  (21% lost, and the stored phase moves from 5.6 to 7.1 degrees). Such a chip holds one Doppler line at full scale over the whole chip, not a
   ship's band-wide response, and the transform flag reports it. A further bit of scale would
   cost every spectrum resolution to cover it, so it is accepted.
 
