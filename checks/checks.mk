@@ -58,9 +58,8 @@ own-checks:
 	test $$failed -eq 0
 
 # READ-BACK OF THE VIEWS
-# The views read as a parent reads them, against the sign-off run. It is recorded once for
-# a release and is no own check: a parent takes the port budgets from its clock port, the
-# block from its registers' mean clock arrival, so port slack differs by that arrival.
+# The views read as a parent reads them, against the sign-off run of the same layout. It is
+# recorded once for a release and is no own check.
 CHECKS_VIEWS ?= $(BUILD)/$(DESIGN)/views
 CHECKS_READBACK_CORNERS ?= slow fast
 
@@ -69,6 +68,7 @@ readback:
 	@mkdir -p $(CHECKS_DIR)/readback
 	set -o pipefail; for corner in $(CHECKS_READBACK_CORNERS); do \
 	  READBACK_CORNER=$$corner READBACK_VIEWS=$(CHECKS_VIEWS) READBACK_WORK=$(CHECKS_DIR)/readback \
+	  READBACK_SIGNOFF=$(CHECKS_SIGNOFF_RUN) \
 	  READBACK_THREADS=$(CHECKS_THREADS) $(PNR) -exit checks/readback/readback.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/readback/readback_$$corner.log || exit 1; done
 	set -o pipefail; python3 checks/readback/compare.py --views $(CHECKS_VIEWS) --signoff $(CHECKS_SIGNOFF_RUN) \

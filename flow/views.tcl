@@ -78,5 +78,108 @@ read_sdc [file join $sdc_copy [file tail $sdc_file]]
 read_spef $views_dir/mtr_$view.spef
 
 write_timing_model -library_name mtr_$view -cell_name $design_top $views_dir/mtr_$view.lib
+
+# DERATED ARCS
+# The router writes the clock-to-output arcs at nominal delay while the checks hold the
+# derates, so a parent would read every output up to 5% of its arc better than sign-off.
+# Their delay tables are scaled here, the groups with an sdf_cond (early times) by the early
+# factor and the others by the late one.
+proc derate_group {lines early late} {
+  set text [join $lines \n]
+  if {![regexp {timing_type\s*:\s*(rising_edge|falling_edge|combinational)\s*;} $text]} {
+    return $lines
+  }
+  set factor [expr {[regexp {sdf_cond\s*:} $text] ? $early : $late}]
+  set kept {}
+  set table 0
+  set values 0
+  foreach line $lines {
+    if {[regexp {^\s*cell_(rise|fall)\s*\(} $line]} {
+      set table 1
+    } elseif {$table && [regexp {^\s*values\s*\(} $line]} {
+      set values 1
+    }
+    if {$values} {
+      set scaled ""
+      set rest $line
+      while {[regexp -indices {"([^"]*)"} $rest whole inner]} {
+        set numbers [lmap number [split [string range $rest {*}$inner] ,] {
+          format %.5f [expr {[string trim $number] * $factor}]
+        }]
+        append scaled [string range $rest 0 [lindex $whole 0]] [join $numbers ,] \"
+        set rest [string range $rest [expr {[lindex $whole 1] + 1}] end]
+      }
+      set line $scaled$rest
+      if {[regexp {\)\s*;\s*$} $line]} {
+        set values 0
+      }
+    } elseif {$table && [regexp {^\s*\}} $line]} {
+      set table 0
+    }
+    lappend kept $line
+  }
+  return $kept
+}
+
+# Derates of the timer
+set timer_sdc [file join $views_work timer_$view.sdc]
+write_sdc -no_timestamp $timer_sdc
+set handle [open $timer_sdc]
+set derates [dict create]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^\s*set_timing_derate\M} $line]} continue
+  if {![regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> side factor]
+      || [dict exists $derates $side]} {
+    error "the model's arcs take one early and one late derate, not: $line"
+  }
+  dict set derates $side $factor
+}
+close $handle
+foreach side {early late} {
+  if {![dict exists $derates $side]} {
+    dict set derates $side 1.0
+  }
+}
+set early [dict get $derates early]
+set late [dict get $derates late]
+
+# Timing groups of the view
+set lib_file $views_dir/mtr_$view.lib
+set handle [open $lib_file]
+set text [read $handle]
+close $handle
+if {![info exists views_early_note]} {
+  error "the timer's hook gives no note that marks the early timing groups"
+}
+set note $views_early_note
+if {[string first $note $text] < 0} {
+  error "$lib_file does not say which timing groups hold early times"
+}
+set out {}
+set group {}
+set depth 0
+foreach line [split $text \n] {
+  if {$depth == 0} {
+    if {[regexp {^\s*timing\s*\(\s*\)\s*\{\s*$} $line]} {
+      set group [list $line]
+      set depth 1
+    } else {
+      lappend out $line
+    }
+    continue
+  }
+  lappend group $line
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$depth == 0} {
+    lappend out {*}[derate_group $group $early $late]
+  }
+}
+set derated "$note\n  /* Clock-to-output delays hold the derates: early $early, late $late. */"
+set text [string map [list $note $derated] [join $out \n]]
+set handle [open $lib_file w]
+puts -nonewline $handle $text
+close $handle
+puts "mtr_$view.lib: clock-to-output delays derated by $early early and $late late"
+
 report_worst_slack -max
 report_worst_slack -min

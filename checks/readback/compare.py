@@ -14,9 +14,14 @@ POSITION_TOLERANCE = 0.01                # um, LEF against the as-built listing
 SETUP_KINDS = ("setup", "recovery", "output setup")
 HOLD_KINDS = ("hold", "removal", "output hold")
 ROWS_SHOWN = 25
-# The constraints' on-chip variation. The model's tree comes from the router's extraction and
-# sign-off's from its own, so they may part by that much.
+# The model's tree arcs are nominal and sign-off's sink arrivals lie midway between early
+# and late, so the two may part by the constraints' on-chip variation.
 LATENCY_MARGIN = 0.05
+PORT_TOLERANCE = 0.01                    # ns, parent less sign-off
+# The parent counts the net between a clock pin and the first tree cell twice, in its
+# driver's delay and again in the slower ramp of the model's clock arcs. On clk (0.31 pF at
+# slow) that reads the registers' clock up to 0.058 ns late, which no Liberty table can carry.
+CLOCK_PIN_TOLERANCE = {"clk": 0.07}
 
 
 class ReadError(Exception):
@@ -381,10 +386,17 @@ def clock_arrival(pin, sinks):
     return None
 
 
+def tolerance_of(clock):
+    return CLOCK_PIN_TOLERANCE.get(clock, PORT_TOLERANCE)
+
+
 def compare_slack(corner, parent, timer, clocks, signoff, signoff_ports, references, sinks,
-                  pin_arrivals, table):
+                  pin_early, derates, table):
     rows = []
     faults = []
+    notes = []
+    early, late = derates
+    middle = (early + late) / 2
     for port in sorted(set(parent) | set(signoff_ports)):
         if port in clocks:
             continue
@@ -400,28 +412,27 @@ def compare_slack(corner, parent, timer, clocks, signoff, signoff_ports, referen
             mine = parent[port][index]
             theirs, far = signoff.get((port, side), (None, None))
             difference = None if mine is None or theirs is None else mine - theirs
-            # The parent counts the budgets from the clock edge at its port and sign-off
-            # from the block's reference register, so an input gains that register's arrival
-            # on setup and loses it on hold, and an output does the opposite. A crossing
-            # bound ignores clock latency in sign-off, but the model holds the capture
-            # latency inside the pin's arc.
-            latency = None
-            if asynchronous and far is not None and clock in pin_arrivals:
-                arrival = clock_arrival(far, sinks)
-                if arrival is not None:
-                    latency = arrival - pin_arrivals[clock]
-            elif clock in references:
-                latency = references[clock][1] if (direction == "in") == (side == "setup") \
-                    else -references[clock][1]
-            rest = None if difference is None or latency is None else difference - latency
+            # The capture register's early clock latency is taken out of a crossing bound,
+            # because sign-off ignores it there and the model holds it inside the pin's arc.
+            rest = difference
+            if asynchronous and difference is not None:
+                arrival = clock_arrival(far, sinks) if far is not None else None
+                rest = None
+                if arrival is not None and clock in pin_early:
+                    rest = difference - (arrival * early / middle - pin_early[clock])
             row += [mine, theirs, difference, rest]
             if (mine is None) != (theirs is None):
                 faults.append(("%s timed only in %s" % (side, "sign-off" if mine is None
                                                         else "the parent"), port))
+            elif difference is not None and rest is None:
+                faults.append(("%s has no sign-off clock arrival to take out" % side, port))
+            elif rest is not None and abs(rest) > tolerance_of(clock):
+                faults.append(("%s parts by more than %.3f ns" % (side, tolerance_of(clock)),
+                               port))
             elif mine is not None and (mine < 0) != (theirs < 0):
-                faults.append(("%s %s in the parent and %s in sign-off"
-                               % (side, "fails" if mine < 0 else "meets",
-                                  "fails" if theirs < 0 else "meets"), port))
+                notes.append(("%s %s in the parent and %s in sign-off, within the tolerance"
+                              % (side, "fails" if mine < 0 else "meets",
+                                 "fails" if theirs < 0 else "meets"), port))
         rows.append(row)
 
     header = ["port", "dir", "clock", "setup", "sign-off", "diff", "rest",
@@ -449,35 +460,77 @@ def compare_slack(corner, parent, timer, clocks, signoff, signoff_ports, referen
             else:
                 line.append(value_text(min(values)))
         shown.append(line)
-    print("Port slack at %s, ns: parent, sign-off, parent less sign-off, and the rest after "
-          "the clock arrival that only one of them counts" % corner)
+    print("Port slack at %s, ns: parent, sign-off, parent less sign-off, and the rest that is "
+          "judged (for a crossing bound, after the clock latency that only the model counts)"
+          % corner)
     show(shown, header)
     for clock, (pin, arrival) in sorted(references.items()):
-        print("  reference arrival of %s in sign-off: %.3f ns at %s" % (clock, arrival, pin))
-    for side, column in (("setup", 5), ("hold", 9)):
-        ranked = sorted((row for row in rows if row[column] is not None),
-                        key=lambda row: -abs(row[column]))[:3]
-        print("  largest %s differences: %s" % (side, ", ".join(
-            "%s %+.3f (rest %s)" % (row[0], row[column], value_text(row[column + 1]))
-            for row in ranked)))
-        ranked = sorted((row for row in rows if row[column + 1] is not None),
-                        key=lambda row: -abs(row[column + 1]))[:3]
-        print("  largest %s rests: %s" % (side, ", ".join(
-            "%s %+.3f" % (row[0], row[column + 1]) for row in ranked)))
+        print("  budgets of %s from %s in sign-off: %.3f ns midway, %.3f early, %.3f late"
+              % (clock, pin, arrival, arrival * early / middle, arrival * late / middle))
+    for clock in sorted({row[2] for row in rows if row[2] != "-"}):
+        rests = [(row[column], row[0], side) for row in rows if row[2] == clock
+                 for side, column in (("setup", 6), ("hold", 10)) if row[column] is not None]
+        if not rests:
+            continue
+        best = max(rests)
+        worst = min(rests)
+        print("  rest on %s within %+.3f (%s %s) and %+.3f ns (%s %s), tolerance %.3f ns"
+              % (clock, worst[0], worst[1], worst[2], best[0], best[1], best[2],
+                 tolerance_of(clock)))
     print("  per-port table in %s" % table)
-    kinds = {}
-    for kind, port in faults:
-        kinds.setdefault(kind, {}).setdefault(re.sub(r"\[\d+\]$", "[*]", port), []).append(port)
-    for kind, ports in sorted(kinds.items()):
-        print("  %s: %s" % (kind, ", ".join(
-            names[0] if len(names) == 1 else "%s x%d" % (label, len(names))
-            for label, names in sorted(ports.items()))))
+    for label, found in (("", faults), ("note: ", notes)):
+        kinds = {}
+        for kind, port in found:
+            kinds.setdefault(kind, {}).setdefault(re.sub(r"\[\d+\]$", "[*]", port), []).append(port)
+        for kind, ports in sorted(kinds.items()):
+            print("  %s%s: %s" % (label, kind, ", ".join(
+                names[0] if len(names) == 1 else "%s x%d" % (name, len(names))
+                for name, names in sorted(ports.items()))))
     if faults:
         print("FAIL port slack %s: %d disagreements with sign-off over %d ports"
               % (corner, len(faults), len(rows)))
         return False
-    print("PASS port slack %s: %d ports timed alike and meet or fail alike"
-          % (corner, len(rows)))
+    print("PASS port slack %s: %d ports within %.3f ns of sign-off, %s"
+          % (corner, len(rows), PORT_TOLERANCE, ", ".join(
+              "those on %s within %.3f ns" % item for item in sorted(CLOCK_PIN_TOLERANCE.items()))))
+    return True
+
+
+# LAYOUT
+VERILOG_WORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0",
+                 "supply1", "endmodule"}
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
+
+
+def netlist_cells(path):
+    cells = {}
+    with open(need_file(path)) as handle:
+        for line in handle:
+            match = INSTANCE.match(line)
+            if match and match.group(1) not in VERILOG_WORDS:
+                cells[match.group(2).lstrip("\\")] = match.group(1)
+    if not cells:
+        raise ReadError("%s holds no cells" % path)
+    return cells
+
+
+def compare_layout(views, signoff):
+    # Same layout in both
+    theirs_path = os.path.join(signoff, "layout", "final.v")
+    if not os.path.isfile(theirs_path):
+        print("FAIL layout: the sign-off run has no %s to hold the views against" % theirs_path)
+        return False
+    mine = netlist_cells(os.path.join(views, "mtr.v"))
+    theirs = netlist_cells(theirs_path)
+    differ = sorted(name for name in set(mine) | set(theirs) if mine.get(name) != theirs.get(name))
+    if differ:
+        print("FAIL layout: mtr.v of the views and the sign-off run's netlist differ in %d of "
+              "%d cells, such as %s" % (len(differ), len(set(mine) | set(theirs)), ", ".join(
+                  "%s (%s against %s)" % (name, mine.get(name, "-"), theirs.get(name, "-"))
+                  for name in differ[:3])))
+        return False
+    print("PASS layout: the views' mtr.v holds the %d cells of the sign-off run's netlist, "
+          "each of the same master" % len(mine))
     return True
 
 
@@ -542,6 +595,8 @@ def main():
         netlist = {name: (direction,) for name, direction in
                    netlist_ports(os.path.join(args.views, "mtr.v"), args.top).items()}
         built = pin_order(os.path.join(args.views, "pin_order.csv"), supplies)
+        verdicts.append(compare_layout(args.views, args.signoff))
+        print()
 
         for corner in args.corner:
             print("== %s" % corner)
@@ -558,14 +613,30 @@ def main():
             verdicts.append(compare_pins(lef, timer, netlist, built))
             print()
 
+            # Clock pins, late and early
             arrivals = {}
+            pin_early = {}
             for clock, late, early, slew in tsv_rows(
                     os.path.join(args.readback, "clocks_%s.tsv" % corner), 4):
                 values = [number(text, "clocks_%s.tsv %s" % (corner, clock))
                           for text in (late, early, slew)]
                 if None in values:
                     raise ReadError("clocks_%s.tsv: %s has no arrival" % (corner, clock))
-                arrivals[clock] = (values[0], values[2])
+                # Midway for the nominal tree arcs
+                arrivals[clock] = ((values[0] + values[1]) / 2, values[2])
+                pin_early[clock] = values[1]
+
+            # Budget references and derates
+            derates = None
+            placed = {}
+            for fields in tsv_rows(os.path.join(args.readback, "budgets_%s.tsv" % corner), 3):
+                where = "budgets_%s.tsv %s" % (corner, fields[0])
+                if fields[0] == "derate":
+                    derates = (number(fields[1], where), number(fields[2], where))
+                elif len(fields) == 3:
+                    placed[fields[0]] = (fields[1], number(fields[2], where))
+            if derates is None or None in derates:
+                raise ReadError("budgets_%s.tsv holds no derates" % corner)
 
             parent = {}
             for name, direction, setup, hold in tsv_rows(
@@ -577,11 +648,15 @@ def main():
             folder = corner_folder(args.signoff, corner)
             signoff, signoff_ports, sinks, references = signoff_timing(
                 os.path.join(folder, "sta.tsv"))
+            for clock, (pin, arrival) in references.items():
+                if clock not in placed or placed[clock][0] != pin \
+                        or placed[clock][1] is None or abs(placed[clock][1] - arrival) > 1e-5:
+                    raise ReadError("the parent placed the budgets of %s from %s, not from "
+                                    "sign-off's %s at %.6f ns: the read-back and --signoff name "
+                                    "other runs" % (clock, placed.get(clock), pin, arrival))
             table = os.path.join(args.readback, "compare_%s.tsv" % corner)
             verdicts.append(compare_slack(corner, parent, timer, clocks, signoff, signoff_ports,
-                                          references, sinks,
-                                          {clock: value[0] for clock, value in arrivals.items()},
-                                          table))
+                                          references, sinks, pin_early, derates, table))
             print()
 
             library = read_liberty(os.path.join(args.views, "mtr_%s.lib" % corner))

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. .. flow config.tcl]
 
 set corner [env_or READBACK_CORNER slow]
 set views_dir [env_or READBACK_VIEWS build/mtr/views]
+set signoff_dir [env_or READBACK_SIGNOFF build/signoff/mtr]
 set work_dir [env_or READBACK_WORK build/checks/readback]
 set here [file dirname [info script]]
 set_thread_count [env_or READBACK_THREADS 4]
@@ -18,12 +19,70 @@ if {![dict exists $cell_libs $corner]} {
 set block_lef $views_dir/mtr.lef
 set block_lib $views_dir/mtr_$corner.lib
 set cell_lib $platform_dir/lib/[dict get $cell_libs $corner]
-foreach path [list $tech_lef $cell_lef $block_lef $cell_lib $block_lib $here/parent.v $here/parent.sdc] {
+set block_sdc $views_dir/mtr_func.sdc
+set signoff_timing [glob -nocomplain -types d $signoff_dir/timing/func/${corner}_*]
+if {[llength $signoff_timing] != 1} {
+  puts "FAIL readback: no single $corner corner in $signoff_dir/timing/func"
+  exit 1
+}
+set signoff_facts [lindex $signoff_timing 0]/sta.tsv
+foreach path [list $tech_lef $cell_lef $block_lef $cell_lib $block_lib $block_sdc $signoff_facts \
+    $here/parent.v $here/parent.sdc] {
   if {![file isfile $path]} {
     puts "FAIL readback: missing input $path"
     exit 1
   }
 }
+
+# BUDGET REFERENCE
+# Derates of the func mode
+set handle [open $block_sdc]
+set derate [dict create]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^\s*set_timing_derate\M} $line]} continue
+  if {![regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> side factor]
+      || [dict exists $derate $side]} {
+    puts "FAIL readback: $block_sdc derates in a way the parent can't mirror: $line"
+    exit 1
+  }
+  dict set derate $side $factor
+}
+close $handle
+if {[dict size $derate] != 2} {
+  puts "FAIL readback: $block_sdc holds no early and late derate"
+  exit 1
+}
+set ::readback_derate(early) [dict get $derate early]
+set ::readback_derate(late) [dict get $derate late]
+
+# Early and late reference arrivals
+set handle [open $signoff_facts]
+foreach line [split [read $handle] \n] {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "reference" && [llength $fields] == 4} {
+    lassign $fields - clock pin arrival
+    set middle [expr {($::readback_derate(early) + $::readback_derate(late)) / 2.0}]
+    set ::readback_arrival($clock,early) [expr {$arrival * $::readback_derate(early) / $middle}]
+    set ::readback_arrival($clock,late) [expr {$arrival * $::readback_derate(late) / $middle}]
+    set ::readback_reference($clock) [list $pin $arrival]
+  }
+}
+close $handle
+
+# Budgets for compare.py
+set handle [open $work_dir/budgets_$corner.tsv w]
+puts $handle [join [list derate $::readback_derate(early) $::readback_derate(late)] \t]
+foreach clock {clk reg_clk} {
+  if {![info exists ::readback_reference($clock)]} {
+    puts "FAIL readback: $signoff_facts has no reference arrival of $clock"
+    exit 1
+  }
+  puts $handle [join [list $clock {*}$::readback_reference($clock)] \t]
+  puts [format "budgets on %s from %s: early %.3f ns, late %.3f ns" $clock \
+    [lindex $::readback_reference($clock) 0] $::readback_arrival($clock,early) \
+    $::readback_arrival($clock,late)]
+}
+close $handle
 
 # PARENT
 read_lef $tech_lef
