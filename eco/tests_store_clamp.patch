@@ -81,7 +81,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def build_cases(names=None):
 diff -ruN a/tb/mtr_tb.sv b/tb/mtr_tb.sv
 --- a/tb/mtr_tb.sv	2026-12-23 07:49:40.000000000 +0000
-+++ b/tb/mtr_tb.sv	2026-12-23 08:26:07.728903608 +0000
++++ b/tb/mtr_tb.sv	2026-12-23 09:07:42.193110062 +0000
 @@ -355,6 +355,7 @@
    longint      tgt_accept_cycle [MAX_TARGETS];
    longint      tgt_report_cycle [MAX_TARGETS];
@@ -98,6 +98,26 @@ diff -ruN a/tb/mtr_tb.sv b/tb/mtr_tb.sv
      tgt_total++;
      last_progress = cycle;
    endfunction
+@@ -635,8 +637,8 @@
+   // With every live register zero, each bin of a chip starts at byte address 0. No case maps
+   // a scene word below 4N bytes, so every beat is a DECERR and the chip holds zeros. Such a
+   // target has r0 = a0 = 0, the AXI error and geometry flags, chip exponent -10, zero
+-  // sharpness in every pass (pass 2 wins the tie), output exponent 0 and a zero chip. Its
+-  // centroid angle is the sum of the CORDIC step angles.
++  // sharpness in every pass (pass 2 wins the tie), a zero chip and output exponent 2, which
++  // is its shift of 0 plus 2. Its centroid angle is the sum of the CORDIC step angles.
+   localparam real PI = 3.14159265358979323846;
+   int          reset_reports = 0;                // reports checked against the reset set
+ 
+@@ -655,7 +657,7 @@
+     centroid_bin = ((int'(theta) * N + 32768) >>> 16) & (N - 1);
+     case (beat)
+       0: return {8'h03, 8'h00, 16'h0, 16'h0, desc_value[desc][47:32]};
+-      1: return {32'h0, 8'(centroid_bin), 8'd2, 8'd0, 8'hF6};
++      1: return {32'h0, 8'(centroid_bin), 8'd2, 8'd2, 8'hF6};  // best pass, output and chip exponents
+       2: return 64'h0;
+       3: return {desc_value[desc][31:16], 16'h0, 16'h0, theta};
+       default: return 64'h0;
 @@ -721,6 +723,7 @@
      if (out_beat == 0) begin
        tgt_report_cycle[out_target] = cycle;
@@ -151,6 +171,15 @@ diff -ruN a/tb/mtr_tb.sv b/tb/mtr_tb.sv
    task automatic test_stalls();
      logic [31:0] status;
      power_on(200.0);
+@@ -1418,7 +1445,7 @@
+ 
+     // rst_n alone in pass 2 of that target, a descriptor held across the release. The held
+     // target runs on the reset live set, so its chip is zero and its report must show output
+-    // exponent 0 whatever peak the cut pass had reached.
++    // exponent 2 (no shift) whatever peak the cut pass had reached.
+     wait (fill_total >= 1);
+     clk_wait(3500);
+     pulse_reset(160.0, 1'b1, 1'b0, 0);
 @@ -1571,6 +1598,9 @@
      end else if (test_name == "edges") begin
        cycle_limit = 450000;
