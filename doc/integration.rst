@@ -160,24 +160,54 @@ In scan shift the tester drives clk and reg_clk at 25 MHz (40 ns).
 Port timing
 -----------
 
-Sign-off times every port against a budget measured from the block's register clock arrival,
-not from the clock pin. The reference is a register near the mean arrival: 2.229 ns at slow
-and 0.877 ns at fast for clk, and 0.431 and 0.193 ns for reg_clk, with a sg13g2_buf_4 driving
-each clock pin. A budget of 3.4 ns on an input thus means that the data arrives at most 3.4 ns
-after the clock edge reaches the block's registers. The timing models carry the clock tree
-from the pin, so a parent that applies the budgets at its own clock port sees every input
-fail hold and the late outputs fail setup by about that arrival. The parent must place its
-external delays against the arrival at the block's registers, or time flat with the netlist
-and SPEF.
+Sign-off counts each port budget from the clock arrival at a reference register near the
+block's mean arrival, with the block's 5% derates: the late arrival for setup checks and the
+early one for hold. Each is measured from the edge at the sg13g2_buf_4 that drives the pin.
 
-Once that arrival is taken out, the models and sign-off agree at every synchronous port to
-within -0.03 to +0.09 ns at fast and -0.03 to +0.18 ns at slow, where a positive figure means
-that the model reads the better slack (read-back of release_1_0). A parent that times with
-the models should keep 0.18 ns of margin at slow and 0.09 ns at fast on the port paths. The worst hold of the block, +0.027 ns at fast on m_axi_rdata, reads +0.037 ns
-in the model. rst_n's arc holds only its rising edge, and bist_mode and bist_start read about
-1.8 ns better than sign-off at slow, because the model folds the synchronizer's clock latency
-into their arcs. These inputs are asynchronous and are bounded by the crossing rules of the
-interface note, not by the models.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, late
+     - Slow, early
+     - Fast, late
+     - Fast, early
+   * - clk
+     - 2.340 ns
+     - 2.117 ns
+     - 0.921 ns
+     - 0.833 ns
+   * - reg_clk
+     - 0.453 ns
+     - 0.409 ns
+     - 0.202 ns
+     - 0.183 ns
+
+A budget of 3.4 ns on an input thus means that the data arrives at most 3.4 ns after the
+clock edge reaches the block's registers. The timing models carry the clock tree from the
+pin, so a parent that applies the budgets at its own clock port sees every input fail hold
+and the late outputs fail setup by about that arrival. A parent that times with the models
+sets each input's max delay to the budget plus the late arrival and its min delay to the
+early arrival, and each output's max delay to the budget less the late arrival and its min
+delay to minus the early arrival. It derates its own cells but not the block, whose arcs
+already hold the block's derates, and bounds rst_n and reg_rst_n only where they rise. The
+read-back (``make readback``) does exactly that.
+
+Placed this way, the models agree with sign-off to 0.001 ns on every reg_clk port. On clk
+ports they part by up to 0.058 ns, because a Liberty model holds the clk pin as one
+capacitance and starts its arcs from a ramp there, so the 0.31 pF net up to the first tree
+inverter is counted twice. Input setup and output hold then read up to 0.050 ns better than
+sign-off at slow and 0.036 ns better at fast, and input hold and output setup up to 0.058 and
+0.042 ns worse. Keep 0.06 ns at slow and 0.04 ns at fast on clk port paths, or time flat with
+``mtr.v`` and the SPEF. The block's worst hold, +0.027 ns at fast on m_axi_rdata, reads
+-0.013 ns in the model. bist_mode, bist_start and rst_n read about 1.79 ns better at slow
+(0.74 ns at fast), and reg_rst_n 0.40 ns (0.18 ns), because the model folds the
+synchronizer's clock latency into their arcs. These inputs are asynchronous and are bounded by
+the crossing rules of the interface note, not by the models.
+
+Up to release 1.0 the views wrote the clock-to-output arcs at nominal delay, while the checks
+held the derates, so outputs read up to 0.22 ns better than sign-off at slow. The views of
+both releases now scale those arcs by the early and late derates.
 
 .. list-table::
    :header-rows: 1

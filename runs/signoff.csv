@@ -15,3 +15,20 @@ mtr,setup_slack_ns,0.691749
 mtr,synth_cells,48765
 mtr,timed_endpoints,63275
 mtr,wire_length_um,3.27569e+06
+mtr_eco,bench_peak_from_ns,575634
+mtr_eco,bench_peak_to_ns,1.69016e+06
+mtr_eco,bench_target_cycles,37062
+mtr_eco,bench_workload_transform_flags,0
+mtr_eco,cell_area_um2,1.00627e+06
+mtr_eco,core_area_um2,3.40864e+06
+mtr_eco,die_area_um2,3.4915e+06
+mtr_eco,excepted_endpoints,3124
+mtr_eco,exceptions,20
+mtr_eco,hold_slack_ns,0.073178
+mtr_eco,max_delays_ns,7.518
+mtr_eco,period_ns,7.518
+mtr_eco,power_mw,85.0502
+mtr_eco,setup_slack_ns,0.691749
+mtr_eco,synth_cells,48770
+mtr_eco,timed_endpoints,63275
+mtr_eco,wire_length_um,3.29898e+06
