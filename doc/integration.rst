@@ -277,6 +277,29 @@ Fill cells are placed in every free site, without decap cells. The block has no 
 and the kit's density rules were not run on it. The chip's fill must be added over the merged
 layout with the block in place, and its density windows must count the block's own metal.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0's routed block. The floorplan, the pins and their order,
+the outline, the supply taps and the clock tree are those of 1.0, and the LEF is the same
+file. What changes for the chip team:
+
+- Function: the forward spectrum is stored at a quarter scale, so full-scale random-phase
+  chips no longer clamp and the transform flag is clear on the peak workload. The rate is
+  resolved to a sixteenth of RATE_STEP where the sharpness margin exceeds about 0.8%, and to
+  one fine step otherwise.
+- Report: the output exponent field carries e_o + 2, so o x 2^(output exponent) keeps 1.0's
+  meaning. Output chips of point targets use one or two fewer bits of the word (interface
+  note, section Output stream).
+- Timing: setup +0.692 ns and hold +0.073 ns in every mode (run eco_record), against +0.692
+  and +0.027 ns in 1.0. The port budgets, the reference arrivals of section Port timing and
+  the read-back's agreement are the same.
+- Power and supply: 85.05 mW over the peak window and 0.683% of drop, within 0.1% of 1.0's,
+  so the ring and tap sizing stand.
+- Views: ``make signoff`` writes 1.1's views to ``build/eco/views`` by the same rules as 1.0's
+  (``build/mtr/views``). Replace the netlists, the timing models, the SPEF and the GDS. The
+  LEF and the pin listing need no change.
+
 Not checked
 -----------
 
