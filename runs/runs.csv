@@ -15,3 +15,4 @@ signoff_record,7baf6d3,signoff,0.692,0.000,0.027,0,,3491500,58038,"every check b
 release_1_0,df8f846,signoff,0.692,0.000,0.027,0,0,3491500,58038,"release 1.0 from a clean checkout, make signoff SIGNOFF_FLAGS=--release, 34.7 min; SIGNOFF PASS (30 passed); own checks 7 of 7; IR 0.682% (0.853% at 1.25x); power 85.0 mW over the peak window; area is the die"
 eco_first,6a7c00c,signoff,0.261,0.000,0.073,0,0,3491500,58277,"ECO of the first change (42 changed registers, no exponent in the report); every check passed but goals (no figure of the new bench yet) and record; cells 696 added, 457 removed, 1,689 nets rerouted; power 85.04 mW; area is the die"
 eco_record,e22e7f5,signoff,0.692,0.000,0.073,0,0,3491500,58283,"release 1.1 ECO (45 changed registers) with --record; bench, coverage, mutants and gatesim failed on the resets run, whose expected zero-chip exponent the bench then corrected; frozen and goals passed; 708 added, 463 removed, 1,764 nets rerouted; power 85.05 mW; IR 0.683%; area is the die"
+release_1_1,2677438,signoff,0.692,0.000,0.073,0,0,3491500,58283,"release 1.1 from a clean checkout after release 1.0, make signoff SIGNOFF_FLAGS=--release, 61 min; SIGNOFF PASS for mtr (30) and mtr_eco (32); own checks 7 passed and 1 open; exit 2 from 1.1's power tables, passed alone after commit 6003406; IR 0.683% (0.854% at 1.25x); power 85.05 mW; area is the die"
