@@ -1,5 +1,5 @@
 ECO of the quarter-scale store
-=============================
+==============================
 
 Release 1.1 changes the function of release 1.0's routed block: the forward pass stores a
 quarter of the transform output, the sharpness rounds the power at 2^10, and the report
