@@ -48,7 +48,7 @@ $(ECO_BUILD)/spef/%.spef: $(ECO_SIGNOFF_RUN)/parasitics/%.spef $(ECO_START_DEF)
 	cp $< $@
 
 # CONES OF THE CHANGED REGISTERS
-$(ECO_CONES): $(ECO_SYNTH_NETLIST) eco/changed_registers.txt flow/eco_cones.py
+$(ECO_CONES): eco-synth eco/changed_registers.txt flow/eco_cones.py
 	@mkdir -p $(@D)
 	python3 flow/eco_cones.py --netlist $(ECO_SYNTH_NETLIST) --registers eco/changed_registers.txt \
 	  $(addprefix --liberty ,$(SYNTH_LIBERTY)) --output $@ | tee $(@D)/cones.log

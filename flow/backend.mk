@@ -106,7 +106,7 @@ endef
 # OpenROAD extracts the parasitics from the final DEF as sign-off does, and the timing
 # views read them.
 define views_rules
-$(1)/views_work/inputs.sha256: $(1)/final/inputs.sha256 flow/views.tcl \
+$(1)/views_work/inputs.sha256: $(1)/final/inputs.sha256 flow/views.tcl flow/sdc_derates.tcl \
     $(VIEWS_TIMER_HOOK) $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
 	@mkdir -p $$(@D)
 	@{ $$(PNR) -version; sha256sum $$(filter-out backend_force,$$^); } > $$@.new

@@ -124,17 +124,8 @@ proc derate_group {lines early late} {
 # Derates of the timer
 set timer_sdc [file join $views_work timer_$view.sdc]
 write_sdc -no_timestamp $timer_sdc
-set handle [open $timer_sdc]
-set derates [dict create]
-foreach line [split [read $handle] \n] {
-  if {![regexp {^\s*set_timing_derate\M} $line]} continue
-  if {![regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> side factor]
-      || [dict exists $derates $side]} {
-    error "the model's arcs take one early and one late derate, not: $line"
-  }
-  dict set derates $side $factor
-}
-close $handle
+source [file join [file dirname [info script]] sdc_derates.tcl]
+set derates [sdc_derates $timer_sdc]
 foreach side {early late} {
   if {![dict exists $derates $side]} {
     dict set derates $side 1.0

@@ -36,18 +36,11 @@ foreach path [list $tech_lef $cell_lef $block_lef $cell_lib $block_lib $block_sd
 
 # BUDGET REFERENCE
 # Derates of the func mode
-set handle [open $block_sdc]
-set derate [dict create]
-foreach line [split [read $handle] \n] {
-  if {![regexp {^\s*set_timing_derate\M} $line]} continue
-  if {![regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> side factor]
-      || [dict exists $derate $side]} {
-    puts "FAIL readback: $block_sdc derates in a way the parent can't mirror: $line"
-    exit 1
-  }
-  dict set derate $side $factor
+source [file join $here .. .. flow sdc_derates.tcl]
+if {[catch {sdc_derates $block_sdc} derate]} {
+  puts "FAIL readback: $derate"
+  exit 1
 }
-close $handle
 if {[dict size $derate] != 2} {
   puts "FAIL readback: $block_sdc holds no early and late derate"
   exit 1
