@@ -57,24 +57,13 @@ equiv: $(EQUIV_NETLIST)
 	  python3 tools/equiv.py $(EQUIV_NETLIST) $(EQUIV_DIR)
 
 # ECO SYNTHESIS
-# The patched copy of the RTL goes through the same script into the ECO's own folder.
+# The synthesis rule above runs on release 1.1's patched copy of the RTL, into the ECO's own
+# folder with a stamp of its own.
 ECO_SYNTH_DIR := $(BUILD)/eco/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_SYNTH_SOURCES = $(addprefix $(BUILD)/eco/source/,$(SYNTH_SOURCES))
 
-$(ECO_SYNTH_DIR)/inputs.sha256: $(BUILD)/eco/source/design.json FORCE
-	@mkdir -p $(@D)
-	@{ $(SYNTH) --version; echo "top $(SYNTH_TOP) sdc $(SYNTH_SDC)"; \
-	  sha256sum $(ECO_SYNTH_SOURCES) $(filter-out $(SYNTH_SOURCES),$(SYNTH_INPUTS)); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PHONY: eco-synth
+eco-synth: $(BUILD)/eco/source/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  SYNTH_SOURCES="$(addprefix $(BUILD)/eco/source/,$(SYNTH_SOURCES))"
 
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	rm -rf $@ $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports
-	SYNTH_TOP=$(SYNTH_TOP) SYNTH_NETLIST=$@ SYNTH_OUT=$(ECO_SYNTH_DIR) \
-	  SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) \
-	  SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF)" \
-	  $(SYNTH) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@cat $(ECO_SYNTH_DIR)/reports/summary.txt
-
-eco-synth: $(ECO_SYNTH_NETLIST)
