@@ -97,3 +97,13 @@ Not run or open
 - The kit's extra DRC rules and density, for both releases.
 - eco-model-check, listed in signoff/pending (design review, E2).
 - The held-net method for the ECO's reroute.
+
+After the release
+-----------------
+
+Three commits after it only remove repetition. The views and the read-back share one reader
+of the SDC's derates (``flow/sdc_derates.tcl``), and the ECO's synthesis runs the synthesis
+rule itself with the copy's sources and folder. A rebuilt slow view equals the one before
+byte for byte, the read-back's comparison on 1.0's views is unchanged (7 of 7), and
+``make eco-layout`` reran neither synthesis nor the ECO stage (final DEF 87aa2794). The layout
+picture in the README is now 1.1's, drawn from that DEF.
