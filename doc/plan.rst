@@ -638,3 +638,176 @@ targets:
 
 On random-phase chips the best pass changes on 58 of 240, where the median margin is 0.8%:
 such chips have no focus, so their best pass is decided by noise in either release.
+
+Release 2.0 speed grade
+-----------------------
+
+Release 2.0 is release 1.1's function at 150 MHz, for a second chip that takes the engine in
+the same slot. It gets a layout of its own, inside release 1.0's outline, with 1.0's signal
+pins (names, edges, layers, places and order) and 1.0's ten supply taps, so that the chip can
+take either grade. Releases 1.0 and 1.1 stay as they are. The grade's limits are level mtr's
+with the core clock at 6.666 ns in func and bist, a slew limit of 1.0 ns on every net and a
+crossing bound of one clk period (6.666 ns). Scan shift keeps its 40 ns tester clock, and
+the port budgets keep their values in nanoseconds.
+
+We prefer no RTL change. The grade synthesizes release 1.1's patched copy of the RTL at its
+own period, and an RTL change for timing comes only after a timing report that the layout
+cannot close.
+
+Grade budgets
+~~~~~~~~~~~~~
+
+At the slow corner a stage now has 6.666 ns less 0.225 ns of uncertainty, about 0.33 ns of
+derate, 0.5 ns of clock to output and 0.35 ns of setup (a scan flip-flop's), so about 5.25 ns
+of logic, about 0.85 ns less than at 133 MHz. The port budgets keep their nanoseconds, so the
+block keeps 0.852 ns less of each port path: an AXI input has 3.27 ns from its pin to a
+register, a descriptor input 3.97 ns and the stream's ready 2.92 ns.
+
+The slew limit is 15% of the period. The flow sets it from the constraints, so placement
+repair and every later repair hold each net to it. Release 1.1 has 327 pins over 1.0 ns at
+the slow corner, all on long data nets that repair never looked at, since the Liberty
+default is 2.5 ns.
+
+Baseline
+~~~~~~~~
+
+We timed release 1.1's routed block under the grade's limits before changing anything (run
+baseline_150, sign-off's own extraction). Every failing endpoint lies between registers, in
+func and bist at the slow corner. Shift, the ports, the macro pins and every hold check pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of endpoint
+     - Failing endpoints
+     - Worst slack
+   * - chip pair 3's half register into the transform's first stage
+     - 2
+     - -0.160 ns
+   * - within the sharpness unit
+     - 10
+     - -0.138 ns
+   * - within the phase unit
+     - 3
+     - -0.122 ns
+   * - transform into the search unit
+     - 1
+     - -0.083 ns
+   * - within the transform
+     - 4
+     - -0.072 ns
+   * - within the correlator
+     - 9
+     - -0.056 ns
+   * - chip pair 3's half register into the correlator
+     - 1
+     - -0.036 ns
+   * - macro outputs into their capture registers
+     - 0
+     - +1.052 ns
+   * - register into macro inputs (hold at fast)
+     - 0
+     - +3.006 ns (+0.204 ns)
+   * - ports
+     - 0
+     - +0.557 ns
+
+The worst path shows the causes. The group select in front of the transform is a
+sg13g2_nand2_1 that drives 157 fF at 1.46 ns of slew for 1.20 ns, and the gate after it takes
+0.73 ns more. The slew limit splits that net. The rest of the misses are between 36 and
+160 ps on paths that repair at 7.518 ns had no reason to shorten, and repair at the grade's
+period will. The clock tree costs the worst path 0.13 ns of reconvergence that the tree's
+depth leaves after pessimism removal, and 0.13 ns of skew.
+
+Clock tree
+~~~~~~~~~~
+
+The released tree on clk drives 8,304 registers and 24 macro clock pins through 1,435 cells
+(1,297 of them sg13g2_buf_4 leaves). A register sits 13 stages below the port and a macro pin
+6, and insertion is 2.04 to 2.22 ns at slow with 0.19 ns of skew (own clock tree check on
+release 1.1). The port drives 311 fF at 0.50 ns of slew, because both the root inverter and
+the macro clock gate hang on the port net, and the root stands 200 um from the pin. Most
+stages sit on the trunk, which the tree builder buffers every 160 um on its way across the
+2.3 mm core.
+
+For the grade the tree is built as follows:
+
+- A root buffer (sg13g2_buf_16) is placed at the clk pin, and the port drives nothing else.
+- The trunk uses sg13g2_buf_16 and sg13g2_buf_8 and is buffered every 320 um, so that the
+  far corner of the core is four trunk stages from the root.
+- Leaves hold at most 8 sinks, the Liberty fanout limit, within 60 um, so that a leaf net
+  stays short in the dense transform and correlator region.
+- The macro clock gate takes its clock from a trunk net chosen for the lead below, never
+  from the port net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at slow (clk)
+     - Release 1.1
+     - Grade budget
+   * - stages from port to register
+     - 13
+     - 10
+   * - insertion, mean
+     - 2.11 ns
+     - 1.80 ns
+   * - skew over the registers
+     - 0.19 ns
+     - 0.15 ns
+   * - tree cells
+     - 1,435
+     - 1,500
+   * - clock power at the grade's peak workload
+     - 19.6 mW (estimate, scaled from 17.34 mW at 133 MHz)
+     - 20 mW
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The macro clock pins lead the mean clk register by L at slow, and by about 0.41 L at fast.
+Two checks bound L in the baseline, which has L = 0.76 ns:
+
+- The read path. A macro's clock to data out is 5.15 to 5.57 ns at slow before the 5%
+  derate, and the capture register sits in the channel. The baseline's read paths have
+  +1.05 ns, so each 0.1 ns less of lead costs 0.1 ns of that, and L may fall to 0.2 ns
+  before the read path keeps less than 0.5 ns.
+- Hold at the macro inputs at fast, which the lead eases. The baseline has +0.204 ns with a
+  fast lead of 0.31 ns, so with a floor of 0.1 ns the fast lead must stay above 0.21 ns, that
+  is L above 0.50 ns.
+
+Macro input setup has +3.0 ns and binds nothing. The grade keeps the window of 0.5 to
+1.0 ns at slow with the aim at 0.75 ns. The upper end keeps the clock gate's enable, which
+the early branch shortens, at a full cycle less 1 ns. The own clock tree check holds the
+grade to this window.
+
+Footprint and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the signal pins and the ten taps are 1.0's, so the north and west pin edges
+and the south and east tap edges stay. The macros stay in their two columns flush with the
+south edge. Their Metal4 supply pins meet the Metal5 straps there, which reach the taps on
+the south edge, and every read bus leaves its channel toward the centre. The read paths
+have 1.05 ns of slack at 6.666 ns, so a macro gains nothing by moving.
+
+The half registers that select the searched bank and the sample half stay in the channels,
+next to the macro outputs that they capture. Moving them toward the centre would shorten
+the half-to-transform paths by the length that it adds to the macro read paths, and the
+read path holds the access time. The long wire is the group select after them, which the
+slew limit buffers.
+
+The centre region and the north band keep 1.0's assignment. The grade's repair adds cells,
+so the utilization target of 53% with 3 points either way is held by the floorplan check on
+the grade's placement.
+
+Power grid
+~~~~~~~~~~
+
+The grade keeps 1.0's straps. Dynamic power scales with the clock, so the peak workload's
+85.05 mW at 133 MHz becomes about 96 mW at 150 MHz, and drop and current scale with it.
+Release 1.1's drop of 0.683% becomes about 0.77% (0.96% at 1.25 times power), and the worst
+Metal1 rail's 0.67 of its bar about 0.76, both inside their limits. The grade's own sign-off
+and the own current density check give the measured figures, with the worst point of 1.0's
+drop (near 243, 1452 um, the north-west corner farthest from the taps) measured again. A
+strap may be added where the measurement asks for it, with a strap of each net left under
+every tap.
