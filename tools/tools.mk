@@ -22,6 +22,8 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_SDC := constraints/$(DESIGN)_func.sdc
+# A speed grade's constraint variables, such as its clk period
+SYNTH_VARS ?=
 SYNTH_INPUTS = $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
   tools/synth.tcl $(SYNTH_LIBERTY) $(SYNTH_LEF)
 
@@ -33,12 +35,13 @@ synth: $(SYNTH_NETLIST)
 # never starts a run.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ $(SYNTH) --version; echo "top $(SYNTH_TOP) sdc $(SYNTH_SDC)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ $(SYNTH) --version; echo "top $(SYNTH_TOP) sdc $(SYNTH_SDC)$(if $(SYNTH_VARS), $(SYNTH_VARS))"; \
+	  sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
-	SYNTH_TOP=$(SYNTH_TOP) SYNTH_NETLIST=$@ SYNTH_OUT=$(SYNTH_DIR) \
+	$(SYNTH_VARS) SYNTH_TOP=$(SYNTH_TOP) SYNTH_NETLIST=$@ SYNTH_OUT=$(SYNTH_DIR) \
 	  SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) \
 	  SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF)" \
 	  $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -61,9 +64,14 @@ equiv: $(EQUIV_NETLIST)
 # folder with a stamp of its own.
 ECO_SYNTH_DIR := $(BUILD)/eco/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_SYNTH_SOURCES := $(addprefix $(BUILD)/eco/source/,$(SYNTH_SOURCES))
 
-.PHONY: eco-synth
+.PHONY: eco-synth grade-synth
 eco-synth: $(BUILD)/eco/source/design.json
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	  SYNTH_SOURCES="$(addprefix $(BUILD)/eco/source/,$(SYNTH_SOURCES))"
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)"
+
+# The 150 MHz grade synthesizes the same copy at its own period.
+grade-synth: $(BUILD)/eco/source/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_BUILD)/synth SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" \
+	  SYNTH_VARS="$(GRADE_VARS)"
 
