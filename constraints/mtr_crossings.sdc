@@ -1,6 +1,10 @@
 # REGISTER PORT
 # The bound stays at the functional clk period in every mode, so the same wires pass in all.
+# A speed grade gives its own as a mode variable.
 set crossing_bound 7.518
+if {[info exists ::env(CROSSING_BOUND_NS)]} {
+  set crossing_bound $::env(CROSSING_BOUND_NS)
+}
 
 # Address, write enable and write data are held on reg_clk and read by clk only after the
 # synchronized request, which rises a reg_clk cycle later.

@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk -period 7.518 [get_ports clk]
+# A speed grade gives its core clock period as a mode variable.
+set clk_period 7.518
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+  set clk_period $::env(CLK_PERIOD_NS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
