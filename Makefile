@@ -8,7 +8,7 @@ DESIGN := mtr
 THREADS ?= 4
 
 include $(wildcard model/model.mk tests/unit/unit.mk tools/tools.mk flow/flow.mk flow/backend.mk checks/checks.mk \
-  eco/eco.mk)
+  eco/eco.mk grade/grade.mk)
 
 # SIGN-OFF
 .PHONY: bench early signoff

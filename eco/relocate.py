@@ -10,11 +10,24 @@ def main():
     parser.add_argument("--root")
     parser.add_argument("--rtl-from", help="point a relocated copy's RTL back to another root")
     parser.add_argument("--rtl-to")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target for a speed grade's copy")
     arguments = parser.parse_args()
 
     # The copy's paths are made to count from the project's root, where sign-off runs.
     with open(arguments.design) as handle:
         design = json.load(handle)
+    if arguments.clock:
+        periods = dict(entry.split("=") for entry in arguments.clock)
+        for clock in design["clocks"]:
+            if clock["port"] in periods:
+                clock["period_ns"] = clock["target_ns"] = float(periods.pop(clock["port"]))
+        if periods:
+            sys.exit("no clock port %s in %s" % (", ".join(periods), arguments.design))
+        with open(arguments.design, "w") as handle:
+            json.dump(design, handle, indent=2)
+            handle.write("\n")
+        return 0
     if arguments.rtl_from:
         old, new = arguments.rtl_from.rstrip("/") + "/", arguments.rtl_to.rstrip("/") + "/"
         design["files"] = [new + path[len(old):] if path.startswith(old) else path for path in design["files"]]

@@ -42,7 +42,7 @@ define backend_stage
 $(FLOW_BUILD)/$(1)/inputs.sha256: $(FLOW_BUILD)/$(BACKEND_PREVIOUS_$(1))/inputs.sha256 \
     flow/$(BACKEND_SCRIPT_$(1)).tcl $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
 	@mkdir -p $$(@D)
-	@{ $$(PNR) -version; sha256sum $$(filter-out backend_force,$$^); } > $$@.new
+	@{ $$(PNR) -version; $(if $(FLOW_VARS),echo "$(FLOW_VARS)";) sha256sum $$(filter-out backend_force,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_BUILD)/$(1)/$(BACKEND_OUTPUT_$(1)).odb: $(FLOW_BUILD)/$(1)/inputs.sha256 \
@@ -97,7 +97,7 @@ views_files = $(foreach session,$(VIEWS_SESSIONS),$(1)/views/$(VIEWS_OUTPUT_$(se
 define views_session
 $(1)/views/$(VIEWS_OUTPUT_$(2)): $(1)/views_work/inputs.sha256 | $(1)/final/final.odb
 	@mkdir -p $(1)/views
-	set -o pipefail; VIEWS_CORNER=$(2) VIEWS_DIR=$(1)/views VIEWS_WORK=$(1)/views_work \
+	set -o pipefail; $(FLOW_VARS) VIEWS_CORNER=$(2) VIEWS_DIR=$(1)/views VIEWS_WORK=$(1)/views_work \
 	  VIEWS_TIMER_HOOK=$(VIEWS_TIMER_HOOK) FLOW_BUILD=$(1) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS) \
 	  $$(PNR) -exit flow/views.tcl 2>&1 | tee $(1)/views_work/$(2).log
 
@@ -109,12 +109,12 @@ define views_rules
 $(1)/views_work/inputs.sha256: $(1)/final/inputs.sha256 flow/views.tcl flow/sdc_derates.tcl \
     $(VIEWS_TIMER_HOOK) $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
 	@mkdir -p $$(@D)
-	@{ $$(PNR) -version; sha256sum $$(filter-out backend_force,$$^); } > $$@.new
+	@{ $$(PNR) -version; $(if $(FLOW_VARS),echo "$(FLOW_VARS)";) sha256sum $$(filter-out backend_force,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(1)/views/mtr_slow.spef: $(1)/views_work/inputs.sha256 flow/extract.tcl | $(1)/final/final.def
 	@mkdir -p $(1)/views
-	set -o pipefail; VIEWS_DIR=$(1)/views FLOW_BUILD=$(1) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS) \
+	set -o pipefail; $(FLOW_VARS) VIEWS_DIR=$(1)/views FLOW_BUILD=$(1) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS) \
 	  openroad -no_init -exit flow/extract.tcl 2>&1 | tee $(1)/views_work/extract.log
 $(1)/views/mtr_typ.spef $(1)/views/mtr_fast.spef: $(1)/views/mtr_slow.spef
 

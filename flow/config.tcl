@@ -5,6 +5,17 @@ proc env_or {name default} {
   return $default
 }
 
+# SPEED GRADE
+# Release 1.0's settings are the 133 MHz grade's. The 150 MHz grade gives its own value of a
+# setting beside 1.0's, in the stage that uses it.
+set grade [env_or FLOW_GRADE 133]
+proc by_grade {values} {
+  if {![dict exists $values $::grade]} {
+    error "no value for grade $::grade in {$values}"
+  }
+  return [dict get $values $::grade]
+}
+
 # DESIGN AND RUN
 set design_top mtr_top
 set build_dir [env_or FLOW_BUILD build/mtr]

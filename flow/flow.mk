@@ -22,7 +22,9 @@ FLOW_PREVIOUS_pins := macros
 FLOW_PREVIOUS_scan_swap := pins
 FLOW_PREVIOUS_pdn := scan_swap
 FLOW_PREVIOUS_place := pdn
-FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+# A speed grade's settings and constraint variables, which every stage's stamp also holds
+FLOW_VARS ?=
+FLOW_ENV := $(FLOW_VARS) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   FLOW_THREADS=$(THREADS)
 
 .PHONY: layout $(FLOW_STAGES) image check-floorplan
@@ -37,7 +39,7 @@ flow_force:
 define flow_stage
 $(FLOW_BUILD)/$(1)/inputs.sha256: $(FLOW_INPUTS_$(1)) flow/$(1).tcl $(FLOW_SETTINGS) flow_force
 	@mkdir -p $$(@D)
-	@{ $$(PNR) -version; sha256sum $$(filter-out flow_force,$$^); } > $$@.new
+	@{ $$(PNR) -version; $(if $(FLOW_VARS),echo "$(FLOW_VARS)";) sha256sum $$(filter-out flow_force,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_BUILD)/$(1)/$(FLOW_OUTPUT_$(1)).odb: $(FLOW_BUILD)/$(1)/inputs.sha256 \
@@ -59,4 +61,4 @@ image: $(FLOW_BUILD)/place/placed.def
 
 # CHECK
 check-floorplan:
-	python3 flow/check_floorplan.py --config flow/config.tcl --def $(FLOW_BUILD)/place/placed.def
+	$(FLOW_VARS) python3 flow/check_floorplan.py --config flow/config.tcl --def $(FLOW_BUILD)/place/placed.def

@@ -196,3 +196,5 @@ write_report place [concat [list \
      $scan_buffers $scan_depth $scan_fanout $max_fanout]] $chain_lines]
 
 save_stage place placed
+# The last netlist before the tree, for the equivalence check
+write_verilog [stage_file place placed.v]

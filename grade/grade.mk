@@ -1,0 +1,54 @@
+# RELEASE 2.0: THE 150 MHZ GRADE
+# Release 1.1's function in a layout of its own inside 1.0's footprint. The flow is 1.0's:
+# FLOW_GRADE picks the grade's settings, and the constraints take the period, the crossing
+# bound and the slew limit that sign-off's modes give them.
+GRADE_BUILD := $(BUILD)/mtr_150
+GRADE_PERIOD := 6.666
+GRADE_VARS := FLOW_GRADE=150 CLK_PERIOD_NS=$(GRADE_PERIOD) CROSSING_BOUND_NS=$(GRADE_PERIOD) MAX_SLEW_NS=1.0
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_NETLIST := $(GRADE_BUILD)/synth/mtr.v
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) FLOW_NETLIST=$(GRADE_NETLIST) \
+  FLOW_VARS="$(GRADE_VARS)"
+
+.PHONY: grade-source grade-place grade-layout grade-views grade-bench grade-early grade-floorplan \
+  grade-equiv grade-image signoff-grade
+
+# DESIGN FILE
+# Release 1.1's patched copy with the grade's clk period, so that sign-off runs the bench and
+# the power window at 150 MHz.
+$(GRADE_DESIGN): $(ECO_SOURCE)/design.json eco/relocate.py grade/grade.mk
+	@mkdir -p $(@D)
+	cp $< $@.new
+	python3 eco/relocate.py --design $@.new --clock clk=$(GRADE_PERIOD)
+	mv $@.new $@
+
+grade-source: $(GRADE_DESIGN)
+
+# LAYOUT
+grade-place: grade-synth
+	$(GRADE_MAKE) place
+
+grade-layout: grade-synth
+	$(GRADE_MAKE) final gds
+
+grade-views: grade-layout
+	$(GRADE_MAKE) views
+
+grade-image: grade-place
+	$(GRADE_MAKE) image FLOW_IMAGE=doc/layout_placed_2_0.png
+
+grade-floorplan:
+	$(GRADE_MAKE) check-floorplan
+
+grade-equiv: grade-place
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(GRADE_BUILD)/place/placed.v \
+	  SYNTH_DIR=$(GRADE_BUILD)/synth SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)"
+
+# SIGN-OFF
+grade-bench: $(GRADE_DESIGN)
+	signoff run signoff/$(DESIGN)_150.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(BUILD)/signoff/grade-bench
+
+grade-early: grade-place
+	signoff run signoff/$(DESIGN)_150.toml --early $(GRADE_BUILD)/place/placed.def \
+	  --out $(BUILD)/signoff/grade-early
