@@ -88,9 +88,9 @@ Before and after
 
 The router rerouted 1,764 nets: 708 new nets of the added cells, 463 of the removed ones,
 259 whose pins changed, and some 330 signal nets and 5 clock leaf nets beside new pins. The
-hold of 1.0's worst path, m_axi_rdata[9], rose because neighbouring wires moved, and no path
-of 1.0's worst classes got worse. The LEF of 1.1 equals 1.0's, and the pin listing holds the
-same 343 pins on the same edges, layers and places.
+hold of 1.0's worst path, m_axi_rdata[9], rose because the stage's repair put two hold buffers
+on it (below), and no path of 1.0's worst classes got worse. The LEF of 1.1 equals 1.0's, and
+the pin listing holds the same 343 pins on the same edges, layers and places.
 
 The patched bench on release 1.0's RTL (``make eco-bench-release-1-0``) shows the miss that
 1.1 removes: the workload run prints ``FIGURE workload_transform_flags 6``, and the
@@ -106,6 +106,93 @@ store_clamp run ends with
 
 On release 1.1 the same runs print ``workload_transform_flags 0`` and
 ``store_clamp: 4 reports, 0 with the transform flag``.
+
+Worst hold path of 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's worst hold path runs from m_axi_rdata[9] through input6640 into
+u_fetch/beat_data[9]$_DFF_P_ (D). No wire change moved it. The stage's ``repair_timing``
+(hold margin 0.03 ns) found this endpoint its narrowest at +0.044 ns and put two hold buffers
+(hold12767 and hold12797, both sg13g2_buf_1) between net6640 and the D pin. They are 2 of the
+48 hold buffers of 1.1, which pad 46 endpoints, 36 of them fetch's beat_data registers.
+
+We read the path again in OpenROAD (``-no_init``) with sign-off's own databases, fast SPEF and
+``constraints/mtr_func.sdc``, for runs signoff_record and eco_record. Both reproduce sign-off's
+slack (+0.0268 and +0.1060 ns, the same in all three modes). Times in ns at fast_1p32V_m40C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Release 1.0
+     - Release 1.1
+     - Change
+   * - Launch reference (register nearest the mean)
+     - 0.8328 (u_out_pair1/f1_bm_q[30])
+     - 0.8331 (u_fft/g_32.u_stage1/line_q[2][9])
+     - +0.0003
+   * - Mean clock arrival of clk (8,304 registers)
+     - 0.8767
+     - 0.8769
+     - +0.0002
+   * - input6640/X to D
+     - 0.0032 (wire)
+     - 0.0897 (two buffers and wires)
+     - +0.0865
+   * - Data arrival at D
+     - 0.9034
+     - 0.9903
+     - +0.0869
+   * - Capture clock at CLK (clknet_leaf_680_clk)
+     - 0.9266
+     - 0.9267
+     - +0.0001
+   * - Library hold time
+     - -0.1001
+     - -0.0925
+     - +0.0076
+   * - Hold slack
+     - +0.0268
+     - +0.1060
+     - +0.0792
+
+The buffers sharpen the slew at D from 0.054 to 0.015 ns, which raises the hold time by
+7.6 ps, so the slack gains 79 ps of the 87 ps of delay. The typical and slow corners gain
++0.121 and +0.190 ns. The setup slack of the path falls from 3.590 to 3.501 ns.
+
+The wires, from the two final DEFs (ROUTED statements) and sign-off's fast SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Wiring
+     - Wire capacitance 1.0, 1.1
+     - Resistance 1.0, 1.1
+   * - net6640 (input6640/X)
+     - Metal5 trunk of 235.2 um with Metal2 to Metal4 drops, kept. In 1.1 its end goes to
+       hold12767/A over 1.4 um of Metal3 and 4.6 um of Metal2 instead of the 0.8 um Metal2 stub
+       to D.
+     - 19.93 fF, 20.57 fF
+     - 272 ohm, 275 ohm
+   * - net12690 (hold12767/X to hold12797/A)
+     - new, 0.9 um of Metal1
+     - none, 0.08 fF
+     - none, 0.7 ohm
+   * - net12720 (hold12797/X to D)
+     - new, 4.3 um of Metal3 and 2.9 um of Metal2
+     - none, 0.83 fF
+     - none, 83 ohm
+   * - clknet_leaf_680_clk (capture leaf)
+     - unchanged
+     - 7.74 fF, 7.83 fF
+     - 394 ohm, 394 ohm
+
+The five rerouted clock leaf nets are clknet_leaf_948_clk, 950, 963, 965 and 1056. None of
+them clocks the capture flop or either reference register, and together with the other
+rerouted wires they move the mean clock arrival by 0.2 ps. The port net m_axi_rdata[9] keeps
+its wiring and its 1.12 fF. We did not reread the typical and slow corners in OpenROAD (their
+figures above are sign-off's own), nor the shift and bist modes.
 
 What failed on the way
 ----------------------
