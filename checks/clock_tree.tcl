@@ -7,9 +7,14 @@ set work_dir [env_or CLOCK_WORK build/checks/clock_tree]
 set_thread_count [env_or CLOCK_THREADS 3]
 file mkdir $work_dir
 
-set lead_low 0.5
-set lead_high 1.0
+set lead_low [env_or CLOCK_LEAD_LOW 0.5]
+set lead_high [env_or CLOCK_LEAD_HIGH 1.0]
 set judged_corner slow
+if {![string is double -strict $lead_low] || ![string is double -strict $lead_high] ||
+    $lead_low >= $lead_high} {
+  puts "FAIL clock tree: lead window '$lead_low' to '$lead_high' ns is no range"
+  exit 1
+}
 
 # DESIGN
 foreach path [list $def_file $sdc_file $tech_lef $cell_lef $macro_lef] {
@@ -92,7 +97,7 @@ foreach corner [dict keys $corner_libs] {
     set lead [expr {$reference - $time}]
     if {$corner eq $judged_corner && ($lead < $lead_low || $lead > $lead_high)} {
       incr failures
-      lappend lines [format "  %s leads by %.3f ns, outside %.1f to %.1f" \
+      lappend lines [format "  %s leads by %.3f ns, outside %s to %s" \
         [get_full_name $pin] $lead $lead_low $lead_high]
     }
   }
@@ -101,7 +106,7 @@ foreach corner [dict keys $corner_libs] {
     $corner [llength $macro_pins] $early $mean $late [expr {$late - $early}]]
   lappend lines [format "macro    %-5s lead on the mean clk register %.3f to %.3f ns%s" $corner \
     [expr {$reference - $late}] [expr {$reference - $early}] \
-    [expr {$corner eq $judged_corner ? [format " (limit %.1f to %.1f)" $lead_low $lead_high] \
+    [expr {$corner eq $judged_corner ? [format " (limit %s to %s)" $lead_low $lead_high] \
       : " (reported only)"}]]
 }
 

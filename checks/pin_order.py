@@ -66,11 +66,12 @@ def built_pins(def_file):
             ports = SUPPLY_PORT.findall(statement)
             if not ports or len(ports) != max(statement.count("+ PORT"), 1):
                 raise ReadError("cannot read every port of the supply pin %s" % name)
+            net = re.search(r"\+ NET (\S+)", statement)
             for port in ports:
                 box = placed_box([int(value) for value in port[1:5]], int(port[5]), int(port[6]),
                                  port[7])
-                supplies.append({"name": name, "direction": direction, "layer": port[0],
-                                 "box": box})
+                supplies.append({"name": name, "net": net.group(1) if net else name,
+                                 "direction": direction, "layer": port[0], "box": box})
             continue
         shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) " + ORIENT, statement)
@@ -92,6 +93,61 @@ def edge_of(box, die):
     return edge if gaps[edge] < 0.01 else "inside"
 
 
+def tap_centre(tap):
+    box = tap["box"]
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def tap_size(tap):
+    box = tap["box"]
+    return box[2] - box[0], box[3] - box[1]
+
+
+def tap_text(tap):
+    return "%s tap at (%.3f %.3f) on %s, %.3f x %.3f um" % (
+        (tap["net"],) + tap_centre(tap) + (tap["layer"],) + tap_size(tap))
+
+
+def tap_changes(built, reference):
+    # Taps equal to a reference tap in net, layer and box are set aside first. Every reference
+    # tap left over is then paired with the nearest built tap of its net, so a moved or
+    # resized tap reads as one change rather than as a missing and an extra tap.
+    def key(tap):
+        return (tap["net"], tap["layer"], tuple(round(value, 4) for value in tap["box"]))
+
+    def distance(first, second):
+        return sum(abs(a - b) for a, b in zip(tap_centre(first), tap_centre(second)))
+
+    left = list(built)
+    unmatched = []
+    for tap in reference:
+        match = next((other for other in left if key(other) == key(tap)), None)
+        if match:
+            left.remove(match)
+        else:
+            unmatched.append(tap)
+
+    changes = []
+    for tap in unmatched:
+        same_net = [other for other in left if other["net"] == tap["net"]]
+        if not same_net:
+            changes.append("%s is missing" % tap_text(tap))
+            continue
+        match = min(same_net, key=lambda other: distance(other, tap))
+        left.remove(match)
+        differences = []
+        if distance(match, tap) > 1e-6:
+            differences.append("moved to (%.3f %.3f)" % tap_centre(match))
+        if any(abs(new - old) > 1e-6 for new, old in zip(tap_size(match), tap_size(tap))):
+            differences.append("changed size to %.3f x %.3f um" % tap_size(match))
+        if match["layer"] != tap["layer"]:
+            differences.append("changed layer to %s" % match["layer"])
+        changes.append("%s %s" % (tap_text(tap), " and ".join(differences)))
+    for tap in left:
+        changes.append("%s is extra" % tap_text(tap))
+    return changes
+
+
 def remove_listing(path):
     # A stale listing must not outlive a layout that breaks the order.
     if os.path.exists(path):
@@ -106,11 +162,17 @@ def main():
     parser.add_argument("--output", default="build/mtr/views/pin_order.csv")
     parser.add_argument("--supply", action="store_true",
                         help="list the supply taps as well, after the signal pins")
+    parser.add_argument("--taps-from", metavar="DEF",
+                        help="require the supply taps of this DEF, by net, layer and box")
     args = parser.parse_args()
 
     try:
         ports = interface_ports(args.interface)
         die, pins, supplies = built_pins(args.def_file)
+        if args.taps_from:
+            _, _, reference_taps = built_pins(args.taps_from)
+            if not reference_taps:
+                raise ReadError("the reference DEF %s has no supply taps" % args.taps_from)
     except (ReadError, OSError) as error:
         remove_listing(args.output)
         print("FAIL pin order: %s" % error)
@@ -160,6 +222,10 @@ def main():
                 faults.append("a %s tap at (%.2f %.2f) is on no edge"
                               % (pin["name"], centre(pin, 0), centre(pin, 1)))
 
+    # TAPS OF THE REFERENCE
+    if args.taps_from:
+        faults += tap_changes(supplies, reference_taps)
+
     print("%d pins: %d north, %d west, %d elsewhere" % (len(pins), len(built_north),
           len(built_west), len(pins) - len(built_north) - len(built_west)))
     print("north, west to east: %s ... %s" % (", ".join(built_north[:3]),
@@ -196,6 +262,9 @@ def main():
     if args.supply:
         print("%d supply taps: %s" % (len(supplies), ", ".join(
             "%s %s" % (pin["name"], pin["edge"]) for pin in supplies)))
+    if args.taps_from:
+        print("supply taps: all %d as in %s by net, layer and box"
+              % (len(reference_taps), args.taps_from))
     print("PASS pin order: north as the fabric's, the rest west; listing in %s" % args.output)
     return 0
 
