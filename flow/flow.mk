@@ -27,7 +27,7 @@ FLOW_VARS ?=
 FLOW_ENV := $(FLOW_VARS) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   FLOW_THREADS=$(THREADS)
 
-.PHONY: layout $(FLOW_STAGES) image check-floorplan
+.PHONY: layout $(FLOW_STAGES) image image-units check-floorplan
 layout: place
 
 .PHONY: flow_force
@@ -58,6 +58,10 @@ $(FLOW_BUILD)/place/placed.def: $(FLOW_BUILD)/place/placed.odb
 # its own.
 image: $(FLOW_BUILD)/place/placed.def
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit flow/image.tcl
+
+# The placement with each unit in a colour of its own and the macros named
+image-units: $(FLOW_BUILD)/place/placed.def
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit flow/image_units.tcl
 
 # CHECK
 check-floorplan:
