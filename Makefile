@@ -16,7 +16,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
 early: $(BUILD)/$(DESIGN)/place/placed.def
-	signoff run signoff/$(DESIGN).toml --early $<
+	signoff run signoff/$(DESIGN).toml --early $< -j $(THREADS)
 
 # The own checks run even when the command fails, so one run shows every miss. A release
 # run adds SIGNOFF_FLAGS=--release, under which no item may stay open. Release 1.1 follows,
@@ -42,7 +42,9 @@ handoff:
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after a failure, so one run shows every miss.
-CI_STEPS := model-check unit formal ci-bench ci-eco-bench place equiv early check-floorplan
+CI_STEPS := model-check unit formal ci-bench ci-eco-bench place equiv early check-floorplan \
+  grade-bench grade-place grade-equiv grade-early grade-floorplan
+CI_LOGS := $(BUILD)/ci
 
 .PHONY: ci ci-bench formal
 # Proofs that two surviving mutants of the fetch unit change nothing where it is read
@@ -56,12 +58,62 @@ ci-eco-bench: eco-source
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci-eco-bench
 
+# CHAINS
+# Chains run side by side and the steps of a chain in order, each make at its chain's
+# THREADS. The sum is kept at 14, one core under the CI machine's 15. A chain holds every
+# step that writes its folders, so the synthesis of build/mtr and build/mtr_150 is checked
+# by one make at a time.
+CI_CHAINS := models bench eco layout
+CI_CHAIN_models := model-check unit formal
+CI_CHAIN_bench := ci-bench
+CI_CHAIN_eco := ci-eco-bench
+CI_CHAIN_layout := place equiv early check-floorplan grade-bench grade-place grade-equiv grade-early \
+  grade-floorplan
+CI_THREADS_models := 2
+CI_THREADS_bench := 4
+CI_THREADS_eco := 4
+CI_THREADS_layout := 4
+
+# Both layouts share a chain, because an early run starts a timer for every mode and corner
+# at once whatever THREADS is. grade-bench comes before grade-early, which reads the grade's
+# design file that it writes.
+
+# Release 1.0 is proved on the last netlist of the flow through placement.
+CI_ARGS_equiv := EQUIV_NETLIST=$(BUILD)/$(DESIGN)/place/placed.v
+
+# Release 1.1's patched copy is made once before the chains that read it start. Their makes
+# then take it as it stands (-o on its stamp), because two makes that check the stamp at
+# once race on the same file.
+CI_AFTER_SOURCE := eco layout
+CI_ARGS_SOURCE := -o $(ECO_BUILD)/source.sha256
+
+ci_chain = { $(foreach step,$(CI_CHAIN_$(1)),$(strip ci_step $(CI_THREADS_$(1)) $(step) $(CI_ARGS_$(step)) \
+  $(if $(filter $(1),$(CI_AFTER_SOURCE)),$(CI_ARGS_SOURCE)));) }
+
+# A step's result line holds its verdict, seconds and threads. A step without one failed.
 ci:
+	@test "$(sort $(CI_STEPS))" = "$(sort $(foreach chain,$(CI_CHAINS),$(CI_CHAIN_$(chain))))" \
+	  || { echo "ci: the chains do not hold exactly the steps of CI_STEPS"; exit 1; }
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@ci_step() { \
+	  local threads=$$1 step=$$2 start=$$(date +%s) result=FAIL; shift 2; \
+	  echo "ci: $$step at $$threads threads"; \
+	  $(MAKE) --no-print-directory $$step THREADS=$$threads "$$@" > $(CI_LOGS)/$$step.log 2>&1 && result=pass; \
+	  echo "$$result $$(( $$(date +%s) - start )) $$threads" > $(CI_LOGS)/$$step.result; \
+	  echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; }; \
+	$(foreach chain,$(filter-out $(CI_AFTER_SOURCE),$(CI_CHAINS)),$(call ci_chain,$(chain)) &) \
+	if $(MAKE) --no-print-directory eco-source > $(CI_LOGS)/eco-source.log 2>&1; then \
+	  $(foreach chain,$(CI_AFTER_SOURCE),$(call ci_chain,$(chain)) &) \
+	else \
+	  echo "ci: FAIL eco-source, so $(foreach chain,$(CI_AFTER_SOURCE),$(CI_CHAIN_$(chain))) cannot run"; \
+	  tail -n 20 $(CI_LOGS)/eco-source.log; \
+	fi; \
+	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else echo "ci: FAIL $$step"; failed=$$((failed + 1)); fi; \
+	  if grep -qs '^pass ' $(CI_LOGS)/$$step.result; then passed=$$((passed + 1)); continue; fi; \
+	  echo "ci: FAIL $$step"; failed=$$((failed + 1)); \
+	  if [ -f $(CI_LOGS)/$$step.log ]; then tail -n 30 $(CI_LOGS)/$$step.log; else echo "ci: $$step did not run"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -49,6 +49,6 @@ grade-bench: $(GRADE_DESIGN)
 	signoff run signoff/$(DESIGN)_150.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(BUILD)/signoff/grade-bench
 
-grade-early: grade-place
-	signoff run signoff/$(DESIGN)_150.toml --early $(GRADE_BUILD)/place/placed.def \
+grade-early: grade-place $(GRADE_DESIGN)
+	signoff run signoff/$(DESIGN)_150.toml --early $(GRADE_BUILD)/place/placed.def -j $(THREADS) \
 	  --out $(BUILD)/signoff/grade-early
