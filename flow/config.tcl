@@ -101,6 +101,9 @@ set reg_clk_chain 7
 set chain_end_barred {stage_first}
 set scan_band_height 60.0
 set scan_enable_buffer sg13g2_buf_4
+# The layout times a free scan_en on clk, for hold repair of the shift paths. Its setup
+# belongs to the 40 ns shift clock, so the 150 MHz grade leaves it out of the layout's setup.
+set scan_enable_setup [by_grade {133 1 150 0}]
 
 # VIEWS
 set spef_cap_scale {slow 1.12 typ 1 fast 0.88}  ;# sign-off's RC corners

@@ -32,13 +32,20 @@ read_sdc $sdc_file
 # unrelated clock. The shift mode times them with one tester clock on both ports.
 proc drop_scan_enable_crossing {} {
   set_false_path -from [get_ports $::scan_enable_port] -to [get_clocks reg_clk]
+  if {!$::scan_enable_setup} {
+    set_false_path -setup -from [get_ports $::scan_enable_port]
+  }
 }
 drop_scan_enable_crossing
 
 # SETTINGS
 set cluster_size 8                       ;# the Liberty fanout limit
-set root_buffer_distance 160.0
-set tree_skew 0.25
+set root_buffer_distance [by_grade {133 160.0 150 320.0}]
+set tree_skew [by_grade {133 0.25 150 0.12}]
+set root_at_pin [by_grade {133 0 150 1}]
+set trunk_step [by_grade {133 0 150 400.0}]  ;# 0: the tree grows from the pin
+set trunk_cell sg13g2_buf_16
+set macro_gate_on_port [by_grade {133 1 150 0}]
 set macro_early_low 0.5
 set macro_early_high 1.0
 set macro_early_aim 0.75
@@ -94,11 +101,101 @@ if {$macro_gate eq "NULL" || [[$macro_gate getMaster] getName] ne $clock_gate_ma
 set gate_clock [$macro_gate findITerm CLK]
 puts "macro clock gate [$macro_gate getName], [llength $macro_clock_iterms] macro clock pins"
 
+# TRUNK
+# The clk pin sits at the north-west corner, so a tree grown from it crosses the whole core
+# in small stages. A chain of strong buffers runs east along the top row and then south to
+# the centre of the clk registers, and the tree grows from its end. The gate's own branch
+# and reg_clk are grown as before.
+set tree_nets {}
+if {$trunk_step > 0} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks [register_clock_pins clk]
+  foreach pin $sinks {
+    lassign [[sta::sta_to_db_inst [get_property $pin instance]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {round($sum_x / [llength $sinks])}]
+  set centre_y [expr {round($sum_y / [llength $sinks])}]
+
+  set clock_net [[$block findBTerm clk] getNet]
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set start_x [$core xMin]
+  set start_y [expr {min([$pin_box yMin], [$core yMax] - round(4 * $row_height * [$block getDbUnitsPerMicron]))}]
+  set run_x [expr {$centre_x - $start_x}]
+  set length [expr {$run_x + abs($start_y - $centre_y)}]
+  set step [expr {round($trunk_step * [$block getDbUnitsPerMicron])}]
+  set count [expr {int(ceil(double($length) / $step)) + 1}]
+
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set feed $clock_net
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {min($index * $step, $length)}]
+    if {$along <= $run_x} {
+      set x [expr {$start_x + $along}]
+      set y $start_y
+    } else {
+      set x $centre_x
+      set y [expr {$start_y - ($along - $run_x)}]
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clock_trunk_$index]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_trunk_${index}_net]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $output
+    set feed $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  detailed_placement
+  puts [format "trunk of %d %s from the pin to the registers' centre at %.0f, %.0f um (%.0f um)" \
+    $count $trunk_cell [microns $centre_x] [microns $centre_y] [microns $length]]
+  set tree_nets [list -clk_nets [list [$feed getName] [[[$macro_gate findITerm GCLK] getNet] getName] \
+    [[[$block findBTerm reg_clk] getNet] getName]]]
+}
+
 # CLOCK TREE
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size \
-  -distance_between_buffers $root_buffer_distance -max_skew $tree_skew -no_gate_clones
+  -distance_between_buffers $root_buffer_distance -max_skew $tree_skew -no_gate_clones {*}$tree_nets
 estimate_parasitics -placement
+
+# ROOT AT THE PIN
+# The port drives only the root, which stands on the nearest free row beside the pin, so the
+# port's own net stays short and sharp.
+if {$root_at_pin} {
+  set clock_port [$block findBTerm clk]
+  set roots {}
+  foreach iterm [[$clock_port getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend roots [$iterm getInst]
+    }
+  }
+  if {[llength $roots] != 1} {
+    error "the clk port drives [llength $roots] cells, not one root: [lmap inst $roots {$inst getName}]"
+  }
+  set root [lindex $roots 0]
+  set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $root setLocation [expr {max([$pin_box xMax], [$core xMin])}] [$pin_box yMin]
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [$root getLocation] root_x root_y
+  puts [format "root %s (%s) at %.1f, %.1f um, %.1f um from the pin" [$root getName] \
+    [[$root getMaster] getName] [microns $root_x] [microns $root_y] \
+    [microns [expr {abs($root_x - [$pin_box xMax]) + abs($root_y - [$pin_box yMin])}]]]
+}
 
 set register_pins [register_clock_pins clk]
 set balanced_lead [macro_lead $timing_corner]
@@ -132,6 +229,9 @@ while {[llength [$net getBTerms]] == 0} {
     set inverted [expr {!$inverted}]
   }
   set net [$input getNet]
+  if {!$macro_gate_on_port && [llength [$net getBTerms]] > 0} {
+    break
+  }
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
