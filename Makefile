@@ -20,13 +20,15 @@ early: $(BUILD)/$(DESIGN)/place/placed.def
 
 # The own checks run even when the command fails, so one run shows every miss. A release
 # run adds SIGNOFF_FLAGS=--release, under which no item may stay open. Release 1.1 follows,
-# since its ECO starts from 1.0's layout and repairs against 1.0's sign-off parasitics.
+# since its ECO starts from 1.0's layout and repairs against 1.0's sign-off parasitics, and
+# the 150 MHz grade of release 2.0 last, whose footprint check reads 1.0's layout.
 SIGNOFF_FLAGS ?=
 signoff: views
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
 
 # HAND-OFF

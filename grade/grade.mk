@@ -52,3 +52,19 @@ grade-bench: $(GRADE_DESIGN)
 grade-early: grade-place $(GRADE_DESIGN)
 	signoff run signoff/$(DESIGN)_150.toml --early $(GRADE_BUILD)/place/placed.def -j $(THREADS) \
 	  --out $(BUILD)/signoff/grade-early
+
+# SIGN-OFF OF RELEASE 2.0
+# The own checks read the grade's layout, its netlist and its sign-off run, with the supply
+# taps compared against 1.0's and the macro lead held to the grade's window.
+GRADE_CHECKS := CHECKS_DIR=$(BUILD)/checks_150 CHECKS_FINAL_NETLIST=$(GRADE_BUILD)/views/mtr.v \
+  CHECKS_SYNTH_NETLIST=$(GRADE_NETLIST) CHECKS_DEF=$(GRADE_BUILD)/final/final.def \
+  CHECKS_SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_150 CHECKS_PIN_ORDER=$(GRADE_BUILD)/views/pin_order.csv \
+  CHECKS_TAPS_FROM=$(BUILD)/$(DESIGN)/final/final.def CHECKS_LEAD_LOW=0.5 CHECKS_LEAD_HIGH=1.0
+
+signoff-grade:
+	$(MAKE) --no-print-directory grade-views $(GRADE_DESIGN) || exit 1; \
+	signoff run signoff/$(DESIGN)_150.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	$(GRADE_VARS) $(MAKE) --no-print-directory own-checks $(GRADE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(GRADE_BUILD)/views \
+	  HANDOFF_RUN=$(BUILD)/signoff/$(DESIGN)_150 HANDOFF_DEF=$(GRADE_BUILD)/final/final.def || status=1; \
+	exit $$status
