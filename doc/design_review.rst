@@ -238,6 +238,104 @@ the whole chip's scale (listed under Known weaknesses).
        gives the bin at N = 32.
      - no test; listed under Known weaknesses
 
+Release 2.0 review
+------------------
+
+The plan of the 150 MHz grade (plan, section Release 2.0 speed grade) was reviewed by two
+readers who had no part in it and had only the requirements, the grade's limits and the
+changed plan. One worked the timing through it, the other the footprint, area and power.
+Rows G1 to G11 are their findings, and the plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The pin is at the north-west corner and the far registers about 3 mm away, so a trunk
+       buffered every 320 um needs some nine stages, not four, and the budgets of 10
+       stages and 1.80 ns of insertion had no basis.
+     - medium
+     - The tree is built from a trunk to the registers' centre, and the budgets follow from
+       the distance (2.40 ns, 0.12 ns of skew, 1,600 cells, 21 mW). Stages are reported.
+     - own clock tree check and the clock census in the grade's record; clock power in
+       sign-off's power check
+   * - G2
+     - With the gate below the port net and the registers at 1.80 ns, the macro pins at
+       1.35 ns give L = 0.45 ns, under the window, and at L = 0.45 ns hold at the macro
+       inputs at fast falls to +0.077 ns.
+     - medium
+     - The gate hangs on a trunk net, each of which adds about 0.14 ns of lead, up to
+       1.08 ns at the root's output. Macro input hold is repaired with 0.15 ns of
+       uncertainty at the macro clock pins.
+     - own clock tree check (window 0.5 to 1.0 ns); sign-off hold at fast
+   * - G3
+     - The interface note gives the 160 ns reset as 22 clk cycles, which at 6.666 ns is
+       146.7 ns, under the 8 reg_clk cycles that the reset needs.
+     - medium
+     - The minimum stays 160 ns, which is 24 clk cycles at 150 MHz. The bench holds its
+       resets for 160 ns, not a count of cycles. The note and the plan give the grade's count.
+     - bench run resets at 6.666 ns (sign-off's bench on the grade's design file)
+   * - G4
+     - The 5.25 ns stage budget left out the tree's skew and reconvergence (0.13 ns each on
+       the worst baseline path), so about 5.0 ns remain.
+     - low
+     - The plan gives about 5.0 ns, or 17 to 20 cells.
+     - grade sign-off setup at slow
+   * - G5
+     - The port figures were the period less the input delay, without uncertainty and
+       setup, and gave no outputs. The AXI input keeps 2.69 ns, not 3.27.
+     - low
+     - The plan gives every port path's budget after uncertainty and setup, and says that
+       budgets count from the mean register clock arrival.
+     - grade sign-off slack on the port paths in func, bist and shift
+   * - G6
+     - The clock gate's enable is checked at the gate's clock pin, ahead of the registers by
+       L and the branch below the gate (about 2 ns in 1.1), not by L alone.
+     - low
+     - The plan bounds the window's top end with that figure, which still leaves a cycle
+       less about 2 ns.
+     - grade sign-off gating setup in func and bist
+   * - G7
+     - Older sections give 133 MHz for the memory test, 7.518 ns for the clock and
+       3,570 targets a second, which read false for the grade.
+     - low
+     - The plan's section Figures by grade gives the grade's values beside 1.x's.
+     - none needed (text)
+   * - G8
+     - The plan gave one current density figure without its power. At 1.25 times the power
+       the worst rail would reach 0.945 of the bar if the 0.67 were taken at 1.0 times, and
+       1.045 with 10.6% more cells.
+     - high
+     - The 0.67 is at 1.25 times the power already, so the grade's estimate is 0.76 and 0.84
+       with the whole cell growth. The plan says so. The measured figure decides.
+     - own current density check on the grade's sign-off at 1.25 times the peak workload
+   * - G9
+     - The plan had no area budget: at 56% the frozen core holds at most 1,058,642 um2 of
+       cells, 10.6% over the frozen design, and the plan's own growth factors reach 56.3%.
+     - medium
+     - The plan gives the budget of 1,058,600 um2. The grade's placement and routed block are
+       held to 53% with 3 points either way.
+     - CI floorplan check on the grade's placement; own utilization check
+   * - G10
+     - The chip sees about 12% more current per tap at the same footprint, and a chip grid
+       sized for 1.0 can overrun its share of the drop.
+     - medium
+     - The integration note gives each grade's tap currents and asks the chip to size its
+       grid for the grade it takes.
+     - the grade's power tables (current per tap) in its hand-off views
+   * - G11
+     - The plan kept the half registers in the channels because the read path holds the
+       access time, yet the read path has +1.05 ns and the half register path -0.160 ns.
+     - low
+     - The reason is the channel: a half register in the centre takes 96 read bits out of a
+       pair instead of 24, about 192 signals against 190 Metal3 tracks. The plan says so.
+     - grade global route overflow 0; grade sign-off setup on half to transform paths
+
 Known weaknesses
 ----------------
 

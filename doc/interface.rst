@@ -436,7 +436,8 @@ Resets
 rst_n resets the clk domain and reg_rst_n the reg_clk domain. Each asserts asynchronously,
 releases through a two-stage synchronizer, and must be held low for at least 160 ns (eight
 reg_clk cycles and 22 clk cycles). That length lets the other domain see the request or
-acknowledge fall and clear its side of the handshake before release.
+acknowledge fall and clear its side of the handshake before release. At the 150 MHz grade of
+release 2.0 the same 160 ns is 24 clk cycles, and the minimum stays 160 ns.
 
 .. list-table::
    :header-rows: 1

@@ -658,10 +658,33 @@ Grade budgets
 ~~~~~~~~~~~~~
 
 At the slow corner a stage now has 6.666 ns less 0.225 ns of uncertainty, about 0.33 ns of
-derate, 0.5 ns of clock to output and 0.35 ns of setup (a scan flip-flop's), so about 5.25 ns
-of logic, about 0.85 ns less than at 133 MHz. The port budgets keep their nanoseconds, so the
-block keeps 0.852 ns less of each port path: an AXI input has 3.27 ns from its pin to a
-register, a descriptor input 3.97 ns and the stream's ready 2.92 ns.
+derate, 0.5 ns of clock to output and 0.35 ns of setup (a scan flip-flop's), and up to
+0.12 ns of skew and 0.13 ns of reconvergence that pessimism removal leaves on a deep tree.
+That is about 5.0 ns of logic, or 17 to 20 cells. Release 1.0's 6.2 ns counted 0.2 ns of
+setup and no tree.
+
+Port budgets count from the mean clock arrival at the registers, so the tree's insertion
+does not move a port path. They keep their nanoseconds, so the block keeps 0.852 ns less of
+each port path. After uncertainty and setup, the block has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port path
+     - Budget at 6.666 ns
+   * - AXI input (3.4 ns outside) to its register
+     - 2.69 ns
+   * - descriptor input (2.7 ns)
+     - 3.39 ns
+   * - the stream's ready (3.75 ns)
+     - 2.34 ns
+   * - register to an AXI or descriptor output (3.4 or 2.7 ns)
+     - 3.04 or 3.74 ns
+   * - register to a stream or test output (3.75 ns)
+     - 2.69 ns
+
+Every input and output sits on a register next to its pin, so each of these holds a wire
+and a buffer or two.
 
 The slew limit is 15% of the period. The flow sets it from the constraints, so placement
 repair and every later repair hold each net to it. Release 1.1 has 327 pins over 1.0 ns at
@@ -726,19 +749,29 @@ The released tree on clk drives 8,304 registers and 24 macro clock pins through 
 (1,297 of them sg13g2_buf_4 leaves). A register sits 13 stages below the port and a macro pin
 6, and insertion is 2.04 to 2.22 ns at slow with 0.19 ns of skew (own clock tree check on
 release 1.1). The port drives 311 fF at 0.50 ns of slew, because both the root inverter and
-the macro clock gate hang on the port net, and the root stands 200 um from the pin. Most
-stages sit on the trunk, which the tree builder buffers every 160 um on its way across the
-2.3 mm core.
+the macro clock gate hang on the port net, and the root stands 200 um from the pin.
 
+The clk pin sits at the top of the west edge, in the north-west corner. The farthest
+registers lie near the south-east corner, about 2.3 mm east and 1.4 mm south of it, so a
+tree grown from the pin spends most of its stages crossing the core in small steps. The
+registers' centre lies near the middle of the core (1,095, 819 um in the grade's placement).
 For the grade the tree is built as follows:
 
-- A root buffer (sg13g2_buf_16) is placed at the clk pin, and the port drives nothing else.
-- The trunk uses sg13g2_buf_16 and sg13g2_buf_8 and is buffered every 320 um, so that the
-  far corner of the core is four trunk stages from the root.
-- Leaves hold at most 8 sinks, the Liberty fanout limit, within 60 um, so that a leaf net
-  stays short in the dense transform and correlator region.
-- The macro clock gate takes its clock from a trunk net chosen for the lead below, never
+- The port drives one sg13g2_buf_16 placed at the pin, and nothing else.
+- A trunk of sg13g2_buf_16, one every 400 um, runs east along the top row and then south to
+  the registers' centre: 1.7 mm in six cells.
+- The tree builder grows the register tree from the trunk's end, with leaves of at most 8
+  sinks (the Liberty fanout limit), tree cells at most 320 um apart and a skew limit of
+  0.12 ns. Leaves follow the register density, so the dense transform and correlator get
+  many short leaf nets. The macro gate's own branch and reg_clk get trees of their own.
+- The macro clock gate takes its clock from the trunk net that gives the lead below, never
   from the port net.
+
+Insertion follows from the distance. From the trunk's end the farthest register is about
+1.9 mm away, so the trunk (about 0.7 ns at slow) and the tree below it (about 1.6 ns) give
+about 2.3 ns. The budgets below leave a little for routing. Stages are reported, not
+budgeted, because the builder sizes its cells to the load and uses more, smaller stages
+where that costs less.
 
 .. list-table::
    :header-rows: 1
@@ -746,21 +779,18 @@ For the grade the tree is built as follows:
    * - Figure at slow (clk)
      - Release 1.1
      - Grade budget
-   * - stages from port to register
-     - 13
-     - 10
    * - insertion, mean
      - 2.11 ns
-     - 1.80 ns
+     - 2.40 ns
    * - skew over the registers
      - 0.19 ns
-     - 0.15 ns
-   * - tree cells
+     - 0.12 ns
+   * - tree cells, trunk included
      - 1,435
-     - 1,500
+     - 1,600
    * - clock power at the grade's peak workload
-     - 19.6 mW (estimate, scaled from 17.34 mW at 133 MHz)
-     - 20 mW
+     - 19.54 mW (release 1.1's layout at 6.666 ns, run baseline_150_power)
+     - 21 mW
 
 Macro clock lead
 ~~~~~~~~~~~~~~~~
@@ -770,44 +800,90 @@ Two checks bound L in the baseline, which has L = 0.76 ns:
 
 - The read path. A macro's clock to data out is 5.15 to 5.57 ns at slow before the 5%
   derate, and the capture register sits in the channel. The baseline's read paths have
-  +1.05 ns, so each 0.1 ns less of lead costs 0.1 ns of that, and L may fall to 0.2 ns
-  before the read path keeps less than 0.5 ns.
+  +1.05 ns, so each 0.1 ns less of lead costs 0.1 ns of that, and at L = 0.5 ns the read path
+  keeps 0.79 ns.
 - Hold at the macro inputs at fast, which the lead eases. The baseline has +0.204 ns with a
-  fast lead of 0.31 ns, so with a floor of 0.1 ns the fast lead must stay above 0.21 ns, that
-  is L above 0.50 ns.
+  fast lead of 0.31 ns. The flow repairs these inputs with 0.15 ns of hold uncertainty at the
+  macro clock pins, so at the window's low end (a fast lead of 0.21 ns) repair adds the
+  delay that the lead no longer gives.
 
-Macro input setup has +3.0 ns and binds nothing. The grade keeps the window of 0.5 to
-1.0 ns at slow with the aim at 0.75 ns. The upper end keeps the clock gate's enable, which
-the early branch shortens, at a full cycle less 1 ns. The own clock tree check holds the
-grade to this window.
+Macro input setup has +3.0 ns and binds nothing. The gate's enable is checked at the gate's
+clock pin, which runs ahead of the registers by L plus the branch below the gate (about
+1.4 ns in all at L = 0.76 ns), so the enable has a cycle less about 2 ns, more than its
+registers need. The grade keeps the window of 0.5 to 1.0 ns at slow with the aim at
+0.75 ns, and the own clock tree check holds the grade to it. The trunk reaches that lead:
+each trunk net toward the pin adds about 0.14 ns of lead, and the gate hangs on the one
+nearest the aim.
 
 Footprint and floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline, the signal pins and the ten taps are 1.0's, so the north and west pin edges
 and the south and east tap edges stay. The macros stay in their two columns flush with the
-south edge. Their Metal4 supply pins meet the Metal5 straps there, which reach the taps on
-the south edge, and every read bus leaves its channel toward the centre. The read paths
-have 1.05 ns of slack at 6.666 ns, so a macro gains nothing by moving.
+south edge, where their Metal4 supply pins meet the Metal5 straps, which the TopMetal1 and
+TopMetal2 straps join to the taps, and every read bus leaves its channel toward the centre.
+The read paths have 1.05 ns of slack at 6.666 ns, so a macro gains nothing by moving.
 
-The half registers that select the searched bank and the sample half stay in the channels,
-next to the macro outputs that they capture. Moving them toward the centre would shorten
-the half-to-transform paths by the length that it adds to the macro read paths, and the
-read path holds the access time. The long wire is the group select after them, which the
-slew limit buffers.
+The half registers that select the searched bank and the sample half stay in the channels.
+Each pair sends 24 read bits out of its channel. A half register in the centre would take
+all 96 read bits of the pair out instead, which with the rest of the pair's signals makes
+about 192 signals against the channel's 190 Metal3 tracks. The long wire is the group
+select after them, about 1.1 mm from the east column to the transform, which the slew limit
+now buffers.
 
-The centre region and the north band keep 1.0's assignment. The grade's repair adds cells,
-so the utilization target of 53% with 3 points either way is held by the floorplan check on
-the grade's placement.
+The centre region and the north band keep 1.0's assignment. The grade's repair adds cells.
+The utilization target of 53% with 3 points either way leaves at most 1,058,600 um2 of
+standard cells in the frozen core (3,408,644 um2, with 850,199 um2 of macros), 10.6% over the
+frozen 957,091 um2. The floorplan check holds the grade's placement to it, and the
+utilization check the routed block.
 
 Power grid
 ~~~~~~~~~~
 
-The grade keeps 1.0's straps. Dynamic power scales with the clock, so the peak workload's
-85.05 mW at 133 MHz becomes about 96 mW at 150 MHz, and drop and current scale with it.
-Release 1.1's drop of 0.683% becomes about 0.77% (0.96% at 1.25 times power), and the worst
-Metal1 rail's 0.67 of its bar about 0.76, both inside their limits. The grade's own sign-off
-and the own current density check give the measured figures, with the worst point of 1.0's
-drop (near 243, 1452 um, the north-west corner farthest from the taps) measured again. A
-strap may be added where the measurement asks for it, with a strap of each net left under
-every tap.
+The grade keeps 1.0's straps. Dynamic power scales with the clock: release 1.1's layout
+draws 95.87 mW over the peak workload at 6.666 ns (run baseline_150_power) against 85.05 mW
+at 7.518 ns, and drop and current scale with it. Release 1.1's drop of 0.683% becomes about
+0.77% at the workload's power (0.96% at 1.25 times), against 1.6% and 2%. The own current
+density check works at 1.25 times the power, where release 1.0's worst Metal1 rail stands at
+0.67 of its bar, so the grade's comes to about 0.76. With the whole 10.6% of cell growth that
+the utilization window allows it would reach 0.84, still inside. The grade's own sign-off and
+the own current density check give the measured figures, and the worst point of 1.0's drop
+(near 243, 1452 um, the north-west corner farthest from the taps) is measured again. A strap
+may be added where the measurement asks for it, with a strap of each net left under every
+tap.
+
+The chip sees the same taps with more current: about 12% more per tap at the same share.
+The integration note gives each grade's tap currents, and the chip's grid must be sized for
+the grade that it takes.
+
+Figures by grade
+~~~~~~~~~~~~~~~~
+
+The sections above this one give release 1.x's figures. For the grade they read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 and 1.1
+     - Release 2.0
+   * - clk period in func and bist, and ``mtr_mbist``'s clock
+     - 7.518 ns (133 MHz)
+     - 6.666 ns (150 MHz)
+   * - crossing bound of the register port and the test pins
+     - 7.518 ns
+     - 6.666 ns
+   * - slew limit
+     - Liberty's 2.5 ns
+     - 1.0 ns
+   * - minimum reset length (160 ns)
+     - 8 reg_clk and 21.3 clk cycles
+     - 8 reg_clk and 24.0 clk cycles
+   * - targets a second, at 37,248 cycles a target
+     - 3,570
+     - 4,027
+   * - logic in a stage at slow
+     - about 6.1 ns
+     - about 5.0 ns
+
+The cycles per target, the pass bound and every rule of the function are the same in both.
