@@ -34,8 +34,9 @@ grade-layout: grade-synth
 grade-views: grade-layout
 	$(GRADE_MAKE) views
 
+# The units picture goes into the README; make it from the grade's own placement only.
 grade-image: grade-place
-	$(GRADE_MAKE) image FLOW_IMAGE=doc/layout_placed_2_0.png
+	FLOW_IMAGE=doc/layout_units_2_0.png $(GRADE_MAKE) image-units
 
 grade-floorplan:
 	$(GRADE_MAKE) check-floorplan

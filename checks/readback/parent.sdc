@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk -period 7.518 [get_ports clk]
+# A speed grade gives its clk period and crossing bound as the block's constraints take them.
+set clk_period 7.518
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+  set clk_period $::env(CLK_PERIOD_NS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -69,6 +74,9 @@ budget out reg_clk 3.75 0.0 [get_ports {scan_out[7]}]
 # into the block pin, where the model holds their setup arc. The resets are bounded only as
 # they rise, because sign-off's bound ends at the synchronizer's recovery check.
 set crossing_bound 7.518
+if {[info exists ::env(CROSSING_BOUND_NS)]} {
+  set crossing_bound $::env(CROSSING_BOUND_NS)
+}
 foreach port {bist_mode bist_start} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports $port] \
     -to [get_pins u_mtr/$port]
