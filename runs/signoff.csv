@@ -15,6 +15,23 @@ mtr,setup_slack_ns,0.691749
 mtr,synth_cells,48765
 mtr,timed_endpoints,63275
 mtr,wire_length_um,3.27569e+06
+mtr_150,bench_peak_from_ns,510652
+mtr_150,bench_peak_to_ns,1.49887e+06
+mtr_150,bench_target_cycles,37062
+mtr_150,bench_workload_transform_flags,0
+mtr_150,cell_area_um2,1.0118e+06
+mtr_150,core_area_um2,3.40864e+06
+mtr_150,die_area_um2,3.4915e+06
+mtr_150,excepted_endpoints,3124
+mtr_150,exceptions,20
+mtr_150,hold_slack_ns,0.049207
+mtr_150,max_delays_ns,6.666
+mtr_150,period_ns,6.666
+mtr_150,power_mw,95.0805
+mtr_150,setup_slack_ns,0.621206
+mtr_150,synth_cells,49243
+mtr_150,timed_endpoints,63275
+mtr_150,wire_length_um,3.3129e+06
 mtr_eco,bench_peak_from_ns,575634
 mtr_eco,bench_peak_to_ns,1.69016e+06
 mtr_eco,bench_target_cycles,37062
