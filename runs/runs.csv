@@ -16,3 +16,8 @@ release_1_0,df8f846,signoff,0.692,0.000,0.027,0,0,3491500,58038,"release 1.0 fro
 eco_first,6a7c00c,signoff,0.261,0.000,0.073,0,0,3491500,58277,"ECO of the first change (42 changed registers, no exponent in the report); every check passed but goals (no figure of the new bench yet) and record; cells 696 added, 457 removed, 1,689 nets rerouted; power 85.04 mW; area is the die"
 eco_record,e22e7f5,signoff,0.692,0.000,0.073,0,0,3491500,58283,"release 1.1 ECO (45 changed registers) with --record; bench, coverage, mutants and gatesim failed on the resets run, whose expected zero-chip exponent the bench then corrected; frozen and goals passed; 708 added, 463 removed, 1,764 nets rerouted; power 85.05 mW; IR 0.683%; area is the die"
 release_1_1,2677438,signoff,0.692,0.000,0.073,0,0,3491500,58283,"release 1.1 from a clean checkout after release 1.0, make signoff SIGNOFF_FLAGS=--release, 61 min; SIGNOFF PASS for mtr (30) and mtr_eco (32); own checks 7 passed and 1 open; exit 2 from 1.1's power tables, passed alone after commit 6003406; IR 0.683% (0.854% at 1.25x); power 85.05 mW; area is the die"
+baseline_150,f6f2097,signoff,-0.160,-1.864,0.073,0,,3491500,58283,"release 1.1's routed block (final DEF 87aa2794) under signoff/mtr_150.toml, timing group only; 30 endpoints miss in func and bist at slow, 327 pins over the 1.0 ns slew limit; power 95.87 mW (clock 19.54 mW) at 6.666 ns in run baseline_150_power; area is the die"
+grade_cts_first,454cdf3,cts,-0.268,-0.268,0.050,,,1878053,59890,"grade placement (53.4%); tree with a sg13g2_buf_16 root and trunk, 320 um spacing, 60 um leaf clusters, root moved to the pin; insertion 2.568 ns mean at slow, 18 stages, 1,794 tree cells; the miss is scan_en into the macro clock gate's test enable, a layout-only path; area with the twelve macros"
+grade_tree_pin,ca265d2,signoff,0.775,0.000,0.071,0,0,3491500,57988,"settings of ca265d2 without the trunk; tree from the pin, insertion 2.543 ns mean, 16 to 19 stages; every check passed but record (no row yet); power 98.32 mW; utilization 54.4%; area is the die"
+grade_tree_trunk,ca265d2,signoff,0.621,0.000,0.049,0,0,3491500,59324,"trunk of six sg13g2_buf_16 to the registers' centre; insertion 2.338 ns mean in the flow; every layout check passed, drc and lvs included; size, equiv, gatesim failed on the trial folder's missing netlist, record had no row; power 95.08 mW; final DEF d58af203; area is the die"
+record_150,7bb824b,signoff,0.621,0.000,0.049,0,,3491500,59324,"release 2.0 layout with --record, every check but drc and lvs (28 passed); IR 0.791% (0.989% at 1.25x); worst Metal1 rail 0.752 of the bar at 1.25x; area is the die"
