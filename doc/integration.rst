@@ -300,6 +300,54 @@ file. What changes for the chip team:
   (``build/mtr/views``). Replace the netlists, the timing models, the SPEF and the GDS. The
   LEF and the pin listing need no change.
 
+Release 2.0 at 150 MHz
+----------------------
+
+Release 2.0 is release 1.1's function at 150 MHz (clk at 6.666 ns), in a layout of its own
+that takes 1.0's place. The outline, every signal pin (name, edge, layer, place and order)
+and the ten supply taps are 1.0's, so the chip's floorplan, pin routing and ring stay. The
+pin listing equals 1.1's, which equals 1.0's, and the LEF differs from 1.0's only in the
+pins' antenna figures, which follow the block's own wires. Everything else is new: replace
+the netlists, the timing models, the SPEF, the GDS and the power tables with those in
+``build/mtr_150/views``.
+
+- Clocks: the parent drives clk at 6.666 ns in func and bist. reg_clk stays at 20 ns, and
+  scan shift at 40 ns on both ports. The crossing bound is 6.666 ns, and every net of the
+  block meets a slew limit of 1.0 ns.
+- Port timing: the budgets keep their nanoseconds and count, as in 1.0, from a reference
+  register near the mean clock arrival. The clk tree now starts with a trunk from the pin, so
+  the arrivals are later than 1.0's (clk 2.454 ns late and 2.221 ns early at slow, 1.067 and
+  0.965 ns at fast; reg_clk 0.450, 0.407, 0.205 and 0.185 ns). A parent sets its port delays
+  from these as section Port timing describes. The read-back of the grade's views (7 of 7)
+  agrees with sign-off within 0.010 ns on every port and within 0.070 ns on clk ports.
+- Resets: the minimum stays 160 ns, which is 24 clk cycles at 150 MHz.
+- Power and supply: 95.08 mW over the peak workload at 1.2 V, against 85.0 mW for 1.0, with
+  0.791% of drop on VDD and 0.761% on VSS (0.989% and 0.951% at 1.25 times). The taps carry
+  about 12% more current, so the chip's ring and its own share of the drop must be sized
+  for the grade that it takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Release 1.0, mA at 1.0 and 1.25 times
+     - Release 2.0, mA at 1.0 and 1.25 times
+   * - VDD south 0, 1, 2
+     - 11.95, 11.37, 8.05; 14.94, 14.22, 10.07
+     - 13.66, 12.58, 9.11; 17.08, 15.72, 11.38
+   * - VDD east 0, 1
+     - 20.51, 18.27; 25.64, 22.84
+     - 23.23, 20.66; 29.04, 25.83
+   * - VSS south 0, 1, 2
+     - 14.77, 14.12, 10.94; 18.46, 17.65, 13.67
+     - 16.87, 15.50, 12.42; 21.09, 19.37, 15.52
+   * - VSS east 0, 1
+     - 16.63, 13.72; 20.79, 17.15
+     - 18.88, 15.57; 23.60, 19.46
+
+Tap currents of 2.0 come from run record_150; the release run writes them again into
+``build/mtr_150/views/power``.
+
 Not checked
 -----------
 
