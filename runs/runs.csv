@@ -21,3 +21,4 @@ grade_cts_first,454cdf3,cts,-0.268,-0.268,0.050,,,1878053,59890,"grade placement
 grade_tree_pin,ca265d2,signoff,0.775,0.000,0.071,0,0,3491500,57988,"settings of ca265d2 without the trunk; tree from the pin, insertion 2.543 ns mean, 16 to 19 stages; every check passed but record (no row yet); power 98.32 mW; utilization 54.4%; area is the die"
 grade_tree_trunk,ca265d2,signoff,0.621,0.000,0.049,0,0,3491500,59324,"trunk of six sg13g2_buf_16 to the registers' centre; insertion 2.338 ns mean in the flow; every layout check passed, drc and lvs included; size, equiv, gatesim failed on the trial folder's missing netlist, record had no row; power 95.08 mW; final DEF d58af203; area is the die"
 record_150,7bb824b,signoff,0.621,0.000,0.049,0,,3491500,59324,"release 2.0 layout with --record, every check but drc and lvs (28 passed); IR 0.791% (0.989% at 1.25x); worst Metal1 rail 0.752 of the bar at 1.25x; area is the die"
+release_2_0,7bb824b,signoff,0.621,0.000,0.049,0,0,3491500,59324,"releases 1.0, 1.1 and 2.0 from a clean checkout, make signoff SIGNOFF_FLAGS=--release, 106 min; SIGNOFF PASS for mtr (30), mtr_eco (32) and mtr_150 (31); own checks 7, 7 with 1 open, 7; final DEFs 8a6c01e3, 87aa2794, d58af203; 2.0 IR 0.791% (0.989% at 1.25x), power 95.08 mW; area is the die"
