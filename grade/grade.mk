@@ -11,7 +11,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) FLOW_NETLIST
   FLOW_VARS="$(GRADE_VARS)"
 
 .PHONY: grade-source grade-place grade-layout grade-views grade-bench grade-early grade-floorplan \
-  grade-equiv grade-image signoff-grade
+  grade-equiv grade-image grade-image-routed signoff-grade
 
 # DESIGN FILE
 # Release 1.1's patched copy with the grade's clk period, so that sign-off runs the bench and
@@ -69,3 +69,7 @@ signoff-grade:
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(GRADE_BUILD)/views \
 	  HANDOFF_RUN=$(BUILD)/signoff/$(DESIGN)_150 HANDOFF_DEF=$(GRADE_BUILD)/final/final.def || status=1; \
 	exit $$status
+
+grade-image-routed: grade-layout
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(GRADE_BUILD) FLOW_IMAGE_DEF=$(GRADE_BUILD)/final/final.def \
+	  FLOW_IMAGE=doc/layout_routed_2_0.png FLOW_IMAGE_WIDTH=640 openroad -no_init -exit flow/image.tcl
