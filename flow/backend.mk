@@ -76,9 +76,10 @@ $(eval $(call gds_rules,$(FLOW_BUILD)))
 gds: $(FLOW_BUILD)/final/final.gds
 
 # PICTURE OF THE ROUTED BLOCK
+IMAGE_ROUTED ?= doc/layout_routed.png
 image-routed: $(FLOW_BUILD)/final/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) FLOW_IMAGE_DEF=$< \
-	  FLOW_IMAGE=doc/layout_routed.png FLOW_IMAGE_WIDTH=640 openroad -no_init -exit flow/image.tcl
+	  FLOW_IMAGE=$(IMAGE_ROUTED) FLOW_IMAGE_WIDTH=640 openroad -no_init -exit flow/image.tcl
 
 # HAND-OFF VIEWS
 # Each corner's timing view and each mode's constraints are written in a session of

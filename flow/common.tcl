@@ -31,6 +31,16 @@ proc save_stage {stage {name ""}} {
   write_def [stage_file $stage $name.def]
 }
 
+# A free scan_en is timed on clk, and its paths into the reg_clk chain would cross to an
+# unrelated clock. The shift mode times them with one tester clock on both ports. Its setup
+# also belongs to that 40 ns clock, which the 150 MHz grade leaves out of the layout's timing.
+proc scan_enable_exceptions {} {
+  set_false_path -from [get_ports $::scan_enable_port] -to [get_clocks reg_clk]
+  if {!$::scan_enable_setup} {
+    set_false_path -setup -from [get_ports $::scan_enable_port]
+  }
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

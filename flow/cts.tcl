@@ -28,15 +28,7 @@ set_dont_use $dont_use_cells
 set ::scan_en_free 1
 read_sdc $sdc_file
 
-# A free scan_en is timed on clk, and its paths into the reg_clk chain would cross to an
-# unrelated clock. The shift mode times them with one tester clock on both ports.
-proc drop_scan_enable_crossing {} {
-  set_false_path -from [get_ports $::scan_enable_port] -to [get_clocks reg_clk]
-  if {!$::scan_enable_setup} {
-    set_false_path -setup -from [get_ports $::scan_enable_port]
-  }
-}
-drop_scan_enable_crossing
+scan_enable_exceptions
 
 # SETTINGS
 set cluster_size 8                       ;# the Liberty fanout limit
@@ -106,6 +98,9 @@ puts "macro clock gate [$macro_gate getName], [llength $macro_clock_iterms] macr
 # in small stages. A chain of strong buffers runs east along the top row and then south to
 # the centre of the clk registers, and the tree grows from its end. The gate's own branch
 # and reg_clk are grown as before.
+set clock_port [$block findBTerm clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
 set tree_nets {}
 if {$trunk_step > 0} {
   set sum_x 0.0
@@ -119,9 +114,7 @@ if {$trunk_step > 0} {
   set centre_x [expr {round($sum_x / [llength $sinks])}]
   set centre_y [expr {round($sum_y / [llength $sinks])}]
 
-  set clock_net [[$block findBTerm clk] getNet]
-  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set core [$block getCoreArea]
+  set clock_net [$clock_port getNet]
   set start_x [$core xMin]
   set start_y [expr {min([$pin_box yMin], [$core yMax] - round(4 * $row_height * [$block getDbUnitsPerMicron]))}]
   set run_x [expr {$centre_x - $start_x}]
@@ -175,7 +168,6 @@ estimate_parasitics -placement
 # The port drives only the root, which stands on the nearest free row beside the pin, so the
 # port's own net stays short and sharp.
 if {$root_at_pin} {
-  set clock_port [$block findBTerm clk]
   set roots {}
   foreach iterm [[$clock_port getNet] getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
@@ -186,8 +178,6 @@ if {$root_at_pin} {
     error "the clk port drives [llength $roots] cells, not one root: [lmap inst $roots {$inst getName}]"
   }
   set root [lindex $roots 0]
-  set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-  set core [$block getCoreArea]
   $root setLocation [expr {max([$pin_box xMax], [$core xMin])}] [$pin_box yMin]
   detailed_placement
   estimate_parasitics -placement
@@ -370,7 +360,7 @@ clock_tree_synthesis -keep_tree
 # PORT BUDGETS ON THE BUILT TREE
 set ::clock_tree_built 1
 read_sdc $sdc_file
-drop_scan_enable_crossing
+scan_enable_exceptions
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -10,12 +10,7 @@ puts -nonewline $sdc_messages
 if {[regexp {WARNING|ERROR} $sdc_messages]} {
   error "the constraints name objects that the netlist lacks"
 }
-# A free scan_en would cross into the reg_clk chain, which the shift mode times on one
-# tester clock.
-set_false_path -from [get_ports $scan_enable_port] -to [get_clocks reg_clk]
-if {!$scan_enable_setup} {
-  set_false_path -setup -from [get_ports $scan_enable_port]
-}
+scan_enable_exceptions
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 set_dont_use $dont_use_cells

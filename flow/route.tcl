@@ -10,11 +10,7 @@ set_dont_use $dont_use_cells
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_sdc $sdc_file
-# A free scan_en would cross into the reg_clk chain; the shift mode times those paths.
-set_false_path -from [get_ports $scan_enable_port] -to [get_clocks reg_clk]
-if {!$scan_enable_setup} {
-  set_false_path -setup -from [get_ports $scan_enable_port]
-}
+scan_enable_exceptions
 
 # SETTINGS
 set layer_adjustments {

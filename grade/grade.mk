@@ -71,5 +71,4 @@ signoff-grade:
 	exit $$status
 
 grade-image-routed: grade-layout
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(GRADE_BUILD) FLOW_IMAGE_DEF=$(GRADE_BUILD)/final/final.def \
-	  FLOW_IMAGE=doc/layout_routed_2_0.png FLOW_IMAGE_WIDTH=640 openroad -no_init -exit flow/image.tcl
+	$(GRADE_MAKE) image-routed IMAGE_ROUTED=doc/layout_routed_2_0.png
