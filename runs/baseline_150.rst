@@ -109,4 +109,9 @@ The own clock tree check on the same layout reads clk insertion at slow of 2.037
      - 575,634 to 1,690,163 ns
      - 510,652 to 1,498,873 ns (the same 148,248 cycles)
 
+Run baseline_150_ir (sign-off's power and drop on the same layout at 6.666 ns) gave 0.770% of
+drop on VDD (0.962% at 1.25 times), 0.770% at 1.0's worst point (243, 1452 um), and the own
+current density check put the worst Metal1 rail at 0.763 of its bar at 1.25 times. It ran
+after the plan was written and is compared in the release record.
+
 These figures set the grade's plan (plan, section Release 2.0 speed grade).
