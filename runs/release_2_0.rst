@@ -156,7 +156,8 @@ and passed 14 of 14 steps in 742 s (12.4 minutes), while the release run loaded 
 machine. The two benches of 1.0 and 1.1 with their mutants set the time (651 and 655 s), the
 unit benches took 536 s, and the grade's steps together 394 s. An earlier fresh-clone run of
 the same CI beside a sign-off run took 659 s. Release 1.0's CI took 17.7 minutes and 1.1's
-21.4 to 23.9, one step after another.
+21.4 to 23.9, one step after another. On commit 4fe1467, after the release records, a fresh
+clone with an empty HOME passed 14 of 14 in 565 s (9.4 minutes) on an idle machine.
 
 Open and not checked
 --------------------
