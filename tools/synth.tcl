@@ -12,7 +12,10 @@ foreach lef $::env(SYNTH_LEF) {
 
 # CELLS
 # The kit's own flow bars these. The clock gate is still taken where the RTL instantiates it.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# A build with register clock gating frees the gate that it infers.
+set clock_gate [expr {[info exists ::env(SYNTH_CLOCK_GATE)] ? $::env(SYNTH_CLOCK_GATE) : ""}]
+set barred {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use [lsearch -all -inline -not -exact $barred $clock_gate]
 # Scan flops replace their plain twins after the floorplan, so synthesis uses none of them.
 set_dont_use {sg13g2_sdfbbp_1 sg13g2_sdfrbp_* sg13g2_sdfrbpq_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
@@ -32,6 +35,13 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Every instantiated clock gate stays, also one whose enable synthesis finds always high.
 set_dont_touch [get_cells -hierarchical u_cg]
+
+# CLOCK GATING
+# Registers that share an enable get one gate where they are at least SYNTH_CLOCK_GATE_BITS.
+if {$clock_gate ne ""} {
+  set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_CLOCK_GATE_BITS) \
+    -except [split $::env(SYNTH_CLOCK_GATE_EXCEPT) ,]
+}
 
 # BUILD
 synthesize -stages $::env(SYNTH_OUT)/stages
