@@ -82,16 +82,30 @@ set_output_delay {*}$outside -max 3.75 [get_ports {scan_out[7]}]
 source [file join [file dirname [info script]] mtr_crossings.sdc]
 
 # RESET PINS
+# Synthesis of the clock-gated grade infers a gate only on registers whose clear is timed
+# to their clock, and it counts the test_mode leg of the reset bypass as well. For that
+# build alone the reset pins and test_mode are timed from the clock edge. Layout and
+# sign-off keep the crossing bounds below.
+set reset_timed [expr {[info exists ::env(RESET_TIMED)] && $::env(RESET_TIMED)}]
+if {$reset_timed} {
+  set_input_delay 0.0 -clock clk [get_ports {rst_n test_mode}]
+  set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
+}
+
 # rst_n is asynchronous and meets only the flops of its reset synchronizer while test_mode
 # is low.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] \
-  -to [get_cells u_test_ctrl/u_rst_sync/stage_*]
+if {!$reset_timed} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_cells u_test_ctrl/u_rst_sync/stage_*]
+}
 # rst_n has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n is asynchronous and meets only the flops of its reset synchronizer while
 # test_mode is low.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports reg_rst_n] \
-  -to [get_cells u_test_ctrl/u_reg_rst_sync/stage_*]
+if {!$reset_timed} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports reg_rst_n] \
+    -to [get_cells u_test_ctrl/u_reg_rst_sync/stage_*]
+}
 # reg_rst_n has no hold relation to reg_clk.
 set_false_path -hold -from [get_ports reg_rst_n]
