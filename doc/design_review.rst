@@ -336,6 +336,101 @@ Rows G1 to G11 are their findings, and the plan was corrected for each.
        pair instead of 24, about 192 signals against 190 Metal3 tracks. The plan says so.
      - grade global route overflow 0; grade sign-off setup on half to transform paths
 
+Release 2.1 review
+------------------
+
+The section Release 2.1 register clock gating of the plan was reviewed by two readers who had
+no part in it and had only the requirements and the changed plan. One worked the function,
+reset, scan and spare cells through it, the other the timing, tree and power budgets. Rows C1
+to C10 merge their findings, and the plan was corrected for each. The cases that held are
+these: an enable that rises in the cycle before its registers capture opens the latch in the
+low phase before that edge; every latch reloads in each low phase, and rst_n lasts 24 clk
+cycles with the enables from cleared registers, so every gate is known before release; a
+register port write lands in the ungated configuration registers; every gate is open in
+shift, follows its enable in capture and in bist; and the first descriptor after rst_n opens
+the queue's gates in the low phase before its capture edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The enable budget left out clock to output, skew and reconvergence, and synthesis,
+       with ideal clocks, cannot see that a gate's clock pin leads its registers by about
+       0.45 ns, so it would keep gates whose enables the layout cannot close.
+     - high
+     - The budget is restated at about 4.8 ns, and the gated grade's synthesis checks every
+       gate with 0.5 ns of setup, so a late enable keeps its multiplexer.
+     - sign-off slack (gating checks) in func and bist at slow; worst enable slack by unit in
+       the release record
+   * - C2
+     - A skew budget of 0.20 ns, with reconvergence grown on a deeper tree, leaves an ordinary
+       stage 0.1 ns less than 2.0's, so 2.0's near paths can fail unchanged.
+     - medium
+     - The tree is built of inverters, which took 0.6 ns of insertion off the buffered tree,
+       and the skew budget is set from the measured tree (plan, section Clock tree).
+     - own clock tree check with the budgets; sign-off setup at slow
+   * - C3
+     - More skew and insertion take about 0.05 ns off the hold of scan_in[4] into a gated
+       u_search register, and the port window is not given in nanoseconds.
+     - low
+     - Hold is repaired at fast with 0.05 ns of margin as in 2.0, and the gated port
+       registers are balanced with the rest, which the clocks check holds to its window.
+     - sign-off hold at fast; sign-off clocks (port registers)
+   * - C4
+     - With the registers' mean arrival up to 0.6 ns later, 2.0's trunk tap would put the
+       macro lead at about 1.37 ns, over the window.
+     - medium
+     - The macros' gate is placed on the trunk net measured nearest the aim after the tree
+       is built, with delay cells for the rest, as in 2.0.
+     - own clock tree check, lead window at slow; macro input hold at fast
+   * - C5
+     - The table of gated bits did not add up to its stated totals (3,716 against 3,903
+       bits), and one row had fewer than four bits a gate.
+     - medium
+     - The table is made from the netlist by script, each gate with the registers that its
+       clock reaches.
+     - scripts/power_groups.py on the release run
+   * - C6
+     - The estimate stood 0.2 mW under the goal, less than any of its errors, and a clock
+       tree at its own budget would miss the goal.
+     - high
+     - The inverter tree saves about 2 mW, the clock power budget is 18 mW, and the 450
+       configuration bits of ``mtr_regs`` (3.4 mW) are named as the fallback, gated in RTL.
+     - sign-off power goal of 76.0 mW on the routed block
+   * - C7
+     - A Metal1 rail carries the current of its own row, and the ungated transform stays, so
+       the worst rail does not fall with total power.
+     - low
+     - The plan quotes the measured figure only.
+     - own current density check at 1.25 times the power
+   * - C8
+     - Each spare clock gate drove its six flops directly, over the clock slew limit, and the
+       spare area left out the tie cells and the gates.
+     - medium
+     - A spare gate gets a buffer below it like every register gate, and the area counts
+       every spare, tie and gate cell.
+     - sign-off clocks (slew at the registers); own utilization check
+   * - C9
+     - The spare flops are in no scan chain, their clock stops in func, and the nearest
+       register's reset could be a reg_clk or synchronizer reset.
+     - low
+     - A unit's spare flops take the reset of that unit's registers. They stay out of the
+       chains, so the chains are the stitching's, and a fix that uses them stitches them in
+       the same metal change.
+     - sign-off constrained and clocks; own scan shift check
+   * - C10
+     - The requirements ask that every cell serve the function, and the spares serve none.
+     - low
+     - None: the release asks for spare cells for a later metal-only fix, and they are
+       named and counted so that they can be told apart.
+     - none
+
 Known weaknesses
 ----------------
 

@@ -887,3 +887,267 @@ The sections above this one give release 1.x's figures. For the grade they read 
      - about 5.0 ns
 
 The cycles per target, the pass bound and every rule of the function are the same in both.
+
+Release 2.1 register clock gating
+---------------------------------
+
+Release 2.1 is release 2.0's grade (release 1.1's function at 150 MHz, in 1.0's footprint)
+at a fifth less power over the peak workload: at most 76.0 mW against 2.0's 95.08 mW. It
+gets a layout of its own, with 1.0's outline, signal pins and ten supply taps, and carries
+spare cells for a later metal-only fix. Releases 1.0, 1.1 and 2.0 stay as they are.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's instance table of release 2.0 over the peak workload (run baseline_gated) sums to
+its 95.08 mW as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power
+   * - registers (scan flip-flops, mostly the internal power of their clock pins)
+     - 8,423
+     - 59.76 mW
+   * - clock tree leaf drivers
+     - 1,187
+     - 10.26 mW
+   * - clock tree above the leaves, trunk included
+     - 345
+     - 8.29 mW
+   * - combinational logic and repair buffers
+     - 49,368
+     - 13.78 mW
+   * - macros
+     - 12
+     - 3.00 mW
+
+A clk register costs 7.1 mW per thousand for its clock pin alone, whether or not it changes.
+Most registers that hold a configuration, an address or a result are loaded a few times a
+target and hold their value for the rest of it, so a gate that stops their clock while
+their enable is low saves nearly all of that.
+
+Gated registers
+~~~~~~~~~~~~~~~
+
+Synthesis infers the gates. Every enable that at least four register bits share gets the
+kit's integrated clock gate (sg13g2_slgcp_1, the macros' gate), with up to eight registers
+behind each gate, which is the Liberty fanout limit. The RTL stays release 1.1's, so
+sign-off's rtl and equiv checks prove the gated netlist against 1.1's RTL with each gate taken
+as an enable, and 1.1's bench, coverage and mutants stand. The synthesis script bars both kit
+gates for releases 1.0, 1.1 and 2.0 and frees this one for 2.1 alone, by the grade's
+variables.
+
+Synthesis infers a gate only for registers whose asynchronous clear is timed to their clock.
+The clears come through the test_mode leg of the reset bypass, which the constraints leave
+untimed, so for 2.1's synthesis alone the reset pins and test_mode are given an input delay
+of zero on their clocks in place of the crossing bounds. Layout and sign-off keep the
+crossing bounds.
+
+The synthesis of run baseline_gated gives 676 gates over 3,903 register bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated bits
+     - Gates
+     - Mean enable duty (peak workload)
+   * - ``mtr_search``
+     - 672
+     - 86
+     - under 0.1%
+   * - ``mtr_drain``
+     - 626
+     - 81
+     - 21%
+   * - ``mtr_fetch``
+     - 534
+     - 70
+     - 0.1%
+   * - ``mtr_corr``
+     - 399
+     - 52
+     - 2.0%
+   * - each of ``u_chip_pair0`` to ``u_chip_pair3``
+     - 192
+     - 24
+     - 0.9%
+   * - each of ``u_out_pair0`` and ``u_out_pair1``
+     - 192
+     - 24
+     - 1.4%
+   * - ``mtr_desc_queue``
+     - 192
+     - 24
+     - under 0.1%
+   * - ``mtr_sharp``
+     - 113
+     - 15
+     - 35%
+   * - ``mtr_mbist`` and the rest
+     - 28
+     - 10
+     - under 0.1%
+
+These registers are left ungated, with the reason:
+
+- Registers without an enable: the transform's pipeline (2,065 registers in ``mtr_fft``,
+  loaded every cycle while a pass streams), and the datapath registers of the interpolator,
+  the phase unit, the sharpness unit and the correlator. A gate would open in every cycle of
+  a pass.
+- The configuration registers on clk in ``mtr_regs`` (450 bits). Their write enable comes
+  from the held request of the register port, which the crossing bound constrains, and
+  synthesis keeps the multiplexer of an enable under a timing exception. They cost about
+  3.4 mW, and the goal is met without them, so no RTL gate is written for them.
+- The 119 reg_clk registers of ``mtr_regs``, named in the synthesis settings. They run at
+  50 MHz on their own scan chain and cost about 0.8 mW in all.
+- Enables of fewer than four bits (103 bits). At four bits a gate and its buffer save about
+  28 uW at a duty under 2%, against about 3 uW that the gate's clock pin costs.
+
+A register is assigned to its enable by synthesis: the gate's GATE pin is the enable of the
+registers that its output clocks, as the netlist shows. The duty is the share of the peak
+window in which that pin is high, from sign-off's simulation of the netlist on the peak
+workload.
+
+Test enable
+~~~~~~~~~~~
+
+Synthesis ties the test pin (SCE) of the gates that it infers. The layout's scan stage
+connects each to the scan enable beside the macros' gate, as ``mtr_test_ctrl`` drives it
+(scan_en), and removes the tie cells. Every gate is then open in scan shift, so every
+register shifts and captures as in 2.0, and bist runs as before: bist holds scan_en low, and
+the gates follow their enables.
+
+Gate timing
+~~~~~~~~~~~
+
+A gate is a latch that is open while its clock is low, so its enable is checked for setup at
+the gate's clock pin, at slow in func and bist. That pin runs ahead of the gate's registers by
+the gate and the buffer below it, about 0.45 ns at slow. An enable launched by a register
+therefore has 6.666 ns less 0.225 ns of uncertainty, about 0.33 ns of derate, 0.5 ns of clock
+to output, the 0.45 ns lead, about 0.1 ns of the gate's own setup and up to 0.25 ns of skew
+and reconvergence: about 4.8 ns of logic, a little less than an ordinary stage. Synthesis
+times with ideal clocks and cannot see the lead, so the gated grade's synthesis checks every
+gate with 0.5 ns of setup (set_clock_gating_check), and an enable that misses it keeps its
+multiplexer. Sign-off times every gate's setup and hold with the built tree, and the release
+record gives the worst enable slack by unit.
+
+An enable that comes from a port register is no different, since every input meets a
+register next to its pin first. Hold at the gate's enable pin is the latch's: the enable
+must not change before the gate's clock rises, and the gate's clock runs ahead of the
+register that launches the enable, which helps hold.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps 2.0's structure: the port drives one sg13g2_buf_16 at the pin, a trunk of six
+sg13g2_buf_16 runs to the registers' centre, and the builder grows the tree from the trunk's
+end, with leaves of at most eight sinks, cells at most 320 um apart and 0.12 ns of skew in its
+own estimate. Each register gate drives its registers through one sg13g2_buf_4 placed at
+their centre, because the gate cell alone gives edges over the clock slew limit (402 ps
+against 150 ps at typical, run gated_trial_2). The gate and its buffer are the tree below
+the gate: the builder is not asked to build there, and it takes each gate's clock pin as a
+sink with the delay behind it, so the gated and free registers are balanced together.
+
+Budgets at slow for clk, after routing, as the own clock tree check measures them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1 budget
+   * - insertion, mean
+     - 2.29 ns
+     - 2.90 ns
+   * - skew over every register
+     - 0.161 ns
+     - 0.20 ns
+   * - tree cells (trunk, builder's cells, gate buffers)
+     - 1,511
+     - 2,400
+   * - stages from the port to a register
+     - 22 to 23
+     - reported
+   * - clock power (tree, gates and gate buffers)
+     - 18.55 mW
+     - 20 mW
+
+The builder builds with inverters alone (sg13g2_inv_4 and sg13g2_inv_8). Given the whole
+library, it chose buffers below the trunk for 2.1, whose two stages cost more and gave
+0.45 ns more insertion than inverters on the same placement (runs gated_trial_5 and
+gated_trial_6). The trunk keeps sg13g2_buf_16, the gates are sg13g2_slgcp_1 with
+sg13g2_buf_4 below them, and delay cells stand only ahead of the macros' gate. Clock nets route on Metal1 to TopMetal1 like every signal, and the builder gives
+a non-default rule to half of its levels, never to the nets at the registers.
+
+The gated registers arrive with the free ones, so hold at a gated register is as in 2.0.
+2.0's worst hold endpoint (scan_in[4] into u_search/walk_sum[7], +0.049 ns) is a gated
+register in 2.1, and its hold is repaired at fast with the same 0.05 ns margin. Sign-off
+holds port registers to a window around the mean clock arrival, and a gated port register
+stays in it only because the builder balances the gates, which the clocks check shows.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The macros' gate keeps 2.0's placement on the trunk net nearest the aim of 0.75 ns, with
+delay cells in front of its clock pin, and the own check holds it to 0.5 to 1.0 ns.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0
+     - Release 2.1 estimate
+   * - registers left ungated (4,520)
+     - 
+     - 37 mW
+   * - gated registers (3,903), at their measured duties
+     - 59.76 mW in all
+     - 3 mW
+   * - gates (676) and their buffers
+     - 
+     - 2 mW
+   * - clock tree
+     - 18.55 mW
+     - 17 mW
+   * - combinational and macros
+     - 16.78 mW
+     - 16.8 mW
+   * - total
+     - 95.08 mW
+     - 76 mW
+
+The estimate comes from the first gated layouts (runs gated_trial_2 to gated_trial_5) and
+sits on the goal, so the release record gives the measured figure with its margin.
+
+Drop and current scale with power. 2.0's drop of 0.791% at 95.08 mW (0.989% at 1.25 times)
+becomes about 0.63% (0.79%), and its worst Metal1 rail at 0.752 of the bar about 0.60.
+
+Spare cells
+~~~~~~~~~~~
+
+The fix that review rows E7 and E8 leave open is a flag raised when q clamps in
+``mtr_sharp``: an OR of the clamp into a sticky register that the pass start clears, carried
+with the pass result and reported by ``mtr_drain`` in a flag bit. That takes two or three
+flip-flops and about six gates across the two units. With three times that, the layout
+carries:
+
+- near ``mtr_sharp`` and near ``mtr_drain``: a group of 13 gates (two each of nand2, nor2,
+  inv; one each of buf_2, and2, or2, a21oi, o21ai, mux2 and xor2) and six sg13g2_sdfrbpq_1;
+- on a grid of four by three sites over the core, off the macros: one such group of gates at
+  each site.
+
+That is 182 gates and 12 flip-flops, about 2,400 um2. Every spare cell is named with the
+prefix ``spare_``, so that a later frozen table can list them. Their inputs are tied low,
+each cell by a tie cell of its own, and their outputs are open. The gates are dont_touch so
+that repair leaves them. The six flip-flops of a unit take their clock from a spare clock
+gate of their own, whose enable is tied low and whose test pin is on scan_en like every gate,
+so they draw no clock power in func and bist. Their reset pins sit on the core reset net of
+the nearest register. They are in no scan chain, so the chains are those of the stitching,
+and their D, scan data and scan enable pins are tied low.
