@@ -78,7 +78,7 @@ grade-synth: $(BUILD)/eco/source/design.json
 
 # Release 2.1 synthesizes the same copy at the grade's period, with register clock gates
 # inferred on shared enables. The register port's registers on reg_clk keep their multiplexers.
-GATED_SYNTH_VARS = $(GRADE_VARS) RESET_TIMED=1 SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_CLOCK_GATE_BITS=$(GATED_MIN_BITS) \
+GATED_SYNTH_VARS = $(GRADE_VARS) CLOCK_GATING_SYNTHESIS=1 SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_CLOCK_GATE_BITS=$(GATED_MIN_BITS) \
   SYNTH_CLOCK_GATE_EXCEPT=$(GATED_EXCEPT)
 
 .PHONY: gated-synth
