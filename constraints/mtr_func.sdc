@@ -81,20 +81,23 @@ set_output_delay {*}$outside -max 3.75 [get_ports {scan_out[7]}]
 
 source [file join [file dirname [info script]] mtr_crossings.sdc]
 
-# RESET PINS
-# Synthesis of the clock-gated grade infers a gate only on registers whose clear is timed
-# to their clock, and it counts the test_mode leg of the reset bypass as well. For that
-# build alone the reset pins and test_mode are timed from the clock edge. Layout and
-# sign-off keep the crossing bounds below.
-set reset_timed [expr {[info exists ::env(RESET_TIMED)] && $::env(RESET_TIMED)}]
-if {$reset_timed} {
+# CLOCK GATING SYNTHESIS
+# Synthesis of the clock-gated grade infers a gate only on registers whose clear is timed to
+# their clock, and it counts the test_mode leg of the reset bypass as well. For that build
+# alone the reset pins and test_mode are timed from the clock edge, and layout and sign-off
+# keep the crossing bounds below. A gate's clock pin runs ahead of its registers by the gate
+# and the buffer below it, which synthesis with ideal clocks cannot see, so the enables are
+# checked with that lead as setup.
+set gating_synthesis [expr {[info exists ::env(CLOCK_GATING_SYNTHESIS)] && $::env(CLOCK_GATING_SYNTHESIS)}]
+if {$gating_synthesis} {
   set_input_delay 0.0 -clock clk [get_ports {rst_n test_mode}]
   set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
+  set_clock_gating_check -setup 0.5
 }
 
 # rst_n is asynchronous and meets only the flops of its reset synchronizer while test_mode
 # is low.
-if {!$reset_timed} {
+if {!$gating_synthesis} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] \
     -to [get_cells u_test_ctrl/u_rst_sync/stage_*]
 }
@@ -103,7 +106,7 @@ set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n is asynchronous and meets only the flops of its reset synchronizer while
 # test_mode is low.
-if {!$reset_timed} {
+if {!$gating_synthesis} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports reg_rst_n] \
     -to [get_cells u_test_ctrl/u_reg_rst_sync/stage_*]
 }
