@@ -8,7 +8,7 @@ DESIGN := mtr
 THREADS ?= 4
 
 include $(wildcard model/model.mk tests/unit/unit.mk tools/tools.mk flow/flow.mk flow/backend.mk checks/checks.mk \
-  eco/eco.mk grade/grade.mk)
+  eco/eco.mk grade/grade.mk grade/gated.mk)
 
 # SIGN-OFF
 .PHONY: bench early signoff
@@ -45,7 +45,8 @@ handoff:
 # CONTINUOUS INTEGRATION
 # Each step runs even after a failure, so one run shows every miss.
 CI_STEPS := model-check unit formal ci-bench ci-eco-bench place equiv early check-floorplan \
-  grade-bench grade-place grade-equiv grade-early grade-floorplan
+  grade-bench grade-place grade-equiv grade-early grade-floorplan \
+  gated-bench gated-place gated-equiv gated-early gated-floorplan
 CI_LOGS := $(BUILD)/ci
 
 .PHONY: ci ci-bench formal
@@ -63,22 +64,24 @@ ci-eco-bench: eco-source
 # CHAINS
 # Chains run side by side and the steps of a chain in order, each make at its chain's
 # THREADS. The sum is kept at 14, one core under the CI machine's 15. A chain holds every
-# step that writes its folders, so the synthesis of build/mtr and build/mtr_150 is checked
-# by one make at a time.
-CI_CHAINS := models bench eco layout
+# step that writes its folders, so the synthesis of build/mtr, build/mtr_150 and
+# build/mtr_150_gated is checked by one make at a time.
+CI_CHAINS := models bench eco layout gated
 CI_CHAIN_models := model-check unit formal
 CI_CHAIN_bench := ci-bench
 CI_CHAIN_eco := ci-eco-bench
 CI_CHAIN_layout := place equiv early check-floorplan grade-bench grade-place grade-equiv grade-early \
   grade-floorplan
+CI_CHAIN_gated := gated-bench gated-place gated-equiv gated-floorplan gated-early
 CI_THREADS_models := 2
-CI_THREADS_bench := 4
-CI_THREADS_eco := 4
-CI_THREADS_layout := 4
+CI_THREADS_bench := 3
+CI_THREADS_eco := 3
+CI_THREADS_layout := 3
+CI_THREADS_gated := 3
 
-# Both layouts share a chain, because an early run starts a timer for every mode and corner
-# at once whatever THREADS is. grade-bench comes before grade-early, which reads the grade's
-# design file that it writes.
+# Releases 1.0 and 2.0 share a chain, because an early run starts a timer for every mode and
+# corner at once whatever THREADS is, and 2.1's early run comes last in its own chain. Each
+# bench step comes before its early run, which reads the design file that it writes.
 
 # Release 1.0 is proved on the last netlist of the flow through placement.
 CI_ARGS_equiv := EQUIV_NETLIST=$(BUILD)/$(DESIGN)/place/placed.v
@@ -86,7 +89,7 @@ CI_ARGS_equiv := EQUIV_NETLIST=$(BUILD)/$(DESIGN)/place/placed.v
 # Release 1.1's patched copy is made once before the chains that read it start. Their makes
 # then take it as it stands (-o on its stamp), because two makes that check the stamp at
 # once race on the same file.
-CI_AFTER_SOURCE := eco layout
+CI_AFTER_SOURCE := eco layout gated
 CI_ARGS_SOURCE := -o $(ECO_BUILD)/source.sha256
 
 ci_chain = { $(foreach step,$(CI_CHAIN_$(1)),$(strip ci_step $(CI_THREADS_$(1)) $(step) $(CI_ARGS_$(step)) \

@@ -95,6 +95,8 @@ set scan_twins {
 set scan_enable_port scan_en
 set max_fanout 8                         ;# the Liberty limit, also for the scan enable tree
 set clock_gate_master sg13g2_slgcp_1
+# Release 2.1 has register clock gates from synthesis, which come with their test pins tied.
+set clock_gating [env_or FLOW_CLOCK_GATING 0]
 set clk_chains 7
 set chain_balance 0.05
 set reg_clk_chain 7
@@ -119,6 +121,27 @@ set south_taps 3
 set east_taps 2
 set tap_depth 12.0
 set tap_width 10.0
+
+# SPARE CELLS
+# Release 2.1 carries spare cells for a metal-only fix such as a sticky flag on the q clamp
+# of the sharpness unit, reported by the drain. Each group has two of each common gate, and
+# spare flops stand beside both units, each unit's behind a spare clock gate.
+set spares [env_or FLOW_SPARES 0]
+set spare_prefix spare_
+set spare_units {u_sharp u_drain}
+set spare_grid {4 3}                     ;# columns and rows over the core
+set spare_group {
+  sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1
+  sg13g2_buf_2 sg13g2_and2_1 sg13g2_or2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1
+  sg13g2_xor2_1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flops_near 6                   ;# up to a fanout limit behind each spare gate
+
+# REPAIR
+# In the gated grade, timing repair on global routes left reset nets up to 20% over the slew
+# limit, so its route stage repairs the design rules once more after timing.
+set repair_rules_after_timing $clock_gating
 
 # PLACE
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}

@@ -37,6 +37,10 @@ set tree_skew [by_grade {133 0.25 150 0.12}]
 set root_at_pin [by_grade {133 0 150 1}]
 set trunk_step [by_grade {133 0 150 400.0}]  ;# 0: the tree grows from the pin
 set trunk_cell sg13g2_buf_16
+set gate_buffer_cell sg13g2_buf_4         ;# below a register clock gate
+# The gated grade's tree is built of inverters alone. Given the whole library the builder
+# took buffers below the trunk, which cost 2 mW more and 0.45 ns more insertion.
+set tree_cells [expr {$clock_gating ? {sg13g2_inv_4 sg13g2_inv_8} : {}}]
 set macro_gate_on_port [by_grade {133 1 150 0}]
 set macro_early_low 0.5
 set macro_early_high 1.0
@@ -154,14 +158,69 @@ if {$trunk_step > 0} {
   detailed_placement
   puts [format "trunk of %d %s from the pin to the registers' centre at %.0f, %.0f um (%.0f um)" \
     $count $trunk_cell [microns $centre_x] [microns $centre_y] [microns $length]]
-  set tree_nets [list -clk_nets [list [$feed getName] [[[$macro_gate findITerm GCLK] getNet] getName] \
-    [[[$block findBTerm reg_clk] getNet] getName]]]
+  set tree_nets [list [$feed getName] [[[$macro_gate findITerm GCLK] getNet] getName] \
+    [[[$block findBTerm reg_clk] getNet] getName]]
+
+  # A register clock gate of up to a fanout limit's registers is a leaf of the tree. The
+  # gate cell's own drive leaves slow edges at its registers, so a buffer beside them drives
+  # them, and the gate's net stays off the list: the builder times the gate as a sink with
+  # the delay behind it. A gate with more registers than that gets a tree of its own.
+  set register_gates 0
+  set gate_trees 0
+  set gate_buffers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master || $inst eq $macro_gate} {
+      continue
+    }
+    incr register_gates
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not -exact [$gated_net getITerms] [$inst findITerm GCLK]]
+    if {[llength $sinks] > $max_fanout} {
+      lappend tree_nets [$gated_net getName]
+      incr gate_trees
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name clock_gate_buffer_[llength $gate_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer_cell] $name]
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm X] connect $output
+    lappend gate_buffers $buffer
+  }
+  if {$register_gates > 0 && !$clock_gating} {
+    error "$register_gates register clock gates in a layout without clock gating"
+  }
+  if {[llength $gate_buffers] > 0} {
+    detailed_placement
+  }
+  puts "trees on [llength $tree_nets] nets; $register_gates register clock gates, $gate_trees with a\
+    tree and [llength $gate_buffers] with a $gate_buffer_cell"
+  set tree_nets [list -clk_nets $tree_nets]
 }
 
 # CLOCK TREE
 estimate_parasitics -placement
+set tree_cell_args {}
+if {[llength $tree_cells] > 0} {
+  set tree_cell_args [list -buf_list $tree_cells]
+}
 clock_tree_synthesis -sink_clustering_size $cluster_size \
-  -distance_between_buffers $root_buffer_distance -max_skew $tree_skew -no_gate_clones {*}$tree_nets
+  -distance_between_buffers $root_buffer_distance -max_skew $tree_skew -no_gate_clones {*}$tree_nets \
+  {*}$tree_cell_args
 estimate_parasitics -placement
 
 # ROOT AT THE PIN

@@ -16,7 +16,7 @@ FLOW_INPUTS_macros := $(FLOW_BUILD)/floorplan/inputs.sha256
 FLOW_INPUTS_pins := $(FLOW_BUILD)/macros/inputs.sha256
 FLOW_INPUTS_scan_swap := $(FLOW_BUILD)/pins/inputs.sha256
 FLOW_INPUTS_pdn := $(FLOW_BUILD)/scan_swap/inputs.sha256
-FLOW_INPUTS_place := $(FLOW_BUILD)/pdn/inputs.sha256 $(FLOW_CONSTRAINTS) flow/scan_stitch.tcl
+FLOW_INPUTS_place := $(FLOW_BUILD)/pdn/inputs.sha256 $(FLOW_CONSTRAINTS) flow/scan_stitch.tcl flow/spares.tcl
 FLOW_PREVIOUS_macros := floorplan
 FLOW_PREVIOUS_pins := macros
 FLOW_PREVIOUS_scan_swap := pins
@@ -31,7 +31,18 @@ FLOW_ENV := $(FLOW_VARS) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) F
 layout: place
 
 .PHONY: flow_force
+# A build folder records the variables that its stages were built with, and a stage run on
+# it with others stops, since its stages would be rebuilt from another grade's netlist and
+# settings.
+FLOW_VARS_RECORD := $(FLOW_BUILD)/flow_vars.txt
 flow_force:
+	@mkdir -p $(FLOW_BUILD)
+	@if [ -f $(FLOW_VARS_RECORD) ] && [ "$$(cat $(FLOW_VARS_RECORD))" != "$(strip $(FLOW_VARS))" ]; then \
+	  echo "flow: $(FLOW_BUILD) was built with FLOW_VARS='$$(cat $(FLOW_VARS_RECORD))', not '$(strip $(FLOW_VARS))';" \
+	    "run its own make target or give the same variables"; \
+	  exit 1; \
+	fi
+	@[ -f $(FLOW_VARS_RECORD) ] || echo "$(strip $(FLOW_VARS))" > $(FLOW_VARS_RECORD)
 
 # STAGES
 # A stage's stamp is rewritten only when the hash of its inputs changes, and the previous

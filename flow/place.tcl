@@ -42,6 +42,12 @@ if {[llength $unconstrained] > 0} {
   error "[llength $unconstrained] endpoints or clocks fail check_setup: [lrange $unconstrained 0 9]"
 }
 
+# SPARE CELLS
+# Added before repair, so that the nets they join are buffered with the rest.
+if {$spares} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 buffer_ports

@@ -63,6 +63,9 @@ set wns_global [worst_slack -max -corner slow]
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+if {$repair_rules_after_timing} {
+  repair_design
+}
 detailed_placement
 global_route -end_incremental
 

@@ -30,6 +30,53 @@ proc driving_port {net} {
   return ""
 }
 
+# The master of the cell at the head of a net's buffer chain.
+proc tie_source {net} {
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_buf_} $master]} {
+      return $master
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Removes the driver of a net without loads, and so on up its chain; gives the count.
+proc remove_unloaded {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL"} {
+      break
+    }
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  return $removed
+}
+
 # SWAP
 # swapMaster refuses a master with more pins than the old one, so each flop is
 # rebuilt as its scan twin under its own name.
@@ -66,6 +113,44 @@ foreach inst $flops {
 }
 
 # CLOCK GATES
+# Synthesis ties the test pins of the gates that it infers. Each goes onto the scan enable
+# beside the macros' gate, so that every gate is open in scan shift, and the tie cells left
+# without loads go.
+if {$clock_gating} {
+  set enable_net "NULL"
+  set tied {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} {
+      continue
+    }
+    set net [[$inst findITerm SCE] getNet]
+    if {[driving_port $net] eq $scan_enable_port} {
+      set enable_net $net
+    } else {
+      lappend tied $inst
+    }
+  }
+  if {$enable_net eq "NULL"} {
+    error "no clock gate has its test pin on $scan_enable_port"
+  }
+  set tie_nets {}
+  foreach inst $tied {
+    set pin [$inst findITerm SCE]
+    set net [$pin getNet]
+    if {[tie_source $net] ne "sg13g2_tielo"} {
+      error "clock gate [$inst getName] has its test pin on [$net getName], which no tie-low cell drives"
+    }
+    $pin disconnect
+    $pin connect $enable_net
+    lappend tie_nets $net
+  }
+  set removed 0
+  foreach net [lsort -unique $tie_nets] {
+    incr removed [remove_unloaded $net]
+  }
+  puts "[llength $tied] inferred clock gates take their test pin from [$enable_net getName]; $removed tie cells and buffers removed"
+}
+
 set gates 0
 set gates_on_scan_enable 0
 foreach inst [$block getInsts] {
