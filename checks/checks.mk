@@ -12,6 +12,7 @@ CHECKS_PIN_ORDER ?= $(BUILD)/$(DESIGN)/views/pin_order.csv
 CHECKS_TAPS_FROM ?=
 CHECKS_LEAD_LOW ?= 0.5
 CHECKS_LEAD_HIGH ?= 1.0
+CHECKS_CLOCK_BUDGETS ?=
 
 OWN_CHECKS ?= check-scan-shift check-reset-x check-utilization check-clock-tree \
   check-pin-order check-current-density check-ir-drop
@@ -32,9 +33,10 @@ check-utilization:
 check-clock-tree:
 	@mkdir -p $(CHECKS_DIR)/clock_tree
 	set -o pipefail; CLOCK_DEF=$(CHECKS_DEF) CLOCK_WORK=$(CHECKS_DIR)/clock_tree \
-	  CLOCK_LEAD_LOW=$(CHECKS_LEAD_LOW) CLOCK_LEAD_HIGH=$(CHECKS_LEAD_HIGH) \
+	  CLOCK_LEAD_LOW=$(CHECKS_LEAD_LOW) CLOCK_LEAD_HIGH=$(CHECKS_LEAD_HIGH) $(CHECKS_CLOCK_BUDGETS) \
 	  CLOCK_THREADS=$(CHECKS_THREADS) openroad -no_init -exit checks/clock_tree.tcl 2>&1 \
-	  | tee $(CHECKS_DIR)/clock_tree/clock_tree.log | grep -E '^(clk|reg_clk|macro|  |PASS|FAIL|Error|\[ERROR)'
+	  | tee $(CHECKS_DIR)/clock_tree/clock_tree.log \
+	  | grep -E '^(clk|reg_clk|macro|tree|spare|  |PASS|FAIL|Error|\[ERROR)'
 
 check-pin-order:
 	python3 checks/pin_order.py --def $(CHECKS_DEF) --output $(CHECKS_PIN_ORDER) --supply \

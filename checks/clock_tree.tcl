@@ -10,6 +10,20 @@ file mkdir $work_dir
 set lead_low [env_or CLOCK_LEAD_LOW 0.5]
 set lead_high [env_or CLOCK_LEAD_HIGH 1.0]
 set judged_corner slow
+
+# Tree budgets of clk at the judged corner, each optional: insertion mean and skew over the
+# registers in ns, and tree cells below the port.
+set insertion_max [env_or CLOCK_INSERTION_MAX ""]
+set skew_max [env_or CLOCK_SKEW_MAX ""]
+set cells_max [env_or CLOCK_CELLS_MAX ""]
+foreach budget [list $insertion_max $skew_max $cells_max] {
+  if {$budget ne "" && ![string is double -strict $budget]} {
+    puts "FAIL clock tree: budget '$budget' is no number"
+    exit 1
+  }
+}
+# Spare flops behind a spare gate whose enable is tied low have no clock in func.
+set spare_prefix [env_or CLOCK_SPARE_PREFIX spare_]
 if {![string is double -strict $lead_low] || ![string is double -strict $lead_high] ||
     $lead_low >= $lead_high} {
   puts "FAIL clock tree: lead window '$lead_low' to '$lead_high' ns is no range"
@@ -51,14 +65,21 @@ proc summary {values} {
   return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
-# Flop clock pins of a clock, without macros and clock gates.
+# Flop clock pins of a clock, without macros, clock gates and stopped spare flops.
+set stopped_spares {}
 proc register_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master ne $::macro_master && $master ne $::clock_gate_master} {
-      lappend pins $pin
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq $::macro_master || $master eq $::clock_gate_master} {
+      continue
     }
+    if {[string match $::spare_prefix* [get_full_name $cell]] && [catch {clock_arrival $pin slow}]} {
+      lappend ::stopped_spares [get_full_name $cell]
+      continue
+    }
+    lappend pins $pin
   }
   return $pins
 }
@@ -81,7 +102,56 @@ foreach clock {clk reg_clk} {
     dict set register_mean $clock $corner $mean
     lappend lines [format "%-8s %-5s %5d registers  insertion %.3f / %.3f / %.3f ns  skew %.3f ns" \
       $clock $corner [llength $pins] $early $mean $late [expr {$late - $early}]]
+    if {$clock eq "clk" && $corner eq $judged_corner} {
+      if {$insertion_max ne "" && $mean > $insertion_max} {
+        incr failures
+        lappend lines [format "  insertion %.3f ns over the budget of %s ns" $mean $insertion_max]
+      }
+      if {$skew_max ne "" && $late - $early > $skew_max} {
+        incr failures
+        lappend lines [format "  skew %.3f ns over the budget of %s ns" [expr {$late - $early}] $skew_max]
+      }
+    }
   }
+}
+if {[llength $stopped_spares] > 0} {
+  lappend lines [format "spare    %d flops with their clock stopped by a tied gate" [llength $stopped_spares]]
+}
+
+# TREE CELLS
+# Buffers, inverters, delay cells and clock gates below the clk port.
+set tree_cells 0
+set stages_max 0
+set pending [list [list [get_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]] 0]]
+set seen [dict create]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending item]
+  lassign $item net depth
+  if {[dict exists $seen [get_full_name $net]]} {
+    continue
+  }
+  dict set seen [get_full_name $net] 1
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master] && [get_property $pin name] in {A CLK}} {
+      incr tree_cells
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne ""} {
+          lappend pending [list $next [expr {$depth + 1}]]
+        }
+      }
+    } elseif {$depth > $stages_max} {
+      set stages_max $depth
+    }
+  }
+}
+lappend lines [format "tree     clk   %5d cells (gates included), up to %d stages to a sink" \
+  $tree_cells $stages_max]
+if {$cells_max ne "" && $tree_cells > $cells_max} {
+  incr failures
+  lappend lines [format "  %d tree cells over the budget of %s" $tree_cells $cells_max]
 }
 
 if {[llength $macro_pins] != 12} {
@@ -119,8 +189,9 @@ foreach line $lines {
 }
 close $handle
 if {$failures > 0} {
-  puts "FAIL clock tree: $failures macro clock pins outside the lead window at $judged_corner"
+  puts "FAIL clock tree: $failures macro clock pins outside the lead window or tree figures over budget at $judged_corner"
   exit 1
 }
-puts "PASS clock tree: every macro clock pin leads the clk registers by $lead_low to $lead_high ns at $judged_corner"
+puts "PASS clock tree: every macro clock pin leads the clk registers by $lead_low to $lead_high ns at\
+  $judged_corner[expr {$insertion_max ne "" || $skew_max ne "" || $cells_max ne "" ? ", and the tree is within its budgets" : ""}]"
 exit 0

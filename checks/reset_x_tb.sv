@@ -84,6 +84,22 @@ module reset_x_tb;
     end
   endtask
 
+  // GATED CLOCKS
+  // A gate's output is sampled while clk is high, when it shows the gate's latch.
+  reset_x_gates gates ();
+
+  int gate_unknown_cycles [gates.GATES];
+  bit watching;
+
+  always @(posedge clk) begin
+    #1;
+    if (watching) begin
+      for (int index = 0; index < gates.GATES; index++) begin
+        if ($isunknown(gates.clocks[index])) gate_unknown_cycles[index]++;
+      end
+    end
+  end
+
   // RUN
   // Outputs are sampled on the falling edge of clk, well away from either rising edge.
   initial begin
@@ -96,6 +112,7 @@ module reset_x_tb;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     repeat (SETTLE_CYCLES) @(posedge reg_clk);
+    watching = 1'b1;
     for (int cycle = 0; cycle < WATCH_CYCLES; cycle++) begin
       @(negedge clk);
       sample(cycle);
@@ -111,8 +128,25 @@ module reset_x_tb;
         $display("%s known, %b at the end", NAMES[index], controls[index]);
       end
     end
+    begin
+      int gates_unknown;
+      gates_unknown = 0;
+      for (int index = 0; index < gates.GATES; index++) begin
+        if (gate_unknown_cycles[index] > 0) begin
+          if (gates_unknown < 10) $display("gated clock %0d unknown in %0d cycles", index,
+                                           gate_unknown_cycles[index]);
+          gates_unknown++;
+        end
+      end
+      if (gates_unknown > 0) begin
+        failures++;
+        $display("gated clocks: %0d of %0d unknown", gates_unknown, gates.GATES);
+      end else begin
+        $display("gated clocks: %0d of %0d known", gates.GATES, gates.GATES);
+      end
+    end
     if (failures == 0) $display("BENCH PASS");
-    else $error("BENCH FAIL: %0d control outputs unknown after reset", failures);
+    else $error("BENCH FAIL: %0d control outputs or gated clocks unknown after reset", failures);
     $finish;
   end
 
