@@ -19,16 +19,37 @@ early: $(BUILD)/$(DESIGN)/place/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< -j $(THREADS)
 
 # The own checks run even when the command fails, so one run shows every miss. A release
-# run adds SIGNOFF_FLAGS=--release, under which no item may stay open. Release 1.1 follows,
-# since its ECO starts from 1.0's layout and repairs against 1.0's sign-off parasitics, and
-# the 150 MHz grade of release 2.0 last, whose footprint check reads 1.0's layout.
+# run adds SIGNOFF_FLAGS=--release, under which no item may stay open. Release 1.1 follows
+# 1.0, since its ECO starts from 1.0's layout and repairs against 1.0's sign-off parasitics.
+# The 150 MHz grades of releases 2.0 and 2.1 need only 1.0's final layout, which their
+# footprint checks read, so they run beside that chain. Each sign-off run then takes
+# SIGNOFF_JOBS threads, and each chain writes a log of its own. Release 1.1's patched copy is
+# made once before the chains start, as in CI.
 SIGNOFF_FLAGS ?=
-signoff: views
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-grade || status=1; \
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+SIGNOFF_CHAINS := releases_1 release_2_0 release_2_1
+signoff: views eco-source
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@{ signoff run signoff/$(DESIGN).toml -j 5 $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) || status=1; \
+	  exit $$status; } > $(SIGNOFF_LOGS)/releases_1.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-grade SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
+	  > $(SIGNOFF_LOGS)/release_2_0.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-gated SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
+	  > $(SIGNOFF_LOGS)/release_2_1.log 2>&1 & gated=$$!; \
+	echo "signoff: releases 1.0 and 1.1, 2.0 and 2.1 side by side, logs in $(SIGNOFF_LOGS)"; \
+	status=0; \
+	wait $$first || status=1; \
+	wait $$grade || status=1; \
+	wait $$gated || status=1; \
+	for chain in $(SIGNOFF_CHAINS); do \
+	  echo "signoff: $$chain"; \
+	  grep -E '^(SIGNOFF |FAIL |OPEN |own-checks: (OPEN|FAIL)|[0-9]+ passed, [0-9]+ failed)' $(SIGNOFF_LOGS)/$$chain.log \
+	    | sed 's/^/  /'; \
+	done; \
 	exit $$status
 
 # HAND-OFF

@@ -97,7 +97,7 @@ ECO_CHECKS := CHECKS_DIR=$(BUILD)/checks_eco CHECKS_FINAL_NETLIST=$(ECO_BUILD)/v
 .PHONY: signoff-eco eco-bench-release-1-0
 signoff-eco:
 	$(MAKE) --no-print-directory eco-layout eco-views || exit 1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_BUILD)/views \
 	  HANDOFF_RUN=$(BUILD)/signoff/$(DESIGN)_eco HANDOFF_DEF=$(ECO_BUILD)/final/final.def || status=1; \

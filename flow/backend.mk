@@ -14,6 +14,7 @@ BACKEND_SCRIPT_final := finish
 BACKEND_OUTPUT_cts := cts
 BACKEND_OUTPUT_route := route
 BACKEND_OUTPUT_final := final
+BACKEND_EXTRA_route := flow/route_repair.tcl
 BACKEND_PREVIOUS_cts := place
 BACKEND_PREVIOUS_route := cts
 BACKEND_PREVIOUS_final := route
@@ -40,7 +41,8 @@ backend_force:
 # keep the next stage from taking it.
 define backend_stage
 $(FLOW_BUILD)/$(1)/inputs.sha256: $(FLOW_BUILD)/$(BACKEND_PREVIOUS_$(1))/inputs.sha256 \
-    flow/$(BACKEND_SCRIPT_$(1)).tcl $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) backend_force
+    flow/$(BACKEND_SCRIPT_$(1)).tcl $(BACKEND_EXTRA_$(1)) $(BACKEND_SETTINGS) $(BACKEND_CONSTRAINTS) \
+    backend_force
 	@mkdir -p $$(@D)
 	@{ $$(PNR) -version; $(if $(FLOW_VARS),echo "$(FLOW_VARS)";) sha256sum $$(filter-out backend_force,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi

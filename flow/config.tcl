@@ -140,8 +140,10 @@ set spare_flops_near 6                   ;# up to a fanout limit behind each spa
 
 # REPAIR
 # In the gated grade, timing repair on global routes left reset nets up to 20% over the slew
-# limit, so its route stage repairs the design rules once more after timing.
+# limit, so its route stage repairs the design rules once more after timing, and sizes the
+# reset drivers by their extracted load after detailed routing.
 set repair_rules_after_timing $clock_gating
+set repair_rules_after_route $clock_gating
 
 # PLACE
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}

@@ -187,9 +187,11 @@ if {$trunk_step > 0} {
       incr sum_x $x
       incr sum_y $y
     }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
     set name clock_gate_buffer_[llength $gate_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer_cell] $name]
-    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK

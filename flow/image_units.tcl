@@ -35,6 +35,10 @@ set unit_colors {
   top          {12 #ffc0cb}
 }
 
+set mark_gates [env_or IMAGE_GATES 0]
+set gate_color 9
+set gate_swatch #ffffff
+
 # Highlights and labels exist only in the GUI, so the drawing runs inside gui::show.
 gui::show {
   set block [ord::get_db_block]
@@ -62,6 +66,20 @@ gui::show {
     gui::highlight_inst $name [lindex [dict get $unit_colors $unit] 0]
   }
 
+  # CLOCK GATES
+  # With IMAGE_GATES set, the register clock gates and their buffers take a group of their
+  # own over their units' colours.
+  if {$mark_gates} {
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      set name [$inst getName]
+      if {($master eq $clock_gate_master && ![string match *u_mem_cg* $name])
+          || [string match clock_gate_buffer_* $name]} {
+        gui::highlight_inst $name $gate_color
+      }
+    }
+  }
+
   # DISPLAY
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Shape Types/Routing/*" visible false
@@ -74,6 +92,9 @@ gui::show {
   set entries {}
   foreach {unit color} $unit_colors {
     dict lappend entries $color [expr {$unit eq "top" ? "top level" : $unit}]
+  }
+  if {$mark_gates} {
+    dict lappend entries [list $gate_color $gate_swatch] "clock gates and their buffers"
   }
 
   # IMAGE AREA

@@ -76,6 +76,9 @@ check_placement
 # DETAILED ROUTE
 set drc_file [stage_file route drc.rpt]
 detailed_route -output_drc $drc_file -verbose 1
+if {$repair_rules_after_route} {
+  source [file join [file dirname [info script]] route_repair.tcl]
+}
 set drc_count 0
 if {[file exists $drc_file]} {
   set handle [open $drc_file]

@@ -62,12 +62,13 @@ gated-early: gated-place $(GATED_DESIGN)
 GATED_CHECKS := CHECKS_DIR=$(BUILD)/checks_150_gated CHECKS_FINAL_NETLIST=$(GATED_BUILD)/views/mtr.v \
   CHECKS_SYNTH_NETLIST=$(GATED_NETLIST) CHECKS_DEF=$(GATED_BUILD)/final/final.def \
   CHECKS_SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_150_gated CHECKS_PIN_ORDER=$(GATED_BUILD)/views/pin_order.csv \
-  CHECKS_TAPS_FROM=$(BUILD)/$(DESIGN)/final/final.def CHECKS_LEAD_LOW=0.5 CHECKS_LEAD_HIGH=1.0
+  CHECKS_TAPS_FROM=$(BUILD)/$(DESIGN)/final/final.def CHECKS_LEAD_LOW=0.5 CHECKS_LEAD_HIGH=1.0 \
+  CHECKS_CLOCK_BUDGETS="CLOCK_INSERTION_MAX=2.40 CLOCK_SKEW_MAX=0.25 CLOCK_CELLS_MAX=2600"
 
 .PHONY: gated-image gated-image-routed gated-floorplan gated-equiv gated-bench gated-early signoff-gated
 signoff-gated:
 	$(MAKE) --no-print-directory gated-views $(GATED_DESIGN) || exit 1; \
-	signoff run signoff/$(DESIGN)_150_gated.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/$(DESIGN)_150_gated.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(GATED_VARS) $(MAKE) --no-print-directory own-checks $(GATED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(GATED_BUILD)/views \
 	  HANDOFF_RUN=$(BUILD)/signoff/$(DESIGN)_150_gated HANDOFF_DEF=$(GATED_BUILD)/final/final.def || status=1; \

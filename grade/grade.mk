@@ -64,7 +64,7 @@ GRADE_CHECKS := CHECKS_DIR=$(BUILD)/checks_150 CHECKS_FINAL_NETLIST=$(GRADE_BUIL
 
 signoff-grade:
 	$(MAKE) --no-print-directory grade-views $(GRADE_DESIGN) || exit 1; \
-	signoff run signoff/$(DESIGN)_150.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/$(DESIGN)_150.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(GRADE_VARS) $(MAKE) --no-print-directory own-checks $(GRADE_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(GRADE_BUILD)/views \
 	  HANDOFF_RUN=$(BUILD)/signoff/$(DESIGN)_150 HANDOFF_DEF=$(GRADE_BUILD)/final/final.def || status=1; \
