@@ -879,9 +879,9 @@ The sections above this one give release 1.x's figures. For the grade they read 
    * - minimum reset length (160 ns)
      - 8 reg_clk and 21.3 clk cycles
      - 8 reg_clk and 24.0 clk cycles
-   * - targets a second, at 37,248 cycles a target
-     - 3,570
-     - 4,027
+   * - targets a second, at the measured 37,062 cycles a target (37,248 planned)
+     - 3,589 (3,571)
+     - 4,048 (4,027)
    * - logic in a stage at slow
      - about 6.1 ns
      - about 5.0 ns
@@ -946,58 +946,70 @@ untimed, so for 2.1's synthesis alone the reset pins and test_mode are given an 
 of zero on their clocks in place of the crossing bounds. Layout and sign-off keep the
 crossing bounds.
 
-The synthesis of run baseline_gated gives 676 gates over 3,903 register bits:
+The synthesis gives 676 gates over 3,903 register bits, on 181 enables. By unit, with the
+duty of each gate's enable over the peak window (run gated_trial_8, from the netlist by
+``scripts/power_groups.py``):
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Gated bits
+     - Enables
      - Gates
-     - Mean enable duty (peak workload)
+     - Gated bits
+     - Mean enable duty
    * - ``mtr_search``
-     - 672
-     - 86
-     - under 0.1%
+     - 32
+     - 122
+     - 705
+     - 1.5%
    * - ``mtr_drain``
-     - 626
-     - 81
+     - 32
+     - 107
+     - 636
      - 21%
    * - ``mtr_fetch``
-     - 534
-     - 70
-     - 0.1%
+     - 26
+     - 97
+     - 557
+     - 0.2%
    * - ``mtr_corr``
-     - 399
-     - 52
+     - 19
+     - 71
+     - 403
      - 2.0%
-   * - each of ``u_chip_pair0`` to ``u_chip_pair3``
-     - 192
-     - 24
-     - 0.9%
-   * - each of ``u_out_pair0`` and ``u_out_pair1``
-     - 192
-     - 24
+   * - ``u_chip_pair0`` to ``u_chip_pair3``
+     - 36
+     - 144
+     - 832
+     - 2.8%
+   * - ``u_out_pair0`` and ``u_out_pair1``
+     - 17
+     - 72
+     - 416
      - 1.4%
    * - ``mtr_desc_queue``
+     - 8
+     - 32
      - 192
-     - 24
      - under 0.1%
    * - ``mtr_sharp``
-     - 113
-     - 15
-     - 35%
-   * - ``mtr_mbist`` and the rest
-     - 28
+     - 6
+     - 21
+     - 118
+     - 33%
+   * - ``mtr_fft`` and ``mtr_mbist``
+     - 5
      - 10
-     - under 0.1%
+     - 44
+     - 1.7%
 
 These registers are left ungated, with the reason:
 
-- Registers without an enable: the transform's pipeline (2,065 registers in ``mtr_fft``,
-  loaded every cycle while a pass streams), and the datapath registers of the interpolator,
-  the phase unit, the sharpness unit and the correlator. A gate would open in every cycle of
-  a pass.
+- Registers without an enable: the transform's pipeline (1,580 of the 1,604 registers of
+  ``mtr_fft``, loaded every cycle while a pass streams), and the datapath registers of the
+  interpolator, the phase unit, the sharpness unit and the correlator. A gate would open in
+  every cycle of a pass.
 - The configuration registers on clk in ``mtr_regs`` (450 bits). Their write enable comes
   from the held request of the register port, which the crossing bound constrains, and
   synthesis keeps the multiplexer of an enable under a timing exception. They cost about
@@ -1062,19 +1074,26 @@ Budgets at slow for clk, after routing, as the own clock tree check measures the
      - Release 2.1 budget
    * - insertion, mean
      - 2.29 ns
-     - 2.90 ns
+     - 2.40 ns
    * - skew over every register
      - 0.161 ns
-     - 0.20 ns
-   * - tree cells (trunk, builder's cells, gate buffers)
+     - 0.25 ns
+   * - tree cells below the port (trunk, builder's cells, gates and gate buffers)
      - 1,511
-     - 2,400
+     - 2,600
    * - stages from the port to a register
      - 22 to 23
      - reported
    * - clock power (tree, gates and gate buffers)
      - 18.55 mW
-     - 20 mW
+     - 18.5 mW
+
+The skew budget is the builder's limit of 0.12 ns and what routing and the gates add. The
+builder keeps back about 0.125 ns of its limit for what cells, legalization and routing add,
+and the delay behind each gate, which the builder balances by its estimate, varies after
+routing with the wire from the gate to its buffer (runs/, layout of release 2.1). At 0.25 ns
+of skew an ordinary stage has about 4.9 ns of logic, and the grade's paths keep more than
+0.6 ns of slack after routing.
 
 The builder builds with inverters alone (sg13g2_inv_4 and sg13g2_inv_8). Given the whole
 library, it chose buffers below the trunk for 2.1, whose two stages cost more and gave
@@ -1098,6 +1117,8 @@ delay cells in front of its clock pin, and the own check holds it to 0.5 to 1.0 
 Power estimate
 ~~~~~~~~~~~~~~
 
+From the first full build of the flow (run gated_trial_8), by group:
+
 .. list-table::
    :header-rows: 1
 
@@ -1105,29 +1126,31 @@ Power estimate
      - Release 2.0
      - Release 2.1 estimate
    * - registers left ungated (4,520)
-     - 
-     - 37 mW
-   * - gated registers (3,903), at their measured duties
-     - 59.76 mW in all
-     - 3 mW
-   * - gates (676) and their buffers
-     - 
-     - 2 mW
-   * - clock tree
+     - 59.76 mW for all 8,423
+     - 36.75 mW
+   * - gated registers (3,903 and 12 spare flops), at their measured duties
+     -
+     - 3.05 mW
+   * - clock tree, gate buffers included
      - 18.55 mW
-     - 17 mW
-   * - combinational and macros
+     - 16.24 mW
+   * - register clock gates (678)
+     -
+     - 1.68 mW
+   * - combinational logic and macros
      - 16.78 mW
-     - 16.8 mW
+     - 16.74 mW
    * - total
      - 95.08 mW
-     - 76 mW
+     - 74.45 mW
 
-The estimate comes from the first gated layouts (runs gated_trial_2 to gated_trial_5) and
-sits on the goal, so the release record gives the measured figure with its margin.
+That leaves 1.55 mW under the goal. The fallback, if a later change eats it, is an RTL gate
+on the 450 configuration bits of ``mtr_regs`` (about 3.3 mW).
 
-Drop and current scale with power. 2.0's drop of 0.791% at 95.08 mW (0.989% at 1.25 times)
-becomes about 0.63% (0.79%), and its worst Metal1 rail at 0.752 of the bar about 0.60.
+Drop scales with total power: 2.0's 0.791% at 95.08 mW (0.989% at 1.25 times) becomes about
+0.62% (0.77%). Current density does not scale the same way, because a Metal1 rail carries
+the current of its own row and the ungated transform stays where it was, so the release
+record gives the measured figure only.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1143,11 +1166,14 @@ carries:
 - on a grid of four by three sites over the core, off the macros: one such group of gates at
   each site.
 
-That is 182 gates and 12 flip-flops, about 2,400 um2. Every spare cell is named with the
+That is 182 gates and 12 flip-flops, with a tie cell for each spare cell and its gate, and
+two spare clock gates with a sg13g2_buf_4 below each, as every register gate has: about
+3,500 um2, 0.1 point of utilization. Every spare cell is named with the
 prefix ``spare_``, so that a later frozen table can list them. Their inputs are tied low,
 each cell by a tie cell of its own, and their outputs are open. The gates are dont_touch so
 that repair leaves them. The six flip-flops of a unit take their clock from a spare clock
 gate of their own, whose enable is tied low and whose test pin is on scan_en like every gate,
-so they draw no clock power in func and bist. Their reset pins sit on the core reset net of
-the nearest register. They are in no scan chain, so the chains are those of the stitching,
-and their D, scan data and scan enable pins are tied low.
+so they draw no clock power in func and bist, where their clock stops. Their reset pins sit
+on the reset net of the nearest register of the same unit, the core reset of clk. They are
+in no scan chain, so the chains are those of the stitching, and a fix that uses them stitches
+them in the same metal change. Their D, scan data and scan enable pins are tied low.
