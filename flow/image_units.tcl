@@ -36,7 +36,6 @@ set unit_colors {
 }
 
 set mark_gates [env_or IMAGE_GATES 0]
-set gate_color 9
 set gate_swatch #ffffff
 
 # Highlights and labels exist only in the GUI, so the drawing runs inside gui::show.
@@ -67,16 +66,15 @@ gui::show {
   }
 
   # CLOCK GATES
-  # With IMAGE_GATES set, the register clock gates and their buffers take a group of their
-  # own over their units' colours.
+  # With IMAGE_GATES set, each register clock gate gets a white dot over its unit's colour.
   if {$mark_gates} {
     foreach inst [$block getInsts] {
-      set master [[$inst getMaster] getName]
-      set name [$inst getName]
-      if {($master eq $clock_gate_master && ![string match *u_mem_cg* $name])
-          || [string match clock_gate_buffer_* $name]} {
-        gui::highlight_inst $name $gate_color
+      if {[[$inst getMaster] getName] ne $clock_gate_master || [string match *u_mem_cg* [$inst getName]]} {
+        continue
       }
+      set box [$inst getBBox]
+      gui::add_label [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] "\u25cf" center white 7
     }
   }
 
@@ -94,7 +92,7 @@ gui::show {
     dict lappend entries $color [expr {$unit eq "top" ? "top level" : $unit}]
   }
   if {$mark_gates} {
-    dict lappend entries [list $gate_color $gate_swatch] "clock gates and their buffers"
+    dict lappend entries [list gates $gate_swatch] "register clock gates"
   }
 
   # IMAGE AREA
