@@ -16,10 +16,10 @@ test or run that shows the fix. Bench runs are those of the verification plan.
      - Fix
      - Covered by
    * - R1
-     - A focused ship with its peak at 2,047 gives a 44-bit sum of |y|^4 near its top, and two
+     - A focused ship with its peak at 2,047 gives a 44-bit sum of ``|y|^4`` near its top, and two
        half-amplitude neighbours wrap it, so the sharpest candidate scores lowest.
      - high
-     - |y|^2 rounded to 16 bits before squaring, and 2,048 terms summed in a 44-bit
+     - ``|y|^2`` rounded to 16 bits before squaring, and 2,048 terms summed in a 44-bit
        saturating accumulator, which can hold at most 2^43.
      - model check on impulse and random-phase chips; bench run targets (impulse_random)
    * - R2

@@ -56,7 +56,7 @@ Fetch sweeps and exponent
 
 A beat that returns SLVERR or DECERR counts as two zero samples and sets the AXI error flag.
 
-- Sweep 1 finds peak = the largest |I| or |Q| of the chip's N R/2 beats (|-32768| = 32768).
+- Sweep 1 finds peak = the largest ``|I|`` or ``|Q|`` of the chip's N R/2 beats (``|-32768|`` = 32768).
 - The chip exponent is e = bitlen(peak) - 10, from -10 to 6.
 - Sweep 2 scales each component v to s = v << -e if e <= 0, else
   (v + 2^(e-1)) >>> e. The result is sat_12(s), which sets the input saturation flag when it
@@ -120,7 +120,7 @@ Centroid
 
 The centroid angle theta, signed 16-bit in 2^-16 turns, is a vectoring CORDIC on (C_I, C_Q):
 
-1. s = max(0, bitlen(max(|C_I|, |C_Q|)) - 22); X = C_I >>> s; Y = C_Q >>> s; z = 0.
+1. s = max(0, bitlen(max(``|C_I|``, ``|C_Q|``)) - 22); X = C_I >>> s; Y = C_Q >>> s; z = 0.
 2. If X < 0: X = -X, Y = -Y, z = 32768.
 3. For i = 0 to 15: if Y >= 0, then (X, Y, z) = (X + (Y >>> i), Y - (X >>> i), z + A[i]),
    else (X - (Y >>> i), Y + (X >>> i), z - A[i]). Both updates use the old X and Y.
@@ -183,7 +183,7 @@ For each inverse output y (15-bit I and Q):
 - q = min(65535, (I^2 + Q^2 + 512) >>> 10), which is release 1.0's q, (I^2 + Q^2 + 8192) >>> 14,
   at the quarter-scale store
 - the pass's sharpness is min(2^44 - 1, the sum of q^2 over the pass), which never wraps
-- the pass's peak is the largest |I| or |Q| of the pass
+- the pass's peak is the largest ``|I|`` or ``|Q|`` of the pass
 
 The best coarse pass is the one of passes 2 to 9 with the highest sharpness, and the best pass
 the one of passes 2 to 17. Ties keep the lower pass number.
@@ -516,7 +516,7 @@ What the quarter scale means downstream:
 Store bound
 ~~~~~~~~~~~
 
-Scaled samples have |I| and |Q| of at most 1,024, so a sample's magnitude is at most
+Scaled samples have ``|I|`` and ``|Q|`` of at most 1,024, so a sample's magnitude is at most
 1,448. A component of the forward output is at most a quarter of the sum of the bin's 32
 magnitudes, plus the transform's rounding, which reached 4.74 on a tone at bin 1 and is not
 proved to stop there (it is exactly 3 at bin 0, where no twiddle acts). The store clamps only
