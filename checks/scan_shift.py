@@ -141,6 +141,7 @@ def main():
     parser.add_argument("--macro", default="checks/sram_blackbox.v")
     parser.add_argument("--bench", default="checks/scan_shift_tb.sv")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--spare-prefix", default="spare_", help="flops allowed off the chains")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -170,9 +171,13 @@ def main():
     stitched = [name for flops, _ in chains for name in flops]
     if len(stitched) != len(set(stitched)):
         fail("a flop sits in two chains")
-    left_out = scan_flops - set(stitched)
+    # Spare flops stay out of the chains until a metal fix uses them.
+    spares = {name for name in scan_flops - set(stitched) if name.lstrip("\\").startswith(args.spare_prefix)}
+    left_out = scan_flops - set(stitched) - spares
     if left_out:
         fail("%d scan flops on no chain, such as %s" % (len(left_out), sorted(left_out)[0]))
+    if spares:
+        print("scan shift: %d spare flops on no chain, such as %s" % (len(spares), sorted(spares)[0]))
 
     # SIMULATE
     build = os.path.join(args.work, "obj")
@@ -208,7 +213,7 @@ def main():
         failed += not good
         print("%5d  %5d  %7s  %-8s %s" % (chain, len(flops), length, polarity,
                                           "ok" if good else "FAIL, %s expected" % expected))
-    print("%d scan flops, all on a chain" % len(scan_flops))
+    print("%d scan flops, all on a chain but %d spares" % (len(scan_flops), len(spares)))
     if not passed:
         fail("the shift run failed (exit %d, log %s)" % (status, log))
     if failed:
