@@ -22,3 +22,12 @@ grade_tree_pin,ca265d2,signoff,0.775,0.000,0.071,0,0,3491500,57988,"settings of 
 grade_tree_trunk,ca265d2,signoff,0.621,0.000,0.049,0,0,3491500,59324,"trunk of six sg13g2_buf_16 to the registers' centre; insertion 2.338 ns mean in the flow; every layout check passed, drc and lvs included; size, equiv, gatesim failed on the trial folder's missing netlist, record had no row; power 95.08 mW; final DEF d58af203; area is the die"
 record_150,7bb824b,signoff,0.621,0.000,0.049,0,,3491500,59324,"release 2.0 layout with --record, every check but drc and lvs (28 passed); IR 0.791% (0.989% at 1.25x); worst Metal1 rail 0.752 of the bar at 1.25x; area is the die"
 release_2_0,7bb824b,signoff,0.621,0.000,0.049,0,0,3491500,59324,"releases 1.0, 1.1 and 2.0 from a clean checkout, make signoff SIGNOFF_FLAGS=--release, 106 min; SIGNOFF PASS for mtr (30), mtr_eco (32) and mtr_150 (31); own checks 7, 7 with 1 open, 7; final DEFs 8a6c01e3, 87aa2794, d58af203; 2.0 IR 0.791% (0.989% at 1.25x), power 95.08 mW; area is the die"
+baseline_gated,3f80a10,signoff,,,,,,3491500,59324,"release 2.0's layout (final DEF d58af203), sign-off power check alone: 95.08 mW; registers 59.76, tree 18.55 (leaf drivers 10.26), logic 13.78, macros 3.00 mW; area is the die"
+gated_trial_2,125e9f4,route,0.667,0.000,0.054,0,0,3491500,,"474 gates at 12 bits driving their registers directly; power 75.81 mW; sign-off clocks failed (clock slew 402 ps at typical, 2,654 pins) and electrical (reset slew 1.031 ns); trial on the flow before that commit; area is the die"
+gated_trial_5,125e9f4,route,0.882,0.000,0.082,0,0,3491500,52977,"676 gates from 4 bits with a sg13g2_buf_4 below each, spare flops by unit; builder's buffer tree; power 76.82 mW; clocks passed; electrical failed (reset slew 1.205 ns, reg_rst_n port net split by a slew margin in placement); trial on the flow before that commit; area is the die"
+gated_trial_6,125e9f4,route,0.892,0.000,0.072,0,0,3491500,52205,"inverter tree sg13g2_inv_2 to inv_16 on gated_trial_5's placement; insertion 2.258 ns; power 74.59 mW; clocks and slack passed; area is the die"
+gated_trial_7b,125e9f4,route,0.837,0.000,0.055,0,0,3491500,51993,"inverters sg13g2_inv_4 and inv_8 alone; insertion 2.103 ns; power 73.77 mW; area is the die"
+gated_trial_8,125e9f4,route,0.735,0.000,0.061,0,0,3491500,53076,"full build of commit 125e9f4; power 74.45 mW; clocks, constrained, slack passed; electrical failed (5 reset pins at 1.051 ns); own clock check skew 0.220 ns, insertion 2.044 ns, 2,508 tree cells; area is the die"
+gated_trial_9,125e9f4,route,0.624,0.000,0.084,0,0,3491500,53090,"each gate moved beside its buffer; own check skew 0.205 ns, insertion 2.251 ns, 3,194 tree cells; not kept; area is the die"
+gated_trial_12,125e9f4,route,0.912,0.000,0.050,0,0,3491500,52905,"sg13g2_buf_8 below each gate and a builder limit of 0.08 ns; own check skew 0.189 ns, insertion 2.344 ns, 2,838 tree cells; not kept; area is the die"
+gated_trial_14,2b560cb,route,0.736,0.000,0.061,0,0,3491500,53076,"reset drivers sized by extracted load after routing (21 resized, 37 nets routed anew); sign-off electrical, slack and power passed: setup +0.690 ns, hold +0.066 ns, 74.45 mW; area is the die"

@@ -32,6 +32,23 @@ mtr_150,setup_slack_ns,0.621206
 mtr_150,synth_cells,49243
 mtr_150,timed_endpoints,63275
 mtr_150,wire_length_um,3.3129e+06
+mtr_150_gated,bench_peak_from_ns,510652
+mtr_150_gated,bench_peak_to_ns,1.49887e+06
+mtr_150_gated,bench_target_cycles,37062
+mtr_150_gated,bench_workload_transform_flags,0
+mtr_150_gated,cell_area_um2,977699
+mtr_150_gated,core_area_um2,3.40864e+06
+mtr_150_gated,die_area_um2,3.4915e+06
+mtr_150_gated,excepted_endpoints,3124
+mtr_150_gated,exceptions,20
+mtr_150_gated,hold_slack_ns,0.066106
+mtr_150_gated,max_delays_ns,6.666
+mtr_150_gated,period_ns,6.666
+mtr_150_gated,power_mw,74.4488
+mtr_150_gated,setup_slack_ns,0.689727
+mtr_150_gated,synth_cells,42202
+mtr_150_gated,timed_endpoints,65094
+mtr_150_gated,wire_length_um,3.11346e+06
 mtr_eco,bench_peak_from_ns,575634
 mtr_eco,bench_peak_to_ns,1.69016e+06
 mtr_eco,bench_target_cycles,37062
