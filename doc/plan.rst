@@ -1047,10 +1047,11 @@ gate with 0.5 ns of setup (set_clock_gating_check), and an enable that misses it
 multiplexer. Sign-off times every gate's setup and hold with the built tree, and the release
 record gives the worst enable slack by unit.
 
-An enable that comes from a port register is no different, since every input meets a
-register next to its pin first. Hold at the gate's enable pin is the latch's: the enable
-must not change before the gate's clock rises, and the gate's clock runs ahead of the
-register that launches the enable, which helps hold.
+One enable comes from a port: the stream's ready (m_axis_tready) feeds the skid buffer's
+enables, as it fed their multiplexers in 2.0, so its 3.75 ns outside the block, the lead and
+the gate's setup leave it about 2.2 ns inside. Hold at the gate's enable pin is the latch's:
+the enable must not change before the gate's clock rises, and the gate's clock runs ahead of
+the register that launches the enable, which helps hold.
 
 Clock tree
 ~~~~~~~~~~
@@ -1105,8 +1106,9 @@ a non-default rule to half of its levels, never to the nets at the registers.
 The gated registers arrive with the free ones, so hold at a gated register is as in 2.0.
 2.0's worst hold endpoint (scan_in[4] into u_search/walk_sum[7], +0.049 ns) is a gated
 register in 2.1, and its hold is repaired at fast with the same 0.05 ns margin. Sign-off
-holds port registers to a window around the mean clock arrival, and a gated port register
-stays in it only because the builder balances the gates, which the clocks check shows.
+holds port registers to 0.5 ns around the mean clock arrival at slow, and a gated port
+register stays in it only because the builder balances the gates, which the clocks check
+shows.
 
 Macro clock lead
 ~~~~~~~~~~~~~~~~
