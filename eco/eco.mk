@@ -18,10 +18,12 @@ ECO_CONES := $(ECO_BUILD)/cones/cones.tcl
 eco_force:
 
 # PATCHED COPY
+# The stamp is written under a name of the process's own, so that makes which check it side
+# by side never move each other's file.
 $(ECO_BUILD)/source.sha256: eco_force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_ORIGINALS) $(ECO_PATCHES) eco/relocate.py > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_ORIGINALS) $(ECO_PATCHES) eco/relocate.py > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.sha256
 	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
