@@ -348,6 +348,47 @@ the netlists, the timing models, the SPEF, the GDS and the power tables with tho
 Tap currents of 2.0 come from run record_150; the release run writes them again into
 ``build/mtr_150/views/power``.
 
+Release 2.1 at 150 MHz with clock gating
+----------------------------------------
+
+Release 2.1 is release 2.0's grade with register clock gates and spare cells, in a layout of
+its own in the same place. The outline, signal pins and ten taps are 1.0's, and the clocks,
+resets, modes and port budgets are 2.0's, so the chip takes 2.1 where it takes 2.0. Replace
+the netlists, timing models, SPEF, GDS and power tables with those in
+``build/mtr_150_gated/views``.
+
+- Clocks: as 2.0. The port registers' mean clock arrival is 2.119 ns at slow and 0.895 ns at
+  fast on clk (0.369 and 0.159 ns on reg_clk), all within 0.066 ns of it, and the read-back
+  of the views agrees with sign-off (7 of 7).
+- Scan: the 678 clock gates are open while scan_en is high, so every register shifts as in
+  2.0. The chains hold the same registers in a new order, since they are stitched by place,
+  and the 12 spare flip-flops (``spare_*``) are in no chain.
+- Power and supply: 74.45 mW over the peak workload at 1.2 V, 22% under 2.0, with 0.588% of
+  drop on VDD and 0.558% on VSS (0.734% and 0.697% at 1.25 times). A tap now carries about a
+  fifth less than in 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Release 2.0, mA at 1.0 and 1.25 times
+     - Release 2.1, mA at 1.0 and 1.25 times
+   * - VDD south 0, 1, 2
+     - 13.66, 12.58, 9.11; 17.08, 15.72, 11.38
+     - 10.54, 10.02, 7.17; 13.17, 12.52, 8.96
+   * - VDD east 0, 1
+     - 23.23, 20.66; 29.04, 25.83
+     - 18.07, 16.24; 22.59, 20.30
+   * - VSS south 0, 1, 2
+     - 16.87, 15.50, 12.42; 21.09, 19.37, 15.52
+     - 13.00, 12.33, 9.76; 16.25, 15.41, 12.20
+   * - VSS east 0, 1
+     - 18.88, 15.57; 23.60, 19.46
+     - 14.71, 12.25; 18.39, 15.31
+
+Tap currents of 2.1 come from its record run; the release run writes them again into
+``build/mtr_150_gated/views/power``.
+
 Not checked
 -----------
 
