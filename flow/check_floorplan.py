@@ -14,7 +14,7 @@ foreach name {
   utilization_tolerance outline_frozen macro_master macro_lef cell_lef tech_lef
   channel_width pair_gap macro_halo mouth_depth mouth_density north_pin_layer west_pin_layer
   signal_min_layer signal_max_layer clk_chains chain_balance reg_clk_chain
-  south_taps east_taps power_net ground_net
+  south_taps east_taps power_net ground_net spare_prefix
 } {
   puts "$name\t[set $name]"
 }
@@ -465,9 +465,13 @@ def check_chains(design, settings, masters, checker):
                   % (clk_lengths, 100 * spread, 100 * settings["chain_balance"]))
     clk_members = set().union(*[set(f) for f in chains[:settings["clk_chains"]]]) if chains else set()
     reg_chain = set(chains[settings["reg_clk_chain"]]) if len(chains) > settings["reg_clk_chain"] else set()
-    checker.check("clk chains", clk_members == domains["clk"],
-                  "%d of %d clk flops, %d others" % (len(clk_members & domains["clk"]),
-                                                     len(domains["clk"]), len(clk_members - domains["clk"])))
+    # Spare flops stay off the chains until a metal fix uses them.
+    spares = {flop for flop in domains["clk"] - clk_members
+              if flop.replace("\\", "").startswith(settings["spare_prefix"])}
+    checker.check("clk chains", clk_members == domains["clk"] - spares,
+                  "%d of %d clk flops, %d others, %d spares off the chains"
+                  % (len(clk_members & domains["clk"]), len(domains["clk"]) - len(spares),
+                     len(clk_members - domains["clk"]), len(spares)))
     checker.check("reg_clk chain", reg_chain == domains["reg_clk"] and bool(reg_chain),
                   "chain %d holds %d of %d reg_clk flops, %d others"
                   % (settings["reg_clk_chain"], len(reg_chain & domains["reg_clk"]),
