@@ -386,7 +386,7 @@ the netlists, timing models, SPEF, GDS and power tables with those in
      - 18.88, 15.57; 23.60, 19.46
      - 14.71, 12.25; 18.39, 15.31
 
-Tap currents of 2.1 come from its record run; the release run writes them again into
+Tap currents of 2.1 come from run release_2_1, which writes them into
 ``build/mtr_150_gated/views/power``.
 
 Not checked

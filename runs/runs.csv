@@ -31,3 +31,6 @@ gated_trial_8,125e9f4,route,0.735,0.000,0.061,0,0,3491500,53076,"full build of c
 gated_trial_9,125e9f4,route,0.624,0.000,0.084,0,0,3491500,53090,"each gate moved beside its buffer; own check skew 0.205 ns, insertion 2.251 ns, 3,194 tree cells; not kept; area is the die"
 gated_trial_12,125e9f4,route,0.912,0.000,0.050,0,0,3491500,52905,"sg13g2_buf_8 below each gate and a builder limit of 0.08 ns; own check skew 0.189 ns, insertion 2.344 ns, 2,838 tree cells; not kept; area is the die"
 gated_trial_14,2b560cb,route,0.736,0.000,0.061,0,0,3491500,53076,"reset drivers sized by extracted load after routing (21 resized, 37 nets routed anew); sign-off electrical, slack and power passed: setup +0.690 ns, hold +0.066 ns, 74.45 mW; area is the die"
+record_gated,2b560cb,signoff,0.690,0.000,0.066,0,0,3491500,53076,"make signoff-gated SIGNOFF_FLAGS=--record: SIGNOFF PASS mtr_150_gated (30 passed); power 74.45 mW; own checks 6 of 7 (scan shift failed on the 12 spare flops off the chains, then passed after commit 275d569); IR 0.588% (0.734% at 1.25x); Metal1 VSS rail 0.597 of the bar; final DEF addb8094; area is the die"
+release_2_1_first,924a299,signoff,0.690,0.000,0.066,0,0,3491500,53076,"first release run of 1.0, 1.1, 2.0 and 2.1 side by side from a clean checkout, 51 min, exit 0; SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31); own checks 7, 7 with 1 open, 7, 7; final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094; CI on that commit failed 2.1's floorplan step on the spare flops (fixed in 76a6901); an attempt at 50b7c3a stopped on the release 1.1 source stamp race; area is the die"
+release_2_1,76a6901,signoff,0.690,0.000,0.066,0,0,3491500,53076,"releases 1.0 and 1.1 in one chain, 2.0 and 2.1 beside it, from a clean checkout, make signoff SIGNOFF_FLAGS=--release, 47 min, exit 0; SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31); own checks 7, 7 with 1 open, 7, 7; final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094; 2.1 power 74.45 mW, IR 0.588% (0.734% at 1.25x); area is the die"
