@@ -12,12 +12,8 @@ routing is the own clock tree check on that DEF.
 Synthesis without gates
 -----------------------
 
-The first gated synthesis reported no gate at all:
-
-.. code-block:: text
-
-   Note: [SEQ-011] module mtr_top: 0 clock gates for 0 bits, of which 0 keep a multiplexer;
-   no gate for 0 bits in small sets and 459 with a late or untimed enable
+The first gated synthesis inferred no gate at all: zero gates, and 459 bits with "a late or
+untimed enable" (tools/logs/synth_gated.txt).
 
 A small design of one enable register and a reset synchronizer with the test_mode bypass
 showed the cause. Synthesis gave it two gates with the reset taken straight from the
@@ -43,7 +39,7 @@ Trials
      - Setup, hold after routing (flow)
      - Power
    * - gated_trial_1
-     - a synthesis without ``set_keep_registers`` (7,542 registers, 398 gates), every gated
+     - a synthesis that did not keep every register (7,542 registers, 398 gates), every gated
        net given to the builder
      - 2.062 to 3.872 ns
      - +0.695, +0.051 ns
@@ -90,9 +86,9 @@ Trials
      - 74.45 mW
 
 gated_trial_1 dropped 881 registers that sign-off's RTL check pairs by name, because the
-trial script had left out ``set_keep_registers``, and the builder gave each of the 398 small
-gated nets two cells of its own without balancing them against the rest (CTS-0957: "a tree
-is built to end up to 1194 ps later than it could"). From gated_trial_2 on, a gate of up to
+trial script had left out the setting that keeps every register, and the builder gave each of the 398 small
+gated nets two cells of its own without balancing them against the rest (the builder
+reported a tree built to end up to 1.19 ns later than it could, to spare hold). From gated_trial_2 on, a gate of up to
 eight registers is a leaf of the tree, and the builder times it as a sink with the delay
 behind it.
 
@@ -143,16 +139,12 @@ slow after routing (insertion 1.970 / 2.044 / 2.190 ns), against the flow's 0.13
 the tree. Per register, the gated registers spread over 0.214 ns and the free ones over
 0.112 ns, and the 78 latest registers sit behind 13 gates. The builder balances a gate by
 its estimate of the delay behind it, and after routing that delay varies with the wire from
-the gate to its buffer. The builder says as much about its own limit:
+the gate to its buffer. The builder says as much about its own limit (tools/logs/tree_gated.txt): it
+kept back 125 ps of its 120 ps limit for what cells, legalization and routing add, and gave
+about 152 ps as a limit that leaves room.
 
-.. code-block:: text
-
-   [INFO CTS-0911] The tree is balanced: 125 ps are kept back for what cells, legalizing and
-   routing may add to a tree with skew on purpose (they mostly add less), which takes up the
-   limit of 120 ps. A limit of about 152 ps leaves room.
-
-Release 2.0's tree had the same message (133 ps kept back, "about 170 ps leaves room"), and it
-had built that tree with skew on purpose. Its 0.064 ns was the builder's balance before that
+Release 2.0's tree had the same report (133 ps kept back, about 170 ps to leave room), and
+it had built that tree with skew on purpose. Its 0.064 ns was the builder's balance before that
 reserve, and the routed 0.161 ns lies within what it foretold. A fresh estimate of 2.0's
 placed tree (``scripts/tree_arrivals.tcl``) reads 0.139 ns and its extraction 0.161 ns, so
 the difference to the builder's figure lies in the estimate, not in routing detours.
