@@ -224,7 +224,9 @@ CI on a fresh clone of commit 76a6901 with an empty HOME ran its five chains sid
 and passed 19 of 19 steps in 366 s (6.1 minutes), while this release run loaded the same
 machine. The benches of 1.0 and 1.1 with coverage and mutants set the time (314 and 312 s),
 the unit benches took 145 s, and 2.1's steps (bench 28 s, placement 20 s, equivalence of the
-placed netlist 18 s, floorplan 2 s, early sign-off 102 s) fit inside them.
+placed netlist 18 s, floorplan 2 s, early sign-off 102 s) fit inside them. On commit
+cb56cd2, after the release records, a fresh clone with an empty HOME passed 19 of 19 in 323 s
+(5.4 minutes) on an idle machine.
 
 What went unchecked
 -------------------
