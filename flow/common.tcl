@@ -95,3 +95,110 @@ proc mean_arrival {pins corner} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+
+# Removes the driver of a net without loads, and so on up its chain of buffers, such as a
+# tie cell and its buffers; gives the count of cells removed.
+proc remove_dead_drivers {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL"} {
+      break
+    }
+    set next "NULL"
+    set input [$driver findITerm A]
+    if {$input ne "NULL"} {
+      set next [$input getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  return $removed
+}
+
+# ECO ROUNDS ON A ROUTED LAYOUT
+# Every cell's master, place, orientation and status, and every net's pins.
+proc layout_snapshot {} {
+  set block [ord::get_db_block]
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return [dict create insts $insts nets $nets]
+}
+
+# Cells that a repair left alone are locked, so that legalization moves only new and resized
+# ones.
+proc legalize_changed {snapshot} {
+  set before [dict get $snapshot insts]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose pins changed, moved or were added lose their wires, so that the router routes
+# them anew; gives the count of nets touched and of wires removed.
+proc unroute_changed {snapshot} {
+  set block [ord::get_db_block]
+  set before_insts [dict get $snapshot insts]
+  set before_nets [dict get $snapshot nets]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before_insts $name] || [lrange [dict get $before_insts $name] 0 3] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  set removed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  return [list [dict size $touched] $removed]
+}

@@ -68,16 +68,8 @@ foreach inst [$block getInsts] {
 set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 
 # SNAPSHOT
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-    [$inst getOrient] [$inst getPlacementStatus]]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
+set snapshot [layout_snapshot]
+set before_insts [dict get $snapshot insts]
 
 # REPAIR
 remove_fillers
@@ -87,55 +79,8 @@ if {$misses} {
   repair_timing -setup_margin 0 -hold_margin $hold_margin -skip_cell_moves
 }
 
-# Cells that the repair left alone are locked, so that legalization moves only new
-# and resized ones.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets whose pins changed, moved or were added lose their wires and are routed anew.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before_insts $name] || [lrange [dict get $before_insts $name] 0 3] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
+legalize_changed $snapshot
+lassign [unroute_changed $snapshot] touched rerouted
 global_route -end_incremental
 
 # ROUTE
@@ -186,7 +131,7 @@ set lines [concat $lines [timing_lines after] [list \
   "repaired       [expr {$misses ? "yes" : "no, nothing missed"}]" \
   "added_cells    $added" \
   "resized_cells  $resized" \
-  "rerouted_nets  $rerouted of [dict size $touched] touched" \
+  "rerouted_nets  $rerouted of $touched touched" \
   "antenna_rounds $antenna_rounds" \
   "antennas       $antenna_count" \
   "wiring_faults  $wiring_count (and $loop_count loops)" \

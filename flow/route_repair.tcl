@@ -23,11 +23,7 @@ proc net_load {net} {
   return $load
 }
 
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-    [$inst getOrient]]
-}
+set snapshot [layout_snapshot]
 
 global_route -start_incremental
 set resized 0
@@ -59,41 +55,10 @@ foreach net [$block getNets] {
   }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict get $before_insts $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+legalize_changed $snapshot
+lassign [unroute_changed $snapshot] touched rerouted
 global_route -end_incremental
-if {[dict size $touched] > 0} {
+if {$touched > 0} {
   detailed_route -output_drc $drc_file -verbose 1
 }
-puts "reset drivers after routing: $resized resized, [dict size $touched] nets routed anew"
+puts "reset drivers after routing: $resized resized, $touched nets routed anew"

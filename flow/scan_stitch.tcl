@@ -66,32 +66,6 @@ proc barred_end {inst} {
   return 0
 }
 
-# Removes a port's old driver chain (a tie cell and its buffers) once it drives nothing.
-proc remove_dead_drivers {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set loads 0
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq "NULL"} {
-      return
-    }
-    set next "NULL"
-    set input [$driver findITerm A]
-    if {$input ne "NULL"} {
-      set next [$input getNet]
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
-
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]

@@ -51,32 +51,6 @@ proc tie_source {net} {
   return ""
 }
 
-# Removes the driver of a net without loads, and so on up its chain; gives the count.
-proc remove_unloaded {net} {
-  set removed 0
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver "NULL"
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq "NULL"} {
-      break
-    }
-    set input [$driver findITerm A]
-    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr removed
-    set net $next
-  }
-  return $removed
-}
-
 # SWAP
 # swapMaster refuses a master with more pins than the old one, so each flop is
 # rebuilt as its scan twin under its own name.
@@ -146,7 +120,7 @@ if {$clock_gating} {
   }
   set removed 0
   foreach net [lsort -unique $tie_nets] {
-    incr removed [remove_unloaded $net]
+    incr removed [remove_dead_drivers $net]
   }
   puts "[llength $tied] inferred clock gates take their test pin from [$enable_net getName]; $removed tie cells and buffers removed"
 }
