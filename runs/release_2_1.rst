@@ -226,7 +226,9 @@ machine. The benches of 1.0 and 1.1 with coverage and mutants set the time (314 
 the unit benches took 145 s, and 2.1's steps (bench 28 s, placement 20 s, equivalence of the
 placed netlist 18 s, floorplan 2 s, early sign-off 102 s) fit inside them. On commit
 cb56cd2, after the release records, a fresh clone with an empty HOME passed 19 of 19 in 323 s
-(5.4 minutes) on an idle machine.
+(5.4 minutes) on an idle machine. Commit 4a71999 then moved repeated layout code into shared
+procedures. The release build, rebuilt with it, gave the same four final DEFs, and CI on a
+fresh clone passed 19 of 19 in 333 s.
 
 What went unchecked
 -------------------
