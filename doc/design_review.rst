@@ -420,9 +420,12 @@ the queue's gates in the low phase before its capture edge.
      - The spare flops are in no scan chain, their clock stops in func, and the nearest
        register's reset could be a reg_clk or synchronizer reset.
      - low
-     - A unit's spare flops take the reset of that unit's registers. They stay out of the
-       chains, so the chains are the stitching's, and a fix that uses them stitches them in
-       the same metal change.
+     - A unit's spare flops take the reset net of the nearest register of that unit. As
+       built, that is the buffered tie-high net of registers without reset for all twelve
+       (plan, section Spare cells), so a fix that uses a flop moves its reset pin to the core
+       reset in the same metal change, as 2.2 does. They stay out of the chains, so the
+       chains are the stitching's, and a fix that uses them stitches them in the same metal
+       change.
      - sign-off constrained and clocks; own scan shift check
    * - C10
      - The requirements ask that every cell serve the function, and the spares serve none.

@@ -276,7 +276,9 @@ bits 31:16, each a 12-bit value sign-extended to 16 bits. Reports leave in descr
      - the phase rotation saturated a sample in any pass
    * - 61
      - the final output scaling saturated a sample
-   * - 63:62
+   * - 62
+     - the sharpness level clamped in a search pass (release 2.2; zero before)
+   * - 63
      - zero
 
 Release 1.1
@@ -319,6 +321,40 @@ stream do not change. What a reader of the stream sees:
        It changes on three that clamped in 1.0 and on two where 1.0's two best passes lay
        within 0.3% of each other. The rate is resolved to a sixteenth of RATE_STEP where
        the sharpness margin exceeds about 0.8%, and to one fine step otherwise
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 adds bit 62 of beat 0 (plan, section "Release 2.2 level clamp flag"). Everything
+else a reader of the stream sees is release 2.1's, and so is the footprint. The flags differ
+in their windows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Bit
+     - Set by
+     - Cleared
+   * - 59
+     - a transform output that saturated, in any pass of the target
+     - with the first pass 1 output of the next target
+   * - 60
+     - a phase rotation that saturated, in any pass
+     - at the end of pass 18
+   * - 61
+     - an output sample that saturated in pass 18
+     - at the end of pass 18
+   * - 62
+     - a level q = (I^2 + Q^2 + 512) >>> 10 over 65,535, which clamps at 65,535, on any
+       inverse output of the search passes 2 to 17
+     - when the target's search starts (pass 2)
+
+Bit 62 counts only the search passes. The outputs of pass 1, pass 18 and the next target
+never set it, so with targets back to back each report carries its own target's flag, and a
+target without a clamp reports 0 right after one with a clamp. After reset it is 0. A set
+bit 62 means the sharpness of some pass was cut, so the best pass, the rate and the offset
+may be off, as on the ship of review row E8 (the best pass at u = 7 against the true 9).
 
 Register port
 -------------

@@ -1175,7 +1175,146 @@ prefix ``spare_``, so that a later frozen table can list them. Their inputs are 
 each cell by a tie cell of its own, and their outputs are open. The gates are dont_touch so
 that repair leaves them. The six flip-flops of a unit take their clock from a spare clock
 gate of their own, whose enable is tied low and whose test pin is on scan_en like every gate,
-so they draw no clock power in func and bist, where their clock stops. Their reset pins sit
-on the reset net of the nearest register of the same unit, the core reset of clk. They are
+so they draw no clock power in func and bist, where their clock stops. Their reset pins were
+meant for the core reset of clk. The layout script takes the reset net of the nearest register
+of the unit, and most registers near the spares have no reset: in the final layout
+(addb8094) all twelve reset pins sit on the buffered tie-high net that holds those
+registers' RESET_B (``spare_u_sharp_flop2`` on ``net10444``, which ``fanout10636`` drives
+through four more repair cells from the tie-high cell ``_4004_``). A fix that uses a flop
+moves its reset pin in the same metal change, as release 2.2 does. They are
 in no scan chain, so the chains are those of the stitching, and a fix that uses them stitches
 them in the same metal change. Their D, scan data and scan enable pins are tied low.
+
+Release 2.2 level clamp flag
+----------------------------
+
+Release 2.2 is release 2.1 with one more report flag: the clamp of the sharpness level q,
+which review rows E7 and E8 leave unreported. It is a metal-only change on 2.1's routed
+layout (final DEF addb8094): every cell of 2.1 keeps its master and its place, and the new
+logic is made of 2.1's spare cells. Releases 1.0 to 2.1 stay as they are.
+
+Function
+~~~~~~~~
+
+The level of an inverse output is q = (I^2 + Q^2 + 512) >>> 10, clamped at 65,535. On the
+ship of row E8 (one range bin of walk per frequency bin at 32,700) q clamps on one or two
+outputs a pass, the best pass lands at u = 7 against the true 9, and every flag stays clear.
+Beat 0, bit 62 now reports that a level clamped:
+
+- ``mtr_sharp`` sets ``level_clamped`` when a valid sample (``valid[0]``, stage 1) has
+  ``power[29:26]`` not zero, the same term that clamps ``level_2``. ``best_clear`` clears it,
+  so it starts again with pass 2 of each target. Outputs of pass 1 and pass 18 also pass
+  through ``level_2`` (it loads every cycle), but ``sharp_in_valid`` is high only in passes 2
+  to 17, so they never set the flag.
+- The flag then holds from the last sample of pass 17 until the next target's pass 2, as
+  ``best_pass`` and ``best_sharpness`` do, and ``mtr_search`` hands it to the drain in the
+  result with them. The drain loads it into ``report_clamped`` on ``take``, beside
+  ``report_head``, and sends it as bit 62 of beat 0.
+- Both new registers are reset by the core reset to 0.
+
+Back to back, the next target's pass 1 outputs follow pass 18 of the target before, and its
+pass 2 starts only after the report has been taken (the drain takes it at the end of pass
+18, and ``best_clear`` comes with the next target's centroid). So the flag of each report is
+its own target's. No bit of the report moves, and 2.1's reports differ only in bit 62.
+
+Cones
+~~~~~
+
+The patched RTL differs from 1.1 in two registers and in the stream's bit 62. In 2.1's
+netlist the cone inputs exist as nets, so the change needs six gates and two flip-flops, and
+an inverter for each spare clock gate, all from the spares next to ``mtr_sharp`` and
+``mtr_drain``. The mapping, with the distance from
+each spare to the pins it reaches (placement of 2.1, Manhattan):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 36 30
+
+   * - Spare
+     - Cell
+     - Inputs
+     - Output and distance
+   * - spare_u_sharp_9
+     - a21oi
+     - A1 ``u_sharp/valid[0]`` (280 um), A2 the clamp term ``u_sharp/_1388_`` of the or2
+       ``u_sharp/_3879_`` (19 um), B1 ``level_clamped``
+     - not (clamp and valid, or held)
+   * - spare_u_sharp_4
+     - inv
+     - ``_2168_``, the inverse of ``best_clear`` (417 um)
+     - ``best_clear``
+   * - spare_u_sharp_2
+     - nor2
+     - the a21oi, ``best_clear``
+     - next state of ``level_clamped``, to the flop (17 um)
+   * - spare_u_sharp_flop0
+     - sdfrbpq
+     - D from the nor2
+     - ``level_clamped``, to the a21oi and to the drain's mux (247 um)
+   * - spare_u_drain_11
+     - mux2
+     - A0 ``report_clamped``, A1 ``level_clamped``, S ``take`` (``net3109``, the enable of
+       ``report_head``'s gates)
+     - next state of ``report_clamped``, to the flop (35 um)
+   * - spare_u_drain_flop0
+     - sdfrbpq
+     - D from the mux2
+     - ``report_clamped``
+   * - spare_u_drain_7
+     - and2
+     - the beat 0 select ``u_drain/_0292_`` (158 um), ``report_clamped``
+     - flag in beat 0
+   * - spare_u_drain_8
+     - or2
+     - bit 62 of the stream word ``u_drain/_0810_`` (136 um), the and2
+     - new bit 62, to ``skid_data[62]`` and the ``m_axis_tdata[62]`` multiplexer (263 and 281
+       um), which leave ``_0810_``
+
+Both spare flops sit behind their unit's spare clock gate. An inverter of the same group
+(spare_u_sharp_5, spare_u_drain_5), whose input stays on its tie cell, drives the gate's
+enable high, so the other five flops behind each gate are clocked too but stay tied and
+unread. Each used flop takes the reset, scan enable and scan chain of the nearest register of
+its unit that has the core reset (``u_sharp/sum_run[4]``, 119 um, and
+``u_drain/write_ptr[0]``, 133 um): it goes into that register's chain just ahead of it, so two
+chains grow by one flop each. The used pins leave their tie nets; a tie net left with no load
+is removed, and every tie cell stays.
+
+Every input above is a net of 2.1 that the script finds by its driver and checks by name, so
+a 2.1 rebuilt with other names stops the stage. No spare buffer is needed for the timing
+below, and the 14 groups keep 174 gates and 10 flops for a later change.
+
+Timing
+~~~~~~
+
+Setup at slow and hold at fast, at 6.666 ns, estimated from 2.1's placement with the new
+connections before any routing (a scratch session that makes the edits and estimates every
+net from placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup, slow
+     - Hold, fast
+     - 2.1 setup (sign-off)
+   * - ``spare_u_sharp_flop0`` D
+     - 1.165 ns
+     - 0.246 ns
+     - new
+   * - ``spare_u_drain_flop0`` D
+     - 4.147 ns
+     - 0.318 ns
+     - new
+   * - ``m_axis_tdata[62]`` D
+     - 2.160 ns
+     - 0.285 ns
+     - 2.278 ns
+   * - ``skid_data[62]`` D
+     - 2.558 ns
+     - 0.425 ns
+     - 2.703 ns
+
+The path into ``level_clamped`` is the level's own adder (to ``u_sharp/_3879_`` at 6.75 ns of
+8.17 ns required) and two gates, so it keeps most of the level's margin (``level_2[15]`` has
+1.06 ns). The flag could also be taken a stage later from ``level_2`` if the adder path had
+no margin, at the cost of a third flop; it is not needed.
