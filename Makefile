@@ -8,7 +8,8 @@ DESIGN := mtr
 THREADS ?= 4
 
 include $(wildcard model/model.mk tests/unit/unit.mk tools/tools.mk flow/flow.mk flow/backend.mk checks/checks.mk \
-  eco/eco.mk grade/grade.mk grade/gated.mk)
+  eco/eco.mk grade/grade.mk grade/gated.mk \
+  eco/release_2_2/eco.mk)
 
 # SIGN-OFF
 .PHONY: bench early signoff
