@@ -85,3 +85,10 @@ GATED_SYNTH_VARS = $(GRADE_VARS) CLOCK_GATING_SYNTHESIS=1 SYNTH_CLOCK_GATE=sg13g
 gated-synth: $(BUILD)/eco/source/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GATED_BUILD)/synth SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" \
 	  SYNTH_VARS="$(GATED_SYNTH_VARS)"
+
+# Release 2.2 synthesizes its patched copy as release 2.1's, for sign-off's equivalence with the
+# metal-only ECO.
+.PHONY: metal-synth
+metal-synth: $(METAL_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_BUILD)/synth SYNTH_SOURCES="$(METAL_SYNTH_SOURCES)" \
+	  SYNTH_VARS="$(GATED_SYNTH_VARS)"
