@@ -3,7 +3,7 @@
 # planned fix touches and on a grid over the core. Inputs are tied low, outputs stay open,
 # and the gates are dont_touch so that repair leaves them. The spare flops stand beside
 # the units and are left free for the tree builder. Each unit's flops take their clock from
-# a spare clock gate whose enable is tied low, their reset from the core reset of a register
+# a spare clock gate whose enable is tied low, their reset from the reset net of a register
 # beside them, and they join no scan chain.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -104,8 +104,9 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
-# The registers with a reset pin, for the spare flops. A unit's flops take the reset of its
-# own registers, which is the core reset of clk.
+# The registers with a reset pin, for the spare flops. Every register of the library has one,
+# so a unit's flops take the reset net of its nearest register, which is the tie-high net of
+# registers without reset where those stand nearest.
 set reset_registers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $spare_flop && [string match u_* [$inst getName]]} {
