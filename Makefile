@@ -23,13 +23,14 @@ early: $(BUILD)/$(DESIGN)/place/placed.def
 # run adds SIGNOFF_FLAGS=--release, under which no item may stay open. Release 1.1 follows
 # 1.0, since its ECO starts from 1.0's layout and repairs against 1.0's sign-off parasitics.
 # The 150 MHz grades of releases 2.0 and 2.1 need only 1.0's final layout, which their
-# footprint checks read, so they run beside that chain. Each sign-off run then takes
+# footprint checks read, so they run beside that chain. Release 2.2 follows 2.1 in its chain,
+# since its ECO starts from 2.1's final layout. Each sign-off run then takes
 # SIGNOFF_JOBS threads, and each chain writes a log of its own. Release 1.1's patched copy is
 # made once before the chains start, as in CI.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-SIGNOFF_CHAINS := releases_1 release_2_0 release_2_1
+SIGNOFF_CHAINS := releases_1 release_2_0 release_2_1 release_2_2
 signoff: views eco-source
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@{ signoff run signoff/$(DESIGN).toml -j 5 $(SIGNOFF_FLAGS); status=$$?; \
@@ -39,9 +40,12 @@ signoff: views eco-source
 	  exit $$status; } > $(SIGNOFF_LOGS)/releases_1.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory signoff-grade SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
 	  > $(SIGNOFF_LOGS)/release_2_0.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory signoff-gated SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
-	  > $(SIGNOFF_LOGS)/release_2_1.log 2>&1 & gated=$$!; \
-	echo "signoff: releases 1.0 and 1.1, 2.0 and 2.1 side by side, logs in $(SIGNOFF_LOGS)"; \
+	{ $(MAKE) --no-print-directory signoff-gated SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
+	    > $(SIGNOFF_LOGS)/release_2_1.log 2>&1; status=$$?; \
+	  $(MAKE) --no-print-directory signoff-metal SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
+	    > $(SIGNOFF_LOGS)/release_2_2.log 2>&1 || status=1; \
+	  exit $$status; } & gated=$$!; \
+	echo "signoff: releases 1.0 and 1.1, 2.0, and 2.1 and 2.2 side by side, logs in $(SIGNOFF_LOGS)"; \
 	status=0; \
 	wait $$first || status=1; \
 	wait $$grade || status=1; \
@@ -68,7 +72,7 @@ handoff:
 # Each step runs even after a failure, so one run shows every miss.
 CI_STEPS := model-check unit formal ci-bench ci-eco-bench place equiv early check-floorplan \
   grade-bench grade-place grade-equiv grade-early grade-floorplan \
-  gated-bench gated-place gated-equiv gated-early gated-floorplan
+  gated-bench gated-place gated-equiv gated-early gated-floorplan metal-ci-bench metal-equiv
 CI_LOGS := $(BUILD)/ci
 
 .PHONY: ci ci-bench formal
@@ -91,7 +95,7 @@ ci-eco-bench: eco-source
 CI_CHAINS := models bench eco layout gated
 CI_CHAIN_models := model-check unit formal
 CI_CHAIN_bench := ci-bench
-CI_CHAIN_eco := ci-eco-bench
+CI_CHAIN_eco := ci-eco-bench metal-ci-bench metal-equiv
 CI_CHAIN_layout := place equiv early check-floorplan grade-bench grade-place grade-equiv grade-early \
   grade-floorplan
 CI_CHAIN_gated := gated-bench gated-place gated-equiv gated-floorplan gated-early
@@ -104,6 +108,8 @@ CI_THREADS_gated := 3
 # Releases 1.0 and 2.0 share a chain, because an early run starts a timer for every mode and
 # corner at once whatever THREADS is, and 2.1's early run comes last in its own chain. Each
 # bench step comes before its early run, which reads the design file that it writes.
+
+# Release 2.2's patched copy and its synthesis are made and read in the eco chain alone.
 
 # Release 1.0 is proved on the last netlist of the flow through placement.
 CI_ARGS_equiv := EQUIV_NETLIST=$(BUILD)/$(DESIGN)/place/placed.v
