@@ -1241,7 +1241,8 @@ each spare to the pins it reaches (placement of 2.1, Manhattan):
      - not (clamp and valid, or held)
    * - spare_u_sharp_4
      - inv
-     - ``_2168_``, the inverse of ``best_clear`` (417 um)
+     - ``net3341``, the inverse of ``best_clear`` after its repair buffer ``rebuffer3341``
+       (414 um from the buffer, 224 um from its nearest load)
      - ``best_clear``
    * - spare_u_sharp_2
      - nor2
@@ -1274,13 +1275,16 @@ Both spare flops sit behind their unit's spare clock gate. An inverter of the sa
 (spare_u_sharp_5, spare_u_drain_5), whose input stays on its tie cell, drives the gate's
 enable high, so the other five flops behind each gate are clocked too but stay tied and
 unread. Each used flop takes the reset, scan enable and scan chain of the nearest register of
-its unit that has the core reset (``u_sharp/sum_run[4]``, 119 um, and
-``u_drain/write_ptr[0]``, 133 um): it goes into that register's chain just ahead of it, so two
-chains grow by one flop each. The used pins leave their tie nets; a tie net left with no load
+its unit that has the core reset and room under the fanout limit of 8 on its reset and scan
+enable nets (``u_sharp/sum_run[4]``, 119 um, and ``u_drain/send_state[1]``, 189 um): it goes
+into that register's chain just ahead of it, so two chains grow by one flop each. The used pins leave their tie nets; a tie net left with no load
 is removed, and every tie cell stays.
 
 Every input above is a net of 2.1 that the script finds by its driver and checks by name, so
-a 2.1 rebuilt with other names stops the stage. No spare buffer is needed for the timing
+a 2.1 rebuilt with other names stops the stage. The first ECO run took the inverse of
+``best_clear`` at its nand4 (``_2168_``, 417 um away), which gave 1.10 ns of slew against the
+limit of 1.0 ns, and the drain flop's reset from ``u_drain/write_ptr[0]``, whose reset buffer
+then drove 9 loads against the library's 8; the mapping above is the second run's. No spare buffer is needed for the timing
 below, and the 14 groups keep 174 gates and 10 flops for a later change.
 
 Timing
