@@ -454,3 +454,22 @@ Known weaknesses
   min(32,767, ...) would avoid it, and neither release does.
 - The candidate grid never tries RATE_CENTRE itself (offsets are odd multiples of half a
   step), and fine passes reach only odd sixteenths.
+- Release 2.1's worst setup path in func and bist is a reset recovery check (+0.690 ns, run
+  release_2_1): ``u_test_ctrl/u_rst_sync/stage_last`` through the test_mode multiplexer and 26
+  buffers in series (load_slew and rebuffer cells, 18 of them sg13g2_buf_2, 4.94 ns) to the
+  RESET_B of ``u_fetch/m_axi_rready``. Release 2.0's worst recovery check in the same run is
+  +1.124 ns. The core reset is grown by repair instead of built as a planned tree from the
+  synchronizer. A metal-only change cannot move or size those buffers, so 2.2 keeps it; the
+  next revision of the base layers would build the core reset as a balanced buffer tree from
+  the synchronizer before placement, as the clock is.
+- The plan set 2.1's skew budget at 0.25 ns after the own clock tree check had failed
+  gated_trial_8 at 0.15 ns (0.220 ns measured against 2.0's 0.161 ns). The cause is the wire
+  from each register gate to its sg13g2_buf_4, whose delay the tree builder balances by
+  estimate. Two trials narrowed it to 0.205 and 0.189 ns for more insertion and tree cells and
+  were not kept (runs/gated_layout.rst). The next base-layer revision would place each gate's
+  buffer against its gate and balance the branches on the routed gate nets.
+- 2.1's clock tree lost only 0.6 mW against 2.0: its 676 gates, with at most eight registers
+  each on 181 enables, stand at the leaves, so the tree above them still reaches 5,198 sinks
+  and toggles every cycle. The next base-layer revision would gate higher up, one gate per
+  enable ahead of a subtree of its own, so that a stopped enable also stops its part of the
+  tree.
