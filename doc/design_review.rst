@@ -434,6 +434,96 @@ the queue's gates in the low phase before its capture edge.
        named and counted so that they can be told apart.
      - none
 
+Release 2.2 review
+------------------
+
+The section Release 2.2 level clamp flag of the plan and the changed interface note were
+reviewed by a reader who had no part in them and had only the requirements, the changed plan
+and the changed note. The reader modelled the rules cycle by cycle with programs of their own
+and worked these cases, which held: a clamp in pass 17 sets the flag before pass 18 can start
+(53 cycles to stage 1 against at least 66 to the next dependent pass), and the next target's
+pass 1 outputs pass the level register with ``valid[0]`` low; a target without a clamp right
+after one with a clamp reports 0, because ``best_clear`` comes before its search passes; rst_n
+in mid-target clears both flops at once, and the first target after it is cleared by its own
+``best_clear``; in shift the spare gate is open on scan_en, in capture and bist it follows its
+enable, now held high, and the five unused flops behind each gate load their tied inputs and
+drive nothing; an exhaustive truth table of the mapped gates matches the rule; and the counts
+of spares used and left add up. The reader also showed that pass 1 outputs do exceed the
+level's range (a constant 45-degree tone gives q = 131,072 at bin 0), so the valid
+qualification is needed. Rows D1 to D7 are the findings, and the plan and note were
+corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - With a sink that takes one beat in 1,100 cycles, a model in which the drain takes a
+       result only once it is idle takes target 1 after target 2's ``best_clear``, and
+       every report shows bit 62 clear. The plan did not say when the take comes.
+     - medium
+     - No design change: pass 18 starts only when the drain has released the output bank,
+       and the take comes at ``result_valid`` at the end of pass 18, so a slow sink holds
+       pass 18 back, not the take, as it already must for ``best_pass`` and
+       ``best_sharpness``. The plan now says so.
+     - bench stalls (every report field against the model under sink stalls); bench
+       level_clamp
+   * - D2
+     - The note said that with bit 62 set the offset may be off. The azimuth offset and the
+       relocated line come from the pass 1 centroid and are unchanged on the E8 ship.
+     - low
+     - The note now names the best pass, the rate, the sharpness and the chip samples, and
+       says that every saturated inverse output of a search pass sets bit 62 too.
+     - bench level_clamp (every beat of the E8 case against the model)
+   * - D3
+     - The note's window table said bit 59 marks a transform output that saturated. A
+       constant 45-degree tone sets it by a store clamp alone (2,048 clamped to 2,047) while
+       passes 2 to 17 peak at q = 511, so bit 59 is set and bit 62 clear.
+     - low
+     - Wording corrected: a transform output or a stored spectrum component.
+     - bench store_clamp (release 1.1's store clamp case)
+   * - D4
+     - The plan's timing table covered four endpoints. Five nets of 2.1 gain load, among them
+       ``net3109``, which drives the enables of the report registers' clock gates, and the
+       new scan hops and the flops' reset pins were not estimated.
+     - medium
+     - Sign-off times every endpoint of the ECO layout in func, bist and shift at every
+       corner; the release record gives the gate enables, the scan hops and the resets of
+       the two flops from it.
+     - sign-off slack and electrical on mtr_150_gated_eco; runs/release_2_2.rst
+   * - D5
+     - The table set placement estimates beside 2.1's extracted sign-off figures, so the
+       difference mixes two methods.
+     - low
+     - The release record compares 2.2 and 2.1 by the same sign-off on routed, extracted
+       layouts.
+     - runs/release_2_2.rst
+   * - D6
+     - The fallback of taking the flag a stage later would fire falsely if it decoded
+       ``level_2`` = 65,535: I = 8,118 and Q = 1,098 give q = 65,535 exactly with no clamp.
+     - low
+     - Not used. The plan now says a later flag must register the clamp term itself.
+     - none (the fallback is not built)
+   * - D7
+     - The plan did not say how the chains are known after the change, nor which chains
+       grow.
+     - low
+     - The own scan shift check traces the chains from 2.2's own netlist and layout, and the
+       release record gives which chains grew and their lengths.
+     - own scan shift check on 2.2; runs/release_2_2.rst
+
+The reader's questions were answered from the design: bits 59 to 61 are copied for the
+report at the last output of pass 18, before any output of the next target (now in the note);
+the clamp net ``u_sharp/_1388_`` is taken after the rounding constant, and the beat 0 select
+``u_drain/_0292_`` is high in beat 0 of a report alone, which sign-off's rtl check proves on
+the ECO netlist against the patched RTL; and slew and antennas on the long new nets are
+judged by sign-off's electrical and antenna checks.
+
 Known weaknesses
 ----------------
 

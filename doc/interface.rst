@@ -337,7 +337,8 @@ in their windows:
      - Set by
      - Cleared
    * - 59
-     - a transform output that saturated, in any pass of the target
+     - a transform output or a stored spectrum component that saturated, in any pass of the
+       target
      - with the first pass 1 output of the next target
    * - 60
      - a phase rotation that saturated, in any pass
@@ -350,11 +351,17 @@ in their windows:
        inverse output of the search passes 2 to 17
      - when the target's search starts (pass 2)
 
-Bit 62 counts only the search passes. The outputs of pass 1, pass 18 and the next target
-never set it, so with targets back to back each report carries its own target's flag, and a
-target without a clamp reports 0 right after one with a clamp. After reset it is 0. A set
-bit 62 means the sharpness of some pass was cut, so the best pass, the rate and the offset
-may be off, as on the ship of review row E8 (the best pass at u = 7 against the true 9).
+Bits 59 to 61 are copied for the report at the last output of pass 18, and bit 62 with the
+result at the end of pass 18. Bit 62 counts only the search passes. The outputs of pass 1,
+pass 18 and the next target never set it, so with targets back to back each report carries
+its own target's flag, and a target without a clamp reports 0 right after one with a clamp.
+After reset it is 0. Every saturated inverse output of a search pass also clamps the level,
+so it sets bit 62 as well as bit 59.
+
+A set bit 62 means the sharpness of some pass was cut, so the best pass, the rate and the
+sharpness may be off, as on the ship of review row E8 (the best pass at u = 7 against the
+true 9), and the chip samples of pass 18 follow that best pass. The centroid, velocity,
+azimuth offset and relocated line come from pass 1, so bit 62 says nothing about them.
 
 Register port
 -------------

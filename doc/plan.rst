@@ -1213,9 +1213,15 @@ Beat 0, bit 62 now reports that a level clamped:
 - Both new registers are reset by the core reset to 0.
 
 Back to back, the next target's pass 1 outputs follow pass 18 of the target before, and its
-pass 2 starts only after the report has been taken (the drain takes it at the end of pass
-18, and ``best_clear`` comes with the next target's centroid). So the flag of each report is
-its own target's. No bit of the report moves, and 2.1's reports differ only in bit 62.
+pass 2 starts only after the report has been taken. Pass 18 starts only when the drain has
+released the output bank (``out_free``) and the search has not claimed it, and the drain
+takes a result only at ``result_valid``, the cycle after pass 18's last write, so the take
+comes at the end of pass 18 however slow the stream's sink is: a slow sink holds pass 18 back,
+not the take. ``best_clear`` comes later, with the next target's centroid after its pass 1.
+So the flag of each report is its own target's, as ``best_pass`` and ``best_sharpness``
+already are. Bits 59 to 61 are copied for the report at the last output of pass 18, before
+any output of the next target. No bit of the report moves, and 2.1's reports differ only in
+bit 62.
 
 Cones
 ~~~~~
@@ -1278,7 +1284,7 @@ unread. Each used flop takes the reset, scan enable and scan chain of the neares
 its unit that has the core reset and room under the fanout limit of 8 on its reset and scan
 enable nets (``u_sharp/sum_run[4]``, 119 um, and ``u_drain/send_state[1]``, 189 um): it goes
 into that register's chain just ahead of it, so two chains grow by one flop each. The used pins leave their tie nets; a tie net left with no load
-is removed, and every tie cell stays.
+stays on its tie cell, and every tie cell stays.
 
 Every input above is a net of 2.1 that the script finds by its driver and checks by name, so
 a 2.1 rebuilt with other names stops the stage. The first ECO run took the inverse of
@@ -1320,5 +1326,9 @@ net from placement):
 
 The path into ``level_clamped`` is the level's own adder (to ``u_sharp/_3879_`` at 6.75 ns of
 8.17 ns required) and two gates, so it keeps most of the level's margin (``level_2[15]`` has
-1.06 ns). The flag could also be taken a stage later from ``level_2`` if the adder path had
-no margin, at the cost of a third flop; it is not needed.
+1.06 ns). The flag could also be taken a stage later if the adder path had no margin, by
+registering the clamp term in a third flop; it is not needed. Decoding ``level_2`` = 65,535
+instead would be wrong, because q reaches exactly 65,535 without a clamp (I = 8,118,
+Q = 1,098). These are placement estimates against 2.1's extracted sign-off figures; the
+release record compares the routed and extracted 2.2 with 2.1 by the same sign-off, with the
+enables of the gates on ``take``, the new scan hops in shift and the reset of both flops.
