@@ -115,8 +115,7 @@ dict for {role found} $start_nets {
 global_route -start_incremental
 
 # SPARE GATES AND FLOPS
-# A new net is made on first use. A tie net that loses every load goes with them, and its
-# tie cell stays in place with an open output.
+# A new net is made on first use.
 set tie_nets [dict create]
 foreach {inst_name pin role} $spare_pins {
   if {![dict exists $nets $role]} {
@@ -175,13 +174,11 @@ foreach {flop unit} $used_flops {
     [[[$spare findITerm SCE] getNet] getName] [$chain_in getName] $flop $next_name [microns $best_distance]]
 }
 
+# A tie net that loses every load stays on its tie cell. Sign-off takes a cell with no
+# connection at all for a removed one.
 dict for {name net} $tie_nets {
   if {[loads $net] == 0} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-    }
-    odb::dbNet_destroy $net
-    lappend lines "tie net removed    $name"
+    lappend lines "tie net unloaded   $name"
   }
 }
 
