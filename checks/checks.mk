@@ -6,6 +6,8 @@ CHECKS_THREADS ?= 3
 CHECKS_SIMULATE := tools/simulate
 CHECKS_FINAL_NETLIST ?= $(BUILD)/$(DESIGN)/views/mtr.v
 CHECKS_SYNTH_NETLIST ?= $(BUILD)/$(DESIGN)/synth/mtr.v
+# The reset check reads a final netlist where a release has used spare flops to check.
+CHECKS_RESET_NETLIST ?= $(CHECKS_SYNTH_NETLIST)
 CHECKS_DEF ?= $(BUILD)/$(DESIGN)/final/final.def
 CHECKS_SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
 CHECKS_PIN_ORDER ?= $(BUILD)/$(DESIGN)/views/pin_order.csv
@@ -24,7 +26,7 @@ check-scan-shift:
 	  --work $(CHECKS_DIR)/scan_shift --threads $(CHECKS_THREADS)
 
 check-reset-x:
-	RESET_X_SIMULATE=$(CHECKS_SIMULATE) RESET_X_NETLIST=$(CHECKS_SYNTH_NETLIST) \
+	RESET_X_SIMULATE=$(CHECKS_SIMULATE) RESET_X_NETLIST=$(CHECKS_RESET_NETLIST) \
 	  RESET_X_WORK=$(CHECKS_DIR)/reset_x checks/reset_x.sh
 
 check-utilization:

@@ -22,7 +22,8 @@ foreach budget [list $insertion_max $skew_max $cells_max] {
     exit 1
   }
 }
-# Spare flops behind a spare gate whose enable is tied low have no clock in func.
+# Unused spare flops behind a spare gate whose enable is tied low have no clock in func. A
+# used spare flop is a register like any other.
 set spare_prefix [env_or CLOCK_SPARE_PREFIX spare_]
 if {![string is double -strict $lead_low] || ![string is double -strict $lead_high] ||
     $lead_low >= $lead_high} {
@@ -65,7 +66,48 @@ proc summary {values} {
   return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
-# Flop clock pins of a clock, without macros, clock gates and stopped spare flops.
+# A net driven by a tie cell, directly or through repeaters.
+proc tied {net} {
+  set seen {}
+  while {$net ne "NULL" && [lsearch -exact $seen [$net getName]] < 0} {
+    lappend seen [$net getName]
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_tie(lo|hi)$} $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# A spare flop is unused while its D, SCD and SCE are tied and its Q drives nothing.
+proc unused_spare {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  foreach pin {D SCD SCE} {
+    if {![tied [[$inst findITerm $pin] getNet]]} {
+      return 0
+    }
+  }
+  set q [[$inst findITerm Q] getNet]
+  return [expr {$q eq "NULL" || ([llength [$q getITerms]] == 1 && [llength [$q getBTerms]] == 0)}]
+}
+
+# Flop clock pins of a clock, without macros, clock gates and stopped unused spare flops.
 set stopped_spares {}
 proc register_pins {clock} {
   set pins {}
@@ -75,8 +117,13 @@ proc register_pins {clock} {
     if {$master eq $::macro_master || $master eq $::clock_gate_master} {
       continue
     }
-    if {[string match $::spare_prefix* [get_full_name $cell]] && [catch {clock_arrival $pin slow}]} {
-      lappend ::stopped_spares [get_full_name $cell]
+    set name [get_full_name $cell]
+    if {[string match $::spare_prefix* $name] && [catch {clock_arrival $pin slow}]} {
+      if {![unused_spare $name]} {
+        puts "FAIL clock tree: $name is a used spare flop without a clock in func"
+        exit 1
+      }
+      lappend ::stopped_spares $name
       continue
     }
     lappend pins $pin
@@ -115,7 +162,8 @@ foreach clock {clk reg_clk} {
   }
 }
 if {[llength $stopped_spares] > 0} {
-  lappend lines [format "spare    %d flops with their clock stopped by a tied gate" [llength $stopped_spares]]
+  lappend lines [format "spare    %d unused flops with their clock stopped by a tied gate" \
+    [llength $stopped_spares]]
 }
 
 # TREE CELLS

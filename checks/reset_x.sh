@@ -4,6 +4,7 @@ set -uo pipefail
 work=${RESET_X_WORK:-build/checks/reset_x}
 simulate=${RESET_X_SIMULATE:-tools/simulate}
 netlist=${RESET_X_NETLIST:-build/mtr/synth/mtr.v}
+spare_prefix=${RESET_X_SPARE_PREFIX:-spare_}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models=(--library=$cells/sg13g2_stdcell.v --library=$cells/sg13g2_udp.v)
 bench=(tb/mtr_sram_model.sv checks/reset_x_tb.sv)
@@ -20,27 +21,42 @@ if ! rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json")
   exit 1
 fi
 
-# GATED CLOCKS
-# The bench watches the output of every clock gate, which it reaches by name: the RTL's one
-# gate of the macros, or each gate cell of the netlist.
+# WATCHED SIGNALS
+# The bench reaches each watched pin by name, through a module of its own that this script
+# writes.
 watcher() {
-  local file=$1
-  shift
+  local file=$1 module=$2
+  shift 2
   {
-    echo "module reset_x_gates;"
-    echo "  localparam int GATES = $#;"
-    printf '  wire [GATES-1:0] clocks = {'
-    local first=1
-    for name in "$@"; do
-      [ $first -eq 1 ] || printf ',\n    '
-      printf '%s' "$name"
-      first=0
-    done
-    echo '};'
+    echo "module $module;"
+    echo "  localparam int COUNT = $#;"
+    if [ $# -eq 0 ]; then
+      echo "  wire [0:0] values = 1'b0;"
+    else
+      printf '  wire [COUNT-1:0] values = {'
+      local first=1
+      for name in "$@"; do
+        [ $first -eq 1 ] || printf ',\n    '
+        printf '%s' "$name"
+        first=0
+      done
+      echo '};'
+    fi
     echo "endmodule"
   } > "$file"
 }
-watcher "$work/gates_rtl.sv" "reset_x_tb.dut.u_test_ctrl.u_mem_cg.u_cg.GCLK"
+
+pin_reference() {
+  if [[ $1 == \\* ]]; then
+    echo "reset_x_tb.dut.$1 .$2"
+  else
+    echo "reset_x_tb.dut.$1.$2"
+  fi
+}
+
+# GATED CLOCKS
+# The RTL's one gate of the macros, or each gate cell of the netlist.
+watcher "$work/gates_rtl.sv" reset_x_gates "reset_x_tb.dut.u_test_ctrl.u_mem_cg.u_cg.GCLK"
 mapfile -t gate_names < <(grep -oE '^\s*sg13g2_slgcp_1\s+\S+' "$netlist" | awk '{print $2}')
 if [ ${#gate_names[@]} -eq 0 ]; then
   echo "FAIL reset x: no clock gate in $netlist"
@@ -48,14 +64,42 @@ if [ ${#gate_names[@]} -eq 0 ]; then
 fi
 references=()
 for name in "${gate_names[@]}"; do
-  if [[ $name == \\* ]]; then
-    references+=("reset_x_tb.dut.$name .GCLK")
-  else
-    references+=("reset_x_tb.dut.$name.GCLK")
-  fi
+  references+=("$(pin_reference "$name" GCLK)")
 done
-watcher "$work/gates_netlist.sv" "${references[@]}"
+watcher "$work/gates_netlist.sv" reset_x_gates "${references[@]}"
 echo "reset x: ${#gate_names[@]} clock gates in $netlist"
+
+# SPARE FLOPS
+# Only a final netlist holds the spare cells. A used spare flop need not reach a control
+# output, so the bench watches its Q as well. An unused one (D, SCD and SCE tied, Q open)
+# drives nothing and is left out, although it has no reset and its clock stops.
+sort_spares='
+import sys
+sys.path.insert(0, sys.argv[3])
+from scan_shift import read_netlist, spare_use
+try:
+    cells, assigns, ports = read_netlist(sys.argv[1])
+except ValueError as error:
+    sys.exit(str(error))
+used, unused = spare_use(cells, assigns, ports, sys.argv[2])
+print("\n".join(["used " + name for name in used] + ["unused " + name for name in unused]))
+'
+if ! spare_use=$(python3 -B -c "$sort_spares" "$netlist" "$spare_prefix" "$(dirname "$0")"); then
+  echo "FAIL reset x: cannot sort the spare flops of $netlist by use"
+  exit 1
+fi
+mapfile -t used_flops < <(sed -n 's/^used //p' <<< "$spare_use")
+unused_count=$(grep -c '^unused ' <<< "$spare_use")
+watcher "$work/flops_rtl.sv" reset_x_flops
+references=()
+for index in "${!used_flops[@]}"; do
+  references+=("$(pin_reference "${used_flops[$index]}" Q)")
+  echo "reset x: spare flop $index is ${used_flops[$index]}"
+done
+watcher "$work/flops_netlist.sv" reset_x_flops "${references[@]}"
+if [ $((${#used_flops[@]} + unused_count)) -gt 0 ]; then
+  echo "reset x: ${#used_flops[@]} used spare flops watched, $unused_count unused ones left out"
+fi
 
 # RUNS
 # The RTL instantiates the kit's clock gate, so it reads the kit models too.
@@ -76,6 +120,7 @@ run() {
   fi
 }
 
-run rtl "${models[@]}" $rtl "${bench[@]}" "$work/gates_rtl.sv"
-run netlist --no-specify "${models[@]}" "$netlist" "${bench[@]}" "$work/gates_netlist.sv"
+run rtl "${models[@]}" $rtl "${bench[@]}" "$work/gates_rtl.sv" "$work/flops_rtl.sv"
+run netlist --no-specify "${models[@]}" "$netlist" "${bench[@]}" "$work/gates_netlist.sv" \
+  "$work/flops_netlist.sv"
 [ $failed -eq 0 ]

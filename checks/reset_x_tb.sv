@@ -1,4 +1,4 @@
-// Four-state reset run: every control output must be known once both resets have ended.
+// Four-state reset run: every watched signal must be known once both resets have ended.
 `timescale 1ns / 1ps
 
 module reset_x_tb;
@@ -75,6 +75,12 @@ module reset_x_tb;
   int unknown_cycles [CONTROLS];
   int first_unknown [CONTROLS];
 
+  // SPARE FLOPS
+  // The Q of each used spare flop of a final netlist, sampled with the control outputs.
+  reset_x_flops flops ();
+
+  int flop_unknown_cycles [];
+
   task automatic sample(input int cycle);
     for (int index = 0; index < CONTROLS; index++) begin
       if ($isunknown(controls[index])) begin
@@ -82,20 +88,23 @@ module reset_x_tb;
         unknown_cycles[index]++;
       end
     end
+    for (int index = 0; index < flops.COUNT; index++) begin
+      if ($isunknown(flops.values[index])) flop_unknown_cycles[index]++;
+    end
   endtask
 
   // GATED CLOCKS
   // A gate's output is sampled while clk is high, when it shows the gate's latch.
   reset_x_gates gates ();
 
-  int gate_unknown_cycles [gates.GATES];
+  int gate_unknown_cycles [gates.COUNT];
   bit watching;
 
   always @(posedge clk) begin
     #1;
     if (watching) begin
-      for (int index = 0; index < gates.GATES; index++) begin
-        if ($isunknown(gates.clocks[index])) gate_unknown_cycles[index]++;
+      for (int index = 0; index < gates.COUNT; index++) begin
+        if ($isunknown(gates.values[index])) gate_unknown_cycles[index]++;
       end
     end
   end
@@ -104,6 +113,7 @@ module reset_x_tb;
   // Outputs are sampled on the falling edge of clk, well away from either rising edge.
   initial begin
     int failures;
+    flop_unknown_cycles = new[flops.COUNT];
     // The resets fall after time zero, so that the asynchronous clears see an edge.
     #1;
     rst_n = 1'b0;
@@ -131,7 +141,7 @@ module reset_x_tb;
     begin
       int gates_unknown;
       gates_unknown = 0;
-      for (int index = 0; index < gates.GATES; index++) begin
+      for (int index = 0; index < gates.COUNT; index++) begin
         if (gate_unknown_cycles[index] > 0) begin
           if (gates_unknown < 10) $display("gated clock %0d unknown in %0d cycles", index,
                                            gate_unknown_cycles[index]);
@@ -140,13 +150,31 @@ module reset_x_tb;
       end
       if (gates_unknown > 0) begin
         failures++;
-        $display("gated clocks: %0d of %0d unknown", gates_unknown, gates.GATES);
+        $display("gated clocks: %0d of %0d unknown", gates_unknown, gates.COUNT);
       end else begin
-        $display("gated clocks: %0d of %0d known", gates.GATES, gates.GATES);
+        $display("gated clocks: %0d of %0d known", gates.COUNT, gates.COUNT);
+      end
+    end
+    if (flops.COUNT > 0) begin
+      int flops_unknown;
+      flops_unknown = 0;
+      for (int index = 0; index < flops.COUNT; index++) begin
+        if (flop_unknown_cycles[index] > 0) begin
+          $display("spare flop %0d unknown in %0d of %0d cycles", index,
+                   flop_unknown_cycles[index], WATCH_CYCLES);
+          flops_unknown++;
+        end
+      end
+      if (flops_unknown > 0) begin
+        failures++;
+        $display("used spare flops: %0d of %0d unknown", flops_unknown, flops.COUNT);
+      end else begin
+        $display("used spare flops: %0d of %0d known", flops.COUNT, flops.COUNT);
       end
     end
     if (failures == 0) $display("BENCH PASS");
-    else $error("BENCH FAIL: %0d control outputs or gated clocks unknown after reset", failures);
+    else $error("BENCH FAIL: %0d control outputs, gated clocks or spare flops unknown after reset",
+                failures);
     $finish;
   end
 

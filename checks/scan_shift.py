@@ -9,6 +9,8 @@ import sys
 CHAINS = 8
 REPEATERS = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
 SCAN_MASTERS = re.compile(r"^sg13g2_sdf\w*$")
+TIES = re.compile(r"^sg13g2_tie(lo|hi)$")
+CONSTANT = re.compile(r"^1'[bh][01]$")
 
 
 def fail(message):
@@ -55,11 +57,12 @@ def port_directions(models):
 def read_netlist(path):
     with open(path) as handle:
         text = handle.read()
-    body = re.search(r"\bmodule\s+mtr_top\b.*?;(.*?)\bendmodule\b", text, re.S)
+    body = re.search(r"\bmodule\s+mtr_top\s*\((.*?)\)\s*;(.*?)\bendmodule\b", text, re.S)
     if not body:
-        fail("no module mtr_top in %s" % path)
+        raise ValueError("no module mtr_top in %s" % path)
+    ports = {port.split()[-1] for port in body.group(1).split(",") if port.strip()}
     cells = {}
-    for statement in body.group(1).split(";"):
+    for statement in body.group(2).split(";"):
         match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", statement, re.S)
         if not match or match.group(1) in ("input", "output", "wire", "assign"):
             continue
@@ -68,8 +71,56 @@ def read_netlist(path):
                                    match.group(3)):
             pins[pin] = net.strip()
         cells[match.group(2).strip()] = (match.group(1), pins)
-    assigns = re.findall(r"\bassign\s+(\S+)\s*=\s*(\S+?)\s*;", body.group(1))
-    return cells, assigns
+    assigns = re.findall(r"\bassign\s+(\S+)\s*=\s*(\S+?)\s*;", body.group(2))
+    return cells, assigns, ports
+
+
+# SPARE FLOPS
+# A spare flop is unused while its D, SCD and SCE hang on a tie cell, directly or through
+# repeaters, and its Q drives nothing. Any other connection means that a metal fix uses it.
+def spare_use(cells, assigns, ports, prefix):
+    pins_on = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if net:
+                pins_on.setdefault(net, []).append((name, pin))
+    sources = dict(assigns)
+    read = {right for _, right in assigns}
+
+    def constant(net, seen):
+        if CONSTANT.match(net):
+            return True
+        if not net or net in seen:
+            return False
+        seen.add(net)
+        if net in sources:
+            return constant(sources[net], seen)
+        for name, pin in pins_on.get(net, []):
+            master, pins = cells[name]
+            if TIES.match(master) and pin.startswith("L_"):
+                return True
+            if REPEATERS.match(master) and pin in ("X", "Y"):
+                return constant(pins.get("A", ""), seen)
+        return False
+
+    def loaded(name):
+        net = cells[name][1].get("Q", "")
+        if not net:
+            return False
+        return (any(other != (name, "Q") for other in pins_on.get(net, []))
+                or net in read or net.split("[")[0] in ports)
+
+    used = []
+    unused = []
+    for name, (master, pins) in cells.items():
+        if not SCAN_MASTERS.match(master) or not name.lstrip("\\").startswith(prefix):
+            continue
+        tied = all(constant(pins.get(pin, ""), set()) for pin in ("D", "SCD", "SCE"))
+        if tied and not loaded(name):
+            unused.append(name)
+        else:
+            used.append(name)
+    return sorted(used), sorted(unused)
 
 
 def trace_chains(cells, assigns, directions):
@@ -141,7 +192,8 @@ def main():
     parser.add_argument("--macro", default="checks/sram_blackbox.v")
     parser.add_argument("--bench", default="checks/scan_shift_tb.sv")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--spare-prefix", default="spare_", help="flops allowed off the chains")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="spare flops, which may stay off the chains while unused")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -161,7 +213,10 @@ def main():
                                     "GCLK": "output"}
 
     # TRACE
-    cells, assigns = read_netlist(args.netlist)
+    try:
+        cells, assigns, ports = read_netlist(args.netlist)
+    except ValueError as error:
+        fail(str(error))
     unknown = sorted({master for master, _ in cells.values()} - set(directions)
                      - {"RM_IHPSG13_1P_256x48_c2_bm_bist"})
     if unknown:
@@ -171,13 +226,19 @@ def main():
     stitched = [name for flops, _ in chains for name in flops]
     if len(stitched) != len(set(stitched)):
         fail("a flop sits in two chains")
-    # Spare flops stay out of the chains until a metal fix uses them.
-    spares = {name for name in scan_flops - set(stitched) if name.lstrip("\\").startswith(args.spare_prefix)}
-    left_out = scan_flops - set(stitched) - spares
+    # Unused spare flops stay out of the chains. A used one is a scan flop like any other.
+    used, unused = spare_use(cells, assigns, ports, args.spare_prefix)
+    left_out = scan_flops - set(stitched) - set(unused)
+    used_left_out = sorted(left_out & set(used))
+    if used_left_out:
+        fail("%d used spare flops on no chain, such as %s, which has a D, SCD or SCE that is "
+             "not tied or a Q with loads" % (len(used_left_out), used_left_out[0]))
     if left_out:
         fail("%d scan flops on no chain, such as %s" % (len(left_out), sorted(left_out)[0]))
-    if spares:
-        print("scan shift: %d spare flops on no chain, such as %s" % (len(spares), sorted(spares)[0]))
+    if used:
+        print("scan shift: %d used spare flops on the chains, such as %s" % (len(used), used[0]))
+    if unused:
+        print("scan shift: %d unused spare flops on no chain, such as %s" % (len(unused), unused[0]))
 
     # SIMULATE
     build = os.path.join(args.work, "obj")
@@ -213,7 +274,7 @@ def main():
         failed += not good
         print("%5d  %5d  %7s  %-8s %s" % (chain, len(flops), length, polarity,
                                           "ok" if good else "FAIL, %s expected" % expected))
-    print("%d scan flops, all on a chain but %d spares" % (len(scan_flops), len(spares)))
+    print("%d scan flops, all on a chain but %d unused spares" % (len(scan_flops), len(unused)))
     if not passed:
         fail("the shift run failed (exit %d, log %s)" % (status, log))
     if failed:

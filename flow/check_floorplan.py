@@ -376,6 +376,28 @@ def check_chains(design, settings, masters, checker):
     def is_repeater(instance):
         return re.match(r"sg13g2_(buf|inv)_", components[instance]["master"]) is not None
 
+    # A net is tied when a tie cell drives it, directly or through repeaters.
+    def tied(net, seen=()):
+        for instance, pin in nets.get(net, []):
+            if instance == "PIN" or pin not in output_pin(instance):
+                continue
+            master = components[instance]["master"]
+            if re.match(r"sg13g2_tie(lo|hi)$", master):
+                return True
+            if re.match(r"sg13g2_(buf|inv|dlygate)", master) and net not in seen:
+                return tied(pin_net.get((instance, "A")), seen + (net,))
+            return False
+        return False
+
+    # A spare flop is unused while its D, SCD and SCE are tied and its Q drives nothing.
+    def unused_spare(flop):
+        if not flop.replace("\\", "").startswith(settings["spare_prefix"]):
+            return False
+        if not all(tied(pin_net.get((flop, pin))) for pin in ("D", "SCD", "SCE")):
+            return False
+        q = pin_net.get((flop, "Q"))
+        return q is None or all(connection == (flop, "Q") for connection in nets[q])
+
     # Follows a clock net back through buffers, inverters and clock gates to its port.
     clock_of_net = {}
 
@@ -465,17 +487,23 @@ def check_chains(design, settings, masters, checker):
                   % (clk_lengths, 100 * spread, 100 * settings["chain_balance"]))
     clk_members = set().union(*[set(f) for f in chains[:settings["clk_chains"]]]) if chains else set()
     reg_chain = set(chains[settings["reg_clk_chain"]]) if len(chains) > settings["reg_clk_chain"] else set()
-    # Spare flops stay off the chains until a metal fix uses them.
-    spares = {flop for flop in domains["clk"] - clk_members
+    # Unused spare flops stay off the chains. A used one is a scan flop like any other.
+    spares = {flop for flop in scan_flops
               if flop.replace("\\", "").startswith(settings["spare_prefix"])}
-    checker.check("clk chains", clk_members == domains["clk"] - spares,
-                  "%d of %d clk flops, %d others, %d spares off the chains"
-                  % (len(clk_members & domains["clk"]), len(domains["clk"]) - len(spares),
-                     len(clk_members - domains["clk"]), len(spares)))
-    checker.check("reg_clk chain", reg_chain == domains["reg_clk"] and bool(reg_chain),
+    unused = {flop for flop in spares if unused_spare(flop)}
+    used_off = sorted((spares - unused) - clk_members - reg_chain)
+    used_note = (", used spares on no chain: %s" % ", ".join(used_off[:5])) if used_off else ""
+    checker.check("clk chains", clk_members == domains["clk"] - unused,
+                  "%d of %d clk flops, %d others, %d unused spares off the chains%s"
+                  % (len(clk_members & domains["clk"]), len(domains["clk"] - unused),
+                     len(clk_members - domains["clk"]), len(unused & domains["clk"]), used_note))
+    checker.check("reg_clk chain", reg_chain == domains["reg_clk"] - unused and bool(reg_chain),
                   "chain %d holds %d of %d reg_clk flops, %d others"
                   % (settings["reg_clk_chain"], len(reg_chain & domains["reg_clk"]),
-                     len(domains["reg_clk"]), len(reg_chain - domains["reg_clk"])))
+                     len(domains["reg_clk"] - unused), len(reg_chain - domains["reg_clk"])))
+    if spares:
+        checker.note("spare flops", "%d used, %d unused (D, SCD and SCE tied, Q open)"
+                     % (len(spares - unused), len(unused)))
     unclocked = scan_flops - domains["clk"] - domains["reg_clk"]
     checker.check("scan flops", not unclocked and len(scan_flops) > 0,
                   "%d scan flops, %d on neither clock" % (len(scan_flops), len(unclocked)))
