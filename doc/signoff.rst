@@ -103,8 +103,9 @@ density. The own checks cover these.
 and exits non-zero if any failed. Each target also runs alone. The checks build nothing:
 they read what the flow and the last sign-off run left in ``build/``, and a missing input,
 an unread line or a tool that cannot run fails the check. Paths can be moved with
-``CHECKS_FINAL_NETLIST``, ``CHECKS_SYNTH_NETLIST``, ``CHECKS_DEF``, ``CHECKS_SIGNOFF_RUN`` and
-``CHECKS_PIN_ORDER``. Work files go to ``build/checks``, and no check uses more than
+``CHECKS_FINAL_NETLIST``, ``CHECKS_SYNTH_NETLIST``, ``CHECKS_RESET_NETLIST`` (the
+synthesized netlist unless set; release 2.2 sets its final netlist), ``CHECKS_DEF``,
+``CHECKS_SIGNOFF_RUN`` and ``CHECKS_PIN_ORDER``. Work files go to ``build/checks``, and no check uses more than
 ``CHECKS_THREADS`` (3) threads.
 
 Scan shift
@@ -125,6 +126,11 @@ output repeats the input to the end. That delay must equal the traced flop count
 script prints both. The netlist must be newer than the final DEF, so a stale view fails
 instead of passing.
 
+A spare flop (``spare_*``) may stay off the chains only while it is unused: its D, SCD and SCE
+on a tie cell, directly or through repeaters, and its Q driving nothing. A spare flop that a
+metal change has used is a scan flop like any other and must be on a chain. The floorplan
+check applies the same rule to the placed layout.
+
 Reset unknowns
 --------------
 
@@ -135,7 +141,9 @@ released together, and from four reg_clk cycles later the eight control outputs
 (det_ready, m_axi_arvalid, m_axi_rready, m_axis_tvalid, m_axis_tlast, reg_ack, bist_done,
 bist_fail) are sampled on every falling clk edge for 200 cycles. One unknown sample fails
 the run. The netlist uses the kit's cell models without specify blocks, and both runs use
-the bench's SRAM model.
+the bench's SRAM model. On a final netlist with used spare flops (release 2.2), the Q of
+each used spare flop is sampled with the control outputs, so a flop that a metal change
+added must be known after reset; unused spare flops drive nothing and are left out.
 
 Utilization and outline
 -----------------------
@@ -158,6 +166,10 @@ the clock gate left out) and their spread as skew, at the slow and the fast corn
 the twelve A_CLK pins must lead the clk registers' mean by 0.5 to 1.0 ns at the slow corner,
 the timing corner of the plan. The fast corner's lead is reported only. Skew has no limit
 here, since the sign-off clocks check holds the register tree.
+
+A spare flop without a clock in func is left out only while it is unused (its D, SCD and
+SCE tied and its Q driving nothing); a used spare flop without a clock fails the check. A used
+spare gate's flops have a clock, and count in the spread like any register.
 
 Pin order
 ---------
