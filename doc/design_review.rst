@@ -524,6 +524,64 @@ the clamp net ``u_sharp/_1388_`` is taken after the rounding constant, and the b
 the ECO netlist against the patched RTL; and slew and antennas on the long new nets are
 judged by sign-off's electrical and antenna checks.
 
+The bench of the flag then found the 15-bit square of the level's high byte (Known
+weaknesses), and the section grew by its fix. A second reader with the same three documents
+reviewed the fix. The cases that held: the six gates equal bit 15 of b^2 (b at 182 or more)
+for all 256 high bytes; for all 65,536 levels the new bit 31 is the old one exclusive-or that
+bit, the lower 31 bits are unchanged, the sum equals q^2 and stays under 2^32, and the old sum
+lost exactly 2^31 for each level from 46,592 up; the new flop takes ``level_2`` in the same
+stage as the other 15 bits; the chains grow by two and one flops as stated; and the spare
+counts add up. Rows F1 to F5 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The plan said 2.2's reports differ from 2.1's only in bit 62 and that only a clamping
+       ship reaches the fault. A single output at I = 7,000 (q = 47,852) is summed as
+       142,330,256 by 2.1 and 2,289,813,904 by 2.2 with bit 62 clear, and a pass peaking at
+       q = 49,994 loses the best pass to one peaking at 40,000 in 2.1 and wins it in 2.2.
+     - high
+     - Plan corrected: 2.2 also changes the sharpness, and with it the best pass, rate,
+       output exponent and chip, on every target with a search-pass level of 46,592 or more.
+     - bench level clamp case (sharpness of every target against the model)
+   * - F2
+     - The interface note said that all else a reader sees is 2.1's, and its release 1.1 table
+       did not give the loss.
+     - high
+     - Note corrected in both places.
+     - review of the note; bench as F1
+   * - F3
+     - Neither new endpoint was in the plan's timing table: ``energy[31]`` now runs from the
+       adder's top bit 218 um to the xor2 and back, and the comparison is five gates from
+       ``level_2``.
+     - high until timed
+     - Timed by sign-off on the routed ECO: ``energy[31]`` keeps +0.262 ns of setup at slow
+       (2.1: +1.128 ns) and is 2.2's worst setup path; the comparison's flop keeps +4.80 ns.
+       The nearest other xor2 (grid group at 1,484 um, 1,232 um) is as far away.
+     - sign-off slack on mtr_150_gated_eco; runs/release_2_2.rst
+   * - F4
+     - The plan gave the square's bit 15 the core reset while its RTL register has none, a
+       reset mismatch for the equivalence checks.
+     - low
+     - Its flop keeps the tie-high reset of 2.1, as every register without reset is built.
+       On the core reset, sign-off's rtl and equiv checks could not pair it (run
+       metal-try4).
+     - sign-off rtl and equiv on mtr_150_gated_eco
+   * - F5
+     - Counts left from the flag alone: "both" flops where there are three, five unused flops
+       behind each gate where ``mtr_sharp``'s has four, and ``level_2[8]`` listed though
+       unused.
+     - low
+     - Wording corrected.
+     - none
+
 Known weaknesses
 ----------------
 
@@ -563,3 +621,9 @@ Known weaknesses
   and toggles every cycle. The next base-layer revision would gate higher up, one gate per
   enable ahead of a subtree of its own, so that a stopped enable also stops its part of the
   tree.
+- Releases 1.1 to 2.1 square the level's high byte into 15 bits, while 1.1's rounding lets q
+  reach 65,535. Every output with q from 46,592 up adds 2^31 too little to its pass's
+  sharpness, so a pass whose outputs reach that level is summed short and can lose the best
+  pass to one that does not. No committed case of 1.1 reaches that level; the first bench of
+  release 2.2's level clamp case did (beat 2 of the E8 ship 2^31 under the model). Release 2.2
+  keeps the square's bit 15 (plan, section Release 2.2 level clamp flag).

@@ -306,7 +306,8 @@ stream do not change. What a reader of the stream sees:
        two
    * - sharpness
      - sum of q^2 with q = (I^2 + Q^2 + 8192) >>> 14
-     - the same scale, with q = (I^2 + Q^2 + 512) >>> 10 on the quarter-scale output
+     - the same scale, with q = (I^2 + Q^2 + 512) >>> 10 on the quarter-scale output; each
+       output with q of 46,592 or more adds 2^31 too little, up to release 2.1
    * - transform flag (bit 59)
      - set on every full-scale random-phase chip, by clamps in the store
      - set by a store clamp, which needs a coherent Doppler line near full scale (plan,
@@ -325,9 +326,12 @@ stream do not change. What a reader of the stream sees:
 Release 2.2
 ~~~~~~~~~~~
 
-Release 2.2 adds bit 62 of beat 0 (plan, section "Release 2.2 level clamp flag"). Everything
-else a reader of the stream sees is release 2.1's, and so is the footprint. The flags differ
-in their windows:
+Release 2.2 adds bit 62 of beat 0 (plan, section "Release 2.2 level clamp flag") and sums the
+sharpness exactly where a level q reaches 46,592. Releases 1.1 to 2.1 add 2^31 too little
+for each such output, so on those targets the sharpness, best pass, rate, output exponent
+and chip of 2.2 can differ from 2.1's even with bit 62 clear. Everything else a reader of
+the stream sees is release 2.1's, and so is the footprint. The flags differ in their
+windows:
 
 .. list-table::
    :header-rows: 1

@@ -1210,7 +1210,7 @@ Beat 0, bit 62 now reports that a level clamped:
   ``best_pass`` and ``best_sharpness`` do, and ``mtr_search`` hands it to the drain in the
   result with them. The drain loads it into ``report_clamped`` on ``take``, beside
   ``report_head``, and sends it as bit 62 of beat 0.
-- Both new registers are reset by the core reset to 0.
+- Both flag registers are reset by the core reset to 0.
 
 Back to back, the next target's pass 1 outputs follow pass 18 of the target before, and its
 pass 2 starts only after the report has been taken. Pass 18 starts only when the drain has
@@ -1220,15 +1220,31 @@ comes at the end of pass 18 however slow the stream's sink is: a slow sink holds
 not the take. ``best_clear`` comes later, with the next target's centroid after its pass 1.
 So the flag of each report is its own target's, as ``best_pass`` and ``best_sharpness``
 already are. Bits 59 to 61 are copied for the report at the last output of pass 18, before
-any output of the next target. No bit of the report moves, and 2.1's reports differ only in
-bit 62.
+any output of the next target. No bit of the report moves. With the fix below, 2.2's reports
+also differ from 2.1's wherever a search-pass level reaches 46,592, clamped or not.
+
+The first bench of the flag found a fault of release 1.1 that such a ship reaches.
+``mtr_sharp`` squares the level's high byte into ``level_high_sq``, which has 15 bits, while
+release 1.1's rounding lets q reach 65,535. From q = 46,592 (a high byte of 182) the square
+needs 16 bits, so each such output adds 2^31 too little to its pass's sharpness, and every
+target that clamps is summed short: on the E8 ship the best pass's sharpness came out 2^31
+under the model's. A level of 46,592 needs an output of about 6,908 in I or Q, so a
+focused ship reaches it without a clamp too: one output at I = 7,000 (q = 47,852) is summed
+as 142,330,256 instead of 2,289,813,904, and a pass peaking there can lose the best pass to
+a weaker one. Releases 1.1 to 2.1 have this fault (design review, section Known
+weaknesses), and on such targets 2.2's sharpness, best pass, rate, output exponent and chip
+can differ from 2.1's with bit 62 clear. Release 2.2 keeps the square's bit 15 and adds it at bit 31 of ``energy``,
+which then holds every sum exactly (at most 4,294,836,225, under 2^32).
 
 Cones
 ~~~~~
 
-The patched RTL differs from 1.1 in two registers and in the stream's bit 62. In 2.1's
-netlist the cone inputs exist as nets, so the change needs six gates and two flip-flops, and
-an inverter for each spare clock gate, all from the spares next to ``mtr_sharp`` and
+The patched RTL differs from 1.1 in three registers (``level_clamped``, ``report_clamped`` and
+``level_high_sq[15]``), in the stream's bit 62 and in bit 31 of ``energy``. The square's bit 15
+is the high byte b at 182 or more, b7 and (b6 or b5 and b4 and (b3 or b2 and b1)), and bit 31
+of the new sum is the old sum's bit 31 exclusive-or that bit. In 2.1's
+netlist the cone inputs exist as nets, so the change needs 13 gates and three flip-flops,
+and an inverter for each spare clock gate, all from the spares next to ``mtr_sharp`` and
 ``mtr_drain``. The mapping, with the distance from
 each spare to the pins it reaches (placement of 2.1, Manhattan):
 
@@ -1258,6 +1274,20 @@ each spare to the pins it reaches (placement of 2.1, Manhattan):
      - sdfrbpq
      - D from the nor2
      - ``level_clamped``, to the a21oi and to the drain's mux (247 um)
+   * - spare_u_sharp_7, _8, _0, _11, _10, _1
+     - and2, or2, nand2, mux2, o21ai, nand2
+     - ``u_sharp/level_2[15:9]`` (the flops stand 10 to 80 um from the group); the mux2's A1
+       stays on its tie cell as the constant 0, and the second nand2 takes the o21ai on both
+       inputs as an inverter
+     - b at 182 or more, to the flop
+   * - spare_u_sharp_flop1
+     - sdfrbpq
+     - D from the comparison
+     - ``level_high_sq[15]``, to the xor2
+   * - spare_u_sharp_12
+     - xor2
+     - bit 31 of the sum ``u_sharp/_0867_`` of ``u_sharp/_3358_`` (218 um), the flop
+     - new bit 31, to ``energy[31]`` (218 um), which leaves ``_0867_``
    * - spare_u_drain_11
      - mux2
      - A0 ``report_clamped``, A1 ``level_clamped``, S ``take`` (``net3109``, the enable of
@@ -1277,21 +1307,27 @@ each spare to the pins it reaches (placement of 2.1, Manhattan):
      - new bit 62, to ``skid_data[62]`` and the ``m_axis_tdata[62]`` multiplexer (263 and 281
        um), which leave ``_0810_``
 
-Both spare flops sit behind their unit's spare clock gate. An inverter of the same group
+The three flops sit behind their unit's spare clock gate. An inverter of the same group
 (spare_u_sharp_5, spare_u_drain_5), whose input stays on its tie cell, drives the gate's
-enable high, so the other five flops behind each gate are clocked too but stay tied and
-unread. Each used flop takes the reset, scan enable and scan chain of the nearest register of
-its unit that has the core reset and room under the fanout limit of 8 on its reset and scan
-enable nets (``u_sharp/sum_run[4]``, 119 um, and ``u_drain/send_state[1]``, 189 um): it goes
-into that register's chain just ahead of it, so two chains grow by one flop each. The used pins leave their tie nets; a tie net left with no load
-stays on its tie cell, and every tie cell stays.
+enable high, so the other flops behind each gate (four at ``mtr_sharp``, five at
+``mtr_drain``) are clocked too but stay tied and unread. Each used flop takes the scan enable
+and scan chain of the nearest register of its unit that has the core reset and room under
+the fanout limit of 8 on its reset and scan enable nets (``u_sharp/sum_run[4]`` for both
+flops of ``mtr_sharp``, 119 and 134 um, and ``u_drain/send_state[1]``, 189 um): it goes into
+that register's chain just ahead of it, so the chain of ``sum_run[4]`` grows by two flops
+and that of ``send_state[1]`` by one. The two flag flops take that register's core reset as
+well. The square's bit 15 has no reset in the RTL, like the other 15 bits, so its flop keeps
+the buffered tie-high reset that 2.1 gave it, as every register without reset is built. The
+used pins leave their tie nets; a tie net left with no load stays on its tie cell, and every
+tie cell stays.
 
 Every input above is a net of 2.1 that the script finds by its driver and checks by name, so
 a 2.1 rebuilt with other names stops the stage. The first ECO run took the inverse of
 ``best_clear`` at its nand4 (``_2168_``, 417 um away), which gave 1.10 ns of slew against the
 limit of 1.0 ns, and the drain flop's reset from ``u_drain/write_ptr[0]``, whose reset buffer
 then drove 9 loads against the library's 8; the mapping above is the second run's. No spare buffer is needed for the timing
-below, and the 14 groups keep 174 gates and 10 flops for a later change.
+below, and the 14 groups keep 167 gates and 9 flops for a later change; the group next to
+``mtr_sharp`` keeps only its buf_2 and a nor2.
 
 Timing
 ~~~~~~
@@ -1331,4 +1367,5 @@ registering the clamp term in a third flop; it is not needed. Decoding ``level_2
 instead would be wrong, because q reaches exactly 65,535 without a clamp (I = 8,118,
 Q = 1,098). These are placement estimates against 2.1's extracted sign-off figures; the
 release record compares the routed and extracted 2.2 with 2.1 by the same sign-off, with the
-enables of the gates on ``take``, the new scan hops in shift and the reset of both flops.
+enables of the gates on ``take``, the new scan hops in shift, the reset of the flag flops and
+the two new endpoints of the square.

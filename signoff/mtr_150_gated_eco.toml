@@ -36,10 +36,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change itself touches 32 nets: 16 nets of 2.1 that gain or lose pins (the cone inputs,
-# the tie nets left by the used pins, the reset, scan enable and chain nets of the two flops),
-# 6 tie nets that lose every load and 10 new nets. The bound allows three neighbours for each
-# that the router moves to pass the new wires, set before the first ECO run.
+# The flag touches 32 nets: 16 nets of 2.1 that gain or lose pins (the cone inputs, the tie
+# nets left by the used pins, the reset, scan enable and chain nets of the two flops), 6 tie
+# nets that lose every load and 10 new nets. The bound allows three neighbours for each that
+# the router moves to pass the new wires, and was set before the first ECO run. The fix of the
+# level's square, which joined the change after the bench found the fault, brings the change's
+# own count to 56 nets; the bound stands.
 [[goal]]
 figure = "nets_rerouted"
 max = 128

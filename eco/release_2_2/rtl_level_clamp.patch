@@ -65,7 +65,7 @@ diff -ruN a/rtl/mtr_search.sv b/rtl/mtr_search.sv
    logic unused_inputs;
 diff -ruN a/rtl/mtr_sharp.sv b/rtl/mtr_sharp.sv
 --- a/rtl/mtr_sharp.sv	2026-12-24 04:38:56.857379068 +0000
-+++ b/rtl/mtr_sharp.sv	2026-12-24 04:38:56.870576621 +0000
++++ b/rtl/mtr_sharp.sv	2026-12-24 05:31:30.978005031 +0000
 @@ -16,7 +16,8 @@
    output logic [14:0]        result_peak,
    output logic [4:0]         best_pass,
@@ -111,6 +111,34 @@ diff -ruN a/rtl/mtr_sharp.sv b/rtl/mtr_sharp.sv
    end
  
    // PEAK OF THE PASS
+@@ -111,9 +128,10 @@
+   end
+ 
+   // SQUARE OF THE LEVEL
++  // A level from 46,592 up squares its high byte past 2^15, so that square keeps 16 bits.
+   logic [7:0]  level_high;
+   logic [7:0]  level_low;
+-  logic [14:0] level_high_sq;
++  logic [15:0] level_high_sq;
+   logic [15:0] level_cross;
+   logic [15:0] level_low_sq;
+   logic [31:0] energy;
+@@ -122,13 +140,13 @@
+   assign level_low = level_2[7:0];
+ 
+   always_ff @(posedge clk) begin
+-    level_high_sq <= 15'(level_high * level_high);
++    level_high_sq <= level_high * level_high;
+     level_cross <= level_high * level_low;
+     level_low_sq <= level_low * level_low;
+   end
+ 
+   always_ff @(posedge clk) begin
+-    energy <= {1'b0, level_high_sq, 16'd0} + {7'd0, level_cross, 9'd0} + 32'(level_low_sq);
++    energy <= {level_high_sq, 16'd0} + {7'd0, level_cross, 9'd0} + 32'(level_low_sq);
+   end
+ 
+   // SATURATING SUM
 diff -ruN a/rtl/mtr_top.sv b/rtl/mtr_top.sv
 --- a/rtl/mtr_top.sv	2026-12-24 04:26:44.000000000 +0000
 +++ b/rtl/mtr_top.sv	2026-12-24 04:38:56.870841187 +0000
