@@ -136,7 +136,7 @@ foreach {inst_name pin role} $moved_pins {
 
 # RESET, SCAN ENABLE AND CHAIN OF THE USED FLOPS
 set max_fanout 8                         ;# the library's limit, which sign-off applies
-foreach {flop unit} $used_flops {
+foreach {flop unit reset_kind} $used_flops {
   set spare [find_inst $flop]
   lassign [$spare getLocation] x y
   set nearest "NULL"
@@ -165,7 +165,11 @@ foreach {flop unit} $used_flops {
   set next_name [$nearest getName]
   set old_reset [[$spare findITerm RESET_B] getNet]
   set chain_in [[$nearest findITerm SCD] getNet]
-  move_pin $flop RESET_B [[$nearest findITerm RESET_B] getNet]
+  if {$reset_kind eq "core"} {
+    move_pin $flop RESET_B [[$nearest findITerm RESET_B] getNet]
+  } elseif {![constant_net $old_reset]} {
+    error "$flop has no reset in the RTL, but its reset pin is not on a tie net"
+  }
   move_pin $flop SCE [[$nearest findITerm SCE] getNet]
   move_pin $flop SCD $chain_in
   move_pin $next_name SCD [[$spare findITerm Q] getNet]
