@@ -71,8 +71,10 @@ echo "reset x: ${#gate_names[@]} clock gates in $netlist"
 
 # SPARE FLOPS
 # Only a final netlist holds the spare cells. A used spare flop need not reach a control
-# output, so the bench watches its Q as well. An unused one (D, SCD and SCE tied, Q open)
-# drives nothing and is left out, although it has no reset and its clock stops.
+# output, so the bench watches its Q as well. A used flop whose reset pin stays tied plays a
+# register without reset in the RTL, which loads the idle datapath's unknowns as the
+# registers beside it do, so it is named and left out. An unused one (D, SCD and SCE tied, Q
+# open) drives nothing and is left out, although it has no reset and its clock stops.
 sort_spares='
 import sys
 sys.path.insert(0, sys.argv[3])
@@ -81,24 +83,31 @@ try:
     cells, assigns, ports = read_netlist(sys.argv[1])
 except ValueError as error:
     sys.exit(str(error))
-used, unused = spare_use(cells, assigns, ports, sys.argv[2])
-print("\n".join(["used " + name for name in used] + ["unused " + name for name in unused]))
+reset_tied = {}
+used, unused = spare_use(cells, assigns, ports, sys.argv[2], reset_tied)
+print("\n".join([("loaded " if reset_tied[name] else "used ") + name for name in used]
+                + ["unused " + name for name in unused]))
 '
 if ! spare_use=$(python3 -B -c "$sort_spares" "$netlist" "$spare_prefix" "$(dirname "$0")"); then
   echo "FAIL reset x: cannot sort the spare flops of $netlist by use"
   exit 1
 fi
 mapfile -t used_flops < <(sed -n 's/^used //p' <<< "$spare_use")
+mapfile -t loaded_flops < <(sed -n 's/^loaded //p' <<< "$spare_use")
 unused_count=$(grep -c '^unused ' <<< "$spare_use")
 watcher "$work/flops_rtl.sv" reset_x_flops
 references=()
 for index in "${!used_flops[@]}"; do
   references+=("$(pin_reference "${used_flops[$index]}" Q)")
-  echo "reset x: spare flop $index is ${used_flops[$index]}"
+  echo "reset x: spare flop $((${#used_flops[@]} - 1 - index)) is ${used_flops[$index]}"
 done
 watcher "$work/flops_netlist.sv" reset_x_flops "${references[@]}"
-if [ $((${#used_flops[@]} + unused_count)) -gt 0 ]; then
-  echo "reset x: ${#used_flops[@]} used spare flops watched, $unused_count unused ones left out"
+for name in "${loaded_flops[@]}"; do
+  echo "reset x: used spare flop $name not watched: its reset pin is tied, as for a register without reset"
+done
+if [ $((${#used_flops[@]} + ${#loaded_flops[@]} + unused_count)) -gt 0 ]; then
+  echo "reset x: ${#used_flops[@]} used spare flops on a reset watched, ${#loaded_flops[@]} without" \
+    "one and $unused_count unused ones left out"
 fi
 
 # RUNS

@@ -78,7 +78,7 @@ def read_netlist(path):
 # SPARE FLOPS
 # A spare flop is unused while its D, SCD and SCE hang on a tie cell, directly or through
 # repeaters, and its Q drives nothing. Any other connection means that a metal fix uses it.
-def spare_use(cells, assigns, ports, prefix):
+def spare_use(cells, assigns, ports, prefix, reset_tied=None):
     pins_on = {}
     for name, (master, pins) in cells.items():
         for pin, net in pins.items():
@@ -120,6 +120,8 @@ def spare_use(cells, assigns, ports, prefix):
             unused.append(name)
         else:
             used.append(name)
+            if reset_tied is not None:
+                reset_tied[name] = constant(pins.get("RESET_B", ""), set())
     return sorted(used), sorted(unused)
 
 

@@ -142,8 +142,12 @@ released together, and from four reg_clk cycles later the eight control outputs
 bist_fail) are sampled on every falling clk edge for 200 cycles. One unknown sample fails
 the run. The netlist uses the kit's cell models without specify blocks, and both runs use
 the bench's SRAM model. On a final netlist with used spare flops (release 2.2), the Q of
-each used spare flop is sampled with the control outputs, so a flop that a metal change
-added must be known after reset; unused spare flops drive nothing and are left out.
+each used spare flop on a reset net is sampled with the control outputs, so a flop that a
+metal change added must be known after reset. A used spare flop whose reset pin stays tied
+plays a register without reset in the RTL, which loads the idle datapath's unknowns as the
+registers beside it do; it is named in the output and not watched. Unused spare flops drive
+nothing and are left out. The check failed on a copy of 2.2's netlist whose report flag flop
+took its D from an undriven net.
 
 Utilization and outline
 -----------------------
