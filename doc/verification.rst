@@ -265,6 +265,23 @@ Each proof runs the fetch unit with a shadow copy of the mutated register beside
 and shows by k-induction that they agree wherever they are read. A shadow that really
 differs (flags cleared in DONE, a count never cleared) does not pass.
 
+Release 2.2 adds two mutants of the level clamp flag, made by hand since sign-off's sample
+drew none on the new lines, that no port sequence shows. They were run on release 2.2's bench
+and both pass it.
+
+- The flag set by any sample, not only by valid ones. Invalid samples that clamp come from
+  pass 1 of the next target, from 2 to 2,018 cycles after the take and cleared by that
+  target's ``best_clear`` 33 cycles after the last of them, and from pass 18, which repeats
+  the best pass output for output and so clamps only where a search pass already set the
+  flag. The first pass 1 sample reaches stage 1 in the take's own cycle, so the margin is
+  zero cycles: a drain that took the result one cycle later would show the mutant.
+- The flag without a reset. Every take follows its own target's ``best_clear`` (the first
+  one 4,498 cycles after power-on, and 4,461 cycles after a reset in the E8 ship), so no
+  value from before it reaches a port. The own reset check watches the flag's flop in the
+  final netlist.
+
+No proof was written for these two, unlike the fetch mutants above.
+
 Not tested
 ----------
 
