@@ -78,8 +78,11 @@ metal-ci-bench: $(METAL_DESIGN)
 	signoff run signoff/$(DESIGN)_150_gated_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/metal-ci-bench
 
+# The synthesis settings go with it, since the equivalence rule remakes a netlist whose stamp
+# differs, and without them it made the netlist again with no clock gates.
 metal-equiv: metal-synth
-	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(METAL_BUILD)/synth SYNTH_SOURCES="$(METAL_SYNTH_SOURCES)"
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(METAL_BUILD)/synth SYNTH_SOURCES="$(METAL_SYNTH_SOURCES)" \
+	  SYNTH_VARS="$(GATED_SYNTH_VARS)"
 
 # The own checks read 2.2's layout, final netlist and sign-off run, with the taps compared
 # against 1.0's and the grade's macro lead and tree budgets.
