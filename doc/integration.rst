@@ -389,6 +389,45 @@ the netlists, timing models, SPEF, GDS and power tables with those in
 Tap currents of 2.1 come from run release_2_1, which writes them into
 ``build/mtr_150_gated/views/power``.
 
+Release 2.2, a metal-only fix of 2.1
+------------------------------------
+
+Release 2.2 is release 2.1 changed in its metal layers only: every cell stands where 2.1 has
+it, and 15 of its spare gates and 3 of its spare flip-flops are wired into the function. The
+outline, pins, ten taps, clocks, resets, modes and port budgets are 2.1's, and the LEF equals
+2.1's. Replace the netlists, timing models, SPEF, GDS and power tables with those in
+``build/mtr_150_gated_eco/views``. What the chip sees:
+
+- Report beat 0, bit 62 is set when the sharpness level clamped in a search pass of that
+  target (interface note, section Release 2.2). It was zero before; a host that ignored bit
+  62 can go on doing so.
+- The sharpness is summed exactly where a level reaches 46,592. Releases 1.1 to 2.1 summed
+  each such output 2^31 short, so on those targets the sharpness, best pass, rate, output
+  exponent and chip of 2.2 can differ from 2.1's.
+- Scan: the three used flops are on the chains, which a tester must take from 2.2's netlist.
+  Chains 4 and 5 (``scan_in[4]``, ``scan_in[5]`` to their outputs) are one and two flops
+  longer than in 2.1 (1,187 and 1,188 flops), and the other chains are unchanged.
+- Power and supply: 74.56 mW over the peak workload, 0.11 mW over 2.1, since the spare flops
+  behind the two spare clock gates now take the clock. Drop is 0.589% on VDD and 0.559% on
+  VSS (0.736% and 0.698% at 1.25 times).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Release 2.2, mA at 1.0 and 1.25 times
+   * - VDD south 0, 1, 2
+     - 10.55, 10.03, 7.18; 13.19, 12.54, 8.97
+   * - VDD east 0, 1
+     - 18.11, 16.27; 22.64, 20.34
+   * - VSS south 0, 1, 2
+     - 13.02, 12.35, 9.78; 16.27, 15.43, 12.22
+   * - VSS east 0, 1
+     - 14.73, 12.27; 18.41, 15.34
+
+Tap currents of 2.2 come from run record_metal, which writes them into
+``build/mtr_150_gated_eco/views/power``.
+
 Not checked
 -----------
 

@@ -34,3 +34,11 @@ gated_trial_14,2b560cb,route,0.736,0.000,0.061,0,0,3491500,53076,"reset drivers 
 record_gated,2b560cb,signoff,0.690,0.000,0.066,0,0,3491500,53076,"make signoff-gated SIGNOFF_FLAGS=--record: SIGNOFF PASS mtr_150_gated (30 passed); power 74.45 mW; own checks 6 of 7 (scan shift failed on the 12 spare flops off the chains, then passed after commit 275d569); IR 0.588% (0.734% at 1.25x); Metal1 VSS rail 0.597 of the bar; final DEF addb8094; area is the die"
 release_2_1_first,924a299,signoff,0.690,0.000,0.066,0,0,3491500,53076,"first release run of 1.0, 1.1, 2.0 and 2.1 side by side from a clean checkout, 51 min, exit 0; SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31); own checks 7, 7 with 1 open, 7, 7; final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094; CI on that commit failed 2.1's floorplan step on the spare flops (fixed in 76a6901); an attempt at 50b7c3a stopped on the release 1.1 source stamp race; area is the die"
 release_2_1,76a6901,signoff,0.690,0.000,0.066,0,0,3491500,53076,"releases 1.0 and 1.1 in one chain, 2.0 and 2.1 beside it, from a clean checkout, make signoff SIGNOFF_FLAGS=--release, 47 min, exit 0; SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31); own checks 7, 7 with 1 open, 7, 7; final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094; 2.1 power 74.45 mW, IR 0.588% (0.734% at 1.25x); area is the die"
+metal-try1,4d2aad4,eco,0.654,0.000,0.066,0,0,3491500,53076,"flag alone on 2.1's final DEF: 5 spare gates and 2 flops wired, routed clean in 2.2 s; sign-off frozen, equiv, rtl, slack passed, electrical failed (slew 1.102 ns at spare_u_sharp_4/A from the nand4 _2168_, fanout 9 on rebuffer4960); 6 tie cells left unconnected counted as removed; area is the die"
+metal-try2,3c05011,eco,0.654,0.000,0.066,0,0,3491500,53076,"inverse of best_clear after rebuffer3341, reset and scan enable nets with room under the fanout limit; electrical, slack, frozen, equiv passed; worst setup the reset recovery path (2.1: 0.690); area is the die"
+metal-try3,3c05011,eco,,,,0,0,3491500,53076,"tie nets kept on their tie cells with no load: frozen cells_removed 0, 34 nets rerouted; area is the die"
+metal-try4,0ca1ced,eco,0.262,0.000,0.066,0,0,3491500,53076,"square's bit 15 added (7 gates, a flop on the core reset, an xor2 on energy[31]); rtl and equiv failed to pair spare_u_sharp_flop1 with u_sharp.level_high_sq[15], which has no reset in the RTL; 59 nets rerouted; area is the die"
+metal-try5,c5ecf5b,eco,,,,0,0,3491500,53076,"that flop keeps its tie-high reset; rtl, equiv, frozen passed, 58 nets rerouted; final DEF 7149ce55; area is the die"
+signoff_2_1,f15e843,signoff,0.690,0.000,0.066,0,0,3491500,53076,"make signoff-gated on the rebuilt 2.1 (final DEF addb8094): SIGNOFF PASS mtr_150_gated (31), own checks 7 of 7; area is the die"
+record_metal,73095bb,signoff,0.265,0.000,0.066,0,0,3491500,53076,"signoff run signoff/mtr_150_gated_eco.toml --record: SIGNOFF PASS (30 passed), power 74.56 mW, IR 0.589% (0.736% at 1.25x); its equiv and synth_cells read a netlist made again without clock gates by the equivalence target (48,883 cells), so the record was renewed by record_metal_2; own checks 7 of 7; read-back 7 of 7; area is the die"
+record_metal_2,5ace3fb,signoff,0.265,0.000,0.066,0,0,3491500,53076,"--record --only lock,design,bench,logic,timing,layout after the fix of the equivalence target: 24 passed, synth_cells 42,186 with 678 gates; area is the die"

@@ -49,6 +49,24 @@ mtr_150_gated,setup_slack_ns,0.689727
 mtr_150_gated,synth_cells,42202
 mtr_150_gated,timed_endpoints,65094
 mtr_150_gated,wire_length_um,3.11346e+06
+mtr_150_gated_eco,bench_clamp_flag_reports,2
+mtr_150_gated_eco,bench_peak_from_ns,510652
+mtr_150_gated_eco,bench_peak_to_ns,1.49887e+06
+mtr_150_gated_eco,bench_target_cycles,37062
+mtr_150_gated_eco,bench_workload_transform_flags,0
+mtr_150_gated_eco,cell_area_um2,977699
+mtr_150_gated_eco,core_area_um2,3.40864e+06
+mtr_150_gated_eco,die_area_um2,3.4915e+06
+mtr_150_gated_eco,excepted_endpoints,3124
+mtr_150_gated_eco,exceptions,20
+mtr_150_gated_eco,hold_slack_ns,0.066165
+mtr_150_gated_eco,max_delays_ns,6.666
+mtr_150_gated_eco,period_ns,6.666
+mtr_150_gated_eco,power_mw,74.5619
+mtr_150_gated_eco,setup_slack_ns,0.264596
+mtr_150_gated_eco,synth_cells,42186
+mtr_150_gated_eco,timed_endpoints,65118
+mtr_150_gated_eco,wire_length_um,3.11642e+06
 mtr_eco,bench_peak_from_ns,575634
 mtr_eco,bench_peak_to_ns,1.69016e+06
 mtr_eco,bench_target_cycles,37062

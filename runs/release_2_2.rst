@@ -1,0 +1,208 @@
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with the report flag of the level clamp (beat 0,
+bit 62) and a 16-bit square of the level's high byte, as a metal-only ECO on 2.1's routed
+database (plan, section Release 2.2 level clamp flag). Every cell of 2.1, spares, tie cells,
+tree and fill included, keeps its master, place and orientation; the new logic is 15 of 2.1's
+182 spare gates and 3 of its 12 spare flops, wired where they stand.
+
+The release run from a clean checkout is recorded below once it has run.
+
+ECO runs
+--------
+
+Each run is ``make metal-layout`` on 2.1's final database (addb8094) at four threads, which
+took under a minute, routing included (2.2 s of detailed routing), then sign-off with
+``--only`` on the ECO's DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Change
+     - Result
+   * - metal-try1
+     - the flag alone: five spare gates, two flops, the inverse of ``best_clear`` at its
+       nand4 (``_2168_``), the drain flop on the reset and chain of ``u_drain/write_ptr[0]``,
+       emptied tie nets removed
+     - frozen, equiv, rtl, slack passed; electrical failed on slew (``spare_u_sharp_4/A``
+       1.102 ns against 1.0) and fanout (``rebuffer4960`` 9 against 8); frozen counted 6
+       cells removed: the tie cells left with no connection
+   * - metal-try2
+     - the inverse of ``best_clear`` after ``rebuffer3341``, reset and scan enable nets
+       chosen with room under the fanout limit (the drain flop then went to
+       ``send_state[1]``)
+     - electrical, slack, frozen, equiv passed; setup +0.654 ns (reset recovery, 2.1:
+       +0.690 ns)
+   * - metal-try3
+     - tie nets left on their tie cells with no load
+     - frozen: cells_removed 0, 34 nets rerouted
+   * - metal-try4
+     - the square's bit 15: seven spare gates, a flop on the core reset, an xor2 on
+       ``energy[31]``
+     - rtl and equiv failed: neither could pair ``spare_u_sharp_flop1`` with
+       ``u_sharp.level_high_sq[15]``, which has no reset in the RTL, so ``energy[31]`` was
+       unmatched; setup +0.262 ns at ``energy[31]``
+   * - metal-try5
+     - that flop keeps its tie-high reset, as every register without reset is built
+     - rtl, equiv, frozen passed (58 nets rerouted)
+   * - record_metal
+     - the layout of metal-try5 (final DEF 7149ce55), whole sign-off with ``--record``
+     - SIGNOFF PASS mtr_150_gated_eco (30 passed); its equiv and synth_cells read a netlist
+       that the equivalence target had made again without clock gates (48,883 cells), so
+       after the fix (commit 5ace3fb) run record_metal_2 renewed the figures of every check
+       but the decks, coverage, mutants and gate simulation with the gated synthesis
+
+The first bench of the level clamp case (outside these runs, on the patched RTL before the
+square's fix) stopped on beat 2 of the E8 ship: sharpness ``f2c3235b`` against the model's
+``172c3235b``, 2^31 short. Release 1.1's square of the level's high byte kept 15 bits while its
+rounding lets q reach 65,535, so every output from q = 46,592 lost 2^31. The fix joined the
+change (plan, and design review rows F1 to F5).
+
+Against release 2.1
+-------------------
+
+Release 2.1 is run signoff_2_1 (``make signoff-gated`` on the same build, SIGNOFF PASS, own
+checks 7 of 7, final DEF addb8094 rebuilt). Power is sign-off's instance table over the peak
+workload, summed by ``scripts/power_groups.py``; gate slack ``scripts/gate_slack.tcl`` on
+sign-off's parasitics; clock figures the own clock tree check at slow; current density the
+own check's worst segment at 1.25 times the workload's power against its bar of 70% of the
+limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1
+     - 2.2
+   * - standard cells without fill (181,609 instances with fill and macros)
+     - 53,076
+     - 53,076, each with 2.1's name, master and place (frozen check: 0 added, removed,
+       moved, resized)
+   * - nets rerouted
+     -
+     - 58 (goal at most 128)
+   * - spare gates used, by group
+     -
+     - ``mtr_sharp``'s 11 of 13 (a21oi, two inv, nor2, and2, or2, two nand2, mux2,
+       o21ai, xor2); ``mtr_drain``'s 4 of 13 (mux2, and2, or2, inv); grid groups none
+   * - spare gates and flops left
+     - 182 and 12
+     - 167 and 9 (``mtr_sharp``'s group keeps a nor2 and its buf_2)
+   * - power over the peak workload
+     - 74.45 mW
+     - 74.56 mW (goal at most 76.0 mW)
+   * - registers ungated; gated with the spare flops
+     - 36.75 mW; 3.05 mW
+     - 36.76 mW; 3.13 mW
+   * - clock tree; register clock gates
+     - 16.24 mW; 1.68 mW
+     - 16.26 mW; 1.68 mW
+   * - combinational logic; macros
+     - 13.74 mW; 3.00 mW
+     - 13.74 mW; 3.00 mW
+   * - setup at slow, func and bist
+     - +0.690 ns (reset recovery), registers +0.735 ns
+     - +0.265 ns (``energy[31]``), reset recovery +0.658 ns
+   * - setup at slow, shift
+     - +1.837 ns
+     - +1.837 ns
+   * - hold at fast, every mode
+     - +0.066 ns
+     - +0.066 ns
+   * - worst enable setup at slow; hold at fast
+     - +1.142 ns (u_sharp); +0.160 ns (u_drain)
+     - +1.132 ns (u_sharp); +0.160 ns (u_drain)
+   * - clk registers in the tree check; insertion mean; skew
+     - 8,304; 2.045 ns; 0.220 ns
+     - 8,316 (the 12 spare flops now clocked); 2.045 ns; 0.220 ns
+   * - static drop at 1.25 times, VDD / VSS
+     - 0.734% / 0.697%
+     - 0.736% / 0.698%
+   * - worst current density at 1.25 times
+     - Metal1 VSS rail, 0.597 of the bar
+     - Metal1 VSS rail, 0.598 of the bar
+   * - utilization
+     - 53.6%
+     - 53.6%
+   * - scan chains on clk (flops)
+     - 1,186, 1,186, 1,186, 1,187, 1,186, 1,186, 1,187
+     - 1,186, 1,186, 1,186, 1,187, 1,187, 1,188, 1,187
+   * - scan chain on reg_clk
+     - 119
+     - 119
+
+The new paths at slow (setup) and fast (hold), func mode, from sign-off's timing of run
+record_metal (shift and bist give the same hold; every new path is listed in the run's
+``sta.tsv``):
+
+.. code-block:: text
+
+   setup  0.265  u_sharp/energy[31]/D        <- u_sharp/level_cross[1]/Q, through the xor2
+   setup  1.101  spare_u_sharp_flop0/D       <- u_sharp/i_low_sq[7]/Q, the level's adder
+   setup  1.841  m_axis_tdata[62]/D          <- u_drain/send_state[0]/Q
+   setup  2.265  skid_data[62]/D             <- u_drain/send_state[0]/Q
+   setup  3.994  spare_u_drain_flop0/D       <- u_drain/own/Q, through take
+   setup  4.793  spare_u_sharp_flop1/D       <- u_sharp/level_2[9]/Q, the comparison
+   recov  2.295  spare_u_sharp_flop0/RESET_B <- u_test_ctrl/u_rst_sync/stage_last
+   recov  3.384  spare_u_drain_flop0/RESET_B <- u_test_ctrl/u_rst_sync/stage_last
+   hold   0.181  spare_u_sharp_flop0/SCD     <- u_sharp/energy[8]/Q (scan hop)
+   hold   0.187  u_sharp/sum_run[4]/SCD      <- spare_u_sharp_flop1/Q (scan hop)
+   hold   0.202  spare_u_drain_flop0/SCD     <- u_drain/send_state[0]/Q (scan hop)
+   hold   0.226  u_drain/send_state[1]/SCD   <- spare_u_drain_flop0/Q (scan hop)
+   hold   0.233  spare_u_sharp_flop1/SCD     <- spare_u_sharp_flop0/Q (scan hop)
+   hold   0.255  spare_u_sharp_flop0/D       <- u_sharp/valid[0]/Q
+   hold   0.309  u_sharp/energy[31]/D        <- spare_u_sharp_flop1/Q
+
+``energy[31]`` was +1.128 ns in 2.1. The xor2 stands 218 um from the adder's last bit and
+from the register, and costs 0.86 ns with its two wires; no spare xor2 stands nearer. The
+worst recovery check lost 0.032 ns, since the flag flops' reset pins hang on the core reset
+tree that repair grew. The worst paths with every stage are in runs/release_2_2_paths.txt.
+
+Function, spares and views
+--------------------------
+
+Sign-off's rtl check proved the ECO netlist against the patched RTL (8,426 registers, the
+three spare flops paired with ``u_sharp.level_clamped``, ``u_sharp.level_high_sq[15]`` and
+``u_drain.report_clamped`` under their spare names), and equiv proved it against the gated
+synthesis of the patched RTL. The bench passed 16 of 16 on the patched RTL, with the level
+clamp case inside the store clamp run (FIGURE clamp_flag_reports 2, workload transform flags
+0, 37,062 cycles a target), coverage 98.68% of lines and 97.45% of branches, and mutants
+96.67% and 95%. Sign-off's sample drew no mutant on the new lines; the hand-made ones are in
+doc/verification.rst.
+
+The own checks passed 7 of 7 on 2.2's layout: the scan shift through all eight chains with
+the three used flops on them and the nine unused ones off; the reset check on the final
+netlist, with both flag flops known after reset and the square's flop named and left out;
+the clock tree with both spare branches; utilization 53.6% as 2.1's; pin order and taps as
+1.0's; and drop and current density at 1.25 times 2.2's own power. The scan shift and
+floorplan checks now exempt only an unused spare flop, and each failed on a copy of 2.1 with
+a used spare off the chains; the clock tree check failed on a used spare without a clock.
+
+The views of 2.2 are in ``build/mtr_150_gated_eco/views``; their LEF equals 2.1's, and the
+read-back against run record_metal passed 7 of 7 (343 pins, port slack within 0.010 ns and
+0.070 ns on clk, clock latency within the models' tree). A first read-back without the
+grade's variables timed the views at 7.518 ns and disagreed on 241 ports; it is not a result.
+
+Findings of 2.1's review
+------------------------
+
+2.1's plan, README and review row C9 said that the spare flops' reset pins sit on the core
+reset of clk. In 2.1's final DEF all twelve sit on the buffered tie-high net of registers
+without reset (``spare_u_sharp_flop2`` on ``net10444``, driven by ``fanout10636`` through
+four more repair cells from the tie-high cell ``_4004_``): the layout script took the reset
+net of the nearest register, and the registers nearest the spares have no reset. Those
+documents now say what was built, and 2.2 moves the two flag flops to the core reset. The
+corrected comments of the spare script rebuilt 2.1 from placement to the same final DEF
+(addb8094).
+
+What went unchecked
+-------------------
+
+- The kit's density rules, as for every release.
+- Power of glitches, which the workload's activity leaves out.
+- The nine unused spare flops are clocked in func and bist now and drive nothing; no timing
+  check judges them beyond their clock pins.
+- No proof covers the two hand-made mutants of the flag that no port sequence shows.
