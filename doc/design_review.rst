@@ -562,9 +562,10 @@ counts add up. Rows F1 to F5 are the findings.
        adder's top bit 218 um to the xor2 and back, and the comparison is five gates from
        ``level_2``.
      - high until timed
-     - Timed by sign-off on the routed ECO: ``energy[31]`` keeps +0.262 ns of setup at slow
-       (2.1: +1.128 ns) and is 2.2's worst setup path; the comparison's flop keeps +4.80 ns.
-       The nearest other xor2 (grid group at 1,484 um, 1,232 um) is as far away.
+     - Timed by sign-off on the routed ECO (run record_metal): ``energy[31]`` keeps +0.265 ns
+       of setup at slow (2.1: +1.128 ns) and is 2.2's worst setup path; the comparison's flop
+       keeps +4.79 ns. The nearest other xor2 (grid group at 1,484 um, 1,232 um) is as far
+       away.
      - sign-off slack on mtr_150_gated_eco; runs/release_2_2.rst
    * - F4
      - The plan gave the square's bit 15 the core reset while its RTL register has none, a

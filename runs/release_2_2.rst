@@ -44,7 +44,7 @@ took under a minute, routing included (2.2 s of detailed routing), then sign-off
        ``energy[31]``
      - rtl and equiv failed: neither could pair ``spare_u_sharp_flop1`` with
        ``u_sharp.level_high_sq[15]``, which has no reset in the RTL, so ``energy[31]`` was
-       unmatched; setup +0.262 ns at ``energy[31]``
+       unmatched; setup +0.262 ns at ``energy[31]`` (the stage's own extraction read +0.308 ns)
    * - metal-try5
      - that flop keeps its tie-high reset, as every register without reset is built
      - rtl, equiv, frozen passed (58 nets rerouted)
