@@ -87,8 +87,9 @@ gated-synth: $(BUILD)/eco/source/design.json
 	  SYNTH_VARS="$(GATED_SYNTH_VARS)"
 
 # Release 2.2 synthesizes its patched copy as release 2.1's, for sign-off's equivalence with the
-# metal-only ECO.
+# metal-only ECO. The copy's path is written out, since this file is read before the release's
+# own make rules name it.
 .PHONY: metal-synth
-metal-synth: $(METAL_DESIGN)
+metal-synth: $(BUILD)/mtr_150_gated_eco/source/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_BUILD)/synth SYNTH_SOURCES="$(METAL_SYNTH_SOURCES)" \
 	  SYNTH_VARS="$(GATED_SYNTH_VARS)"
