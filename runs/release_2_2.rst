@@ -1,13 +1,47 @@
 Release 2.2
 ===========
 
-Release 2.2 is release 2.1 with the report flag of the level clamp (beat 0,
+Release 2.2 is commit cc57990: release 2.1 with the report flag of the level clamp (beat 0,
 bit 62) and a 16-bit square of the level's high byte, as a metal-only ECO on 2.1's routed
 database (plan, section Release 2.2 level clamp flag). Every cell of 2.1, spares, tie cells,
 tree and fill included, keeps its master, place and orientation; the new logic is 15 of 2.1's
 182 spare gates and 3 of its 12 spare flops, wired where they stand.
 
-The release run from a clean checkout is recorded below once it has run.
+From a clean checkout with an empty build folder and an empty HOME,
+``make signoff SIGNOFF_FLAGS=--release`` built and signed off 1.0 and 1.1 in one chain, 2.0
+in a second, and 2.1 then 2.2 in a third, at five sign-off threads each (run release_2_2):
+
+.. code-block:: text
+
+   signoff: releases 1.0 and 1.1, 2.0, and 2.1 and 2.2 side by side, logs in build/signoff/logs
+   signoff: releases_1
+     SIGNOFF PASS mtr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     7 passed, 0 failed, 0 open
+     SIGNOFF PASS mtr_eco: 32 passed; not applicable: levels, faults
+     7 passed, 0 failed, 1 open
+   signoff: release_2_0
+     SIGNOFF PASS mtr_150: 31 passed; not applicable: rebuilt, levels, faults
+     7 passed, 0 failed, 0 open
+   signoff: release_2_1
+     SIGNOFF PASS mtr_150_gated: 31 passed; not applicable: rebuilt, levels, faults
+     7 passed, 0 failed, 0 open
+   signoff: release_2_2
+     SIGNOFF PASS mtr_150_gated_eco: 31 passed; not applicable: rebuilt, levels, faults
+     7 passed, 0 failed, 0 open
+   exit 0 after 3605 s
+
+The open item is release 1.1's model check, listed open as at 1.1. Final DEFs: 1.0 8a6c01e3,
+1.1 87aa2794, 2.0 d58af203 and 2.1 addb8094, as released, and 2.2 7149ce55, the layout of the
+record runs. 2.2's figures in this run equal the record's (74.56 mW, setup +0.265 ns, hold
++0.066 ns, 58 nets rerouted, no cell changed, clamp_flag_reports 2).
+
+The first release run, at commit 2d17b88, passed 1.0 to 2.1 in 3,308 s but stopped 2.2's
+chain before its sign-off: the rule of 2.2's synthesis named its patched copy through a
+variable that the tools' make include reads before the release's rules set it, so on an empty
+build folder synthesis ran before the copy existed. The rule names the path now (cc57990).
+CI on a fresh clone with an empty HOME passed 21 of 21 in 911 s at 2d17b88 and in 761 s at
+cc57990, each beside a release run; 2.2's bench with coverage and mutants (442 s) and the
+ECO chain (about 12 minutes) set its time.
 
 ECO runs
 --------
@@ -206,3 +240,6 @@ What went unchecked
 - The nine unused spare flops are clocked in func and bist now and drive nothing; no timing
   check judges them beyond their clock pins.
 - No proof covers the two hand-made mutants of the flag that no port sequence shows.
+- The patched model's own checks are no own check of 2.2. Run once in the copy, the new
+  check of the flag passes, and check_point and check_smeared fail as they do on 1.1's model
+  (listed open for 1.1 as eco-model-check).

@@ -42,3 +42,5 @@ metal-try5,c5ecf5b,eco,,,,0,0,3491500,53076,"that flop keeps its tie-high reset;
 signoff_2_1,f15e843,signoff,0.690,0.000,0.066,0,0,3491500,53076,"make signoff-gated on the rebuilt 2.1 (final DEF addb8094): SIGNOFF PASS mtr_150_gated (31), own checks 7 of 7; area is the die"
 record_metal,73095bb,signoff,0.265,0.000,0.066,0,0,3491500,53076,"signoff run signoff/mtr_150_gated_eco.toml --record: SIGNOFF PASS (30 passed), power 74.56 mW, IR 0.589% (0.736% at 1.25x); its equiv and synth_cells read a netlist made again without clock gates by the equivalence target (48,883 cells), so the record was renewed by record_metal_2; own checks 7 of 7; read-back 7 of 7; area is the die"
 record_metal_2,5ace3fb,signoff,0.265,0.000,0.066,0,0,3491500,53076,"--record --only lock,design,bench,logic,timing,layout after the fix of the equivalence target: 24 passed, synth_cells 42,186 with 678 gates; area is the die"
+release_2_2_first,2d17b88,signoff,,,,0,0,3491500,53076,"first release run of 1.0 to 2.2 from a clean checkout, 3,308 s, exit 2: SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31) with own checks 7, 7 with 1 open, 7, 7; 2.2's chain stopped before sign-off, since its synthesis rule named its patched copy by a variable not yet set and ran before the copy existed (fixed in cc57990); final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094, 7149ce55; CI at that commit 21 passed in 911 s; area is the die"
+release_2_2,cc57990,signoff,0.265,0.000,0.066,0,0,3491500,53076,"releases 1.0 and 1.1, 2.0, and 2.1 then 2.2 in three chains from a clean checkout with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 3,605 s, exit 0; SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31), mtr_150_gated_eco (31); own checks 7, 7 with 1 open, 7, 7, 7; final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094, 7149ce55; 2.2 power 74.56 mW, 58 nets rerouted, no cell changed; CI at this commit 21 passed in 761 s; area is the die"
