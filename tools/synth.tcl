@@ -39,8 +39,13 @@ set_dont_touch [get_cells -hierarchical u_cg]
 # CLOCK GATING
 # Registers that share an enable get one gate where they are at least SYNTH_CLOCK_GATE_BITS.
 if {$clock_gate ne ""} {
+  # A build that names the most registers behind one gate (release 2.3) takes that limit.
+  set max_bits {}
+  if {[info exists ::env(SYNTH_CLOCK_GATE_MAX_BITS)]} {
+    set max_bits [list -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)]
+  }
   set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_CLOCK_GATE_BITS) \
-    -except [split $::env(SYNTH_CLOCK_GATE_EXCEPT) ,]
+    -except [split $::env(SYNTH_CLOCK_GATE_EXCEPT) ,] {*}$max_bits
 }
 
 # BUILD

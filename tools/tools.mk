@@ -93,3 +93,14 @@ gated-synth: $(BUILD)/eco/source/design.json
 metal-synth: $(BUILD)/mtr_150_gated_eco/source/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_BUILD)/synth SYNTH_SOURCES="$(METAL_SYNTH_SOURCES)" \
 	  SYNTH_VARS="$(GATED_SYNTH_VARS)"
+
+# Release 2.3 synthesizes its patched copy at the grade's period with the gated grade's
+# settings, and up to a fanout limit's registers behind one gate, which drives them through
+# one leaf buffer in the layout. The copy's path is written out, as for 2.2.
+B0_GATE_MAX_BITS := 8
+B0_SYNTH_VARS = $(GATED_SYNTH_VARS) SYNTH_CLOCK_GATE_MAX_BITS=$(B0_GATE_MAX_BITS)
+
+.PHONY: b0-synth
+b0-synth: $(BUILD)/mtr_150_b0/source/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(B0_BUILD)/synth SYNTH_SOURCES="$(B0_SYNTH_SOURCES)" \
+	  SYNTH_VARS="$(B0_SYNTH_VARS)"
