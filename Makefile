@@ -9,7 +9,7 @@ THREADS ?= 4
 
 include $(wildcard model/model.mk tests/unit/unit.mk tools/tools.mk flow/flow.mk flow/backend.mk checks/checks.mk \
   eco/eco.mk grade/grade.mk grade/gated.mk \
-  eco/release_2_2/eco.mk)
+  eco/release_2_2/eco.mk eco/release_2_3/b0.mk)
 
 # SIGN-OFF
 .PHONY: bench early signoff
