@@ -18,8 +18,17 @@ CHECKS_CLOCK_BUDGETS ?=
 
 OWN_CHECKS ?= check-scan-shift check-reset-x check-utilization check-clock-tree \
   check-pin-order check-current-density check-ir-drop
+# Release 2.3's planned reset tree: its stage bound and tie fanout from the plan, and
+# sign-off's recovery floor at slow
+CHECKS_RESET_TREE ?=
+CHECKS_RESET_STAGES ?= 4
+CHECKS_TIE_FANOUT ?= 8
+CHECKS_RECOVERY_FLOOR ?= 2.0
+ifneq ($(CHECKS_RESET_TREE),)
+OWN_CHECKS += check-reset-tree
+endif
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) check-reset-tree
 
 check-scan-shift:
 	python3 checks/scan_shift.py --netlist $(CHECKS_FINAL_NETLIST) --layout $(CHECKS_DEF) \
@@ -40,6 +49,12 @@ check-clock-tree:
 	  | tee $(CHECKS_DIR)/clock_tree/clock_tree.log \
 	  | grep -E '^(clk|reg_clk|macro|tree|spare|  |PASS|FAIL|Error|\[ERROR)'
 
+check-reset-tree:
+	python3 checks/reset_tree.py --def $(CHECKS_DEF) --run $(CHECKS_SIGNOFF_RUN) \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+	  --stages $(CHECKS_RESET_STAGES) --tie-fanout $(CHECKS_TIE_FANOUT) \
+	  --recovery-floor $(CHECKS_RECOVERY_FLOOR)
 check-pin-order:
 	python3 checks/pin_order.py --def $(CHECKS_DEF) --output $(CHECKS_PIN_ORDER) --supply \
 	  $(if $(CHECKS_TAPS_FROM),--taps-from $(CHECKS_TAPS_FROM))

@@ -131,6 +131,31 @@ proc register_pins {clock} {
   return $pins
 }
 
+# A register behind a clock gate, traced up through the tree's buffers and inverters.
+proc behind_gate {pin} {
+  set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq $::clock_gate_master} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set macro_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_master"] \
   -filter "name == A_CLK"]
 
@@ -157,6 +182,17 @@ foreach clock {clk reg_clk} {
       if {$skew_max ne "" && $late - $early > $skew_max} {
         incr failures
         lappend lines [format "  skew %.3f ns over the budget of %s ns" [expr {$late - $early}] $skew_max]
+      }
+      set groups [dict create free {} gated {}]
+      foreach pin $pins {
+        dict lappend groups [expr {[behind_gate $pin] ? "gated" : "free"}] [clock_arrival $pin $corner]
+      }
+      dict for {group times} $groups {
+        if {[llength $times] > 0} {
+          lassign [summary $times] early mean late
+          lappend lines [format "%-8s %-5s %5d %-5s     insertion %.3f / %.3f / %.3f ns  skew %.3f ns (reported)" \
+            $clock $corner [llength $times] $group $early $mean $late [expr {$late - $early}]]
+        }
       }
     }
   }
