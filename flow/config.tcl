@@ -138,6 +138,18 @@ set spare_group {
 set spare_flop sg13g2_sdfrbpq_1
 set spare_flops_near 6                   ;# up to a fanout limit behind each spare gate
 
+# RELEASE 2.3 BASE LAYERS
+# The core reset gets a tree of its own and the registers without a reset get ties of their
+# own, both placed after global placement and kept from repair. The spare flops take the
+# core reset.
+set b0 [env_or FLOW_B0 0]
+set reset_fanout 8                        ;# the Liberty limit
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_root_cell sg13g2_buf_16
+set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
+set tie_fanout 8
+
 # REPAIR
 # In the gated grade, timing repair on global routes left reset nets up to 20% over the slew
 # limit, so its route stage repairs the design rules once more after timing, and sizes the

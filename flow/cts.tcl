@@ -167,6 +167,7 @@ if {$trunk_step > 0} {
   # the delay behind it. A gate with more registers than that gets a tree of its own.
   set register_gates 0
   set gate_trees 0
+  set gate_first_nets {}
   set gate_buffers {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_master || $inst eq $macro_gate} {
@@ -176,7 +177,11 @@ if {$trunk_step > 0} {
     set gated_net [[$inst findITerm GCLK] getNet]
     set sinks [lsearch -all -inline -not -exact [$gated_net getITerms] [$inst findITerm GCLK]]
     if {[llength $sinks] > $max_fanout} {
-      lappend tree_nets [$gated_net getName]
+      if {$b0} {
+        lappend gate_first_nets [$gated_net getName]
+      } else {
+        lappend tree_nets [$gated_net getName]
+      }
       incr gate_trees
       continue
     }
@@ -219,6 +224,17 @@ estimate_parasitics -placement
 set tree_cell_args {}
 if {[llength $tree_cells] > 0} {
   set tree_cell_args [list -buf_list $tree_cells]
+}
+
+# In release 2.3 a gate with more registers than a leaf takes (the register file's) gets its
+# tree first. The main tree then times that gate as a sink with its tree behind it and
+# balances it with the rest, which a tree grown below it in the same call is not.
+if {$b0 && [llength $gate_first_nets] > 0} {
+  clock_tree_synthesis -sink_clustering_size $cluster_size \
+    -distance_between_buffers $root_buffer_distance -max_skew $tree_skew -no_gate_clones \
+    -clk_nets $gate_first_nets {*}$tree_cell_args
+  estimate_parasitics -placement
+  puts "gate trees built first on [llength $gate_first_nets] nets: $gate_first_nets"
 }
 clock_tree_synthesis -sink_clustering_size $cluster_size \
   -distance_between_buffers $root_buffer_distance -max_skew $tree_skew -no_gate_clones {*}$tree_nets \

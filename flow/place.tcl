@@ -48,6 +48,11 @@ if {$spares} {
   source [file join [file dirname [info script]] spares.tcl]
 }
 
+# RESET TREE AND RESET TIES
+if {$b0} {
+  source [file join [file dirname [info script]] reset_tree.tcl]
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 buffer_ports
