@@ -183,6 +183,8 @@ foreach clock {clk reg_clk} {
         incr failures
         lappend lines [format "  skew %.3f ns over the budget of %s ns" [expr {$late - $early}] $skew_max]
       }
+    }
+    if {$clock eq "clk"} {
       set groups [dict create free {} gated {}]
       foreach pin $pins {
         dict lappend groups [expr {[behind_gate $pin] ? "gated" : "free"}] [clock_arrival $pin $corner]

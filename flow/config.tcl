@@ -144,6 +144,7 @@ set spare_flops_near 6                   ;# up to a fanout limit behind each spa
 # core reset.
 set b0 [env_or FLOW_B0 0]
 set reset_fanout 8                        ;# the Liberty limit
+set reset_stages_max 4                    ;# buffers from the multiplexer to a reset pin
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_root_cell sg13g2_buf_16
 set tie_high_cell sg13g2_tiehi

@@ -184,14 +184,22 @@ while {[llength $items] > $reset_fanout} {
   set master [lindex $reset_tree_cells [expr {min($level, [llength $reset_tree_cells]) - 1}]]
   set next {}
   set index 0
+  set sizes {}
+  set longest 0
   foreach group [split_groups $items $reset_fanout] {
     lassign [group_centre $group] x y
+    lappend sizes [llength $group]
+    foreach item $group {
+      set longest [expr {max($longest, abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y))}]
+    }
     set cell [drive_group $master reset_tree_${level}_$index $x $y [lmap item $group {lindex $item 2}] X]
     lappend next [iterm_place [$cell findITerm A]]
     incr index
     incr reset_cells
   }
-  puts "reset tree level $level: $index $master for [llength $items] loads"
+  puts [format "reset tree level %d: %d %s for %d loads, %d to %d loads each, longest span %.0f um" \
+    $level $index $master [llength $items] [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] \
+    [microns $longest]]
   set items $next
 }
 set driver_box [$reset_driver getBBox]
@@ -201,6 +209,9 @@ set root [drive_group $reset_root_cell reset_tree_root [$driver_box xMax] [$driv
 lappend kept_nets $core_reset
 incr reset_cells
 set reset_stages [expr {$level + 1}]
+if {$reset_stages > $reset_stages_max} {
+  error "the reset tree has $reset_stages stages, over the plan's $reset_stages_max"
+}
 puts "reset tree: $reset_cells buffers in $reset_stages stages from [$reset_driver getName]\
   ([[$reset_driver getMaster] getName]) to $reset_loads_count loads, fanout at most $reset_fanout"
 

@@ -76,12 +76,14 @@ b0-early: b0-place $(B0_DESIGN)
 # The own checks read 2.3's layout, final netlist and sign-off run, with the taps compared
 # against 1.0's, the grade's macro lead, the revision's tree budgets and the reset tree's
 # stage bound and recovery floor.
+# The plan's tree budgets at slow after routing, and its bound on reset stages
+B0_CLOCK_BUDGETS := CLOCK_INSERTION_MAX=2.20 CLOCK_SKEW_MAX=0.24 CLOCK_CELLS_MAX=2500
 B0_CHECKS := CHECKS_DIR=$(BUILD)/checks_150_b0 CHECKS_FINAL_NETLIST=$(B0_BUILD)/views/mtr.v \
   CHECKS_SYNTH_NETLIST=$(B0_NETLIST) CHECKS_RESET_NETLIST=$(B0_BUILD)/views/mtr.v \
   CHECKS_DEF=$(B0_BUILD)/final/final.def \
   CHECKS_SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_150_b0 CHECKS_PIN_ORDER=$(B0_BUILD)/views/pin_order.csv \
   CHECKS_TAPS_FROM=$(BUILD)/$(DESIGN)/final/final.def CHECKS_LEAD_LOW=0.5 CHECKS_LEAD_HIGH=1.0 \
-  CHECKS_CLOCK_BUDGETS="$(B0_CLOCK_BUDGETS)" CHECKS_RESET_TREE=1
+  CHECKS_CLOCK_BUDGETS="$(B0_CLOCK_BUDGETS)" CHECKS_RESET_TREE=1 CHECKS_RESET_STAGES=4
 
 signoff-b0:
 	$(MAKE) --no-print-directory b0-views b0-synth $(B0_DESIGN) || exit 1; \
