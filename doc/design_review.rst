@@ -583,6 +583,115 @@ counts add up. Rows F1 to F5 are the findings.
      - Wording corrected.
      - none
 
+Release 2.3 review
+------------------
+
+The section Release 2.3 base layers of the plan and the interface note were reviewed by a
+reader who had no part in them and had only the requirements, the plan and the note, before
+the release's layout run. The reader worked the cases of reset release at the nearest and the
+farthest register, rst_n in mid-traffic, shift with test_mode, a gate's enable at its worst,
+hold from a gated to a free register at fast, scan through the gated subtrees, bist with the
+configuration gate and a COMMIT in the cycle of a descriptor's entry. Recovery and power held
+with margin in the reader's own arithmetic (about +3.9 ns of recovery, 4.6 ns of logic for
+``u_cfg_cg``'s enable). Rows H1 to H11 are the findings, and the plan and note were
+corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The driver counts (198, 25, 4) assume full clusters, which halving the box until a
+       cluster holds eight or fewer does not give, so a fifth stage could appear. The tie
+       count was the minimum too, and the load counts were 2.1's.
+     - high
+     - The split is by count: each cut gives each half its share of ceil(n/8) clusters, so
+       every cluster holds seven or eight and every pin is exactly four stages down. The
+       place stage stops above four stages. Counts are 2.3's netlist's (1,570 and 12 spare
+       flops, 6,845 held pins).
+     - place stage log (cluster sizes by level); own reset tree check (stages to every pin)
+   * - H2
+     - The tree's long nets carry no repeaters, since repair keeps off them, and their
+       slew and delay were not derived. The case said 2.4 ns where the estimate gave 2.1.
+     - medium
+     - The plan gives each level's longest span from the first placement (400, 480 and
+       710 um) and relies on sign-off's slew check of those nets. Figures made consistent.
+     - sign-off electrical (slew at slow); record (recovery and removal at both ends)
+   * - H3
+     - rst_n reaches a port's register about 2 ns after it falls, so a handshake at a clk
+       edge in that window can complete and then be cleared.
+     - medium
+     - No design change: the window follows from an asynchronous clear through any buffer
+       tree and was longer in 2.1 and 2.2 (up to 33 repair cells). The interface note gives
+       the delay from rst_n to every register at slow.
+     - interface note, section Resets; record (rst_n to reset pins)
+   * - H4
+     - The plan said both that the test_mode leg is untimed (2.1's synthesis) and that
+       recovery is judged in shift; removal in shift at fast could go negative with a short
+       tree.
+     - medium
+     - The shift constraints time rst_n from the tester's clock, and sign-off checks
+       recovery and removal in shift at every corner. The untimed leg was 2.1's synthesis
+       setting alone. The plan says so.
+     - sign-off slack (removal/shift at fast)
+   * - H5
+     - The skew budget is a slow figure, while hold between gated and free registers binds
+       at fast, where cell-heavy gated branches and wire-heavy free leaves scale differently.
+     - medium
+     - The clock tree check reports free and gated registers at every corner; hold is
+       repaired at fast with 0.05 ns on every path and checked by sign-off in every mode,
+       scan hops included. The builder balances at slow, as the plan now states.
+     - own clock tree check; sign-off slack (hold in func, bist and shift)
+   * - H6
+     - The worst enable (m_axis_tready into the skid buffer's gates) was not named, and
+       ``u_cfg_cg``'s lead rests on the builder's estimate.
+     - low
+     - Named in the plan; the record gives gating setup by unit and the spread below
+       ``u_cfg_cg`` after routing.
+     - record (gate slack by unit)
+   * - H7
+     - The skew budget took the builder's limit as its result, while 2.1's builder left
+       0.137 ns at the same limit, and the text did not say when the figure was fixed.
+     - high
+     - The budget is now 0.137 and 0.097 ns, rounded up to 0.24 ns, fixed in this review
+       before the release's layout run and not to be raised.
+     - own clock tree check at 0.24 ns
+   * - H8
+     - A COMMIT in the exact cycle of a descriptor's entry is not forced by the bench, and
+       its hold path joins two gated subtrees.
+     - medium
+     - No bench change: the rule follows from both registers loading at one edge, and the
+       path is timed for hold by sign-off. The cycle-exact case stays open as a known
+       weakness.
+     - sign-off hold; design review, section Known weaknesses
+   * - H9
+     - The power split counted the configuration registers twice (as the gate's saving and
+       as fewer sinks), and said current density scales with total power.
+     - low
+     - The plan gives the measured groups: ungated registers down 2.92 mW for 448
+       registers, tree 2.41 mW and gates 0.41 mW for 618 fewer sinks, and measures current
+       density.
+     - record (power by group and unit; own current density check)
+   * - H10
+     - If a clock were defined at the gate's output, the crossing bound to clk would no
+       longer reach the configuration registers.
+     - low
+     - No clock is defined at any gate; clk propagates through ``u_cfg_cg`` and the bounds
+       from reg_clk reach those registers as before.
+     - sign-off crossings and constrained
+   * - H11
+     - Text: bist reads go through ``x_rdata`` on clk, not through the gate; a tie cannot
+       stand a few microns from eight pins.
+     - low
+     - Corrected. The note's 22 clk cycles for 160 ns at 133 MHz (21.3) was left as it
+       stands, since it rounds up a minimum.
+     - none needed
+
 Known weaknesses
 ----------------
 

@@ -367,6 +367,14 @@ sharpness may be off, as on the ship of review row E8 (the best pass at u = 7 ag
 true 9), and the chip samples of pass 18 follow that best pass. The centroid, velocity,
 azimuth offset and relocated line come from pass 1, so bit 62 says nothing about them.
 
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 is a new layout of release 2.2's function in the same footprint (plan, section
+"Release 2.3 base layers"). The configuration registers change only in the clk cycle of a
+register port access, behind a clock gate of their own. Ports, registers, reports, reset
+behaviour and the minimum reset length are those of release 2.2.
+
 Register port
 -------------
 

@@ -1369,3 +1369,291 @@ Q = 1,098). These are placement estimates against 2.1's extracted sign-off figur
 release record compares the routed and extracted 2.2 with 2.1 by the same sign-off, with the
 enables of the gates on ``take``, the new scan hops in shift, the reset of the flag flops and
 the two new endpoints of the square.
+
+Release 2.3 base layers
+-----------------------
+
+Release 2.3 is base-layer revision B0 of the gated grade: release 2.2's function (release
+1.1's, with the level clamp flag of beat 0 bit 62 and the 16-bit square of the level) built
+as a new layout in 1.0's footprint, at most 71.0 mW over the peak workload against 2.2's
+74.56 mW. The flag and the square now come from synthesis instead of spare cells. The core
+reset gets a tree that the flow plans, the registers without a reset get tie cells of their
+own, the configuration registers of ``mtr_regs`` get a clock gate in the RTL, and the clock
+tree is built with fewer always-toggling sinks. Outline, signal pins, pin order, the ten
+supply taps, the floorplan and the macro places are 1.0's, unchanged. Releases 1.0 to 2.2
+stay as they are.
+
+Source
+~~~~~~
+
+The design is release 2.2's patched copy (release 1.1's patches, then 2.2's) with the
+patches of release 2.3 on top, in a copy of its own. The one RTL change is in ``mtr_regs``:
+
+- The staging registers and the live set with its commit count (456 bits, of which synthesis
+  keeps 450) move from clk to ``cfg_clk``, the output of a ``mtr_clock_gate`` instance
+  (``u_cfg_cg``, the kit's sg13g2_slgcp_1). Its enable is ``do_access``, which is high in
+  exactly the clk cycle in which an access is carried out, read or write, and its test pin is
+  scan_en through ``mtr_test_ctrl``, as for the macros' gate. ``done_q``, ``x_ack`` and
+  ``x_rdata`` stay on clk.
+- The write decode stays as it was (``do_access && x_we`` and the address), so each register
+  keeps its multiplexer behind the gate. Reads open the gate for one cycle and change nothing.
+
+``do_access`` is ``~done_q & ~x_ack & req_sync``, three clk registers, so no bit of the held
+buses (``x_we``, ``x_addr``, ``x_wdata``) reaches the gate's enable. Those buses still reach
+clk registers only at the multiplexers' data and select inputs, in the cycle that
+``u_req_sync`` shows the request, which is the qualified crossing that the constraints bound
+by one clk period. The gate's enable is an ordinary clk path and is timed as every gate's
+(section Gate timing below).
+
+With the gate the register file draws clock power only in access cycles. Sign-off's power
+table of 2.2 gives ``u_regs`` 3.39 mW, of which about 2.4 mW is the clock pins of these
+registers. The 119 reg_clk registers keep their multiplexers, as in 2.1.
+
+Synthesis is 2.1's gated synthesis with at most eight registers behind one gate (the
+fanout limit, named by the synthesis settings). It gives 505 inferred gates for 3,904 bits on
+95 enables, against 676 gates in 2.1, whose synthesis split an enable's registers at about
+six. With ``u_cfg_cg`` and the macros' gate there are 507 gates in the netlist. The 450
+configuration bits are not inferred: their enable lies under the crossing bound, so synthesis
+keeps their multiplexers, as in 2.1.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The core reset is the output of the test_mode multiplexer behind ``u_test_ctrl``'s
+synchronizer. In 2.1 and 2.2 timing repair buffered it like any net, and the worst recovery
+path ran through 26 buffers in series (+0.658 ns in 2.2). In 2.3 the place stage builds the
+tree after global placement and before repair (``flow/reset_tree.tcl``):
+
+- The loads of the multiplexer's net (in 2.3's netlist 1,570 register reset pins, and the
+  twelve spare flops) are split by place and by count into ceil(n/8) clusters of equal size:
+  the loads are sorted along the longer side of their box and cut at the share that gives
+  each half its count of clusters, and each half again. Each cluster gets a driver at its
+  centre: sg13g2_buf_4 at the first level, sg13g2_buf_8 at the second, sg13g2_buf_16 above.
+  The drivers of one level are clustered the same way for the next, until at most eight are
+  left, which one sg13g2_buf_16 beside the multiplexer drives.
+- For 1,582 loads that is 198 drivers of seven or eight loads, 25 of seven or eight and 4 of
+  six or seven, and the root: four buffers from the multiplexer to every reset pin. Every
+  level has the same depth by construction, so every pin is exactly four stages from the
+  multiplexer. The plan's bound is four stages, and the place stage stops if the tree would
+  need more (up to 4,096 loads fit).
+- Buffers that timing-driven placement had put on the net go first. The tree's cells and nets
+  are dont_touch, so timing repair, the repair of the design rules and the repair after
+  routing leave them alone. If sign-off's electrical check should need a change, the record
+  says which.
+
+The clusters are sparse, since reset registers are a fifth of the registers: on the first
+placement the longest distance from a driver's place to one of its loads is about 400 um at
+the first level, 480 um at the second and 710 um at the third, and the root drives the four
+third-level drivers from beside the multiplexer. These nets carry no repeaters, since repair
+keeps off them, so sign-off's slew check on them (1.0 ns at slow) is what bounds their
+length, and the record gives it.
+
+Recovery at slow, estimated: the synchronizer's clock to output (0.5 ns), the multiplexer
+(0.3 ns) and four stages with their wires (about 1.3 ns) give about 2.1 ns, against 6.666 ns
+less 0.225 ns of uncertainty, the recovery time (about 0.2 ns) and up to 0.24 ns of clock
+skew: about +3.9 ns, against the goal of at least +2.0 ns in func and bist. Removal at fast
+has the same four stages (about 0.6 ns) against under 0.1 ns of skew and removal time, so it
+stays positive.
+
+Every reset pin sees the release about 2.1 ns after the clk edge that moves the
+synchronizer's last stage, and recovery is met at each with margin, while removal is met at
+the nearest, so the nearest and the farthest register leave reset at the same next edge.
+Sign-off's recovery and removal checks cover every pin, and the record gives both ends. In
+shift, test_mode takes the reset pin rst_n in place of the synchronizer through the same
+multiplexer and tree. The shift constraints time rst_n from the tester's clock, and
+sign-off checks recovery and removal in shift at every corner as in func. The reg_clk reset
+(``u_reg_rst_sync``) has seven loads and keeps its net, with one driver.
+
+Assertion is asynchronous but not instant: rst_n reaches a register's reset pin through the
+multiplexer and the four stages, about 2 ns at slow, so a clk edge inside that window can
+still complete a handshake at a port whose register has not yet cleared. This holds for
+every release (2.1 and 2.2 had up to 33 repair cells on the same path), and the interface
+note gives the figure.
+
+The reset pins of registers without a reset are held high by tie cells. 2.1's synthesis gave
+all 6,845 of them one tie-high cell, which repair spread over buffers and over inverters of
+tie-low nets (2.1's ``spare_u_sharp_flop2`` was held through five repair cells from
+``_4004_``). In 2.3 the same script collects every reset pin that traces to a tie-high cell,
+or to a tie-low one through an odd count of inverters, splits them into clusters of at most
+eight by place and count, as above, and gives each cluster a sg13g2_tiehi at its centre: 856
+tie cells of seven or eight pins each. The old ties and repair cells that no longer drive
+anything go. These ties are dont_touch as well.
+
+Clock gates and tree
+~~~~~~~~~~~~~~~~~~~~
+
+Where the power goes in 2.2 (run release_2_2): the tree 16.26 mW, the register gates
+1.68 mW, ungated registers 36.76 mW, ``u_regs`` 3.39 mW. The tree reaches 5,199 sinks that
+toggle every cycle: 4,401 ungated clk registers, 679 gate clock pins and 119 reg_clk
+registers. Three changes lower that count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks toggling every cycle
+     - Release 2.2
+     - Release 2.3
+   * - ungated clk registers
+     - 4,401
+     - 3,953 (the configuration registers move behind ``u_cfg_cg``)
+   * - gate clock pins
+     - 679
+     - 509 (505 inferred, ``u_cfg_cg``, the macros' gate and two spare gates)
+   * - reg_clk registers
+     - 119
+     - 119
+   * - total
+     - 5,199
+     - 4,581
+
+Each inferred gate stands where placement puts it, beside its registers, and drives them
+through one sg13g2_buf_4 at their centre, as in 2.1: one stage below the gate, fanout eight.
+A trial moved registers between the gates of one enable by place, one region to each gate
+(trial b0_place_regions on the first placement): the gated nets' span fell from 38,248 to
+37,417 um in all, 2%, since placement already keeps each gate's registers together. It is
+not kept.
+
+``u_cfg_cg`` clocks 450 registers, more than one leaf takes. Its net gets a tree of its own
+from the builder, built first, in a call of its own. The main tree is built after it, with
+the gate's clock pin as a sink and the tree behind it timed as that sink's delay, which the
+builder balances against every other sink, as it does each gate with its buffer. Built in
+the same call as the main tree, the gate's tree was not balanced: in trial b0_trial_1 the clk
+registers arrived 2.532 to 3.217 ns at slow, the configuration registers last. Built first
+(b0_trial_2), they arrived 2.002 to 2.123 ns, with the builder's skew at 0.121 ns.
+
+The tree keeps 2.1's structure otherwise: one sg13g2_buf_16 at the pin, the trunk of
+sg13g2_buf_16 to the registers' centre, the builder's inverters (sg13g2_inv_4 and inv_8)
+with leaves of at most eight sinks, cells at most 320 um apart and 0.12 ns of skew in its own
+estimate, and the macros' gate on the trunk with delay cells ahead of it for a lead of 0.5 to
+1.0 ns at slow (aim 0.75 ns).
+
+Budgets at slow for clk after routing, as the own clock tree check measures them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 budget
+     - Release 2.3 budget
+   * - skew over every clk register
+     - 0.25 ns
+     - 0.24 ns
+   * - insertion, mean
+     - 2.40 ns
+     - 2.20 ns
+   * - tree cells below the port (trunk, builder's cells, gates and gate buffers)
+     - 2,600
+     - 2,500
+   * - macro lead on the mean register
+     - 0.5 to 1.0 ns
+     - 0.5 to 1.0 ns
+
+The skew budget is the most that the builder has left at its limit of 0.12 ns before
+routing, 0.137 ns on 2.1, and the most that routing has added to a built tree here, 0.097 ns
+on 2.0 (0.064 to 0.161 ns) against 0.083 ns on 2.1 (0.137 to 0.220 ns): 0.234 ns, rounded up
+to 0.24 ns. The figure was fixed in the review of this section, after trials b0_trial_1 and
+b0_trial_2 and before the release's layout run, and it is not raised after a run. Trial
+b0_trial_2 read 0.121 ns in the builder and 0.194 ns after routing. The builder balances at
+slow. The record gives the free and the gated registers' skew apart, at slow and at fast.
+The insertion bound is 2.1's measured 2.044 ns and 0.15 ns, and the tree cells' bound is
+2,398 in b0_trial_2 and about 4%.
+
+Gate timing
+~~~~~~~~~~~
+
+A gate's enable is checked for setup at the gate's clock pin, which runs ahead of its
+registers by the gate and what is below it: about 0.45 ns at slow for a gate with its leaf
+buffer, as in 2.1, and about 0.7 ns for ``u_cfg_cg`` (the gate and its tree of three levels,
+0.55 ns in the builder's estimate). An enable launched by a clk register therefore keeps
+about 4.8 ns of logic at a leaf gate, as in 2.1. ``do_access`` is three registers and two
+gates, so ``u_cfg_cg`` keeps about 4 ns of slack. The tightest enable is the port one, as in
+2.1: m_axis_tready into the skid buffer's gates, with 3.75 ns outside the block, keeps about
+2 ns inside. The record gives the worst gating setup by unit and the spread from
+``u_cfg_cg``'s clock pin to its registers after routing.
+
+Skew between a gated subtree and the free leaves is what the builder leaves after balancing,
+inside the 0.24 ns budget at slow. The gated branches are mostly cell delay and the free
+leaves carry more wire, so the spread at fast is not the slow one scaled, and the clock tree
+check reports free and gated registers at fast too. Hold is repaired at fast with 0.05 ns of
+margin on every path, gated or not, and sign-off checks it in func, bist and shift at every
+corner, scan hops into and out of the gated subtrees included. No clock is defined at any
+gate's output: the constraints name clk at its port, and the crossing bounds from reg_clk
+reach the configuration registers through ``u_cfg_cg`` as they reached them before.
+
+Power
+~~~~~
+
+From trial b0_trial_2 (sign-off's power check alone on its final layout, summed by group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.2
+     - Release 2.3 estimate
+   * - registers left ungated
+     - 36.76 mW (4,520)
+     - 33.84 mW (4,072)
+   * - gated registers at their duties
+     - 3.13 mW (3,915)
+     - 3.05 mW (4,366, spare flops included)
+   * - clock tree, gate buffers included
+     - 16.26 mW
+     - 13.85 mW
+   * - register clock gates
+     - 1.68 mW (678)
+     - 1.27 mW (508)
+   * - combinational logic and macros
+     - 16.74 mW
+     - 16.63 mW
+   * - total
+     - 74.56 mW
+     - 68.63 mW
+
+That leaves 2.37 mW (3.3%) under the goal of 71.0 mW. The ungated registers fall by 2.92 mW
+for 448 registers, which are mostly the configuration registers, now gated (about 6.5 uW
+each, near 2.1's 7.1 uW). The tree falls by 2.41 mW and the gates by 0.41 mW with 618 fewer
+always-toggling sinks, of which 448 are those registers and 170 are gates. In the table by
+unit ``u_regs`` falls from 3.39 to 0.49 mW. Drop scales about with the total. Current density
+does not, since a Metal1 rail carries its own row's current, and both are measured at 1.25
+times 2.3's own peak power.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are 2.1's: 182 gates and 12 flip-flops behind two spare clock gates, at the
+same sites, with their inputs tied. Each spare flip-flop's reset pin is on the core reset, as
+a load of the reset tree's nearest driver, so a metal fix can use it as a register with a
+reset. The own checks exempt spare cells by their connections, as in 2.2.
+
+Review cases
+~~~~~~~~~~~~
+
+- Reset release: the synchronizer's last stage rises at one clk edge. Every reset pin, the
+  nearest and the farthest, sees it about 2.1 ns later at slow, under the period less
+  recovery and skew, and removal holds at the nearest, so all registers leave reset at the
+  next edge (bench run resets, sign-off's recovery and removal checks, the own reset tree
+  check).
+- rst_n alone in mid-traffic: asserts asynchronously through the same tree, every register
+  clears within about 2 ns at slow, and release is as above (bench run resets). A handshake
+  at a clk edge inside those 2 ns can still complete, as in every release, and the interface
+  note says so.
+- Shift: test_mode selects the rst_n pin in place of the synchronizer at the same
+  multiplexer, so the tree serves both modes, every gate is open through scan_en, and the
+  chains run through the gated subtrees (own scan shift check).
+- A gated register's enable at its worst: the enable at the gate's clock pin, 0.45 to 0.7 ns
+  ahead of its registers, the port enable m_axis_tready the tightest (sign-off's gating setup
+  check, by unit in the record).
+- Hold from a gated register to a free one at fast: within the skew budget, repaired with a
+  margin (sign-off's hold check).
+- bist: bist holds scan_en low, so ``u_cfg_cg`` follows ``do_access``. The host reads the bist
+  status during bist through ``x_rdata``, which stays on clk, and each read opens
+  ``u_cfg_cg`` for one cycle without changing a register (bench runs bist and bist_fault).
+- A configuration write in the cycle of a commit: accesses are carried out one at a time, so
+  a staging write and a COMMIT never share a cycle, and a COMMIT copies the staging values
+  from before its own cfg_clk edge. A COMMIT in the cycle that a descriptor enters fetch
+  loads the live set at the same edge as the descriptor's snapshot register loads from it,
+  so the snapshot takes the set from before the commit, as the interface note gives, and
+  the path from the live set to the snapshot is checked for hold at fast like any other
+  (sign-off's hold check). The bench's config run straddles commits and targets but does not
+  force a COMMIT into the exact cycle of a descriptor's entry.
