@@ -24,13 +24,14 @@ early: $(BUILD)/$(DESIGN)/place/placed.def
 # 1.0, since its ECO starts from 1.0's layout and repairs against 1.0's sign-off parasitics.
 # The 150 MHz grades of releases 2.0 and 2.1 need only 1.0's final layout, which their
 # footprint checks read, so they run beside that chain. Release 2.2 follows 2.1 in its chain,
-# since its ECO starts from 2.1's final layout. Each sign-off run then takes
-# SIGNOFF_JOBS threads, and each chain writes a log of its own. Release 1.1's patched copy is
-# made once before the chains start, as in CI.
+# since its ECO starts from 2.1's final layout. Release 2.3 is a new layout in 1.0's footprint
+# and runs in a chain of its own. Each sign-off run then takes SIGNOFF_JOBS threads, and each
+# chain writes a log of its own. Release 1.1's patched copy is made once before the chains
+# start, as in CI.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-SIGNOFF_CHAINS := releases_1 release_2_0 release_2_1 release_2_2
+SIGNOFF_CHAINS := releases_1 release_2_0 release_2_1 release_2_2 release_2_3
 signoff: views eco-source
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@{ signoff run signoff/$(DESIGN).toml -j 5 $(SIGNOFF_FLAGS); status=$$?; \
@@ -45,11 +46,14 @@ signoff: views eco-source
 	  $(MAKE) --no-print-directory signoff-metal SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
 	    > $(SIGNOFF_LOGS)/release_2_2.log 2>&1 || status=1; \
 	  exit $$status; } & gated=$$!; \
-	echo "signoff: releases 1.0 and 1.1, 2.0, and 2.1 and 2.2 side by side, logs in $(SIGNOFF_LOGS)"; \
+	$(MAKE) --no-print-directory signoff-b0 SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
+	  > $(SIGNOFF_LOGS)/release_2_3.log 2>&1 & revision=$$!; \
+	echo "signoff: releases 1.0 and 1.1, 2.0, 2.1 and 2.2, and 2.3 side by side, logs in $(SIGNOFF_LOGS)"; \
 	status=0; \
 	wait $$first || status=1; \
 	wait $$grade || status=1; \
 	wait $$gated || status=1; \
+	wait $$revision || status=1; \
 	for chain in $(SIGNOFF_CHAINS); do \
 	  echo "signoff: $$chain"; \
 	  grep -E '^(SIGNOFF |FAIL |OPEN |own-checks: (OPEN|FAIL)|[0-9]+ passed, [0-9]+ failed)' $(SIGNOFF_LOGS)/$$chain.log \
@@ -72,7 +76,8 @@ handoff:
 # Each step runs even after a failure, so one run shows every miss.
 CI_STEPS := model-check unit formal ci-bench ci-eco-bench place equiv early check-floorplan \
   grade-bench grade-place grade-equiv grade-early grade-floorplan \
-  gated-bench gated-place gated-equiv gated-early gated-floorplan metal-ci-bench metal-equiv
+  gated-bench gated-place gated-equiv gated-early gated-floorplan metal-ci-bench metal-equiv \
+  b0-ci-bench b0-place b0-equiv b0-floorplan b0-early
 CI_LOGS := $(BUILD)/ci
 
 .PHONY: ci ci-bench formal
@@ -93,8 +98,8 @@ ci-eco-bench: eco-source
 # step that writes its folders, so the synthesis of build/mtr, build/mtr_150 and
 # build/mtr_150_gated is checked by one make at a time.
 CI_CHAINS := models bench eco layout gated
-CI_CHAIN_models := model-check unit formal
-CI_CHAIN_bench := ci-bench
+CI_CHAIN_models := model-check unit formal b0-place b0-equiv b0-floorplan b0-early
+CI_CHAIN_bench := ci-bench b0-ci-bench
 CI_CHAIN_eco := ci-eco-bench metal-ci-bench metal-equiv
 CI_CHAIN_layout := place equiv early check-floorplan grade-bench grade-place grade-equiv grade-early \
   grade-floorplan
@@ -110,6 +115,8 @@ CI_THREADS_gated := 3
 # bench step comes before its early run, which reads the design file that it writes.
 
 # Release 2.2's patched copy and its synthesis are made and read in the eco chain alone.
+# Release 2.3's copy is its own: its bench follows 1.0's, and its synthesis, placement and
+# early run follow the model's checks, which are short.
 
 # Release 1.0 is proved on the last netlist of the flow through placement.
 CI_ARGS_equiv := EQUIV_NETLIST=$(BUILD)/$(DESIGN)/place/placed.v

@@ -37,6 +37,8 @@ set unit_colors {
 
 set mark_gates [env_or IMAGE_GATES 0]
 set gate_swatch #ffffff
+set mark_reset [env_or IMAGE_RESET 0]
+set reset_marks {root {red 22} 3 {red 18} 2 {orange 12} 1 {yellow 7}}
 
 # Highlights and labels exist only in the GUI, so the drawing runs inside gui::show.
 gui::show {
@@ -78,6 +80,20 @@ gui::show {
     }
   }
 
+  # RESET TREE
+  # With IMAGE_RESET set, the reset tree's buffers get a diamond sized and coloured by level.
+  if {$mark_reset} {
+    foreach inst [$block getInsts] {
+      if {![regexp {^reset_tree_(root|[0-9]+)} [$inst getName] -> level]} {
+        continue
+      }
+      lassign [dict get $reset_marks $level] color size
+      set box [$inst getBBox]
+      gui::add_label [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] "\u25c6" center $color $size
+    }
+  }
+
   # DISPLAY
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Shape Types/Routing/*" visible false
@@ -93,6 +109,11 @@ gui::show {
   }
   if {$mark_gates} {
     dict lappend entries [list gates $gate_swatch] "register clock gates"
+  }
+  if {$mark_reset} {
+    dict lappend entries [list reset_high red] "reset root and level 3"
+    dict lappend entries [list reset_mid orange] "reset level 2"
+    dict lappend entries [list reset_low yellow] "reset level 1"
   }
 
   # IMAGE AREA

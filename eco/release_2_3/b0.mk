@@ -48,10 +48,11 @@ b0-layout: b0-synth
 b0-views: b0-layout
 	$(B0_MAKE) views
 
-# The README's picture: the placement with the register clock gates and the reset tree marked
+# The README's picture: the final placement by unit, with the register clock gates and the
+# reset tree's buffers marked
 b0-image: b0-layout
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(B0_BUILD) FLOW_IMAGE=doc/layout_b0_2_3.png \
-	  FLOW_IMAGE_DEF=$(B0_BUILD)/final/final.def openroad -no_init -exit flow/image_b0.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(B0_BUILD) FLOW_IMAGE=doc/layout_b0_2_3.png IMAGE_GATES=1 \
+	  IMAGE_RESET=1 FLOW_IMAGE_DEF=$(B0_BUILD)/final/final.def openroad -no_init -exit flow/image_units.tcl
 
 b0-floorplan:
 	$(B0_MAKE) check-floorplan
