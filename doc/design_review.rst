@@ -717,23 +717,31 @@ Known weaknesses
   buffers in series (load_slew and rebuffer cells, 18 of them sg13g2_buf_2, 4.94 ns) to the
   RESET_B of ``u_fetch/m_axi_rready``. Release 2.0's worst recovery check in the same run is
   +1.124 ns. The core reset is grown by repair instead of built as a planned tree from the
-  synchronizer. A metal-only change cannot move or size those buffers, so 2.2 keeps it; the
-  next revision of the base layers would build the core reset as a balanced buffer tree from
-  the synchronizer before placement, as the clock is.
+  synchronizer. A metal-only change cannot move or size those buffers, so 2.2 keeps it.
+  Release 2.3, the next revision of the base layers, builds the core reset as a tree of four
+  buffer stages from the multiplexer, placed after global placement and kept from repair
+  (plan, section Release 2.3 base layers).
 - The plan set 2.1's skew budget at 0.25 ns after the own clock tree check had failed
   gated_trial_8 at 0.15 ns (0.220 ns measured against 2.0's 0.161 ns). The cause is the wire
   from each register gate to its sg13g2_buf_4, whose delay the tree builder balances by
   estimate. Two trials narrowed it to 0.205 and 0.189 ns for more insertion and tree cells and
-  were not kept (runs/gated_layout.rst). The next base-layer revision would place each gate's
-  buffer against its gate and balance the branches on the routed gate nets.
+  were not kept (runs/gated_layout.rst). Release 2.3 derives its budget before its layout run
+  (0.24 ns) from the builder's result and the growth measured after routing.
 - 2.1's clock tree lost only 0.6 mW against 2.0: its 676 gates, with at most eight registers
   each on 181 enables, stand at the leaves, so the tree above them still reaches 5,198 sinks
-  and toggles every cycle. The next base-layer revision would gate higher up, one gate per
-  enable ahead of a subtree of its own, so that a stopped enable also stops its part of the
-  tree.
+  and toggles every cycle. Release 2.3 cuts the always-toggling sinks to 4,581 with the
+  register file's RTL gate and up to eight registers behind each inferred gate, and keeps the
+  gates at the leaves, since placement already holds each gate's registers together (plan).
 - Releases 1.1 to 2.1 square the level's high byte into 15 bits, while 1.1's rounding lets q
   reach 65,535. Every output with q from 46,592 up adds 2^31 too little to its pass's
   sharpness, so a pass whose outputs reach that level is summed short and can lose the best
   pass to one that does not. No committed case of 1.1 reaches that level; the first bench of
   release 2.2's level clamp case did (beat 2 of the E8 ship 2^31 under the model). Release 2.2
   keeps the square's bit 15 (plan, section Release 2.2 level clamp flag).
+- rst_n asserts through the multiplexer and the reset tree, about 2 ns at slow in release 2.3
+  (longer through 2.1's and 2.2's repair chains), so a handshake at a clk edge inside that
+  window can still complete at a port whose register has not yet cleared, and is then lost
+  to the reset (row H3).
+- A COMMIT in the exact clk cycle of a descriptor's entry into fetch is not forced by the
+  bench. The rule that the snapshot takes the older set follows from both registers loading
+  at one edge, and sign-off times the path between them for hold (row H8).

@@ -273,14 +273,73 @@ and both pass it.
   pass 1 of the next target, from 2 to 2,018 cycles after the take and cleared by that
   target's ``best_clear`` 33 cycles after the last of them, and from pass 18, which repeats
   the best pass output for output and so clamps only where a search pass already set the
-  flag. The first pass 1 sample reaches stage 1 in the take's own cycle, so the margin is
-  zero cycles: a drain that took the result one cycle later would show the mutant.
+  flag. The first pass 1 sample reaches stage 1 in the take's own cycle, so the bench misses
+  this mutant by zero cycles: a drain that took the result one cycle later would show it.
+  That is how narrowly the mutant escapes the bench, not a margin of the design, which
+  qualifies the flag and never lets pass 1 set it.
 - The flag without a reset. Every take follows its own target's ``best_clear`` (the first
   one 4,498 cycles after power-on, and 4,461 cycles after a reset in the E8 ship), so no
   value from before it reaches a port. The own reset check watches the flag's flop in the
   final netlist.
 
 No proof was written for these two, unlike the fetch mutants above.
+
+Release 2.3 gates the configuration registers of ``mtr_regs`` by ``u_cfg_cg``, whose enable is
+``do_access``. The regs run gained a case for it (``eco/release_2_3/tests_config_gate.patch``,
+written from the interface note by a reader of the specification, not of the RTL): ten rounds
+of patterns through all nine staging registers with back-to-back accesses, reads that must
+change nothing, writes to 16 read-only and unused addresses, COMMITs right after a staging
+write and back to back, a staging write right after a COMMIT, 4,000 idle cycles, and two
+targets that must report the set committed last. It was seen to fail once with one expected
+value changed (``staging write right after a commit: WALK_GAIN reads 00008421, expected
+00008420``). The regs run grew from 59,727 to 158,186 clk cycles, and the twelve runs stay
+within sign-off's limit.
+
+Sign-off's draw of mutants falls on no line of the gate, so mutants of its enable and test
+pin were made by hand in a copy of 2.3's source and run on the whole bench (sign-off's design
+and bench checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Output
+     - Bench
+   * - enable tied low
+     - no write lands
+     - fails (6 of 16 items)
+   * - enable one cycle late (``done_q``)
+     - no write lands
+     - fails
+   * - enable two cycles late (``x_ack``)
+     - no write lands
+     - fails
+   * - enable inverted
+     - no write lands
+     - fails
+   * - enable on reads only (``do_access & ~x_we``)
+     - no write lands
+     - fails
+   * - enable on odd addresses only (``do_access & x_addr[0]``)
+     - half the registers never load
+     - fails
+   * - enable tied high (gate held open)
+     - none
+     - passes
+   * - enable on the synchronized request (``req_sync``, open longer)
+     - none
+     - passes
+   * - enable on writes only (``do_access & x_we``)
+     - none
+     - passes
+   * - test pin tied low
+     - none in func; the configuration registers would not shift
+     - passes
+
+Every mutant that changes an output fails a run, mostly with "commit count 0, expected a commit
+from 1 to 1". The four that pass only open the gate in more cycles, close it in cycles that
+change nothing, or act in shift, which no run enters. A gate held open costs the 450
+registers' clock pins, about 2.9 mW by the power tables of 2.2 and 2.3, and changes no output.
 
 Not tested
 ----------
