@@ -623,7 +623,7 @@ corrected for each.
        710 um) and relies on sign-off's slew check of those nets. Figures made consistent.
      - sign-off electrical (slew at slow); record (recovery and removal at both ends)
    * - H3
-     - rst_n reaches a port's register about 2 ns after it falls, so a handshake at a clk
+     - rst_n reaches a port's register about 2.7 ns after it falls, so a handshake at a clk
        edge in that window can complete and then be cleared.
      - medium
      - No design change: the window follows from an asynchronous clear through any buffer
@@ -738,8 +738,8 @@ Known weaknesses
   pass to one that does not. No committed case of 1.1 reaches that level; the first bench of
   release 2.2's level clamp case did (beat 2 of the E8 ship 2^31 under the model). Release 2.2
   keeps the square's bit 15 (plan, section Release 2.2 level clamp flag).
-- rst_n asserts through the multiplexer and the reset tree, about 2 ns at slow in release 2.3
-  (longer through 2.1's and 2.2's repair chains), so a handshake at a clk edge inside that
+- rst_n asserts through the multiplexer and the reset tree, about 2.7 ns at slow in release
+  2.3 (about 6.0 ns through 2.1's and 2.2's repair chains), so a handshake at a clk edge inside that
   window can still complete at a port whose register has not yet cleared, and is then lost
   to the reset (row H3).
 - A COMMIT in the exact clk cycle of a descriptor's entry into fetch is not forced by the

@@ -494,6 +494,13 @@ reg_clk cycles and 22 clk cycles). That length lets the other domain see the req
 acknowledge fall and clear its side of the handshake before release. At the 150 MHz grade of
 release 2.0 the same 160 ns is 24 clk cycles, and the minimum stays 160 ns.
 
+Assertion reaches the registers through the synchronizer's clear, the test_mode multiplexer
+and the reset's buffer tree: at slow, about 2.7 ns from the rst_n pin to the farthest clk
+register in release 2.3, and about 6.0 ns in releases 2.1 and 2.2, whose reset net repair
+had grown. A transfer at a clk edge inside that window can still complete at a port whose
+register has not yet cleared, and the reset then discards it, so a host counts nothing
+accepted from rst_n falling on.
+
 .. list-table::
    :header-rows: 1
 

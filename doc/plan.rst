@@ -1465,7 +1465,8 @@ sign-off checks recovery and removal in shift at every corner as in func. The re
 (``u_reg_rst_sync``) has seven loads and keeps its net, with one driver.
 
 Assertion is asynchronous but not instant: rst_n reaches a register's reset pin through the
-multiplexer and the four stages, about 2 ns at slow, so a clk edge inside that window can
+multiplexer and the four stages, about 2.7 ns at slow from the pin (measured on the layout),
+so a clk edge inside that window can
 still complete a handshake at a port whose register has not yet cleared. This holds for
 every release (2.1 and 2.2 had up to 33 repair cells on the same path), and the interface
 note gives the figure.
@@ -1635,8 +1636,8 @@ Review cases
   next edge (bench run resets, sign-off's recovery and removal checks, the own reset tree
   check).
 - rst_n alone in mid-traffic: asserts asynchronously through the same tree, every register
-  clears within about 2 ns at slow, and release is as above (bench run resets). A handshake
-  at a clk edge inside those 2 ns can still complete, as in every release, and the interface
+  clears within about 2.7 ns at slow, and release is as above (bench run resets). A
+  handshake at a clk edge inside that window can still complete, as in every release, and the interface
   note says so.
 - Shift: test_mode selects the rst_n pin in place of the synchronizer at the same
   multiplexer, so the tree serves both modes, every gate is open through scan_en, and the
