@@ -44,3 +44,9 @@ record_metal,73095bb,signoff,0.265,0.000,0.066,0,0,3491500,53076,"signoff run si
 record_metal_2,5ace3fb,signoff,0.265,0.000,0.066,0,0,3491500,53076,"--record --only lock,design,bench,logic,timing,layout after the fix of the equivalence target: 24 passed, synth_cells 42,186 with 678 gates; area is the die"
 release_2_2_first,2d17b88,signoff,,,,0,0,3491500,53076,"first release run of 1.0 to 2.2 from a clean checkout, 3,308 s, exit 2: SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31) with own checks 7, 7 with 1 open, 7, 7; 2.2's chain stopped before sign-off, since its synthesis rule named its patched copy by a variable not yet set and ran before the copy existed (fixed in cc57990); final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094, 7149ce55; CI at that commit 21 passed in 911 s; area is the die"
 release_2_2,cc57990,signoff,0.265,0.000,0.066,0,0,3491500,53076,"releases 1.0 and 1.1, 2.0, and 2.1 then 2.2 in three chains from a clean checkout with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 3,605 s, exit 0; SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31), mtr_150_gated_eco (31); own checks 7, 7 with 1 open, 7, 7, 7; final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094, 7149ce55; 2.2 power 74.56 mW, 58 nets rerouted, no cell changed; CI at this commit 21 passed in 761 s; area is the die"
+b0_place_1,458f74d,placement,,,,,,3491500,,"first place stage of release 2.3 with the reset tree script: stopped with ODB-0369, since the script marked each new buffer dont_touch before the next level connected its input (the marks now come once the tree is built)"
+b0_place_2,458f74d,placement,,,,,,3491500,,"reset tree built on a net of 10 loads and ties on 2 pins: timing-driven global placement had already buffered the core reset (272 buffers) and spread synthesis' one tie-high net of 6,845 reset pins over inverters of tie-low nets and buffers; the script now traces each reset pin up through buffers and inverters"
+b0_place_regions,458f74d,placement,,,,,,3491500,,"registers of one enable moved between its gates by place, one region to each gate: 137 enables with several gates, 1,047 clock pins moved, gated nets' span 38,248 to 37,417 um (2%); not kept"
+b0_trial_1,458f74d,route,0.483,0.000,0.066,0,0,3491500,51711,"first full build of 2.3 (reset tree of 4 stages, 856 ties), the register file gate's net given to the builder in the main call: clk arrivals 2.532 to 3.217 ns at slow in the tree stage, the configuration registers last; area is the die"
+b0_trial_2,ed3e4d7,route,0.526,0.000,0.035,0,0,3491500,51517,"the register file gate's tree built in a call of its own ahead of the main tree: clk 2.002 to 2.123 ns at slow in the tree stage; sign-off power, slack, clocks and electrical passed: 68.634 mW, setup +0.493, hold +0.040, recovery +4.155 ns; own clock check skew 0.194 ns after routing (free 0.139, gated 0.183); area is the die"
+record_b0,142173f,signoff,0.493,0.000,0.040,0,0,3491500,52078,"make signoff-b0 SIGNOFF_FLAGS=--record at 8 threads (layout at 8 and at 4 threads both final DEF 47835aeb): SIGNOFF PASS mtr_150_b0 (30 passed), power 68.634 mW (goal 71.0), recovery +4.155 ns, IR 0.656% at 1.25x; own checks 8 of 8 with the reset tree check; area is the die"

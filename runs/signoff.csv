@@ -32,6 +32,24 @@ mtr_150,setup_slack_ns,0.621206
 mtr_150,synth_cells,49243
 mtr_150,timed_endpoints,63275
 mtr_150,wire_length_um,3.3129e+06
+mtr_150_b0,bench_clamp_flag_reports,2
+mtr_150_b0,bench_peak_from_ns,510652
+mtr_150_b0,bench_peak_to_ns,1.49887e+06
+mtr_150_b0,bench_target_cycles,37062
+mtr_150_b0,bench_workload_transform_flags,0
+mtr_150_b0,cell_area_um2,970318
+mtr_150_b0,core_area_um2,3.40864e+06
+mtr_150_b0,die_area_um2,3.4915e+06
+mtr_150_b0,excepted_endpoints,3124
+mtr_150_b0,exceptions,20
+mtr_150_b0,hold_slack_ns,0.039716
+mtr_150_b0,max_delays_ns,6.666
+mtr_150_b0,period_ns,6.666
+mtr_150_b0,power_mw,68.6341
+mtr_150_b0,setup_slack_ns,0.492853
+mtr_150_b0,synth_cells,42120
+mtr_150_b0,timed_endpoints,64608
+mtr_150_b0,wire_length_um,3.13982e+06
 mtr_150_gated,bench_peak_from_ns,510652
 mtr_150_gated,bench_peak_to_ns,1.49887e+06
 mtr_150_gated,bench_target_cycles,37062
