@@ -428,6 +428,42 @@ outline, pins, ten taps, clocks, resets, modes and port budgets are 2.1's, and t
 Tap currents of 2.2 come from run record_metal, which writes them into
 ``build/mtr_150_gated_eco/views/power``.
 
+Release 2.3, base layers B0
+---------------------------
+
+Release 2.3 is a new layout of release 2.2's function. The outline, pins, pin order, ten
+supply taps, clocks, resets, modes and port budgets are 2.2's, and so is everything a reader
+of the ports sees, report beat 0 bit 62 included. Replace the netlists, LEF, timing models,
+SPEF, GDS and power tables with those in ``build/mtr_150_b0/views``. What the chip sees:
+
+- Power: 68.63 mW over the peak workload (2.2: 74.56 mW). Drop is 0.525% on VDD and 0.487% on
+  VSS (0.656% and 0.609% at 1.25 times).
+- Reset: rst_n reaches the farthest clk register about 2.7 ns after the pin at slow (2.2:
+  about 6.0 ns), through a tree of four buffer stages. The minimum reset length stays 160 ns.
+- Scan: seven clk chains of 1,186 or 1,187 flops and the reg_clk chain of 119, in a new
+  order, which a tester must take from 2.3's netlist. The configuration registers shift
+  through their own clock gate, which scan_en holds open like every gate.
+- Timing: the hand-off models change with the layout. Their reg_clk port slack lies up to
+  0.017 ns off sign-off's (the read-back's tolerance is 0.010 ns), and clk ports agree
+  within 0.002 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Release 2.3, mA at 1.0 and 1.25 times
+   * - VDD south 0, 1, 2
+     - 10.15, 9.91, 6.68; 12.69, 12.38, 8.35
+   * - VDD east 0, 1
+     - 15.57, 14.89; 19.46, 18.61
+   * - VSS south 0, 1, 2
+     - 12.41, 12.01, 9.02; 15.51, 15.02, 11.28
+   * - VSS east 0, 1
+     - 12.60, 11.16; 15.75, 13.95
+
+Tap currents of 2.3 come from run record_b0, which writes them into
+``build/mtr_150_b0/views/power``.
+
 Not checked
 -----------
 

@@ -339,7 +339,13 @@ and bench checks):
 Every mutant that changes an output fails a run, mostly with "commit count 0, expected a commit
 from 1 to 1". The four that pass only open the gate in more cycles, close it in cycles that
 change nothing, or act in shift, which no run enters. A gate held open costs the 450
-registers' clock pins, about 2.9 mW by the power tables of 2.2 and 2.3, and changes no output.
+registers' clock pins, about 2.9 mW by the power tables of 2.2 and 2.3, and changes no output:
+sign-off's rtl check, run with the held-open mutant as the RTL against 2.3's final netlist
+(run proof_held_open), proved 144 of 144 outputs and the clocks, resets and sets of 8,426 of
+8,426 registers equal, with 7,772 of 8,427 next states by proof and the rest over 64 random
+runs of 20,000 cycles without a difference, as for the RTL itself. The test pin tied low is
+the scan shift check's to find, on a netlist where it would stop 450 registers from shifting.
+It was not run on such a netlist.
 
 Not tested
 ----------
