@@ -25,8 +25,9 @@ early: $(BUILD)/$(DESIGN)/place/placed.def
 # The 150 MHz grades of releases 2.0 and 2.1 need only 1.0's final layout, which their
 # footprint checks read, so they run beside that chain. Release 2.2 follows 2.1 in its chain,
 # since its ECO starts from 2.1's final layout. Release 2.3 is a new layout in 1.0's footprint
-# and runs in a chain of its own. Each sign-off run then takes SIGNOFF_JOBS threads, and each
-# chain writes a log of its own. Release 1.1's patched copy is made once before the chains
+# and follows 2.0 in its chain: with four sign-off runs side by side the machine's 48 GB ran
+# out and one run was killed. Each sign-off run then takes SIGNOFF_JOBS threads, and each
+# release writes a log of its own. Release 1.1's patched copy is made once before the chains
 # start, as in CI.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
@@ -39,21 +40,21 @@ signoff: views eco-source
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) || status=1; \
 	  exit $$status; } > $(SIGNOFF_LOGS)/releases_1.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory signoff-grade SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
-	  > $(SIGNOFF_LOGS)/release_2_0.log 2>&1 & grade=$$!; \
+	{ $(MAKE) --no-print-directory signoff-grade SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
+	    > $(SIGNOFF_LOGS)/release_2_0.log 2>&1; status=$$?; \
+	  $(MAKE) --no-print-directory signoff-b0 SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
+	    > $(SIGNOFF_LOGS)/release_2_3.log 2>&1 || status=1; \
+	  exit $$status; } & grade=$$!; \
 	{ $(MAKE) --no-print-directory signoff-gated SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
 	    > $(SIGNOFF_LOGS)/release_2_1.log 2>&1; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-metal SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
 	    > $(SIGNOFF_LOGS)/release_2_2.log 2>&1 || status=1; \
 	  exit $$status; } & gated=$$!; \
-	$(MAKE) --no-print-directory signoff-b0 SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
-	  > $(SIGNOFF_LOGS)/release_2_3.log 2>&1 & revision=$$!; \
-	echo "signoff: releases 1.0 and 1.1, 2.0, 2.1 and 2.2, and 2.3 side by side, logs in $(SIGNOFF_LOGS)"; \
+	echo "signoff: releases 1.0 and 1.1, 2.0 and 2.3, and 2.1 and 2.2 side by side, logs in $(SIGNOFF_LOGS)"; \
 	status=0; \
 	wait $$first || status=1; \
 	wait $$grade || status=1; \
 	wait $$gated || status=1; \
-	wait $$revision || status=1; \
 	for chain in $(SIGNOFF_CHAINS); do \
 	  echo "signoff: $$chain"; \
 	  grep -E '^(SIGNOFF |FAIL |OPEN |own-checks: (OPEN|FAIL)|[0-9]+ passed, [0-9]+ failed)' $(SIGNOFF_LOGS)/$$chain.log \

@@ -50,3 +50,5 @@ b0_place_regions,458f74d,placement,,,,,,3491500,,"registers of one enable moved 
 b0_trial_1,458f74d,route,0.483,0.000,0.066,0,0,3491500,51711,"first full build of 2.3 (reset tree of 4 stages, 856 ties), the register file gate's net given to the builder in the main call: clk arrivals 2.532 to 3.217 ns at slow in the tree stage, the configuration registers last; area is the die"
 b0_trial_2,ed3e4d7,route,0.526,0.000,0.035,0,0,3491500,51517,"the register file gate's tree built in a call of its own ahead of the main tree: clk 2.002 to 2.123 ns at slow in the tree stage; sign-off power, slack, clocks and electrical passed: 68.634 mW, setup +0.493, hold +0.040, recovery +4.155 ns; own clock check skew 0.194 ns after routing (free 0.139, gated 0.183); area is the die"
 record_b0,142173f,signoff,0.493,0.000,0.040,0,0,3491500,52078,"make signoff-b0 SIGNOFF_FLAGS=--record at 8 threads (layout at 8 and at 4 threads both final DEF 47835aeb): SIGNOFF PASS mtr_150_b0 (30 passed), power 68.634 mW (goal 71.0), recovery +4.155 ns, IR 0.656% at 1.25x; own checks 8 of 8 with the reset tree check; area is the die"
+ci_b0,97d3bb3,ci,,,,,,,,"make ci on a fresh clone with an empty HOME, five chains: 26 passed, 0 failed in 731 s; 2.3's bench with coverage and mutants 354 s, placement 34 s, equivalence 25 s, floorplan 3 s, early sign-off 131 s"
+release_2_3_first,67eff83,signoff,,,,,,3491500,,"first release run of 1.0 to 2.3 from a clean checkout with four sign-off chains side by side: memory reached 48.3 GB 19 minutes in and the kernel killed 2.0's sign-off run (7.0 GB), so 2.0's own checks failed on its missing report; stopped by hand; 2.3 now follows 2.0 in its chain"
