@@ -52,6 +52,10 @@ against its bar of 70% of the limit.
    * - register clock gates
      - 1.68 mW (678)
      - 1.27 mW (508)
+   * - enables: in synthesis; nets at the gates in the layout, where repair splits an enable
+       over buffers
+     - 96; 183
+     - 95; 158
    * - combinational logic; macros
      - 13.74 mW; 3.00 mW
      - 13.63 mW; 3.00 mW
