@@ -52,3 +52,4 @@ b0_trial_2,ed3e4d7,route,0.526,0.000,0.035,0,0,3491500,51517,"the register file 
 record_b0,142173f,signoff,0.493,0.000,0.040,0,0,3491500,52078,"make signoff-b0 SIGNOFF_FLAGS=--record at 8 threads (layout at 8 and at 4 threads both final DEF 47835aeb): SIGNOFF PASS mtr_150_b0 (30 passed), power 68.634 mW (goal 71.0), recovery +4.155 ns, IR 0.656% at 1.25x; own checks 8 of 8 with the reset tree check; area is the die"
 ci_b0,97d3bb3,ci,,,,,,,,"make ci on a fresh clone with an empty HOME, five chains: 26 passed, 0 failed in 731 s; 2.3's bench with coverage and mutants 354 s, placement 34 s, equivalence 25 s, floorplan 3 s, early sign-off 131 s"
 release_2_3_first,67eff83,signoff,,,,,,3491500,,"first release run of 1.0 to 2.3 from a clean checkout with four sign-off chains side by side: memory reached 48.3 GB 19 minutes in and the kernel killed 2.0's sign-off run (7.0 GB), so 2.0's own checks failed on its missing report; stopped by hand; 2.3 now follows 2.0 in its chain"
+release_2_3_second,322b12b,signoff,,,,,,3491500,,"second release run, from a clean checkout in a folder where the locked files could not be reached: SIGNOFF PASS mtr (29, lock not applicable), mtr_150 (30) and mtr_150_gated (30) with own checks 7 of 7 each, peak memory 41.5 GB; stopped by hand 45 minutes in, since the release must judge the lock too, and the machine's disk then filled with earlier scratch builds, which were removed"
