@@ -18,6 +18,46 @@ wrote them into runs/signoff.csv. The layout was built at 8 threads for that run
         recovery and removal within their floors
    8 passed, 0 failed, 0 open
 
+Release 2.3 is commit 89f042a. From a clean checkout beside the locked files, with an empty
+build folder and an empty HOME, ``make signoff SIGNOFF_FLAGS=--release`` built and signed off
+1.0 and 1.1 in one chain, 2.0 then 2.3 in a second, and 2.1 then 2.2 in a third, at five
+sign-off threads each (run release_2_3):
+
+.. code-block:: text
+
+   signoff: releases 1.0 and 1.1, 2.0 and 2.3, and 2.1 and 2.2 side by side, logs in build/signoff/logs
+   signoff: releases_1
+     SIGNOFF PASS mtr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     7 passed, 0 failed, 0 open
+     SIGNOFF PASS mtr_eco: 32 passed; not applicable: levels, faults
+     7 passed, 0 failed, 1 open
+   signoff: release_2_0
+     SIGNOFF PASS mtr_150: 31 passed; not applicable: rebuilt, levels, faults
+     7 passed, 0 failed, 0 open
+   signoff: release_2_1
+     SIGNOFF PASS mtr_150_gated: 31 passed; not applicable: rebuilt, levels, faults
+     7 passed, 0 failed, 0 open
+   signoff: release_2_2
+     SIGNOFF PASS mtr_150_gated_eco: 31 passed; not applicable: rebuilt, levels, faults
+     7 passed, 0 failed, 0 open
+   signoff: release_2_3
+     SIGNOFF PASS mtr_150_b0: 31 passed; not applicable: rebuilt, levels, faults
+     8 passed, 0 failed, 0 open
+   exit 0 after 3618 s
+
+The open item is release 1.1's model check, listed open as at 1.1. Every configuration passed
+its lock item, 2.3's goals (no transform flag on the workload, 2 flagged reports in the level
+clamp case) and its record check against runs/signoff.csv. Final DEFs: 1.0 8a6c01e3, 1.1
+87aa2794, 2.0 d58af203, 2.1 addb8094 and 2.2 7149ce55, as released, and 2.3 47835aeb, the
+layout of run record_b0, whose figures this run repeats (68.634 mW, setup +0.493 ns, hold
++0.040 ns, 42,120 synthesized cells). Memory peaked at 38.3 GB of 48.
+
+Two earlier attempts did not count. The first (commit 67eff83) ran 2.3 in a fourth chain
+beside the others, and 19 minutes in the machine's memory reached 48.3 GB and the kernel
+killed 2.0's sign-off run, so 2.3 now follows 2.0 (commit 322b12b). The second ran from a
+checkout that could not reach the locked files, so the lock item read not applicable, and it
+was stopped after 1.0, 2.0 and 2.1 had passed.
+
 The worst path of each mode and check, with every stage, is in runs/release_2_3_paths.txt
 (``scripts/path_excerpts.py``, each within 0.005 ns of sign-off's slack).
 
