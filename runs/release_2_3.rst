@@ -263,6 +263,15 @@ six that change an output fail, and four that only open the gate longer, close i
 cycles that change nothing or act in shift pass. Sign-off's rtl check proved the held-open
 mutant equal to 2.3's final netlist at every output (run proof_held_open).
 
+CI
+--
+
+CI on a fresh clone with an empty HOME passed 26 of 26 steps in 731 s at commit 97d3bb3 and
+in 720 s at commit 1a11215, after the release records. It adds 2.3's bench with coverage and
+mutants (354 s), synthesis and placement (34 s), equivalence of the placed netlist (25 s),
+the floorplan check (3 s) and early sign-off (131 s), inside the time of 1.0's and 1.1's
+benches.
+
 What went unchecked
 -------------------
 

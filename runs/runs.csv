@@ -54,3 +54,4 @@ ci_b0,97d3bb3,ci,,,,,,,,"make ci on a fresh clone with an empty HOME, five chain
 release_2_3_first,67eff83,signoff,,,,,,3491500,,"first release run of 1.0 to 2.3 from a clean checkout with four sign-off chains side by side: memory reached 48.3 GB 19 minutes in and the kernel killed 2.0's sign-off run (7.0 GB), so 2.0's own checks failed on its missing report; stopped by hand; 2.3 now follows 2.0 in its chain"
 release_2_3_second,322b12b,signoff,,,,,,3491500,,"second release run, from a clean checkout in a folder where the locked files could not be reached: SIGNOFF PASS mtr (29, lock not applicable), mtr_150 (30) and mtr_150_gated (30) with own checks 7 of 7 each, peak memory 41.5 GB; stopped by hand 45 minutes in, since the release must judge the lock too, and the machine's disk then filled with earlier scratch builds, which were removed"
 release_2_3,89f042a,signoff,0.493,0.000,0.040,0,0,3491500,52078,"releases 1.0 and 1.1, 2.0 then 2.3, and 2.1 then 2.2 in three chains from a clean checkout beside the locked files with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 3,618 s, exit 0, memory peak 38.3 GB; SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31), mtr_150_gated_eco (31), mtr_150_b0 (31); own checks 7, 7 with 1 open, 7, 7, 7, 8; final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094, 7149ce55, 47835aeb; 2.3 power 68.634 mW; area is the die"
+ci_b0_release,1a11215,ci,,,,,,,,"make ci on a fresh clone of the release records with an empty HOME: 26 passed, 0 failed in 720 s"
