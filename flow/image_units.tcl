@@ -40,6 +40,13 @@ set gate_swatch #ffffff
 set mark_reset [env_or IMAGE_RESET 0]
 set reset_marks {root {red 22} 3 {red 18} 2 {orange 12} 1 {yellow 7}}
 
+# A symbol over the centre of a cell
+proc mark_cell {inst symbol color size} {
+  set box [$inst getBBox]
+  gui::add_label [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $symbol center $color $size
+}
+
 # Highlights and labels exist only in the GUI, so the drawing runs inside gui::show.
 gui::show {
   set block [ord::get_db_block]
@@ -74,9 +81,7 @@ gui::show {
       if {[[$inst getMaster] getName] ne $clock_gate_master || [string match *u_mem_cg* [$inst getName]]} {
         continue
       }
-      set box [$inst getBBox]
-      gui::add_label [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] "\u25cf" center white 7
+      mark_cell $inst "\u25cf" white 7
     }
   }
 
@@ -88,9 +93,7 @@ gui::show {
         continue
       }
       lassign [dict get $reset_marks $level] color size
-      set box [$inst getBBox]
-      gui::add_label [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] "\u25c6" center $color $size
+      mark_cell $inst "\u25c6" $color $size
     }
   }
 
