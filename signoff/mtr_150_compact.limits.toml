@@ -1,0 +1,123 @@
+# Unurgunite-MTR, compact derivative of the 150 MHz gated grade's revision B0, for a smaller
+# slot in a later chip: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+
+# ceiling, twice the planned 32,000 cells
+cells = 64000
+
+[limits]
+# 2% static drop at 1.25 times the peak workload's power is 1.6% at the workload's own power
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+# TIMING
+# Slew at most 15% of the grade's period, below the library's 1.263 ns table point, so
+# no delay is read from the tables' last and coarsest step. The crossing bound is one clk period.
+[timing]
+max_slew_ns = 1.0
+max_delay_ns = 6.666
+
+# CLOCKS
+# the core clock of func and bist is the grade's; the rest are level mtr's
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 6.666
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func", "bist"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["m_axi_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["det_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# test outputs that come from clk registers outside scan shift
+[[timing.port]]
+name = ["bist_done", "bist_fail", "scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 3.75]
+
+# scan inputs outside scan shift reach only scan multiplexers, timed like the scan outputs
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.75]
+
+# tester budget in scan shift, a quarter of the 40 ns shift period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# drive and load of every port in every mode
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+
+# THROUGHPUT
+# cycles between reports in the sustained workload, 18 passes of at most 2,144 cycles
+[[goal]]
+figure = "bench_target_cycles"
+max = 39000
+
+# OUTLINE
+# the derivative's slot: about 80% of the engine's 3,491,500 um2 die, near 1.6:1 like the
+# first slot; about 970,000 um2 of cells and the twelve macros' 850,199 um2 fill it to about 67%
+[[goal]]
+figure = "die_area_um2"
+max = 2800000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
+
+# POWER
+# over the peak workload at 150 MHz, revision B0's goal: no more power for the smaller slot
+[[goal]]
+figure = "power_mw"
+max = 71.0
