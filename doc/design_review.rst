@@ -692,6 +692,75 @@ corrected for each.
        stands, since it rounds up a minimum.
      - none needed
 
+Release 3.0 review
+------------------
+
+The section Release 3.0 compact outline of the plan was reviewed, with the interface note,
+by a reader who had no part in it and had only the requirements with the derivative's
+limits, the plan and the note, before the release's first layout run. The reader worked the
+west pins against the height above the west column, the north pins at the shorter edge's
+pitch, the read buses across the narrower centre, the channels' tracks, density by region
+with what repair and the trees add, the clk and reset spans, the skew and insertion bounds,
+tap currents and straps for the north band, the die in whole sites and rows, spare density
+and the global route before detailed routing. The pins, read buses, channels, density,
+trunk, drop, die and global route cases held in the reader's own arithmetic (706 Metal3
+tracks for 99 pins, 2,798,647 um2 at 1.581, five trunk stages over about 1,560 um). Rows K1
+to K6 are the findings, and the plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - The skew budget of 0.22 ns added 2.3's routing growth to the builder's nominal limit,
+       while earlier builders left up to 0.137 ns (2.1) and routing added up to 0.097 ns
+       (2.0): 0.234 ns before any detour of the denser placement.
+     - medium
+     - The budget is 2.3's 0.24 ns, the most the derivative may take, fixed before the
+       first layout run and not to be raised.
+     - own clock tree check at 0.24 ns
+   * - K2
+     - A Metal1 rail carries its own row's current between TopMetal1 straps, which grows with
+       the cell density (1.29 times in the centre, 1.67 times in the north band), so 2.3's
+       worst rail at 0.58 of the bar could reach 0.75 or more. The north band's second
+       TopMetal2 set runs parallel to the rails and feeds none of them.
+     - medium
+     - The second TopMetal1 set runs over the whole width, not the centre alone, which halves
+       the mean span between a net's straps above the columns.
+     - own current density check at 1.25 times
+   * - K3
+     - The strap estimate ignored the north band: its TopMetal2 straps fall from about 12 to
+       8 a net, 1.5 times the current each (0.29 of the bar to about 0.44), and no tap
+       current of 3.0 was estimated.
+     - low
+     - Estimates corrected by region in the plan; the record gives 3.0's tap currents and
+       the integration note passes them on.
+     - own current density check; record (tap currents)
+   * - K4
+     - The insertion bound of 1.90 ns left 0.07 ns over the estimate of 1.83 ns, where the
+       mean has moved 0.1 to 0.25 ns between the tree's estimate and routing.
+     - low
+     - The bound is 1.95 ns, the most that stays below 2.3's 1.964 ns with some margin;
+       the plan says why the room is less than 2.3's.
+     - own clock tree check at 1.95 ns
+   * - K5
+     - A three by three spare grid gives 3.3 groups a mm2 against 2.3's 3.5 and 143 spare
+       gates instead of 182 for the same logic.
+     - low
+     - The four by three grid stays: twelve groups, 4.4 a mm2, at most 340 um from any point.
+     - floorplan check (spare flops off the chains); record (spare count)
+   * - K6
+     - The longest reset span is not a driver's 707 um but the root's net to the four
+       third-level drivers, up to about 2 mm, with no repeaters and dont_touch.
+     - low
+     - Named in the plan; sign-off's slew check bounds it and the record gives its slew.
+     - sign-off electrical (slew at slow); record (root net slew)
+
 Known weaknesses
 ----------------
 

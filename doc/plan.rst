@@ -1658,3 +1658,229 @@ Review cases
   the path from the live set to the snapshot is checked for hold at fast like any other
   (sign-off's hold check). The bench's config run straddles commits and targets but does not
   force a COMMIT into the exact cycle of a descriptor's entry.
+
+Release 3.0 compact outline
+---------------------------
+
+Release 3.0 is a derivative of release 2.3 for a later chip with a smaller slot. It builds
+2.3's function, netlist and constraints unchanged in an outline of at most 2,800,000 um2
+with a width to height ratio from 1.55 to 1.65, the specification's limits of this level.
+Ports, pin edges and pin order, the five TopMetal2 taps per rail (three south, two east),
+the 150 MHz targets, the port budgets and the power limit of 71.0 mW are 2.3's. Releases 1.0
+to 2.3 keep the engine's first slot and its 53% utilization.
+
+Starting point
+~~~~~~~~~~~~~~
+
+The netlist is the one that 2.3's synthesis makes from 2.3's patched copy. 2.3's layout
+(run release_2_3) gives the figures this section is sized from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 2.3, run release_2_3
+     - Figure
+   * - cell area after synthesis, after placement, after the tree, final
+     - 742,135, 919,522, 966,805, 970,318 um2
+   * - final cells in the centre, the north band, the channels and their mouths
+     - 480,401, 327,695, 162,222 um2
+   * - utilization of the 2,336.16 x 1,459.08 um core
+     - 53.4%
+   * - clk trunk
+     - six sg13g2_buf_16 over 1,760 um, to the registers' centre at (1,096, 781) um
+   * - clk insertion at slow, estimated after the tree and after routing
+     - 2.002 to 2.123 ns, then 1.889 to 2.083 ns (mean 1.964 ns)
+   * - clk skew at slow after routing
+     - 0.194 ns (free registers 0.139 ns, gated 0.183 ns)
+   * - reset tree
+     - four stages to 1,582 pins, longest span of a driver 707 um, recovery +4.155 ns
+   * - worst current density at 1.25 times
+     - Metal1 rail 0.58 of the bar, TopMetal2 0.29, TopMetal1 0.23
+
+So scan adds about 126,000 um2 to the synthesized cells (8,426 flops at about 15 um2 more
+each), placement repair, the reset tree and the ties about 51,000 um2, and the tree about
+47,000 um2: together 31% on top of synthesis.
+
+Outline
+~~~~~~~
+
+The macros take 850,199 um2 whatever the outline. With 2.3's 970,318 um2 of cells, an
+outline of 2,800,000 um2 fills its core to about 67%. We take the largest outline under
+the limit at a ratio near 1.58, so that the north band, which sets the west pins' room, is
+as tall as the ratio allows while staying clear of both ends of the band:
+
+- Core 4,340 sites by 346 rows, 2,083.20 x 1,307.88 um (2,724,576 um2), with 2.3's margins of
+  21 sites and three rows.
+- Die 2,103.36 x 1,330.56 um: 2,798,645 um2, ratio 1.581.
+
+Cells: the netlist is 2.3's, and scan, the ties and the reset tree are the same. Shorter
+spans should need fewer repair buffers and one trunk stage less, and a denser placement
+more detours. We plan on 2.3's 970,000 um2 within 2%, which gives 66.8%. The floorplan
+check judges utilization at 67% within 3 points (64% to 70%).
+
+Macros
+~~~~~~
+
+The macros keep 2.3's arrangement: two columns of three face-to-face pairs, flush with the
+south, west and east edges, chip pairs 0 and 1 and output pair 0 in the west column, chip
+pairs 2 and 3 and output pair 1 in the east. The data flow is unchanged, so the reasons
+hold. The chip pairs' channels open toward the interpolator in the centre, the taps stay
+near the macros and the datapath on the south edge, and the output pairs lie next to the
+north band, where the drain reads them. Channels stay 80 um (about 190 Metal3 tracks for
+about 120 signals of a chip pair), pairs 20 um apart, each column 992.68 um tall, with the
+same blockages between pairs and at the channel mouths.
+
+Other arrangements give nothing back. A macro is 596.48 um wide, so two output macros side
+by side do not fit in the 890 um centre, and four pairs in one column (1,330 um) are taller
+than the core. Output pairs in the north band would stand under the north pins.
+
+- Centre between the columns: 2,083.20 - 2 x 596.48 = 890.24 um wide (2.3: 1,143.20 um), as
+  tall as the columns.
+- North band above the columns: 1,307.88 - 992.68 = 315.20 um (2.3: 466.40 um).
+
+Density by region, with 2.3's cells where 2.3 placed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area (um2)
+     - 2.3's cells there (um2)
+     - Density in 3.0
+     - Density in 2.3
+   * - centre
+     - 883,700
+     - 480,401
+     - 54%
+     - 42%
+   * - north band
+     - 656,600
+     - 327,695
+     - 50%
+     - 30%
+   * - channels
+     - 286,300
+     - 162,222
+     - 57%
+     - 57%
+   * - all rows
+     - about 1,826,700
+     - 970,318
+     - 53%
+     - 39%
+
+The average over the rows is 53%, so placement's density target goes from 0.60 to 0.65,
+which leaves it room to move cells toward their paths. u_fft's ring, which left its centre
+empty in 2.3, and the empty north-east of the north band take the cells that 2.3 spread
+over the wider centre. Every pass reads two chip macros at once and their 24-bit read buses
+cross the centre into u_interp, which now lies at most 445 um from either column's mouths
+instead of 572 um, so the read paths get shorter. A global route with no overflow is the
+condition for any detailed route, and each placement is judged at global route first.
+
+Pins
+~~~~
+
+The pins keep release 1.0's ports, edges and order, placed by the same script from the port
+order.
+
+- North edge, Metal4: 244 pins over 2,103.36 - 2 x 20 um, 8.46 um apart (2.3: 9.49 um), each
+  on a Metal4 track. They lie over the north band, where no macro stands, so every one is
+  reachable. The AXI read, descriptor and stream registers stay under their pins, at most
+  315 um from the edge.
+- West edge, Metal3: 99 pins from 10 um above the west column (y = 1,014.02 um) to 20 um
+  below the top edge (y = 1,310.56 um), 296.54 um in all, 2.995 um apart. At 1.0's pitch
+  of 3.84 um they would need 380 um. Metal3 runs east to west at a 0.42 um pitch, and each
+  pin is rounded to the nearest track, seven or eight tracks from the next (706 tracks for
+  99 pins), so each has its own track into the core, where u_regs, u_mbist and
+  u_test_ctrl stand. No west pin stands beside a macro.
+
+Power grid
+~~~~~~~~~~
+
+Layers and widths are 2.3's: Metal1 rails, Metal5 straps over the macros, TopMetal1 north
+to south and TopMetal2 east to west at a 75.6 um pitch for a VDD and VSS pair, each with a
+second set a quarter pitch on. TopMetal2's second set lies over the north band as in 2.3.
+TopMetal1's second set, over the centre alone in 2.3, runs over the whole width in 3.0, so
+that it also feeds the north band's rails above the columns. The taps stay three on the south edge at a sixth, a half and five sixths of the
+width and two on the east edge at a quarter and three quarters of the height, on the
+nearest strap.
+
+- The current is 2.3's: 68.6 mW, so about 57 mA a rail, or 72 mA at 1.25 times. The five
+  taps of a rail share it as in 2.3, where an east tap carried up to 19.5 mA at 1.25 times.
+  The upper east tap moves from y = 1,126 um, inside 2.3's north band, to about 998 um, just
+  below 3.0's, and takes about the same share. The record gives 3.0's tap currents.
+- The north band keeps 2.3's 327,695 um2 of cells in 315 um instead of 466 um, so its
+  TopMetal2 straps fall from about 12 to 8 a net and each carries up to 1.5 times 2.3's
+  current: the worst TopMetal2 strap, 0.29 of the bar in 2.3, rises to about 0.44.
+  TopMetal1 straps, base and second set, fall from 46 to 39 a net over the centre's and the
+  new width, 1.2 times the current each, 0.23 of the bar to about 0.28.
+- A Metal1 rail carries the current of its own row between two TopMetal1 straps, so it
+  grows with the cell density along the row: 1.29 times in the centre and 1.67 times in the
+  north band. 2.3's worst rail (0.58 of the bar, at the south edge beside a tap) would reach
+  0.75 at the centre's density with 2.3's straps. The second TopMetal1 set over the whole
+  width halves the mean span between a net's straps above the columns, as it does over the
+  centre, which takes the north band's rails back under 2.3's figure.
+- Drop: the north band is farthest from the taps, and in 3.0 it is 150 um nearer the south
+  taps. Even 1.67 times 2.3's 0.66% at 1.25 times is 1.1%, under 2%. The own drop and
+  density checks judge both at 1.25 times 3.0's own power.
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+2.3's structures stay: register clock gates with up to eight registers, each driving them
+through one sg13g2_buf_4, the register file's gate tree built first, an inverter tree below
+a trunk of sg13g2_buf_16 every 400 um, and the macros' gate hung on a trunk net 0.5 to
+1.0 ns ahead of the registers.
+
+- Trunk: from the clk pin at y = 1,309 um along the top row and down to the registers'
+  centre, which 2.3's placement scaled into the new core puts near (980, 730) um: about
+  1,540 um, so five sg13g2_buf_16 instead of six.
+- Insertion: one trunk stage less saves about 0.13 ns, and the leaf spans are shorter, so
+  about 1.83 ns is expected. The bound is a mean of 1.95 ns at slow after routing, below
+  2.3's 1.964 ns. It leaves 0.12 ns over the estimate, less than 2.3's 0.24 ns of room, since
+  the bound must lie under 2.3's figure.
+- Skew: the builder has left 0.121 ns (2.3) to 0.137 ns (2.1) at its limit of 0.12 ns, and
+  routing has added 0.073 ns (2.3) to 0.097 ns (2.0). The worst of both is 0.234 ns before
+  any detour of the denser placement, so the budget at slow after routing stays 2.3's
+  0.24 ns, the most the derivative may take. It is not raised after a run, and the record
+  gives free and gated registers apart.
+- Tree cells stay within 2.3's bound of 2,500.
+- Reset: the core reset's tree is 2.3's, four stages of 8 loads at most for 1,582 pins, with
+  ties of at most eight pins. The tree's spans shrink with the core, whose half perimeter
+  falls from 3,795 um to 3,391 um. The longest net is the root's: a sg13g2_buf_16 beside the
+  multiplexer at the west of the north band drives the four third-level drivers, up to about
+  2 mm away in the east half. It has no repeaters, so sign-off's slew check at slow bounds
+  it, and the record gives its slew. Recovery at slow stays about +4 ns (goal at
+  least +2.0 ns) and removal at fast positive. rst_n's assertion reaches the farthest
+  register within about 2.7 ns at slow, as in 2.3.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups are renewed for the layout at 2.3's density. 2.3 had twelve groups on a
+four by three grid over 3.41 mm2 of core, 3.5 a mm2 and at most 380 um from any point. 3.0
+keeps the four by three grid over 2.72 mm2: twelve groups for the same logic, 4.4 a mm2 and
+at most 340 um from any point. A three by three grid would leave 3.3 a mm2 and 410 um. The
+spare flops beside u_sharp and u_drain and their gates stay, and each spare flop's reset is
+on the core reset's tree.
+
+Review cases
+~~~~~~~~~~~~
+
+- West pins: 99 pins at 2.995 um in 296.5 um above the west column, one Metal3 track each
+  (floorplan check, pin order check).
+- North pins: 244 at 8.46 um over the north band, port paths within their budgets
+  (sign-off's port budgets).
+- Read buses: eight chip macros into u_interp across an 890 um centre (sign-off's setup at
+  slow).
+- Channels: 80 um, 190 Metal3 tracks for about 120 signals of a pair, as in 2.3 (global route
+  overflow).
+- Density: 54% in the centre and 50% in the north band against 42% and 30% in 2.3, placement
+  at 0.65. Global placement sees synthesis and scan alone (about 868,000 um2, 47.5% of the
+  rows), and repair and the trees add about 12% of the cells after it (global route
+  overflow before any detailed route, utilization band).
+- Clock and reset spans: trunk of five stages, insertion at most 1.95 ns, skew at most
+  0.24 ns, reset in four stages with recovery over +2.0 ns (own clock tree and reset tree
+  checks).
+- Supply: taps, straps and the north band's rails for 3.0's own power at 1.25 times (own
+  drop and current density checks, tap currents in the record).
