@@ -12,6 +12,8 @@ CHECKS_DEF ?= $(BUILD)/$(DESIGN)/final/final.def
 CHECKS_SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
 CHECKS_PIN_ORDER ?= $(BUILD)/$(DESIGN)/views/pin_order.csv
 CHECKS_TAPS_FROM ?=
+# Taps of each rail on each edge, for a layout whose edges are its own (release 3.0)
+CHECKS_TAPS_PER_RAIL ?=
 CHECKS_LEAD_LOW ?= 0.5
 CHECKS_LEAD_HIGH ?= 1.0
 CHECKS_CLOCK_BUDGETS ?=
@@ -57,7 +59,8 @@ check-reset-tree:
 	  --recovery-floor $(CHECKS_RECOVERY_FLOOR)
 check-pin-order:
 	python3 checks/pin_order.py --def $(CHECKS_DEF) --output $(CHECKS_PIN_ORDER) --supply \
-	  $(if $(CHECKS_TAPS_FROM),--taps-from $(CHECKS_TAPS_FROM))
+	  $(if $(CHECKS_TAPS_FROM),--taps-from $(CHECKS_TAPS_FROM)) \
+	  $(if $(CHECKS_TAPS_PER_RAIL),--taps-per-rail $(CHECKS_TAPS_PER_RAIL))
 
 check-current-density:
 	python3 checks/current_density.py --run $(CHECKS_SIGNOFF_RUN)

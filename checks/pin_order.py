@@ -164,6 +164,8 @@ def main():
                         help="list the supply taps as well, after the signal pins")
     parser.add_argument("--taps-from", metavar="DEF",
                         help="require the supply taps of this DEF, by net, layer and box")
+    parser.add_argument("--taps-per-rail", nargs="+", metavar="EDGE=COUNT",
+                        help="require this many TopMetal2 taps of each supply net on each edge")
     args = parser.parse_args()
 
     try:
@@ -226,6 +228,31 @@ def main():
     if args.taps_from:
         faults += tap_changes(supplies, reference_taps)
 
+    # TAPS BY EDGE
+    wanted_taps = {}
+    for item in args.taps_per_rail or []:
+        edge, _, count = item.partition("=")
+        if edge not in ("north", "south", "east", "west") or not count.isdigit():
+            print("FAIL pin order: cannot read tap count %r" % item)
+            remove_listing(args.output)
+            return 1
+        wanted_taps[edge] = int(count)
+    if wanted_taps:
+        nets = sorted({pin["net"] for pin in supplies})
+        if len(nets) < 2:
+            faults.append("the DEF has taps of %d supply nets, not a power and a ground net" % len(nets))
+        for net in nets:
+            on_net = [pin for pin in supplies if pin["net"] == net]
+            for pin in on_net:
+                if pin["layer"] != "TopMetal2":
+                    faults.append("a %s tap at (%.2f %.2f) is on %s, not TopMetal2"
+                                  % (net, centre(pin, 0), centre(pin, 1), pin["layer"]))
+            for edge in ("north", "south", "east", "west"):
+                count = sum(1 for pin in on_net if pin["edge"] == edge)
+                if count != wanted_taps.get(edge, 0):
+                    faults.append("%s has %d taps on the %s edge, not %d"
+                                  % (net, count, edge, wanted_taps.get(edge, 0)))
+
     print("%d pins: %d north, %d west, %d elsewhere" % (len(pins), len(built_north),
           len(built_west), len(pins) - len(built_north) - len(built_west)))
     print("north, west to east: %s ... %s" % (", ".join(built_north[:3]),
@@ -265,6 +292,9 @@ def main():
     if args.taps_from:
         print("supply taps: all %d as in %s by net, layer and box"
               % (len(reference_taps), args.taps_from))
+    if wanted_taps:
+        print("supply taps: %s of each net on TopMetal2"
+              % ", ".join("%d %s" % (count, edge) for edge, count in sorted(wanted_taps.items())))
     print("PASS pin order: north as the fabric's, the rest west; listing in %s" % args.output)
     return 0
 

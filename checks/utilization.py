@@ -16,7 +16,8 @@ def main():
 
     try:
         settings = flow_settings(["tech_lef", "cell_lef", "macro_lef", "target_utilization",
-                                  "utilization_tolerance", "outline_frozen"], args.config)
+                                  "utilization_tolerance", "outline_frozen", "die_ratio_min",
+                                  "die_ratio_max"], args.config)
         masters = read_masters([settings["tech_lef"], settings["cell_lef"],
                                 settings["macro_lef"]])
         header = []
@@ -85,12 +86,18 @@ def main():
     print("utilization  %9.1f%%  (target %.0f%%, within %.0f points)" % (percent, target,
                                                                       tolerance))
     within = abs(percent - target) <= tolerance
+    ratio = die_width / die_height
+    ratio_min = float(settings["die_ratio_min"])
+    ratio_max = float(settings["die_ratio_max"])
+    ratio_within = ratio_min <= ratio <= ratio_max
+    print("%s die ratio: %.3f:1 against %.2f to %.2f"
+          % ("PASS" if ratio_within else "FAIL", ratio, ratio_min, ratio_max))
     if not args.enforce and settings["outline_frozen"] != "1":
         print("NOTE utilization: reported only until the outline is frozen")
-        return 0
+        return 0 if ratio_within else 1
     print("%s utilization: %.1f%% against %.0f +/- %.0f%%"
           % ("PASS" if within else "FAIL", percent, target, tolerance))
-    return 0 if within else 1
+    return 0 if within and ratio_within else 1
 
 
 if __name__ == "__main__":

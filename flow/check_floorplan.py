@@ -11,7 +11,7 @@ TOLERANCE = 0.005  # um, the manufacturing grid
 SETTINGS = r"""
 foreach name {
   core_sites core_rows site_width row_height core_margin_x core_margin_y target_utilization
-  utilization_tolerance outline_frozen macro_master macro_lef cell_lef tech_lef
+  utilization_tolerance outline_frozen die_ratio_min die_ratio_max macro_master macro_lef cell_lef tech_lef
   channel_width pair_gap macro_halo mouth_depth mouth_density north_pin_layer west_pin_layer
   signal_min_layer signal_max_layer clk_chains chain_balance reg_clk_chain
   south_taps east_taps power_net ground_net spare_prefix
@@ -45,7 +45,8 @@ def read_settings(path):
         settings[name] = int(settings[name])
     for name in ("site_width", "row_height", "core_margin_x", "core_margin_y",
                  "target_utilization", "utilization_tolerance", "channel_width",
-                 "pair_gap", "macro_halo", "mouth_depth", "mouth_density", "chain_balance"):
+                 "pair_gap", "macro_halo", "mouth_depth", "mouth_density", "chain_balance",
+                 "die_ratio_min", "die_ratio_max"):
         settings[name] = float(settings[name])
     return settings
 
@@ -184,6 +185,9 @@ def check_outline(design, settings, masters, checker):
     checker.check("die", near(die[2], core_width + 2 * mx) and near(die[3], core_height + 2 * my)
                   and die[0] == 0 and die[1] == 0,
                   "%.2f x %.2f um" % (die[2] - die[0], die[3] - die[1]))
+    ratio = (die[2] - die[0]) / (die[3] - die[1])
+    checker.check("die ratio", settings["die_ratio_min"] <= ratio <= settings["die_ratio_max"],
+                  "%.3f:1, %.2f to %.2f" % (ratio, settings["die_ratio_min"], settings["die_ratio_max"]))
     core = (mx, my, mx + core_width, my + core_height)
     row_box = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
                max(r[2] for r in design["rows"]),
