@@ -48,6 +48,8 @@ set core_margin_x 10.08                  ;# 21 sites
 set core_margin_y 11.34                  ;# 3 rows, so the rows start on the core edge
 set target_utilization 53.0
 set utilization_tolerance 3.0
+set die_ratio_min 1.55                   ;# die width over height, near 1.6:1
+set die_ratio_max 1.65
 set outline_frozen 1                     ;# the target binds once the outline is frozen
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
@@ -117,6 +119,7 @@ set rail_width 0.44
 set macro_strap {width 2.0 pitch 16.0 offset 4.0}
 set top1_strap {width 6.0 pitch 75.6 offset 18.9}
 set top2_strap {width 6.0 pitch 75.6 offset 18.9}
+set top1_dense_over_columns 0            ;# the second TopMetal1 set over the centre alone
 set south_taps 3
 set east_taps 2
 set tap_depth 12.0
@@ -163,3 +166,17 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 set place_density 0.60
 set worst_paths 200
 set wns_goal -0.38
+
+# RELEASE 3.0 COMPACT OUTLINE
+# Release 3.0 is 2.3's netlist in a slot of its own, at most 2,800,000 um2 near 1.58:1. The
+# macro columns, pins, grid and trees follow the core as 2.3's do.
+set compact [env_or FLOW_COMPACT 0]
+if {$compact} {
+  set core_sites 4340                    ;# 2,083.20 um
+  set core_rows 346                      ;# 1,307.88 um, die 2,103.36 x 1,330.56 um
+  set target_utilization 67.0
+  set place_density 0.65
+  # The north band holds 2.3's cells in two thirds of the height, so its Metal1 rails carry
+  # more current a row. The second TopMetal1 set runs over the whole width to feed them.
+  set top1_dense_over_columns 1
+}

@@ -21,6 +21,11 @@ foreach net [$block getNets] {
 }
 puts "renamed $renamed nets that share an instance's name"
 source $platform_dir/setRC.tcl
+# Release 3.0's tree grew from 0.115 to 0.319 ns of skew after routing when the builder's
+# estimates came from the wire values alone, so there they come from the extraction rules.
+if {$compact} {
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+}
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 set_dont_use $dont_use_cells
 
@@ -42,6 +47,22 @@ set gate_buffer_cell sg13g2_buf_4         ;# below a register clock gate
 # took buffers below the trunk, which cost 2 mW more and 0.45 ns more insertion.
 set tree_cells [expr {$clock_gating ? {sg13g2_inv_4 sg13g2_inv_8} : {}}]
 set macro_gate_on_port [by_grade {133 1 150 0}]
+
+# Release 3.0's denser core: a trunk of four stages, gates beside their registers, a strong
+# buffer below a gate whose registers lie far apart, and a tree of its own for each macro
+# pair's channel (plan, section Release 3.0 compact outline)
+set channel_trees $compact
+set gates_beside_registers $compact
+set gate_move_min 20.0                   ;# um from the registers' centre
+set wide_gate_span [expr {$compact ? 200.0 : 0.0}]  ;# um; 0: every gate gets the same buffer
+set wide_gate_buffer_cell sg13g2_buf_8
+set channel_root_cell sg13g2_buf_8
+set reg_clk_root_cell sg13g2_buf_8
+set reg_clk_root_at_pin $compact
+set tree_timing [expr {!$compact}]
+if {$compact} {
+  set trunk_step 520.0
+}
 set macro_early_low 0.5
 set macro_early_high 1.0
 set macro_early_aim 0.75
@@ -158,8 +179,28 @@ if {$trunk_step > 0} {
   detailed_placement
   puts [format "trunk of %d %s from the pin to the registers' centre at %.0f, %.0f um (%.0f um)" \
     $count $trunk_cell [microns $centre_x] [microns $centre_y] [microns $length]]
+  set reg_clk_net [[$block findBTerm reg_clk] getNet]
+  if {$reg_clk_root_at_pin} {
+    # In 2.3 the reg_clk pin drove three inverters 220 um away, a net that a parent reading
+    # the timing model counts twice. A root beside the pin keeps that net short, as for clk.
+    set reg_pin_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+    set reg_root [odb::dbInst_create $block [[ord::get_db] findMaster $reg_clk_root_cell] clock_reg_root]
+    $reg_root setLocation [expr {max([$reg_pin_box xMax], [$core xMin])}] [$reg_pin_box yMin]
+    $reg_root setPlacementStatus PLACED
+    set reg_root_net [odb::dbNet_create $block clock_reg_root_net]
+    $reg_root_net setSigType CLOCK
+    foreach iterm [$reg_clk_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $reg_root_net
+      }
+    }
+    [$reg_root findITerm A] connect $reg_clk_net
+    [$reg_root findITerm X] connect $reg_root_net
+    set reg_clk_net $reg_root_net
+  }
   set tree_nets [list [$feed getName] [[[$macro_gate findITerm GCLK] getNet] getName] \
-    [[[$block findBTerm reg_clk] getNet] getName]]
+    [$reg_clk_net getName]]
 
   # A register clock gate of up to a fanout limit's registers is a leaf of the tree. The
   # gate cell's own drive leaves slow edges at its registers, so a buffer beside them drives
@@ -195,7 +236,23 @@ if {$trunk_step > 0} {
     set centre_x [expr {$sum_x / [llength $sinks]}]
     set centre_y [expr {$sum_y / [llength $sinks]}]
     set name clock_gate_buffer_[llength $gate_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer_cell] $name]
+    set cell $gate_buffer_cell
+    if {$wide_gate_span > 0} {
+      set xs {}
+      set ys {}
+      foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > $wide_gate_span * [$block getDbUnitsPerMicron]} {
+        set cell $wide_gate_buffer_cell
+        incr wide_gates
+      }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
@@ -207,9 +264,79 @@ if {$trunk_step > 0} {
     [$buffer findITerm A] connect $gated_net
     [$buffer findITerm X] connect $output
     lappend gate_buffers $buffer
+
+    # Placement leaves a gate where its enable pulls it, in 3.0 up to 740 um from its
+    # registers, and the builder cannot foretell the delay of that wire to the buffer.
+    if {$gates_beside_registers} {
+      lassign [$inst getLocation] gate_x gate_y
+      if {abs($gate_x - $centre_x) + abs($gate_y - $centre_y) > $gate_move_min * [$block getDbUnitsPerMicron]} {
+        $inst setLocation $centre_x $centre_y
+        incr gates_moved
+      }
+    }
   }
   if {$register_gates > 0 && !$clock_gating} {
     error "$register_gates register clock gates in a layout without clock gating"
+  }
+  if {$gates_beside_registers} {
+    puts "register clock gates moved beside their registers: [expr {[info exists gates_moved] ? $gates_moved : 0}]"
+  }
+  if {$wide_gate_span > 0} {
+    puts "gates whose registers span over $wide_gate_span um, with a $wide_gate_buffer_cell:\
+      [expr {[info exists wide_gates] ? $wide_gates : 0}]"
+  }
+
+  # CHANNEL TREES
+  # The builder groups sinks by distance, so a leaf could take registers from two channels
+  # with a macro between them, whose wire then runs around or over it. Each channel's sinks
+  # get a root of their own at their centre and a tree built first, which the main tree
+  # times as one sink.
+  if {$channel_trees} {
+    set pairs [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $macro_master
+          && [regexp {(u_(?:chip|out)_pair\d)\\?[./]u_ram([01])} [$inst getName] -> pair ram]} {
+        dict set pairs $pair $ram [$inst getBBox]
+      }
+    }
+    dict for {pair rams} $pairs {
+      set low [dict get $rams 0]
+      set high [dict get $rams 1]
+      set channel_x1 [$low xMin]
+      set channel_x2 [$low xMax]
+      set channel_y1 [$low yMax]
+      set channel_y2 [$high yMin]
+      set sinks {}
+      set sum_x 0
+      foreach iterm [$feed getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {$x >= $channel_x1 && $x <= $channel_x2 && $y >= $channel_y1 && $y <= $channel_y2} {
+          lappend sinks $iterm
+          incr sum_x $x
+        }
+      }
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      set name clock_channel_${pair}_0
+      set root [odb::dbInst_create $block [[ord::get_db] findMaster $channel_root_cell] $name]
+      $root setLocation [expr {$sum_x / [llength $sinks]}] [expr {($channel_y1 + $channel_y2) / 2}]
+      $root setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$root findITerm A] connect $feed
+      [$root findITerm X] connect $output
+      lappend gate_first_nets ${name}_net
+      puts "channel of $pair: [llength $sinks] sinks behind $name"
+    }
+    detailed_placement
   }
   if {[llength $gate_buffers] > 0} {
     detailed_placement
@@ -224,6 +351,12 @@ estimate_parasitics -placement
 set tree_cell_args {}
 if {[llength $tree_cells] > 0} {
   set tree_cell_args [list -buf_list $tree_cells]
+}
+# The builder's skew on purpose padded 3.0's tree to 17 to 25 stages in some runs, and its
+# insertion moved between 1.76 and 2.10 ns with small changes elsewhere. With 0.3 ns or more
+# of setup margin, 3.0's trees are built for balance alone.
+if {!$tree_timing} {
+  lappend tree_cell_args -no_timing
 }
 
 # In release 2.3 a gate with more registers than a leaf takes (the register file's) gets its

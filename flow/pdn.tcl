@@ -70,6 +70,10 @@ set base_low $core_llx
 set dense_top1 [dict replace $top1_strap offset \
   [expr {[dict get $top1_strap offset] + [dict get $top1_strap pitch] / 4.0}]]
 add_straps core TopMetal1 $dense_top1 $centre_llx $centre_urx
+if {$top1_dense_over_columns} {
+  add_straps core TopMetal1 $dense_top1 $core_llx $centre_llx
+  add_straps core TopMetal1 $dense_top1 $centre_urx $core_urx
+}
 
 # TopMetal2 runs east to west, with a second set over the north band.
 add_pdn_stripe -grid core -layer TopMetal2 -width [dict get $top2_strap width] \
