@@ -42,6 +42,112 @@ The record check compared the run with runs/signoff.csv, which the run signoff_r
 figures agreed. The final DEF has the same checksum as that of signoff_grid and
 signoff_record, so the three runs judged one layout.
 
+The hand-off views, the pin listing as built, the power results and the manifest are in
+``build/mtr/views`` after that command. Release 1.0 has nothing in signoff/pending.
+
+Layout picture
+--------------
+
+.. image:: ../doc/layout_placed.png
+   :width: 480
+
+The picture shows the placed design on the frozen outline (flow of commit d348206): two
+macro columns on the south edge with their channels open to the datapath in the centre, and
+the port logic in the north band under the pins.
+
+The README of the released commit shows this picture. The commit that declared the release
+(b99cb5e) put the routed block of release 1.0 in its place as doc/layout_routed.png, which
+now holds release 1.1's routed block (runs/release_1_1.rst, section Layout picture).
+
+Targets
+-------
+
+The README's targets table at release. Figures come from run release_1_0 unless a row names
+another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Cycles between reports (sustained workload)
+     - at most 39,000
+     - 37,062
+     - release_1_0
+   * - Setup slack, every mode, slow corner with OCV
+     - not negative
+     - +0.692 ns
+     - release_1_0
+   * - Hold slack, every mode, fast corner
+     - not negative
+     - +0.027 ns (a port path), +0.194 ns at the macro inputs
+     - release_1_0
+   * - Static IR drop at 1.25 times the peak workload's power
+     - at most 2%
+     - 0.853% (0.682% at 1.0 times)
+     - release_1_0, own check
+   * - DC current density at 1.25 times power
+     - under 70% of the LEF limit
+     - worst Metal1 rail at 0.68 of that bar
+     - own check
+   * - Power over the peak workload
+     - none
+     - 85.0 mW
+     - release_1_0
+   * - Die area (frozen outline)
+     - 3,490,000 to 3,493,000 um2
+     - 3,491,500 um2 (2,356.32 x 1,481.76 um)
+     - release_1_0
+   * - Utilization (cells after placement repair and macros over the core)
+     - 53% +/- 3 points
+     - 54.4% routed
+     - own check
+   * - Cells
+     - planned 32,000, corrected to 49,000
+     - 48,765 synthesized, 58,038 routed
+     - release_1_0
+   * - Macro clock lead, slow corner
+     - 0.5 to 1.0 ns
+     - 0.736 to 0.762 ns
+     - own check
+   * - Scan chains
+     - seven on clk within 5%, one on reg_clk
+     - 1,186 to 1,187 flops, and 119
+     - own scan shift check
+   * - Coverage (lines, branches)
+     - 90%
+     - 98.7%, 97.4%
+     - release_1_0
+   * - Mutants caught (all, control)
+     - 85%, 70%
+     - 96.7%, 95% (2 survivors, proved harmless)
+     - release_1_0
+   * - DRC, LVS, router markers
+     - none
+     - 0, LVS clean, 0
+     - release_1_0
+
+Closed at release
+-----------------
+
+- Specification, interface note, design review table with the back-end review (B1 to B4),
+  and the integration notes (doc/).
+- Bit-exact reference model and generated test cases (model/, tests/cases/).
+- Full RTL at N = 32, frozen at commit 895ba05, and its unit benches (rtl/, tests/unit/).
+- Self-checking testbench with eleven runs (tb/), coverage and mutants. Of the four survivors
+  of signoff_frozen, two now fail the bench (the macro clock gate's tail and the CORDIC at a
+  sum of -2^b), and two are proved to change nothing where the fetch unit is read
+  (tests/formal/).
+- Constraints for func, shift and bist (constraints/), synthesis, and the layout flow from
+  floorplan to GDS, hand-off views and a scripted ECO stage (flow/). The views carry
+  sign-off's parasitics and timing, and were read back once into a parent netlist.
+- The project's own checks (checks/): scan shift through every chain on the final netlist,
+  outputs known after reset, utilization, clock tree and macro lead, pin order as built,
+  current density and IR drop at 1.25 times power.
+
 What changed against signoff_frozen
 -----------------------------------
 
@@ -100,8 +206,8 @@ What changed against signoff_frozen
      - 57 minutes
      - 34.7 minutes from an empty build folder
 
-Every figure of the README's targets table was compared with this run and its own checks,
-and each agrees.
+Every figure of the README's targets table (section Targets above) was compared with this run
+and its own checks, and each agrees.
 
 Surviving mutants
 -----------------
@@ -222,8 +328,13 @@ and the figures above are those that the comparison printed.
 Not run or not checked
 ----------------------
 
-- The kit's density rules, and its extra DRC rules, which sign-off leaves out at release for
-  a design of over 10,000 cells.
+- The kit's density rules, on the block or for the chip's fill, and its extra DRC rules,
+  which sign-off leaves out at release for a design of over 10,000 cells.
 - The insides of the SRAM macros (black boxes in DRC and LVS).
 - The read-back at the typical corner and in the shift and bist modes.
 - Glitch power, since the workload's activity comes from a run without cell delays.
+- The timing models carry port budgets from the block's register clock arrival, so a parent
+  must time the ports against that arrival (integration notes, section Port timing). Section
+  Read-back of the views lists what remains between the models and sign-off.
+- The SPEF views rest on the kit's single nominal extraction model, with sign-off's
+  capacitance scaling as RC corners.

@@ -48,12 +48,13 @@ order, so the files differ with the same layout. Commit 6003406 compares the two
 lines with plain slashes, and still fails on 1.0's DEF against 1.1's run. The hand-off step
 was then run alone in the same clone at that commit: ``PASS power results: tables in
 build/eco/views/power`` and a manifest of 18 files. Nothing else was run again.
+The views of 1.1 are in ``build/eco/views``.
 
 The final DEF of 1.1 has the checksum 87aa2794 of run eco_record, and 1.0's the checksum
 8a6c01e3 of release_1_0, so the record's layout and the released one are the same. 1.1's LEF
 equals 1.0's, and its pin listing holds the same 343 pins on the same edges, layers and
-places (``diff`` of the two views folders). The figures agree with the README's table, which
-was written from eco_record.
+places (``diff`` of the two views folders). The figures agree with the README's table
+(section Targets), which was written from eco_record.
 
 CI (``.ci/run``, which calls ``make ci``) ran on a second fresh clone of the released commit
 with an empty HOME, beside the release run: 9 passed, 0 failed, in 1,431 s (23.9 minutes),
@@ -62,6 +63,89 @@ releases. Release 1.1's mutants there and in the release run leave the same two 
 the fetch unit as 1.0 (96.7% and 95%). The patches do not touch ``mtr_fetch.sv``, so their
 argument in release 1.0's record and the proofs of ``make formal`` (in CI) hold unchanged.
 Coverage of 1.1 is 98.6% of lines and 97.3% of branches.
+
+What the release is
+-------------------
+
+Release 1.1 stores the forward spectrum at a quarter of 1.0's scale, so the store no longer
+clamps on full-scale random-phase chips and the transform flag is clear on the peak workload
+(plan, section Release 1.1 change). It is built as an ECO on release 1.0's routed database:
+the RTL, model and test changes are patches in eco/, which make applies to a copy under
+build/eco, and ``flow/eco_function.tcl`` carries the changed registers' cones into 1.0's
+layout. Release 1.0 stays buildable and signed off beside it, and ``make signoff`` runs both.
+Release 1.1 is signed off by ``signoff/mtr_eco.toml``, with the same locked limits, a frozen
+table against 1.0's final layout, and its own targets.
+
+Layout picture
+--------------
+
+.. image:: ../doc/layout_routed.png
+   :width: 480
+
+The routed block of release 1.1 (2,356.32 x 1,481.76 um, drawn from run release_1_1's final
+DEF; 1.0's floorplan and placement, with 708 cells of the ECO), with the supply grid hidden: two
+macro columns on the south edge with their channels open to the datapath in the centre, and
+the port logic in the north band under the pins.
+
+Targets
+-------
+
+The README's targets table at release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Specification or ECO bound
+     - Measured
+     - Run
+   * - Workload reports with the transform flag
+     - 0 (1.0: 6 of 6)
+     - 0
+     - release_1_1
+   * - Cycles between reports (sustained workload)
+     - at most 39,000
+     - 37,062
+     - release_1_1
+   * - Setup slack, every mode, slow corner with OCV
+     - not negative
+     - +0.692 ns
+     - release_1_1
+   * - Hold slack, every mode, fast corner
+     - not negative
+     - +0.073 ns, +0.204 ns at the macro inputs
+     - release_1_1
+   * - Static IR drop at 1.25 times the peak workload's power
+     - at most 2%
+     - 0.854% (0.683% at 1.0 times)
+     - release_1_1, own check
+   * - Power over the peak window
+     - none
+     - 85.05 mW
+     - release_1_1
+   * - Cells added, removed, resized, moved
+     - at most 721 added (655 of the cones and a tenth for repair), none resized or moved
+     - 708, 463, 0, 0
+     - release_1_1
+   * - Nets rerouted
+     - at most 1,835
+     - 1,764
+     - release_1_1
+   * - Against 1.0: ports, pin shapes and order, die and core outline, the places of 1.0's
+       cells, and the clock tree's cells, places and sinks (not its wires)
+     - unchanged
+     - unchanged, with the 463 removed cells listed as exceptions; 5 clock leaf nets were
+       rerouted; the LEF and the pin listing equal 1.0's
+     - release_1_1
+   * - Coverage, mutants on the patched RTL
+     - 90%; 85% and 70%
+     - 98.6%, 97.3%; 96.7%, 95% (the two fetch survivors of 1.0)
+     - release_1_1
+   * - DRC, LVS, router markers
+     - none
+     - 0, LVS clean, 0
+     - release_1_1
 
 Read-back of the views
 ----------------------
@@ -95,8 +179,13 @@ Not run or open
 ---------------
 
 - The kit's extra DRC rules and density, for both releases.
-- eco-model-check, listed in signoff/pending (design review, E2).
+- eco-model-check, listed in signoff/pending (design review, E2): the patched model's point
+  check asks for the true rate offset and gets one sixteenth of RATE_STEP less for the ship
+  at Doppler 0 (sharpness margin 0.26%), and its smeared check no longer finds an output
+  shift on that case.
 - The held-net method for the ECO's reroute.
+- The q clamp raises no flag, and the transform flag also marks inverse clamps (design
+  review, E7 and E8).
 
 After the release
 -----------------
@@ -106,4 +195,4 @@ of the SDC's derates (``flow/sdc_derates.tcl``), and the ECO's synthesis runs th
 rule itself with the copy's sources and folder. A rebuilt slow view equals the one before
 byte for byte, the read-back's comparison on 1.0's views is unchanged (7 of 7), and
 ``make eco-layout`` reran neither synthesis nor the ECO stage (final DEF 87aa2794). The layout
-picture in the README is now 1.1's, drawn from that DEF.
+picture in the README then became 1.1's, drawn from that DEF (section Layout picture).

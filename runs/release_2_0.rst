@@ -35,6 +35,112 @@ The command exited 0 after 106 minutes, most of it in the three sign-off runs' D
 Final DEFs: 1.0 8a6c01e3 and 1.1 87aa2794, as released, and 2.0 d58af203, the layout of runs
 grade_tree_trunk and record_150. The pin listings of the three releases are equal.
 
+What the release is
+-------------------
+
+Release 2.0 is a 150 MHz speed grade (clk at 6.666 ns) of release 1.1's function, for a
+chip that takes the engine in the same slot. It has a layout of its own in 1.0's outline,
+with 1.0's signal pins and ten supply taps, so the chip can take either grade. The RTL is
+1.1's patched copy, synthesized at the grade's period. The flow is 1.0's, with the grade's
+settings beside 1.0's by stage (``FLOW_GRADE=150``) and the period, crossing bound and slew
+limit passed to the constraints as the sign-off modes pass them. The plan's section Release
+2.0 speed grade gives the budgets, the clock tree and the footprint, and the design review
+its rows G1 to G11. Releases 1.0 and 1.1 build as before (final DEFs 8a6c01e3 and 87aa2794).
+Release 2.0 is signed off by ``signoff/mtr_150.toml`` with the grade's locked limits and a
+frozen table that holds ports, pins, pin order and outline to 1.0's.
+
+Layout pictures
+---------------
+
+.. image:: ../doc/layout_units_2_0.png
+   :width: 640
+
+.. image:: ../doc/layout_routed_2_0.png
+   :width: 480
+
+The placement of release 2.0 (``make grade-image``) with each unit in a colour of its own and
+the macros named, and its routed block from run release_2_0's final DEF
+(``make grade-image-routed``, supply grid hidden).
+
+Targets
+-------
+
+The README's targets table at release. Figures come from run release_2_0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Specification or plan
+     - Measured
+     - Run
+   * - Setup at slow (func, bist; shift)
+     - 0 ns at 6.666 ns, 5% OCV, 225 ps uncertainty
+     - +0.621 ns; +2.077 ns
+     - release_2_0
+   * - Hold at fast, every mode
+     - 0 ns, 50 ps uncertainty
+     - +0.049 ns (scan_in[4] into a scan flip-flop)
+     - release_2_0
+   * - Slew, capacitance, fanout
+     - slew at most 1.0 ns on every net
+     - passed
+     - release_2_0
+   * - Longest crossing bound
+     - at most 6.666 ns
+     - 6.666 ns
+     - release_2_0
+   * - Footprint against 1.0
+     - outline, signal pins and taps equal
+     - frozen check passed; taps equal (own check); pin listing equal to 1.0's; LEF differs
+       only in the pins' antenna figures
+     - release_2_0
+   * - Utilization
+     - 53% +/- 3 points
+     - 54.6%
+     - release_2_0
+   * - Cells
+     - at most 64,000
+     - 59,324 placed, 49,243 synthesized
+     - release_2_0
+   * - Cycles between reports
+     - under 39,000
+     - 37,062 (4,048 targets a second)
+     - release_2_0
+   * - Static drop at 1.25 times the peak workload, VDD / VSS
+     - 2% (1.6% at the workload's power)
+     - 0.989% / 0.951% (0.791% / 0.761%); 1.0's worst point (243, 1452 um) 0.769% on VDD
+     - release_2_0
+   * - Current density at 1.25 times the peak workload
+     - under 70% of the limit
+     - worst a Metal1 VSS rail, 0.752 of the bar
+     - release_2_0
+   * - Power over the peak workload (clock share)
+     - clock at most 21 mW (plan)
+     - 95.08 mW (18.55 mW)
+     - release_2_0
+   * - clk tree at slow: insertion, skew, cells
+     - 2.40 ns, 0.12 ns, 1,600 (plan)
+     - 2.27 ns mean, 0.161 ns (a miss of the plan's budget), 1,511
+     - release_2_0
+   * - Macro clock lead at slow
+     - 0.5 to 1.0 ns
+     - 0.731 to 0.760 ns
+     - release_2_0
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 98.6%, 97.3%; 96.7%, 95% (the RTL is 1.1's)
+     - release_2_0
+   * - DRC, LVS, router markers
+     - none
+     - passed, passed, 0
+     - release_2_0
+   * - Read-back of the views
+     - like with like
+     - 7 of 7
+     - release_2_0
+
 Against release 1.1
 -------------------
 

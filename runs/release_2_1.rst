@@ -39,6 +39,114 @@ layout of run record_gated. The pin listings of all four releases are equal.
 The worst path of each mode and check, with every stage, is in runs/release_2_1_paths.txt
 (``scripts/path_excerpts.py``, each within 0.005 ns of sign-off's slack).
 
+What the release is
+-------------------
+
+Release 2.1 is release 2.0's 150 MHz grade at a fifth less power: 74.45 mW over the peak
+workload against 2.0's 95.08 mW and the goal of 76.0 mW. Synthesis infers the kit's
+integrated clock gate on every enable that four or more registers share (676 gates over
+3,903 registers), so the RTL stays release 1.1's and sign-off proves the gated netlist
+against it. Each gate drives its registers through one buffer and is a leaf of an inverter
+tree that the builder balances with the free registers. The layout also carries 182 spare
+gates and 12 spare flip-flops (``spare_*``) for a later metal-only fix, and keeps 1.0's
+outline, signal pins and ten taps. The plan's section Release 2.1 register clock gating gives
+the gated and ungated registers, the budgets and the spare cells, and the design review its
+rows C1 to C10. Release 2.1 is signed off by ``signoff/mtr_150_gated.toml`` with the locked
+limits of the gated grade.
+
+Layout picture
+--------------
+
+.. image:: ../doc/layout_units_2_1.png
+   :width: 640
+
+The placement of release 2.1 (``make gated-image``) by unit, with each register clock gate
+as a white dot: the gates sit in the north band (search, fetch, queue, drain, correlator)
+and in the macro channels, and none in the transform, phase and interpolator in the centre.
+
+Targets
+-------
+
+The README's targets table at release. Figures come from run release_2_1, which repeated
+those of the record run record_gated exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Specification or plan
+     - Measured
+     - Run
+   * - Power over the peak workload
+     - at most 76.0 mW
+     - 74.45 mW (2.0: 95.08 mW)
+     - release_2_1
+   * - Setup at slow (func, bist; shift)
+     - 0 ns at 6.666 ns, 5% OCV, 225 ps uncertainty
+     - +0.690 ns (a reset recovery path; register setup +0.735 ns); +1.837 ns
+     - release_2_1
+   * - Hold at fast, every mode
+     - 0 ns, 50 ps uncertainty
+     - +0.066 ns (det_data[3] into its port register)
+     - release_2_1
+   * - Clock gate enables at slow, func and bist (setup; hold at fast)
+     - 0 ns
+     - +1.142 ns (u_sharp); +0.160 ns (u_drain)
+     - release_2_1, ``scripts/gate_slack.tcl``
+   * - Slew, capacitance, fanout
+     - slew at most 1.0 ns on every net
+     - passed
+     - release_2_1
+   * - Footprint against 1.0
+     - outline, signal pins and taps equal
+     - frozen check passed; taps equal (own check)
+     - release_2_1
+   * - Utilization
+     - 53% +/- 3 points
+     - 53.6%
+     - release_2_1
+   * - Cells
+     - at most 64,000
+     - 53,076 placed, 42,202 synthesized
+     - release_2_1
+   * - Cycles between reports
+     - under 39,000
+     - 37,062 (4,048 targets a second)
+     - release_2_1
+   * - Static drop at 1.25 times the peak workload, VDD / VSS
+     - 2% (1.6% at the workload's power)
+     - 0.734% / 0.697% (0.588% / 0.558%)
+     - release_2_1
+   * - Current density at 1.25 times the peak workload
+     - under 70% of the limit
+     - worst a Metal1 VSS rail, 0.597 of the bar
+     - release_2_1
+   * - Clock power: tree, gates and their buffers
+     - 18.5 mW (plan)
+     - 17.92 mW (tree 16.24, gates 1.68)
+     - release_2_1
+   * - clk tree at slow after routing: insertion, skew, cells
+     - 2.40 ns, 0.25 ns, 2,600 (plan)
+     - 2.045 ns mean, 0.220 ns, 2,508 with the gates
+     - release_2_1, own check
+   * - Macro clock lead at slow
+     - 0.5 to 1.0 ns
+     - 0.646 to 0.684 ns
+     - release_2_1
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 98.6%, 97.3%; 96.7%, 95% (the RTL is 1.1's)
+     - release_2_1
+   * - DRC, LVS, router markers
+     - none
+     - passed, passed, 0
+     - release_2_1
+   * - Read-back of the views
+     - like with like
+     - 7 of 7
+     - release_2_1
+
 Against release 2.0
 -------------------
 
@@ -229,6 +337,34 @@ cb56cd2, after the release records, a fresh clone with an empty HOME passed 19 o
 (5.4 minutes) on an idle machine. Commit 4a71999 then moved repeated layout code into shared
 procedures. The release build, rebuilt with it, gave the same four final DEFs, and CI on a
 fresh clone passed 19 of 19 in 333 s.
+
+Open and noted
+--------------
+
+- The skew over every register (0.220 ns) is inside the plan's budget of 0.25 ns but over
+  2.0's 0.161 ns. The gated registers spread over 0.214 ns and the free ones over 0.112 ns,
+  because the delay behind each gate varies after routing (runs/gated_layout.rst).
+- The 450 configuration registers of ``u_regs`` on clk stay ungated (3.4 mW), since their
+  enable comes through the register port's crossing bound.
+- The spare flip-flops are in no scan chain, and their clock stops in func and bist. Their
+  reset pins sit on the buffered tie-high net of registers without reset, not on the core
+  reset as the plan first said (plan, section Spare cells); a fix that uses one moves its
+  reset pin, as 2.2 does.
+- The worst setup path in func and bist is a reset recovery check (+0.690 ns):
+  ``u_test_ctrl/u_rst_sync/stage_last`` through the test_mode multiplexer and 26 buffers in
+  series (18 of them sg13g2_buf_2, 4.94 ns) to the RESET_B of ``u_fetch/m_axi_rready``,
+  against 2.0's +1.124 ns. Repair grew the core reset instead of a planned tree from the
+  synchronizer; the next base-layer revision would build that tree before placement.
+- The skew budget of 0.25 ns was set after the own check had failed gated_trial_8 at
+  0.15 ns. Its cause is the wire from each gate to its buffer; the two trials that narrowed
+  it were not kept, and the next base-layer revision would place each buffer against its gate
+  and balance on the routed gate nets.
+- The clock tree lost only 0.6 mW: the 676 gates, with at most eight registers each on 181
+  enables, stand at the leaves, so the tree still reaches 5,198 sinks. The next base-layer
+  revision would gate each enable ahead of a subtree of its own.
+
+These three come from the base layers, which a metal-only change keeps, so release 2.2 has
+them too (design review, section Known weaknesses).
 
 What went unchecked
 -------------------

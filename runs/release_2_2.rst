@@ -43,6 +43,111 @@ CI on a fresh clone with an empty HOME passed 21 of 21 in 911 s at 2d17b88 and i
 cc57990, each beside a release run; 2.2's bench with coverage and mutants (442 s) and the
 ECO chain (about 12 minutes) set its time.
 
+What the release is
+-------------------
+
+Release 2.2 is release 2.1 with a report flag for the clamp of the sharpness level (beat 0,
+bit 62), which design review row E8 left open, and a 16-bit square of the level's high byte,
+whose 15-bit form summed every output from q = 46,592 up 2^31 short in releases 1.1 to 2.1
+(found by the flag's first bench). It is a metal-only ECO on 2.1's routed database: every
+cell of 2.1 keeps its master and place, and 15 spare gates and 3 spare flip-flops are wired
+where they stand (``eco/release_2_2/spares.tcl``, ``flow/eco_metal.tcl``). The plan's section
+Release 2.2 level clamp flag gives the cones and their spares, the interface note the bit's
+rule, and the design review its rows D1 to D7 and F1 to F5. Release 2.2 is signed off by
+``signoff/mtr_150_gated_eco.toml`` with 2.1's locked limits, its cells held to 2.1's final
+DEF by sign-off's frozen check.
+
+Layout picture
+--------------
+
+.. image:: ../doc/layout_eco_2_2.png
+   :width: 640
+
+The changed nets of release 2.2 (``make metal-image``, drawn from run record_metal's final
+DEF) over 2.1's placement, with the used spares in yellow and the unused ones in grey: the
+groups beside ``mtr_drain`` (left) and ``mtr_sharp`` (right), the flag's wire between them,
+and the longer nets of 2.1 that gained a pin (the reset, scan enable and chain nets, the
+``take`` and beat 0 selects).
+
+Targets
+-------
+
+The README's targets table at release. Figures come from the record runs record_metal and
+record_metal_2 (final DEF 7149ce55), which run release_2_2 repeated exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Specification or plan
+     - Measured
+     - Run
+   * - Cells added, removed, moved, resized against 2.1
+     - 0 each
+     - 0, 0, 0, 0 (frozen check, base layers held)
+     - record_metal
+   * - Nets rerouted
+     - at most 128 (goal)
+     - 58
+     - record_metal
+   * - Spares used; left
+     - from the 182 gates and 12 flops of 2.1
+     - 15 gates, 3 flops; 167 gates, 9 flops
+     - record_metal
+   * - Reports with bit 62 in the level clamp case
+     - at least 1 (goal)
+     - 2
+     - record_metal
+   * - Power over the peak workload
+     - at most 76.0 mW
+     - 74.56 mW (2.1: 74.45 mW)
+     - record_metal
+   * - Setup at slow (func, bist; shift)
+     - 0 ns at 6.666 ns
+     - +0.265 ns (``energy[31]`` through the new xor2; 2.1: +0.690 ns); +1.837 ns
+     - record_metal
+   * - Hold at fast, every mode
+     - 0 ns
+     - +0.066 ns (det_data[3]); new paths from +0.181 ns (scan hops)
+     - record_metal
+   * - Clock gate enables at slow (setup; hold at fast)
+     - 0 ns
+     - +1.132 ns (u_sharp); +0.160 ns (u_drain)
+     - record_metal, ``scripts/gate_slack.tcl``
+   * - Static drop at 1.25 times, VDD / VSS
+     - 2% (1.6% at the workload's power)
+     - 0.736% / 0.698% (0.589% / 0.559%)
+     - record_metal
+   * - Current density at 1.25 times 2.2's peak power
+     - under 70% of the limit
+     - worst a Metal1 VSS rail, 0.598 of the bar
+     - record_metal
+   * - Utilization
+     - 2.1's
+     - 53.6%
+     - record_metal
+   * - clk tree at slow: insertion, skew, cells
+     - 2.40 ns, 0.25 ns, 2,600 (plan)
+     - 2.045 ns mean, 0.220 ns, 2,508 (8,316 registers with the 12 spare flops)
+     - record_metal, own check
+   * - Macro clock lead at slow
+     - 0.5 to 1.0 ns
+     - 0.646 to 0.684 ns
+     - record_metal
+   * - Coverage, mutants (patched RTL)
+     - 90%; 85% and 70%
+     - 98.68%, 97.45%; 96.67%, 95%
+     - record_metal
+   * - DRC, LVS, router markers
+     - none
+     - passed, passed, 0
+     - record_metal
+   * - Read-back of the views
+     - like with like
+     - 7 of 7; LEF equal to 2.1's
+     - record_metal
+
 ECO runs
 --------
 
@@ -231,6 +336,26 @@ net of the nearest register, and the registers nearest the spares have no reset.
 documents now say what was built, and 2.2 moves the two flag flops to the core reset. The
 corrected comments of the spare script rebuilt 2.1 from placement to the same final DEF
 (addb8094).
+
+Open and noted
+--------------
+
+- ``energy[31]`` keeps +0.265 ns of setup, the block's worst path: the new xor2 stands 218 um
+  from the adder's last bit and from the register, and no spare xor2 stands nearer.
+- The worst reset recovery path fell from +0.690 to +0.658 ns, since the two flag flops hang
+  on the core reset tree that repair grew (runs/release_2_1.rst, section Open and noted).
+- The flop of the square's bit 15 keeps 2.1's tie-high reset, since its RTL register has no
+  reset, not the core reset that the release's plan first gave every used flop; on the core
+  reset, sign-off's rtl and equiv checks could not pair it. The own reset check names it and
+  does not watch it.
+- Two hand-made mutants of the flag (no valid qualification, no reset) pass the bench,
+  because no port sequence shows them (doc/verification.rst). The bench misses the mutant
+  without the valid qualification by zero cycles at the take: that is how narrowly it
+  escapes, not a margin of the design, whose flag never takes an unqualified sample.
+- The group next to ``mtr_sharp`` keeps only a nor2 and its buf_2 for a later change.
+- Releases 1.1 to 2.1 keep the 15-bit square of the level (design review, section Known
+  weaknesses); 2.1's three base-layer weaknesses (runs/release_2_1.rst, section Open and
+  noted) hold for 2.2 as well.
 
 What went unchecked
 -------------------

@@ -61,6 +61,111 @@ was stopped after 1.0, 2.0 and 2.1 had passed.
 The worst path of each mode and check, with every stage, is in runs/release_2_3_paths.txt
 (``scripts/path_excerpts.py``, each within 0.005 ns of sign-off's slack).
 
+What the release is
+-------------------
+
+Release 2.3 is base-layer revision B0 of the gated grade: release 2.2's function (the level
+clamp flag and the 16-bit square, now from synthesis) as a new layout in 1.0's footprint,
+with less power and a planned reset. The configuration registers of ``mtr_regs`` sit behind a
+clock gate of their own (``eco/release_2_3/rtl_config_gate.patch``), synthesis puts up to
+eight registers behind each inferred gate, the core reset reaches its 1,582 pins through a
+tree of exactly four buffer stages that repair leaves alone, and the registers without a
+reset get a tie cell for each seven or eight of them (``flow/reset_tree.tcl``). The plan's
+section Release 2.3 base layers derives the tree, the budgets and the power, the design
+review gives its rows H1 to H11, and runs/release_2_3.rst compares 2.3 with 2.2. Release 2.3
+is signed off by ``signoff/mtr_150_b0.toml`` under its locked limits (power at most
+71.0 mW), with 1.0's outline and pins held by sign-off's frozen check.
+
+Layout picture
+--------------
+
+.. image:: ../doc/layout_b0_2_3.png
+   :width: 640
+
+The final placement of release 2.3 by unit (``make b0-image``, drawn from run record_b0's
+final DEF), with the register clock gates as white dots and the reset tree's buffers as
+diamonds: red for the root beside ``u_test_ctrl``'s multiplexer and the four third-level
+drivers, orange for the 25 second-level and yellow for the 198 first-level drivers.
+
+Targets
+-------
+
+The README's targets table at release. Figures come from the record run record_b0 (final DEF
+47835aeb), which run release_2_3 repeated exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Specification or plan
+     - Measured
+     - Run
+   * - Power over the peak workload
+     - at most 71.0 mW
+     - 68.63 mW (2.2: 74.56 mW)
+     - record_b0
+   * - Clock tree and gates; ``u_regs``
+     - 15.12 mW and 0.49 mW in trial b0_trial_2 (plan)
+     - 15.12 mW (2.2: 17.94 mW); 0.49 mW (2.2: 3.39 mW)
+     - record_b0
+   * - clk sinks toggling every cycle
+     - 4,581 with reg_clk's (plan)
+     - 4,462 and reg_clk's 119 (2.2: 5,199)
+     - record_b0, ``scripts/clock_census.tcl``
+   * - Reset stages from the multiplexer to a reset pin
+     - 4 (plan)
+     - 4 at every one of 1,582 pins
+     - record_b0, own check
+   * - Recovery at slow (func, bist); removal at fast
+     - at least +2.0 ns; not negative
+     - +4.155 ns (2.2: +0.658 ns); +0.267 ns
+     - record_b0
+   * - Setup at slow (func, bist; shift)
+     - 0 ns at 6.666 ns
+     - +0.493 ns (``u_phase``); +2.061 ns
+     - record_b0
+   * - Hold at fast, every mode
+     - 0 ns
+     - +0.040 ns (m_axi_rdata[1])
+     - record_b0
+   * - Clock gate enables at slow (setup; hold at fast)
+     - 0 ns
+     - +1.086 ns (u_drain), ``u_cfg_cg`` +3.787 ns; +0.198 ns
+     - record_b0, ``scripts/gate_slack.tcl``
+   * - clk tree at slow: insertion, skew, cells
+     - 2.20 ns, 0.24 ns, 2,500 (plan)
+     - 1.964 ns mean, 0.194 ns (free 0.139, gated 0.183), 2,398
+     - record_b0, own check
+   * - Macro clock lead at slow
+     - 0.5 to 1.0 ns
+     - 0.739 to 0.766 ns
+     - record_b0
+   * - Static drop at 1.25 times, VDD / VSS
+     - 2% (1.6% at the workload's power)
+     - 0.656% / 0.609%
+     - record_b0
+   * - Current density at 1.25 times 2.3's peak power
+     - under 70% of the limit
+     - worst a Metal1 VSS rail, 0.578 of the bar
+     - record_b0
+   * - Utilization
+     - 53% +/- 3 points
+     - 53.4%
+     - record_b0
+   * - Scan chains
+     - seven on clk within 5%, reg_clk's
+     - 1,186 or 1,187 flops, 119
+     - record_b0, own check
+   * - Coverage, mutants (patched RTL)
+     - 90%; 85% and 70%
+     - 98.68%, 97.46%; 96.67%, 95%
+     - record_b0
+   * - DRC, LVS, router markers
+     - none
+     - passed, passed, 0
+     - record_b0
+
 Against release 2.2
 -------------------
 
@@ -271,6 +376,18 @@ in 720 s at commit 1a11215, after the release records. It adds 2.3's bench with 
 mutants (354 s), synthesis and placement (34 s), equivalence of the placed netlist (25 s),
 the floorplan check (3 s) and early sign-off (131 s), inside the time of 1.0's and 1.1's
 benches.
+
+Open and noted
+--------------
+
+- The read-back of 2.3's views passes 5 of 7: the reg_clk ports' slack in the Liberty
+  models lies 0.013 to 0.017 ns off sign-off's, over the 0.010 ns tolerance, since the
+  two-stage reg_clk tree's latency is modelled 0.012 ns off (section Function and checks).
+- The worst hold is +0.040 ns (2.2: +0.066 ns), on a port path of the fetch unit.
+- A COMMIT in the exact cycle of a descriptor's entry is not forced by the bench, and the
+  register file gate's test pin tied low was not run through the scan shift check.
+- rst_n takes about 2.7 ns at slow to reach the farthest register (interface note, section
+  Resets).
 
 What went unchecked
 -------------------
