@@ -1834,7 +1834,7 @@ a trunk of sg13g2_buf_16 every 400 um, and the macros' gate hung on a trunk net 
 
 - Trunk: from the clk pin at y = 1,309 um along the top row and down to the registers'
   centre, which 2.3's placement scaled into the new core puts near (980, 730) um: about
-  1,540 um, so five sg13g2_buf_16 instead of six.
+  1,540 um, so five sg13g2_buf_16 instead of six (four after the first layout runs, below).
 - Insertion: one trunk stage less saves about 0.13 ns, and the leaf spans are shorter, so
   about 1.83 ns is expected. The bound is a mean of 1.95 ns at slow after routing, below
   2.3's 1.964 ns. It leaves 0.12 ns over the estimate, less than 2.3's 0.24 ns of room, since
@@ -1853,6 +1853,28 @@ a trunk of sg13g2_buf_16 every 400 um, and the macros' gate hung on a trunk net 
   it, and the record gives its slew. Recovery at slow stays about +4 ns (goal at
   least +2.0 ns) and removal at fast positive. rst_n's assertion reaches the farthest
   register within about 2.7 ns at slow, as in 2.3.
+
+The first layout with these settings (run compact_layout_1) met timing with 0.82 ns to spare
+but gave 0.319 ns of skew and 2.023 ns of insertion after routing, against 0.115 ns at the
+tree stage. The growth came from nets that the builder's estimates did not foresee, and the
+tree was changed as follows before any sign-off run (runs/release_3_0.rst gives each trial):
+
+- The builder's estimates come from the extraction rules, not the wire values alone.
+- Placement leaves a register clock gate where its enable pulls it, up to 740 um from its
+  registers. Each gate now stands beside its buffer at the registers' centre, and a gate
+  whose registers span more than 200 um gets a sg13g2_buf_8 below it instead of a buf_4.
+- A leaf could take registers from two channels with a macro between them. The sinks of
+  each pair's channel get a sg13g2_buf_8 root at their centre and a tree built first, like
+  the register file's gate, which the main tree times as one sink.
+- The trunk has four sg13g2_buf_16 at 520 um instead of five at 400 um, and the builder adds
+  no skew on purpose. With it, small changes elsewhere had moved insertion between 1.76 and
+  2.10 ns and the depth to 25 stages, and setup has 0.3 ns or more to spare.
+- reg_clk gets a sg13g2_buf_8 root beside its pin, as clk has. In 2.3 the pin drove three
+  inverters 220 um away, a net that a parent reading the timing model counts twice, which
+  put 2.3's reg_clk port slack 0.013 to 0.017 ns off sign-off's in the read-back.
+
+With these, the own check gives 0.210 ns of skew and a mean insertion of 1.886 ns at slow
+after routing (run compact_layout_5), within the budget of 0.24 ns and the bound of 1.95 ns.
 
 Spare cells
 ~~~~~~~~~~~
