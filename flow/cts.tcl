@@ -368,6 +368,63 @@ if {$b0 && [llength $gate_first_nets] > 0} {
     -clk_nets $gate_first_nets {*}$tree_cell_args
   estimate_parasitics -placement
   puts "gate trees built first on [llength $gate_first_nets] nets: $gate_first_nets"
+
+  # The builder hangs a channel's clock gates on the root itself to clock them early, past
+  # the fanout limit (28 loads on a root in run compact_layout_5). The root's loads are
+  # split by place into groups within the limit, each behind a buffer of the root's kind.
+  if {$channel_trees} {
+    set split 0
+    foreach name $gate_first_nets {
+      if {![string match clock_channel_* $name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend loads [list $x $y $iterm]
+        }
+      }
+      if {[llength $loads] <= $max_fanout} {
+        continue
+      }
+      set loads [lsort -integer -index 0 $loads]
+      set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+      if {$groups > $max_fanout} {
+        error "$name has [llength $loads] loads, more than one level of buffers takes"
+      }
+      set index 0
+      for {set group 0} {$group < $groups} {incr group} {
+        set size [expr {([llength $loads] - $index) / ($groups - $group)}]
+        set members [lrange $loads $index [expr {$index + $size - 1}]]
+        incr index $size
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+          incr sum_x [lindex $member 0]
+          incr sum_y [lindex $member 1]
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $channel_root_cell] ${name}_split_$group]
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_split_${group}_net]
+        $output setSigType CLOCK
+        foreach member $members {
+          [lindex $member 2] disconnect
+          [lindex $member 2] connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        incr split
+      }
+    }
+    if {$split > 0} {
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    puts "channel roots over the fanout limit split behind $split buffers"
+  }
 }
 clock_tree_synthesis -sink_clustering_size $cluster_size \
   -distance_between_buffers $root_buffer_distance -max_skew $tree_skew -no_gate_clones {*}$tree_nets \

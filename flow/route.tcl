@@ -45,6 +45,44 @@ foreach inst [$block getInsts] {
 }
 set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 
+# ROW ENDS BESIDE MACROS
+# Rows end 2.08 um from a macro, and a cell's NWell reaches 0.3 um past the cell, which
+# leaves 1.78 um of PWell to the macro's NWell where rule NW.b1 asks for 1.8 um (sign-off's
+# DRC of run compact_layout_5). In release 3.0 the site at such a row end is kept free.
+if {$compact} {
+  set keepout [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+  set site_dbu [expr {round($site_width * [$block getDbUnitsPerMicron])}]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  set row_ends 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach macro_box $macro_boxes {
+      if {[$macro_box yMax] <= [$row_box yMin] || [$macro_box yMin] >= [$row_box yMax]} {
+        continue
+      }
+      set gap_east [expr {[$macro_box xMin] - [$row_box xMax]}]
+      set gap_west [expr {[$row_box xMin] - [$macro_box xMax]}]
+      if {$gap_east >= 0 && $gap_east < $keepout} {
+        create_blockage -region [list [microns [expr {[$row_box xMax] - $site_dbu}]] \
+          [microns [$row_box yMin]] [microns [$row_box xMax]] [microns [$row_box yMax]]]
+        incr row_ends
+      }
+      if {$gap_west >= 0 && $gap_west < $keepout} {
+        create_blockage -region [list [microns [$row_box xMin]] [microns [$row_box yMin]] \
+          [microns [expr {[$row_box xMin] + $site_dbu}]] [microns [$row_box yMax]]]
+        incr row_ends
+      }
+    }
+  }
+  detailed_placement
+  puts "row ends beside macros kept free: $row_ends"
+}
+
 # GLOBAL ROUTE
 # Metal2 carries most of the pin access, so it keeps the most room in reserve.
 dict for {layer adjustment} $layer_adjustments {
