@@ -50,6 +50,25 @@ mtr_150_b0,setup_slack_ns,0.492853
 mtr_150_b0,synth_cells,42120
 mtr_150_b0,timed_endpoints,64608
 mtr_150_b0,wire_length_um,3.13982e+06
+mtr_150_compact,bench_clamp_flag_reports,2
+mtr_150_compact,bench_peak_from_ns,510652
+mtr_150_compact,bench_peak_to_ns,1.49887e+06
+mtr_150_compact,bench_target_cycles,37062
+mtr_150_compact,bench_workload_transform_flags,0
+mtr_150_compact,cell_area_um2,969555
+mtr_150_compact,core_area_um2,2.72458e+06
+mtr_150_compact,die_area_um2,2.79865e+06
+mtr_150_compact,die_aspect_ratio,1.58081
+mtr_150_compact,excepted_endpoints,3124
+mtr_150_compact,exceptions,20
+mtr_150_compact,hold_slack_ns,0.044608
+mtr_150_compact,max_delays_ns,6.666
+mtr_150_compact,period_ns,6.666
+mtr_150_compact,power_mw,69.5782
+mtr_150_compact,setup_slack_ns,0.813144
+mtr_150_compact,synth_cells,42120
+mtr_150_compact,timed_endpoints,64607
+mtr_150_compact,wire_length_um,3.06344e+06
 mtr_150_gated,bench_peak_from_ns,510652
 mtr_150_gated,bench_peak_to_ns,1.49887e+06
 mtr_150_gated,bench_target_cycles,37062
