@@ -35,7 +35,6 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_CHAINS := releases_1 release_3_0 release_2_0 release_2_1 release_2_2 release_2_3
-SIGNOFF_ARGS_B0 := -o b0-synth -o $(BUILD)/mtr_150_b0/source.sha256
 signoff: views eco-source b0-synth
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@{ { signoff run signoff/$(DESIGN).toml -j 5 $(SIGNOFF_FLAGS); status=$$?; \
@@ -43,12 +42,12 @@ signoff: views eco-source b0-synth
 	    $(MAKE) --no-print-directory handoff || status=1; \
 	    $(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) || status=1; \
 	    exit $$status; } > $(SIGNOFF_LOGS)/releases_1.log 2>&1; status=$$?; \
-	  $(MAKE) --no-print-directory signoff-compact SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) $(SIGNOFF_ARGS_B0) \
+	  $(MAKE) --no-print-directory signoff-compact SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) COMPACT_SYNTH= \
 	    > $(SIGNOFF_LOGS)/release_3_0.log 2>&1 || status=1; \
 	  exit $$status; } & first=$$!; \
 	{ $(MAKE) --no-print-directory signoff-grade SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
 	    > $(SIGNOFF_LOGS)/release_2_0.log 2>&1; status=$$?; \
-	  $(MAKE) --no-print-directory signoff-b0 SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) $(SIGNOFF_ARGS_B0) \
+	  $(MAKE) --no-print-directory signoff-b0 SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
 	    > $(SIGNOFF_LOGS)/release_2_3.log 2>&1 || status=1; \
 	  exit $$status; } & grade=$$!; \
 	{ $(MAKE) --no-print-directory signoff-gated SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \

@@ -5,6 +5,9 @@
 # layout. The ports, their edges and their order are 1.0's.
 COMPACT_BUILD := $(BUILD)/mtr_150_compact
 COMPACT_VARS := $(B0_VARS) FLOW_COMPACT=1
+# The release run makes 2.3's synthesis before its chains start and empties this, so that
+# only 2.3's chain looks at its stamps.
+COMPACT_SYNTH ?= b0-synth
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_BUILD) FLOW_NETLIST=$(B0_NETLIST) \
   FLOW_VARS="$(COMPACT_VARS)"
 
@@ -12,10 +15,10 @@ COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_BUILD) FLOW_NET
   compact-equiv compact-early signoff-compact
 
 # LAYOUT
-compact-place: b0-synth
+compact-place: $(COMPACT_SYNTH)
 	$(COMPACT_MAKE) place
 
-compact-layout: b0-synth
+compact-layout: $(COMPACT_SYNTH)
 	$(COMPACT_MAKE) final gds
 
 compact-views: compact-layout
@@ -52,7 +55,7 @@ COMPACT_CHECKS := CHECKS_DIR=$(BUILD)/checks_150_compact CHECKS_FINAL_NETLIST=$(
   CHECKS_RESET_TREE=1 CHECKS_RESET_STAGES=4
 
 signoff-compact:
-	$(MAKE) --no-print-directory compact-views b0-synth $(B0_DESIGN) || exit 1; \
+	$(MAKE) --no-print-directory compact-views $(COMPACT_SYNTH) $(B0_DESIGN) || exit 1; \
 	signoff run signoff/$(DESIGN)_150_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(COMPACT_VARS) $(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(COMPACT_BUILD)/views \
