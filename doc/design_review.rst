@@ -735,7 +735,7 @@ to K6 are the findings, and the plan was corrected for each.
      - own current density check at 1.25 times
    * - K3
      - The strap estimate ignored the north band: its TopMetal2 straps fall from about 12 to
-       8 a net, 1.5 times the current each (0.29 of the bar to about 0.44), and no tap
+       8 a net, 1.5 times the current each (0.29 of the limit to about 0.44), and no tap
        current of 3.0 was estimated.
      - low
      - Estimates corrected by region in the plan; the record gives 3.0's tap currents and
@@ -814,3 +814,9 @@ Known weaknesses
 - A COMMIT in the exact clk cycle of a descriptor's entry into fetch is not forced by the
   bench. The rule that the snapshot takes the older set follows from both registers loading
   at one edge, and sign-off times the path between them for hold (row H8).
+- Release 3.0's clock tree settings came from a series of layout trials (runs/release_3_0.rst).
+  The builder's insertion moved between 1.76 and 2.10 ns, and its depth between 8 and 30
+  stages, with changes elsewhere that had no reason to move it, so a later change anywhere
+  ahead of the tree can move the skew and insertion again and must be judged on the routed
+  layout. 3.0 met its budgets with 0.045 ns of skew and 0.18 ns of insertion to spare. Its
+  twelve macro clock pins spread over 0.101 ns at slow, which no budget bounds.

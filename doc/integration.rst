@@ -464,6 +464,65 @@ SPEF, GDS and power tables with those in ``build/mtr_150_b0/views``. What the ch
 Tap currents of 2.3 come from run record_b0, which writes them into
 ``build/mtr_150_b0/views/power``.
 
+Release 3.0, compact outline
+----------------------------
+
+Release 3.0 is release 2.3's function and netlist in a smaller slot, for a later chip. Ports,
+clocks, resets, modes, port budgets, registers and reports are 2.3's, and so is everything a
+reader of the ports sees. The outline, pin places, taps and views are its own, in
+``build/mtr_150_compact/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+   * - die, origin at its lower left corner
+     - 2,103.36 x 1,330.56 um (2,798,645 um2), core 2,083.20 x 1,307.88 um
+   * - north pins, Metal4
+     - 244, from det_valid at x = 24.00 um to m_axis_tlast at x = 2,079.36 um, 8.46 um
+       apart, in the fabric's order as in every release
+   * - west pins, Metal3
+     - 99, from clk at y = 1,309.14 um down to bist_fail at y = 1,015.56 um, about 3.0 um
+       apart (seven or eight tracks), in 1.0's order
+   * - VDD taps, TopMetal2
+     - south, 10 x 12 um, at x = 369.18, 1,049.58 and 1,748.88 um; east, 12 x 6 um, at
+       y = 294.84 and 975.24 um
+   * - VSS taps, TopMetal2
+     - south at x = 350.28, 1,030.68 and 1,767.78 um; east at y = 332.64 and 1,013.04 um
+   * - abstract
+     - every layer from Metal1 to TopMetal2 blocked over the whole die, as for 1.0 to 2.3
+
+The pin listing as built (``pin_order.csv`` in the views) gives every pin's place, and the
+ring meets the taps as for 1.0, three on the south edge and two on the east. What else the
+chip sees:
+
+- Power: 69.58 mW over the peak workload (2.3: 68.63 mW). Drop is 0.533% on VDD and 0.421%
+  on VSS (0.667% and 0.526% at 1.25 times).
+- Reset: rst_n reaches the farthest clk register 2.13 ns after the pin at slow (2.3: about
+  2.7 ns). The minimum reset length stays 160 ns.
+- Scan: seven clk chains of 1,186 or 1,187 flops and the reg_clk chain of 119, in a new
+  order, which a tester must take from 3.0's netlist.
+- Timing: reg_clk has a root beside its pin, as clk has, so the models' reg_clk port slack
+  lies within 0.001 ns of sign-off's (2.3: up to 0.017 ns off), and clk within 0.002 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Release 3.0, mA at 1.0 and 1.25 times
+   * - VDD south 0, 1, 2 (west to east)
+     - 10.48, 9.66, 7.30; 13.10, 12.07, 9.12
+   * - VDD east 0, 1 (north, south)
+     - 16.03, 14.51; 20.04, 18.14
+   * - VSS south 0, 1, 2
+     - 11.65, 10.49, 8.21; 14.56, 13.11, 10.26
+   * - VSS east 0, 1 (north, south)
+     - 14.52, 13.12; 18.15, 16.40
+
+Tap currents of 3.0 come from run record_compact, which writes them into
+``build/mtr_150_compact/views/power``.
+
 Not checked
 -----------
 

@@ -375,6 +375,13 @@ Release 2.3 is a new layout of release 2.2's function in the same footprint (pla
 register port access, behind a clock gate of their own. Ports, registers, reports, reset
 behaviour and the minimum reset length are those of release 2.2.
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is release 2.3's netlist in a smaller outline (plan, section "Release 3.0
+compact outline"). Ports, registers, reports, reset behaviour and the minimum reset length
+are those of release 2.3.
+
 Register port
 -------------
 
@@ -496,8 +503,8 @@ release 2.0 the same 160 ns is 24 clk cycles, and the minimum stays 160 ns.
 
 Assertion reaches the registers through the synchronizer's clear, the test_mode multiplexer
 and the reset's buffer tree: at slow, about 2.7 ns from the rst_n pin to the farthest clk
-register in release 2.3, and about 6.0 ns in releases 2.1 and 2.2, whose reset net repair
-had grown. A transfer at a clk edge inside that window can still complete at a port whose
+register in release 2.3, 2.13 ns in release 3.0, and about 6.0 ns in releases 2.1 and 2.2,
+whose reset net repair had grown. A transfer at a clk edge inside that window can still complete at a port whose
 register has not yet cleared, and the reset then discards it, so a host counts nothing
 accepted from rst_n falling on.
 

@@ -1811,9 +1811,10 @@ nearest strap.
   below 3.0's, and takes about the same share. The record gives 3.0's tap currents.
 - The north band keeps 2.3's 327,695 um2 of cells in 315 um instead of 466 um, so its
   TopMetal2 straps fall from about 12 to 8 a net and each carries up to 1.5 times 2.3's
-  current: the worst TopMetal2 strap, 0.29 of the bar in 2.3, rises to about 0.44.
-  TopMetal1 straps, base and second set, fall from 46 to 39 a net over the centre's and the
-  new width, 1.2 times the current each, 0.23 of the bar to about 0.28.
+  current: the worst TopMetal2 strap, 0.29 of the limit in 2.3 (0.41 of the bar of 70%),
+  rises to about 0.44 of the limit. TopMetal1 straps, base and second set, fall from 46 to 39
+  a net over the centre's and the new width, 1.2 times the current each, 0.23 of the limit
+  to about 0.28.
 - A Metal1 rail carries the current of its own row between two TopMetal1 straps, so it
   grows with the cell density along the row: 1.29 times in the centre and 1.67 times in the
   north band. 2.3's worst rail (0.58 of the bar, at the south edge beside a tap) would reach

@@ -157,6 +157,9 @@ core, which is the box around the rows. Fill and decap cells (LEF class CORE SPA
 left out, so the final DEF gives the same figure as the placed one would with its repair
 cells. It prints the die and core size, and judges the target and tolerance of
 ``flow/config.tcl`` once ``outline_frozen`` is set there. ``--enforce`` judges them before.
+It also holds the die's width over its height to ``die_ratio_min`` and ``die_ratio_max``
+(1.55 to 1.65, near 1.6:1), for every release. Release 3.0's settings (``FLOW_COMPACT=1``)
+give its own core and its planned 67% within 3 points.
 
 Clock tree
 ----------
@@ -185,7 +188,10 @@ table's ports with the table's directions. On a pass the script writes the pins 
 ``build/mtr/views/pin_order.csv`` (edge, index along the edge, port, direction, layer,
 centre and size in um, and the index in the fabric order), the north edge west to east and
 the west edge north to south, followed by the ten supply taps, which must each lie on an
-edge (``--supply``). On a failure
+edge (``--supply``). A layout whose edges are its own, as release 3.0's, is judged by count
+(``--taps-per-rail south=3 east=2``): each supply net must have exactly that many TopMetal2
+taps on each edge and none elsewhere. Releases 2.0 to 2.3 compare their taps with 1.0's
+instead (``--taps-from``). On a failure
 it writes no listing and removes an old one. The floorplan check holds the pin sides of the
 placed design in CI, and this one adds the order as built on the final layout.
 
@@ -231,7 +237,10 @@ Each check was run once on a bad input made by hand in ``build/checks``, and fai
 - utilization: the placed DEF of the first layout, at 58.2% with the target enforced
 - clock tree: the macro clock gate moved onto a leaf net of the register tree in a copy of
   the final DEF
-- pin order: det_valid and det_ready swapped in a copy of the final DEF
+- pin order: det_valid and det_ready swapped in a copy of the final DEF; by count, one of
+  2.3's east VDD taps moved into the die in a copy of its final DEF
+- utilization's die ratio: a copy of 2.3's final DEF with the die 100 um shorter (1.705:1),
+  which the floorplan check failed too
 - current density: one TopMetal2 current multiplied by four, a current file with a cut
   line, and the current files read against a newer layout than their own
 - static drop: a report with the drop raised to 1.7%, and one without the ir check
