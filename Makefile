@@ -37,11 +37,11 @@ SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_CHAINS := releases_1 release_3_0 release_2_0 release_2_1 release_2_2 release_2_3
 signoff: views eco-source b0-synth
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@{ { signoff run signoff/$(DESIGN).toml -j 5 $(SIGNOFF_FLAGS); status=$$?; \
+	@{ ( signoff run signoff/$(DESIGN).toml -j 5 $(SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
 	    $(MAKE) --no-print-directory handoff || status=1; \
 	    $(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) || status=1; \
-	    exit $$status; } > $(SIGNOFF_LOGS)/releases_1.log 2>&1; status=$$?; \
+	    exit $$status ) > $(SIGNOFF_LOGS)/releases_1.log 2>&1; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-compact SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) COMPACT_SYNTH= \
 	    > $(SIGNOFF_LOGS)/release_3_0.log 2>&1 || status=1; \
 	  exit $$status; } & first=$$!; \
@@ -62,6 +62,7 @@ signoff: views eco-source b0-synth
 	wait $$gated || status=1; \
 	for chain in $(SIGNOFF_CHAINS); do \
 	  echo "signoff: $$chain"; \
+	  [ -s $(SIGNOFF_LOGS)/$$chain.log ] || { echo "  no log: the chain did not run it"; status=1; continue; }; \
 	  grep -E '^(SIGNOFF |FAIL |OPEN |own-checks: (OPEN|FAIL)|[0-9]+ passed, [0-9]+ failed)' $(SIGNOFF_LOGS)/$$chain.log \
 	    | sed 's/^/  /'; \
 	done; \
