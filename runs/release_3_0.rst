@@ -235,9 +235,9 @@ compact_layout_5 and 6 are the committed settings.
 The first layout (compact_layout_1) placed at 64.9%, routed with no overflow and met timing
 with 0.82 ns to spare, but its tree gave 0.319 ns of skew and 2.023 ns of insertion at slow
 after routing, against 0.115 ns at the tree stage, and the builder warned that it built the
-tree for 1.6 times the slew and load limits (CTS-0914). Channel registers arrived last and
-``u_fft`` first. Lowering the placement density to 0.60 (compact_layout_2) removed the
-warning but gave a tree of 18 to 30 stages.
+tree for 1.6 times the slew and load limits (tools/logs/tree_compact.txt). Channel registers
+arrived last and ``u_fft`` first. Lowering the placement density to 0.60 (compact_layout_2)
+removed the warning but gave a tree of 18 to 30 stages.
 
 .. list-table::
    :header-rows: 1

@@ -56,10 +56,10 @@ release_2_3_second,322b12b,signoff,,,,,,3491500,,"second release run, from a cle
 release_2_3,89f042a,signoff,0.493,0.000,0.040,0,0,3491500,52078,"releases 1.0 and 1.1, 2.0 then 2.3, and 2.1 then 2.2 in three chains from a clean checkout beside the locked files with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 3,618 s, exit 0, memory peak 38.3 GB; SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31), mtr_150_gated_eco (31), mtr_150_b0 (31); own checks 7, 7 with 1 open, 7, 7, 7, 8; final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094, 7149ce55, 47835aeb; 2.3 power 68.634 mW; area is the die"
 ci_b0_release,1a11215,ci,,,,,,,,"make ci on a fresh clone of the release records with an empty HOME: 26 passed, 0 failed in 720 s"
 compact_place_1,da5fe81,placement,0.173,0.000,,,,2798645,47552,"first placement of release 3.0 in its 2,103.36 x 1,330.56 um die at density 0.65: utilization 64.9%, worst path the scan chain end u_phase/q_1[5] to scan_out[0] over 2,183 um; reset tree of 4 stages, 856 ties; area is the die"
-compact_layout_1,da5fe81,route,0.819,0.000,0.069,0,0,2798645,51339,"first full layout: the builder warned that it built the tree for 1.6 times the slew and load limits (CTS-0914), 8 to 16 stages; own clock check skew 0.319 ns and insertion 2.023 ns mean at slow after routing against 0.115 ns at the tree stage, channel registers late and u_fft early; area is the die"
-compact_layout_2,da5fe81,route,0.590,0.000,0.070,0,0,2798645,51337,"placement density 0.60: no CTS-0914, but the tree 18 to 30 stages deep and 2.383 ns mean at the tree stage; density back to 0.65; area is the die"
-compact_trial_a,da5fe81,route,0.819,0.000,0.069,0,0,2798645,51339,"builder skew limit 0.19 ns, as its CTS-0911 message asked: the same tree as compact_layout_1; not kept"
-compact_trial_b,da5fe81,route,0.694,0.000,0.074,0,0,2798645,52306,"sg13g2_inv_16 allowed in the tree: no CTS-0914, 16 to 30 stages, 2.414 ns mean at the tree stage; not kept"
+compact_layout_1,da5fe81,route,0.819,0.000,0.069,0,0,2798645,51339,"first full layout: the builder warned that it built the tree for 1.6 times the slew and load limits, 8 to 16 stages; own clock check skew 0.319 ns and insertion 2.023 ns mean at slow after routing against 0.115 ns at the tree stage, channel registers late and u_fft early; area is the die"
+compact_layout_2,da5fe81,route,0.590,0.000,0.070,0,0,2798645,51337,"placement density 0.60: no such warning, but the tree 18 to 30 stages deep and 2.383 ns mean at the tree stage; density back to 0.65; area is the die"
+compact_trial_a,da5fe81,route,0.819,0.000,0.069,0,0,2798645,51339,"builder skew limit 0.19 ns, as its own message asked: the same tree as compact_layout_1; not kept"
+compact_trial_b,da5fe81,route,0.694,0.000,0.074,0,0,2798645,52306,"sg13g2_inv_16 allowed in the tree: no such warning, 16 to 30 stages, 2.414 ns mean at the tree stage; not kept"
 compact_trial_c,da5fe81,route,0.659,0.000,0.018,0,0,2798645,51145,"the builder's estimates from the extraction rules: 6 to 16 stages, own check insertion 1.967 ns mean, skew 0.557 ns from gated registers whose gate stood up to 740 um from its buffer (slgcp_1 driving 0.092 pF, 0.555 ns)"
 compact_trial_d,da5fe81,route,0.834,0.000,0.020,0,0,2798645,50598,"and 443 register clock gates moved to their registers' centre: skew 0.300 ns, insertion 1.854 ns; one gate's eight registers 344 um apart behind a buf_4 driving 0.166 pF late"
 compact_trial_e,da5fe81,route,0.702,0.000,0.055,0,0,2798645,50766,"and a buf_8 below the 44 gates whose registers span over 200 um: skew 0.254 ns, insertion 1.763 ns; the late leaf drove registers in two channels with a macro between"
@@ -73,7 +73,7 @@ compact_trial_r,da5fe81,tree,,,,,,2798645,,"registers moved to a leaf of their o
 compact_trial_j1,da5fe81,route,0.544,0.000,0.056,0,0,2798645,51796,"trial h1 with a buf_8 below every gate: skew 0.187 ns, insertion 2.164 ns; not kept"
 compact_trial_j2,da5fe81,route,0.625,0.000,0.049,0,0,2798645,50840,"trial h1 with a trunk of four buf_16 at 520 um: skew 0.206 ns, insertion 1.765 ns, within the budgets"
 compact_layout_4,da5fe81,route,0.329,0.000,0.063,0,0,2798645,,"trial j2 in the flow's own settings with a root at the reg_clk pin: the builder's skew on purpose made the tree 17 to 25 stages deep, skew 0.175 ns, insertion 2.104 ns"
-compact_layout_5,aac287b,route,0.831,0.000,0.068,0,0,2798645,52273,"and the tree built without skew on purpose (-no_timing): skew 0.210 ns, insertion 1.886 ns; sign-off (8 threads) failed DRC NW.b1 once beside a macro and fanout on five channel roots (28 loads), the rest passed: 69.26 mW, setup +0.813 ns, hold +0.040 ns"
+compact_layout_5,aac287b,route,0.831,0.000,0.068,0,0,2798645,52273,"and the tree built without skew on purpose: skew 0.210 ns, insertion 1.886 ns; sign-off (8 threads) failed DRC NW.b1 once beside a macro and fanout on five channel roots (28 loads), the rest passed: 69.26 mW, setup +0.813 ns, hold +0.040 ns"
 compact_layout_6,64d6ada,route,0.827,0.000,0.064,0,0,2798645,51998,"channel roots split into groups of eight behind 16 buffers, 390 row ends beside macros kept free: skew 0.195 ns, insertion 1.772 ns; final DEF f2294fa0 at 8 and at 4 threads"
 record_compact,64d6ada,signoff,0.813,0.000,0.045,0,0,2798645,51998,"make signoff-compact SIGNOFF_FLAGS=--record at 8 sign-off threads (layout at 8 and at 4 threads both final DEF f2294fa0): SIGNOFF PASS mtr_150_compact (30 passed), power 69.578 mW (goal 71.0), die 2,798,645 um2 at 1.581:1, utilization 66.8%, IR 0.667% at 1.25x; own checks 8 of 8, skew 0.195 ns and insertion 1.772 ns at slow; area is the die"
 ci_compact,64d6ada,ci,,,,,,,,"make ci on a fresh clone with an empty HOME beside run record_compact (at a lower priority): 30 passed, 0 failed in 1,029 s; 3.0 placement 20 s, equivalence 25 s, floorplan 3 s, early sign-off 163 s"
