@@ -71,6 +71,24 @@ set macro_hold_uncertainty 0.15          ;# the SDC's 0.05 and a margin of 0.10
 set hold_margin 0.05
 set setup_margin 0.20
 
+# CLOCK BUFFERS
+# Puts a new clock cell at a place, driving the given loads from its own net.
+proc drive_loads {master name x y input loads} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $output
+  return $cell
+}
+
 # MEASURES
 # Flop clock pins of a clock, without macros and clock gates.
 proc register_clock_pins {clock} {
@@ -184,20 +202,15 @@ if {$trunk_step > 0} {
     # In 2.3 the reg_clk pin drove three inverters 220 um away, a net that a parent reading
     # the timing model counts twice. A root beside the pin keeps that net short, as for clk.
     set reg_pin_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
-    set reg_root [odb::dbInst_create $block [[ord::get_db] findMaster $reg_clk_root_cell] clock_reg_root]
-    $reg_root setLocation [expr {max([$reg_pin_box xMax], [$core xMin])}] [$reg_pin_box yMin]
-    $reg_root setPlacementStatus PLACED
-    set reg_root_net [odb::dbNet_create $block clock_reg_root_net]
-    $reg_root_net setSigType CLOCK
+    set loads {}
     foreach iterm [$reg_clk_net getITerms] {
       if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $reg_root_net
+        lappend loads $iterm
       }
     }
-    [$reg_root findITerm A] connect $reg_clk_net
-    [$reg_root findITerm X] connect $reg_root_net
-    set reg_clk_net $reg_root_net
+    set reg_root [drive_loads $reg_clk_root_cell clock_reg_root \
+      [expr {max([$reg_pin_box xMax], [$core xMin])}] [$reg_pin_box yMin] $reg_clk_net $loads]
+    set reg_clk_net [[$reg_root findITerm X] getNet]
   }
   set tree_nets [list [$feed getName] [[[$macro_gate findITerm GCLK] getNet] getName] \
     [$reg_clk_net getName]]
@@ -252,18 +265,7 @@ if {$trunk_step > 0} {
         incr wide_gates
       }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    $buffer setLocation $centre_x $centre_y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $gated_net
-    [$buffer findITerm X] connect $output
-    lappend gate_buffers $buffer
+    lappend gate_buffers [drive_loads $cell $name $centre_x $centre_y $gated_net $sinks]
 
     # Placement leaves a gate where its enable pulls it, in 3.0 up to 740 um from its
     # registers, and the builder cannot foretell the delay of that wire to the buffer.
@@ -322,17 +324,8 @@ if {$trunk_step > 0} {
         continue
       }
       set name clock_channel_${pair}_0
-      set root [odb::dbInst_create $block [[ord::get_db] findMaster $channel_root_cell] $name]
-      $root setLocation [expr {$sum_x / [llength $sinks]}] [expr {($channel_y1 + $channel_y2) / 2}]
-      $root setPlacementStatus PLACED
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      [$root findITerm A] connect $feed
-      [$root findITerm X] connect $output
+      drive_loads $channel_root_cell $name [expr {$sum_x / [llength $sinks]}] \
+        [expr {($channel_y1 + $channel_y2) / 2}] $feed $sinks
       lappend gate_first_nets ${name}_net
       puts "channel of $pair: [llength $sinks] sinks behind $name"
     }
@@ -401,21 +394,15 @@ if {$b0 && [llength $gate_first_nets] > 0} {
         incr index $size
         set sum_x 0
         set sum_y 0
+        set pins {}
         foreach member $members {
-          incr sum_x [lindex $member 0]
-          incr sum_y [lindex $member 1]
+          lassign $member x y iterm
+          incr sum_x $x
+          incr sum_y $y
+          lappend pins $iterm
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $channel_root_cell] ${name}_split_$group]
-        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block ${name}_split_${group}_net]
-        $output setSigType CLOCK
-        foreach member $members {
-          [lindex $member 2] disconnect
-          [lindex $member 2] connect $output
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
+        drive_loads $channel_root_cell ${name}_split_$group [expr {$sum_x / [llength $members]}] \
+          [expr {$sum_y / [llength $members]}] $net $pins
         incr split
       }
     }
