@@ -80,3 +80,4 @@ ci_compact,64d6ada,ci,,,,,,,,"make ci on a fresh clone with an empty HOME beside
 release_3_0_first,fd5bcf5,signoff,,,,,,,,"first release run of 1.0 to 3.0 from a clean checkout beside the locked files with an empty HOME, three chains: SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31), mtr_150_gated_eco (31), mtr_150_b0 (31), own checks 7, 7 with 1 open, 7, 7, 7, 8, memory peak 36.7 GB, exit 0 after 3,708 s; but 3.0 never ran: the exit of the group that held 1.0 and 1.1 ended their chain, and the run did not miss the absent log (fixed in 7d43f17)"
 release_3_0,7d43f17,signoff,0.813,0.000,0.045,0,0,2798645,51998,"releases 1.0, 1.1 then 3.0, 2.0 then 2.3, and 2.1 then 2.2 in three chains from a clean checkout beside the locked files with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 4,260 s, exit 0, memory peak 40.3 GB; SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31), mtr_150_gated_eco (31), mtr_150_b0 (31), mtr_150_compact (31); own checks 7, 7 with 1 open, 7, 7, 7, 8, 8; final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094, 7149ce55, 47835aeb, f2294fa0; 3.0 power 69.578 mW; area is the die"
 ci_compact_release,b67ecaa,ci,,,,,,,,"make ci on a fresh clone of the release records with an empty HOME: 30 passed, 0 failed in 730 s; 3.0 early sign-off 140 s"
+ci_compact_review,557c69a,ci,,,,,,,,"make ci on a fresh clone with an empty HOME after the tree stage procedure and README headers: 30 passed, 0 failed in 727 s"
