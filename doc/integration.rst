@@ -155,6 +155,8 @@ to 0.32 ns ahead of the registers, which gives the macros' read data time to set
 reg_clk are asynchronous to each other, and the block crosses between them only through its
 own synchronizers, so the parent needs no relation between the two trees.
 
+reg_clk may stop while no register access is in progress. The clk domain does not need it.
+
 In scan shift the tester drives clk and reg_clk at 25 MHz (40 ns).
 
 Port timing
@@ -259,14 +261,15 @@ stays in one clock domain.
 The memory test runs on clk with test_mode low:
 
 1. Raise bist_mode. det_ready falls and descriptors wait at the port.
-2. Raise bist_start and hold it high for at least three clk cycles, since both pins pass
-   through two-stage synchronizers. A test started while the engine is busy waits until the
-   engine is idle.
-3. bist_done rises when the test ends, about 7,700 clk cycles later (58 us at 133 MHz). The
-   controller's unit bench counts 7,693 cycles a test, and the top-level bench, which polls
-   every 500 cycles, sees 7,400 to 7,900. bist_fail then shows
+2. Raise bist_start at least three clk cycles after bist_mode, and hold it high for at least
+   three clk cycles, since both pins pass through two-stage synchronizers. A bist_start that
+   rises while bist_mode is low starts nothing. A test started while the engine is busy waits
+   until the engine is idle.
+3. bist_done rises when the test ends, at most 7,700 clk cycles after bist_start on an idle
+   engine, or after the engine has become idle. The design takes 7,695. bist_fail then shows
    whether any macro failed, and BIST_STATUS (interface note, section Registers) holds a
-   sticky fail bit for each macro.
+   sticky fail bit for each macro. bist_done, bist_fail and the BIST_STATUS done bit stay set
+   until the next test starts or rst_n.
 4. Keep bist_mode high until bist_done, because dropping it earlier aborts the test without
    a done indication. Then lower bist_start and bist_mode.
 

@@ -184,7 +184,8 @@ Descriptor
      - ignored
 
 The queue holds four descriptors. det_ready is low while the queue is full, while rst_n is
-low or its release is in progress, and while bist_mode is high.
+low or its release is in progress, and while bist_mode is high, except for the first two
+cycles after a reset (table of cases below, row "First cycle after a reset ends").
 
 Scene
 -----
@@ -387,9 +388,10 @@ Register port
 
 The host drives reg_we, reg_addr and reg_wdata together with reg_req and holds them until it
 sees reg_ack. reg_ack rises with reg_rdata valid, and stays high until reg_req falls. The host
-raises reg_req again only after reg_ack has fallen. An access takes about seven reg_clk cycles
-from reg_req to reg_ack: the pin register, the held buses, the internal request, and two-stage
-synchronizers in both directions. The address, write enable and write data are held in
+raises reg_req again only after reg_ack has fallen. An access takes at most eight reg_clk
+cycles from reg_req to reg_ack, and up to two more for a request raised while the reg_rst_n
+synchronizer releases. The time is spent in the pin register, the held buses, the internal
+request, and two-stage synchronizers in both directions. The address, write enable and write data are held in
 unreset reg_clk registers, loaded only when a new access starts, and the read data in unreset
 clk registers, loaded only when an access is carried out.
 
@@ -415,12 +417,13 @@ ignore writes.
      - SCENE_BASE
      - RW
      - 0
-     - scene byte address; bits 2:0 are ignored
+     - scene byte address; bits 2:0 read back as written and are taken as zero in addresses
    * - 0x03
      - SCENE_STRIDE
      - RW
      - 0
-     - bytes between range bins; bits 2:0 are ignored
+     - bytes between range bins; bits 2:0 read back as written and are taken as zero in
+       addresses
    * - 0x04
      - SCENE_SIZE
      - RW
@@ -466,7 +469,10 @@ ignore writes.
      - STATUS
      - RO
      - 0x1
-     - 0 idle, 1 queue full, 2 search busy, 3 drain busy, 15:8 reports sent (modulo 256)
+     - 0 idle (queue, fetch, search and drain; the memory test shows in BIST_STATUS bit 18),
+       1 queue full, 2 search busy (from a target's first pass until pass 18 has written its
+       last sample, the wait for the output bank included), 3 drain busy, 15:8 reports sent,
+       counted when the target's last chip beat has been taken (modulo 256)
    * - 0x0D
      - BIST_STATUS
      - RO
@@ -550,7 +556,7 @@ Where requests meet
    * - bist_start while the engine is busy
      - The memory test waits until the queue is empty and the engine is idle, then runs.
        bist_mode must stay high through the test. Dropping it aborts the test without a
-       done indication.
+       done indication. Dropping bist_mode also cancels a test that is still waiting.
    * - rst_n alone, mid-traffic
      - The clk domain clears at once. Outstanding AXI bursts and a partly sent target are
        abandoned, so the fabric and the stream sink must be reset with rst_n. A register
@@ -565,7 +571,10 @@ Where requests meet
    * - First cycle after a reset ends
      - The first clk cycle after the rst_n synchronizer releases may accept a descriptor
        and a register request. A reg_req that is high when reg_rst_n releases starts an
-       access two reg_clk cycles later.
+       access two reg_clk cycles later. With bist_mode high, det_ready can also be high in
+       the first two clk cycles after the rst_n synchronizer releases, until bist_mode has
+       passed its own synchronizer. Up to two descriptors are then taken, and a memory test
+       requested afterwards waits for them.
    * - Register read and write of one register at once
      - Accesses are serial on the port, so they never meet.
    * - COMMIT write repeated after rst_n
