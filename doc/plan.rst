@@ -77,7 +77,9 @@ Transform
 
 The transform is a radix-2^2 decimation in frequency over N points with one scaling bit on
 every second stage. Its input is 12-bit, its output is 15-bit and in bit-reversed order.
-Forward and inverse share it: the inverse conjugates the input and the output.
+Forward and inverse share it: the inverse conjugates the input and the output. The inverse
+negates Q exactly on the way in (-2,048 enters as +2,048), and applies sat_15 after
+conjugating the output.
 
 Twiddle W(t) for 0 <= t < N has real part floor(16384 cos(2 pi t/N) + 0.5) and imaginary
 part -floor(16384 sin(2 pi t/N) + 0.5). A product a x W is rounded per component as
