@@ -104,3 +104,10 @@ B0_SYNTH_VARS = $(GATED_SYNTH_VARS) SYNTH_CLOCK_GATE_MAX_BITS=$(B0_GATE_MAX_BITS
 b0-synth: $(BUILD)/mtr_150_b0/source/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(B0_BUILD)/synth SYNTH_SOURCES="$(B0_SYNTH_SOURCES)" \
 	  SYNTH_VARS="$(B0_SYNTH_VARS)"
+
+# Release 3.1 synthesizes its patched copy with 2.3's settings. The copy's path is written out,
+# as for 2.2.
+.PHONY: b1-synth
+b1-synth: $(BUILD)/mtr_150_compact_b1/source/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(B1_BUILD)/synth SYNTH_SOURCES="$(B1_SYNTH_SOURCES)" \
+	  SYNTH_VARS="$(B0_SYNTH_VARS)"
