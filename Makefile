@@ -9,7 +9,7 @@ THREADS ?= 4
 
 include $(wildcard model/model.mk tests/unit/unit.mk tools/tools.mk flow/flow.mk flow/backend.mk checks/checks.mk \
   eco/eco.mk grade/grade.mk grade/gated.mk \
-  eco/release_2_2/eco.mk eco/release_2_3/b0.mk derivative/compact.mk)
+  eco/release_2_2/eco.mk eco/release_2_3/b0.mk derivative/compact.mk eco/release_3_1/b1.mk)
 
 # SIGN-OFF
 .PHONY: bench early signoff
@@ -27,14 +27,15 @@ early: $(BUILD)/$(DESIGN)/place/placed.def
 # since its ECO starts from 2.1's final layout. Release 2.3 is a new layout in 1.0's footprint
 # and follows 2.0 in its chain: with four sign-off runs side by side the machine's 48 GB ran
 # out and one run was killed. Release 3.0 is 2.3's netlist in a new layout, and follows 1.1
-# in its chain. Each sign-off run then takes SIGNOFF_JOBS threads, and each release writes a
-# log of its own. Release 1.1's patched copy, and 2.3's copy and synthesis, which 3.0 reads
+# in its chain. Release 3.1 has a synthesis and layout of its own and follows 2.2, whose chain
+# is the shortest. Each sign-off run then takes SIGNOFF_JOBS threads, and each release writes
+# a log of its own. Release 1.1's patched copy, and 2.3's copy and synthesis, which 3.0 reads
 # too, are made once before the chains start, as in CI, so that no two chains build one
 # folder.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-SIGNOFF_CHAINS := releases_1 release_3_0 release_2_0 release_2_1 release_2_2 release_2_3
+SIGNOFF_CHAINS := releases_1 release_3_0 release_2_0 release_2_1 release_2_2 release_2_3 release_3_1
 signoff: views eco-source b0-synth
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@{ ( signoff run signoff/$(DESIGN).toml -j 5 $(SIGNOFF_FLAGS); status=$$?; \
@@ -54,8 +55,10 @@ signoff: views eco-source b0-synth
 	    > $(SIGNOFF_LOGS)/release_2_1.log 2>&1; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-metal SIGNOFF_JOBS=5 $(CI_ARGS_SOURCE) \
 	    > $(SIGNOFF_LOGS)/release_2_2.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory signoff-b1 SIGNOFF_JOBS=5 \
+	    > $(SIGNOFF_LOGS)/release_3_1.log 2>&1 || status=1; \
 	  exit $$status; } & gated=$$!; \
-	echo "signoff: releases 1.0, 1.1 and 3.0, 2.0 and 2.3, and 2.1 and 2.2 side by side, logs in $(SIGNOFF_LOGS)"; \
+	echo "signoff: releases 1.0, 1.1 and 3.0, 2.0 and 2.3, and 2.1, 2.2 and 3.1 side by side, logs in $(SIGNOFF_LOGS)"; \
 	status=0; \
 	wait $$first || status=1; \
 	wait $$grade || status=1; \
@@ -85,7 +88,8 @@ CI_STEPS := model-check unit formal ci-bench ci-eco-bench place equiv early chec
   grade-bench grade-place grade-equiv grade-early grade-floorplan \
   gated-bench gated-place gated-equiv gated-early gated-floorplan metal-ci-bench metal-equiv \
   b0-ci-bench b0-place b0-equiv b0-floorplan b0-early \
-  compact-place compact-equiv compact-floorplan compact-early
+  compact-place compact-equiv compact-floorplan compact-early \
+  b1-ci-bench b1-place b1-equiv b1-floorplan b1-early
 CI_LOGS := $(BUILD)/ci
 
 .PHONY: ci ci-bench formal
@@ -108,7 +112,7 @@ ci-eco-bench: eco-source
 CI_CHAINS := models bench eco layout gated
 CI_CHAIN_models := model-check unit formal b0-place b0-equiv b0-floorplan b0-early compact-place \
   compact-equiv compact-floorplan compact-early
-CI_CHAIN_bench := ci-bench b0-ci-bench
+CI_CHAIN_bench := ci-bench b0-ci-bench b1-ci-bench b1-place b1-equiv b1-floorplan b1-early
 CI_CHAIN_eco := ci-eco-bench metal-ci-bench metal-equiv
 CI_CHAIN_layout := place equiv early check-floorplan grade-bench grade-place grade-equiv grade-early \
   grade-floorplan
@@ -126,7 +130,8 @@ CI_THREADS_gated := 3
 # Release 2.2's patched copy and its synthesis are made and read in the eco chain alone.
 # Release 2.3's copy is its own: its bench follows 1.0's, and its synthesis, placement and
 # early run follow the model's checks, which are short. Release 3.0 places 2.3's netlist, so
-# its steps follow 2.3's in the same chain.
+# its steps follow 2.3's in the same chain. Release 3.1's copy, synthesis and layout are its
+# own and are made in the bench chain alone, after its bench.
 
 # Release 1.0 is proved on the last netlist of the flow through placement.
 CI_ARGS_equiv := EQUIV_NETLIST=$(BUILD)/$(DESIGN)/place/placed.v

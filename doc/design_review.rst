@@ -761,6 +761,65 @@ to K6 are the findings, and the plan was corrected for each.
      - Named in the plan; sign-off's slew check bounds it and the record gives its slew.
      - sign-off electrical (slew at slow); record (root net slew)
 
+Release 3.1 review
+------------------
+
+The section Release 3.1 reset order of the plan was reviewed, with the interface note, by a
+reader who had no part in it and had only the requirements and the plan, before the
+release's sign-off record. The reader worked a reset edge by edge in a running test (early
+and late synchronizer), in the test's entry and exit, in functional traffic and at power-up
+with random contents, a second reset just after release, bist_start and bist_mode held
+through a reset, reg_rst_n alone, the flags at the pins, and the new paths' timing. Those
+cases held. Rows L1 to L4 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - In scan shift the macro clock gate is open through scan_en while A_BIST_EN,
+       A_BIST_MEN and A_MEN shift chain data, so the macros see random accesses next to
+       changes of A_BIST_EN on shift edges, in every release. A reset held during shift
+       would let the sequencer and A_BIST_EN shift too in 3.1.
+     - medium
+     - No change in 3.1. The macros' contents are not kept across scan test, and the
+       block's function starts from rst_n after it. Shift runs with the reset pins high,
+       since a cleared register cannot shift. Closing the macros' gate in test mode would
+       change the shift mode's clock structure in every release, so it is listed as a known
+       weakness.
+     - known weaknesses below
+   * - L2
+     - Edge k can serve an access when rst_n falls up to about 4 ns before it, not only
+       inside the macro's setup window, because the clear takes up to 2.7 ns through the
+       reset tree. Part of that window moves the enables inside the macro's setup and hold
+       window.
+     - low
+     - The plan gives the real window. The access lies at least one clean edge before any
+       change of A_BIST_EN, and its data are never read after a reset.
+     - bench run bist_reset (resets at random points)
+   * - L3
+     - The order was given as five clk cycles of rst_n. It needs up to six edges, and with
+       the 40 ns tester clock 160 ns holds only four.
+     - low
+     - The plan gives six edges. The memory test cannot run with test_mode high, since its
+       mode is decoded with test_mode low.
+     - bench run bist_reset
+   * - L4
+     - The core reset's assertion reaches the new synchronizer through the clear of the
+       reset synchronizer, not only through the test_mode leg, and is untimed there. The
+       sequencer's inputs are cleared by the same edge, so its own abort or any state can
+       take bc_en low as early as edge k, which the stated edge k + 2 did not allow.
+     - low
+     - The plan describes the assertion as asynchronous and the release as the timed path,
+       and gives A_BIST_EN's change from macro edge k + 2 to k + 5 with edge k + 1 clean in
+       every case. The tail counter's load during the reset is stated.
+     - bench run bist_reset; sign-off crossings and setup and hold
+
 Known weaknesses
 ----------------
 
@@ -820,3 +879,11 @@ Known weaknesses
   ahead of the tree can move the skew and insertion again and must be judged on the routed
   layout. 3.0 met its budgets with 0.045 ns of skew and 0.18 ns of insertion to spare. Its
   twelve macro clock pins spread over 0.101 ns at slow, which no budget bounds.
+- In releases 1.0 to 3.0 rst_n during a memory test, and power-up with the collars and the
+  macro clock gate starting high, break the macros' A_BIST_EN rule at the next macro clock
+  edge (plan, section Release 3.1 reset order). Release 3.1 repairs it. The reports after
+  such a reset were right in simulation, and the macro's behaviour in that case is not
+  specified.
+- In scan shift, in every release, the macro clock gate is open through scan_en while the
+  macros' enables and A_BIST_EN shift chain data, so the macros see random accesses and
+  changes of A_BIST_EN next to them (row L1). Their contents are not kept across scan test.

@@ -526,6 +526,49 @@ chip sees:
 Tap currents of 3.0 come from run record_compact, which writes them into
 ``build/mtr_150_compact/views/power``.
 
+Release 3.1, reset order
+------------------------
+
+Release 3.1 is release 3.0 with the memory test's reset order repaired (plan, section
+Release 3.1 reset order). Ports, clocks, modes, port budgets, registers, reports, the outline,
+the pin places and the supply taps are 3.0's, and so is everything a reader of the pins sees.
+The netlist is a synthesis of its own and the layout a new one with 3.0's settings, in
+``build/mtr_150_compact_b1/views``.
+
+- Power: 68.93 mW over the peak workload (3.0: 69.58 mW). Drop is 0.533% on VDD and 0.420%
+  on VSS (0.666% and 0.524% at 1.25 times).
+- Clock: the clk registers are reached after 1.855 to 1.995 ns at slow (skew 0.140 ns), and
+  the twelve macro clock pins after 1.150 to 1.175 ns, 0.68 to 0.85 ns ahead of them.
+- Scan: seven clk chains of 1,187 flops and the reg_clk chain of 119, in a new order, which a
+  tester must take from 3.1's netlist.
+- Reset: the minimum reset length stays 160 ns. The macros' clock now runs while rst_n is
+  low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Release 3.1, mA at 1.0 and 1.25 times
+   * - VDD south 0, 1, 2 (west to east)
+     - 10.43, 9.51, 7.21; 13.03, 11.89, 9.02
+   * - VDD east 0, 1 (north, south)
+     - 15.94, 14.35; 19.93, 17.94
+   * - VSS south 0, 1, 2
+     - 11.60, 10.32, 8.11; 14.49, 12.90, 10.14
+   * - VSS east 0, 1 (north, south)
+     - 14.45, 12.97; 18.06, 16.21
+
+Tap currents of 3.1 come from run record_b1, which writes them into
+``build/mtr_150_compact_b1/views/power``.
+
+In releases 1.0 to 3.0, rst_n during a memory test breaks the macros' A_BIST_EN rule at the
+next macro clock edge, and so can power-up when the collars and the macro clock gate start
+high. To stay inside the rule with those releases, end a memory test before rst_n falls:
+lower bist_mode and wait at least 16 clk cycles, in which the controller leaves through its
+own exit. Power-up cannot be ordered that way. The reports after such a reset were right in
+simulation, because every word is written before it is read, and the macro's behaviour in
+that case is not specified.
+
 Not checked
 -----------
 

@@ -383,6 +383,16 @@ Release 3.0 is release 2.3's netlist in a smaller outline (plan, section "Releas
 compact outline"). Ports, registers, reports, reset behaviour and the minimum reset length
 are those of release 2.3.
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 is release 3.0 with the memory test's reset order repaired (plan, section
+"Release 3.1 reset order"). After rst_n, from any state and at power-up, the macros see a
+clock edge with the old A_BIST_EN level and no access, then the change, then edges with no
+access, before the next access. In 1.0 to 3.0 rst_n during a memory test breaks that order.
+Ports, registers, reports, what the pins show of a reset, and the minimum reset length are
+those of release 3.0.
+
 Register port
 -------------
 
@@ -557,6 +567,9 @@ Where requests meet
      - The memory test waits until the queue is empty and the engine is idle, then runs.
        bist_mode must stay high through the test. Dropping it aborts the test without a
        done indication. Dropping bist_mode also cancels a test that is still waiting.
+   * - bist_mode and bist_start held high through rst_n
+     - Both synchronizers restart from low, so the release shows a rise of bist_start with
+       bist_mode high, and a new memory test starts after the release.
    * - rst_n alone, mid-traffic
      - The clk domain clears at once. Outstanding AXI bursts and a partly sent target are
        abandoned, so the fabric and the stream sink must be reset with rst_n. A register

@@ -1909,3 +1909,86 @@ Review cases
   checks).
 - Supply: taps, straps and the north band's rails for 3.0's own power at 1.25 times (own
   drop and current density checks, tap currents in the record).
+
+Release 3.1 reset order
+-----------------------
+
+Release 3.1 is revision B1 of the compact derivative: release 3.0 with one fault of the
+memory test repaired, from a synthesis of its own, laid out with 3.0's outline and flow
+settings. Ports, registers, reports, pins, taps, outline, targets and the power limit of
+71.0 mW are 3.0's. Releases 1.0 to 3.0 keep the fault, and the integration notes list it for
+them.
+
+Fault
+~~~~~
+
+The macros allow no access at the last clock edge before A_BIST_EN changes, nor at the two
+edges after it (section Test). The controller's own exits keep that order. rst_n did not:
+in 1.0 to 3.0 it clears every collar's A_BIST_EN and A_BIST_MEN registers and the macro clock
+gate's enable at once. When it meets a running memory test, the last macro edge before the
+reset carries an access with A_BIST_EN high, no edge comes while A_BIST_EN falls, and the
+next edge, which serves the first access after the reset, has it low. Power-up gives the same
+pattern when the collars and the gate start high. The reports after such a reset were still
+right in simulation, because fetch rewrites every word of a chip bank and pass 18 every word
+of the output bank before they are read. What the macro does when the rule is broken is not
+specified, so nothing more is claimed for 1.0 to 3.0.
+
+Repair
+~~~~~~
+
+The asynchronous clear stays wherever it stops an access, and the rest of the memory test's
+state moves to clock edges. The change is one patch to four files.
+
+- The collars' A_BIST_MEN, A_BIST_WEN and A_BIST_REN registers and the functional enables
+  keep their clears, so every access stops when rst_n falls.
+- ``mtr_test_ctrl`` gets a two-stage synchronizer without a clear (``u_mem_reset_sync``, a
+  ``mtr_sync``) on the core reset. Its output ``mem_reset_n`` is low from the second clk edge
+  after rst_n falls to the second edge after the core reset releases.
+- ``mtr_mbist``'s sequencer (state, counters, ``bist_running`` and every bc_* line) takes
+  its reset from ``mem_reset_n`` at a clock edge. bist_done and bist_fail keep the clear,
+  since they drive pins.
+- The collars' A_BIST_EN register has no reset and follows bc_en.
+- The macro clock gate's enable and tail counter have no clear, and the gate stays open
+  while ``mem_reset_n`` is low.
+
+Take rst_n falling between register edges k - 1 and k of a running test, and count the
+macro edges, which lead the register edges by 0.5 to 1.0 ns, by the register edge that
+follows them.
+
+- Edge k can still serve an access when rst_n falls less than about 4 ns before it, since
+  the clear takes up to 2.7 ns through the reset tree at slow. For a narrow part of that
+  window the enables fall inside the macro's setup and hold window, and what that access
+  does is not specified, as for a functional access cut by rst_n in every release. The data
+  of an access cut by a reset are never read, because fetch and pass 18 rewrite every word
+  before it is read.
+- From edge k + 1 on no edge carries an access until the reset ends. The clear reaches the
+  collars at most about 3.2 ns after the pin, against a macro edge 5.0 ns at the earliest
+  after register edge k less the macro's setup time of up to 1 ns.
+- ``mtr_mbist`` sees ``mem_reset_n`` low at edge k + 2 (k + 3 if the synchronizer's first
+  stage resolves late) and lowers bc_en. It can lower it earlier through its own abort,
+  because the cleared bist_mode synchronizer reaches it at edge k, and inputs cleared near
+  edge k may give it any state. Its registers change only at edges, so the collars take
+  bc_en low at edge k + 1 at the earliest and k + 4 at the latest, and the macros see
+  A_BIST_EN low from edge k + 2 at the earliest and k + 5 at the latest.
+- Edge k + 1 has the old level and no access in every case, and the edges after the change
+  carry no access, since the gate stays open and the enables stay clear. The tail counter
+  loads TAIL_CYCLES while ``mem_reset_n`` is low, so the gate also stays open for three
+  edges after it rises.
+
+The order takes at most six clk edges of rst_n, well inside the minimum reset length of
+160 ns (24 cycles at 150 MHz), which does not change. At power-up with rst_n low the enables
+are clear from the start, the synchronizer fills within two edges, and A_BIST_EN settles at
+most three edges later with the gate open. With test_mode high the memory test cannot run,
+since its mode is decoded with test_mode low.
+
+After release ``mem_reset_n`` stays low for two more edges with the sequencer idle. The
+bist_start synchronizer is cleared by the core reset and its edge detector by
+``mem_reset_n``, so a bist_start held high through the reset shows as a rising level at the
+sequencer's first edge out of reset and starts a test, as before. The pins see no change. The
+macros now take clock edges through every reset, which costs power only while rst_n is low.
+
+The core reset's assertion reaches the first stage of ``u_mem_reset_sync`` asynchronously,
+through the clear of the core reset's synchronizer or, with test_mode high, through the
+test_mode leg, which is why the copy has two stages. Its release is an ordinary clk path,
+timed for setup and hold like any other. The patch adds two registers and a few
+gates, so 3.0's floorplan, grid, spare cells and tree settings are kept.

@@ -151,6 +151,33 @@ Runs
        test afterwards, the held descriptor taken once bist_mode falls
      - all checks hold and the A_BIST_EN guard stays quiet
 
+Release 3.1's bench
+-------------------
+
+Release 3.1's patched bench (eco/release_3_1) adds memory tests cut by rst_n to the end of the
+resets run, after a power-up from the same random start state. One whole test gives the
+length (7,695 cycles from bist_start to bist_done). rst_n is then pulled for 160 ns, falling
+and rising at least 1 ns clear of a clk edge, at every cycle from 0 to 24 after bist_start
+(the wait, the hold, the rise of A_BIST_EN and the first accesses), at four points of the
+march drawn from the seed, and 20 to 1 cycles before bist_done (the fall of A_BIST_EN).
+bist_start alternately stays high through the release or falls while rst_n is low.
+
+- Checks: no done before the cut, BIST_STATUS running before a deep cut, bist_done and
+  bist_fail low in reset and for 64 cycles after it, BIST_STATUS zero after a cut with
+  bist_start dropped (a held bist_start starts a new test, whose done and fail bits must be
+  clear), then two targets after the last cut against the reference, and a last whole test
+  with done and no fail. The macro models' A_BIST_EN guard judges every macro edge.
+- The det_ready check counts a release with bist_mode high as a rise of bist_mode, since
+  bist_mode passes a synchronizer that rst_n clears (interface note, row First cycle after
+  a reset ends).
+- Seen to fail: with 3.0's RTL and this bench, the resets run stops at the cut 12 cycles
+  after bist_start, the first whose last macro edge before the reset carried an access,
+  with "access in the cycle before A_BIST_EN went from 1 to 0" at every macro. With 3.1's
+  RTL it passes. The cut sequence alone also passed with seeds 10 to 13 and at a 7.518 ns
+  clock.
+- The guard ignores each macro's first three clock edges, so a bad power-up state in those
+  edges would not be seen.
+
 Figures
 -------
 
