@@ -190,7 +190,7 @@ currents ``scripts/power_results.py`` in the views.
      - 0.667% / 0.526%
    * - worst current density at 1.25 times
      - Metal1 VSS rail, 0.578 of the bar
-     - Metal1 VSS rail, 0.558 of the bar; TopMetal2 0.426 of the bar (2.3: 0.414)
+     - Metal1 VSS rail, 0.558 of the bar; TopMetal2 0.298 of the bar
    * - tap currents at 1.25 times: south; east (VDD)
      - 12.69, 12.38, 8.35; 19.46, 18.61 mA
      - 13.10, 12.07, 9.12; 20.04, 18.14 mA
@@ -217,8 +217,11 @@ hold of +0.045 ns is a scan input (SCD) path from ``u_search`` into ``u_regs``, 
 mode times. 2.3's worst was the port path m_axi_rdata[1]; 3.0's m_axi_rdata ports keep
 +0.063 ns at fast (read-back table).
 
-The worst TopMetal2 strap, at the upper east tap, rose only from 0.414 to 0.426 of the bar,
-where the plan had allowed for 1.5 times in the north band, and the second TopMetal1 set
+The worst TopMetal2 strap, at the upper east tap, carries 3.34 mA/um at 1.25 times, 0.298 of
+the bar, where the plan had allowed for 1.5 times in the north band. This record first gave
+0.426, the density divided by the bar and again by 0.7, and 2.3's 0.414 beside it is left
+out, since its source was not kept. Run ir_check_3_0 repeated the figure from 3.0's final
+DEF. The second TopMetal1 set
 over the whole width kept the worst Metal1 rail under 2.3's (0.558 against 0.578 of the
 bar). The east taps still carry the most, 20.04 and 18.14 mA on VDD at 1.25 times.
 

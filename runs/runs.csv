@@ -81,3 +81,9 @@ release_3_0_first,fd5bcf5,signoff,,,,,,,,"first release run of 1.0 to 3.0 from a
 release_3_0,7d43f17,signoff,0.813,0.000,0.045,0,0,2798645,51998,"releases 1.0, 1.1 then 3.0, 2.0 then 2.3, and 2.1 then 2.2 in three chains from a clean checkout beside the locked files with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 4,260 s, exit 0, memory peak 40.3 GB; SIGNOFF PASS mtr (30), mtr_eco (32), mtr_150 (31), mtr_150_gated (31), mtr_150_gated_eco (31), mtr_150_b0 (31), mtr_150_compact (31); own checks 7, 7 with 1 open, 7, 7, 7, 8, 8; final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094, 7149ce55, 47835aeb, f2294fa0; 3.0 power 69.578 mW; area is the die"
 ci_compact_release,b67ecaa,ci,,,,,,,,"make ci on a fresh clone of the release records with an empty HOME: 30 passed, 0 failed in 730 s; 3.0 early sign-off 140 s"
 ci_compact_review,557c69a,ci,,,,,,,,"make ci on a fresh clone with an empty HOME after the tree stage procedure and README headers: 30 passed, 0 failed in 727 s"
+b1_bench_first,c94ed57,bench,,,,,,,,"release 3.1's RTL patch on 2.3's copy with 2.3's bench (before the bench patch), signoff --only design,bench: 16 of 16, bench_target_cycles 37062"
+b1_layout_1,faf5016,route,0.662,0.000,0.058,0,0,2798645,51340,"release 3.1's netlist (42,096 cells from synthesis) in 3.0's outline with 3.0's settings at 4 threads, one run: route stage slack +0.662 ns extracted, macro lead 0.715 ns at slow; final DEF 14071cb2; tree estimate 1.775 to 1.894 ns (3.0: 1.635 to 1.752)"
+b1_unfixed_bench,faf5016,bench,,,,,,,,"seen to fail: 2.3's copy (3.0's RTL) with release 3.1's bench patch, signoff --only design,bench: resets run fails at the cut 12 cycles after bist_start, access in the cycle before A_BIST_EN went from 1 to 0; 15 of 16"
+b1_bench,faf5016,bench,,,,,,,,"make b1-bench: 16 of 16, the resets run with 38 memory test cuts by rst_n passes"
+ir_check_3_0,faf5016,signoff,,,,,,,,"signoff --only design,bench,parasitics,power,ir on 3.0's final DEF f2294fa0, then checks/current_density.py on it: worst Metal1 VSS rail 0.3906 mA/um (0.558 of the bar), worst TopMetal2 3.3396 mA/um at the upper east tap (0.298 of the bar, not 0.426 as recorded before); power 69.578 mW"
+record_b1,faf5016,signoff,0.641,0.000,0.038,0,0,2798645,51340,"make signoff-b1 SIGNOFF_FLAGS=--record at 8 sign-off threads: SIGNOFF PASS mtr_150_compact_b1 (30 passed), power 68.932 mW (goal 71.0), setup +0.641 ns, shift +2.082 ns, hold +0.038 ns (a scan input path), recovery +4.209 ns, removal +0.238 ns, IR 0.666% at 1.25x, worst current density a Metal1 VDD rail at 0.676 of the bar; own checks 8 of 8, skew 0.140 ns and insertion 1.910 ns at slow, 1,959 tree cells, macro pins 1.150 to 1.175 ns; coverage 99.10% lines and 97.76% branches, mutants 96.67% and 95%; 2,052 s"

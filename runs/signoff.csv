@@ -69,6 +69,25 @@ mtr_150_compact,setup_slack_ns,0.813144
 mtr_150_compact,synth_cells,42120
 mtr_150_compact,timed_endpoints,64607
 mtr_150_compact,wire_length_um,3.06344e+06
+mtr_150_compact_b1,bench_clamp_flag_reports,2
+mtr_150_compact_b1,bench_peak_from_ns,510652
+mtr_150_compact_b1,bench_peak_to_ns,1.49887e+06
+mtr_150_compact_b1,bench_target_cycles,37062
+mtr_150_compact_b1,bench_workload_transform_flags,0
+mtr_150_compact_b1,cell_area_um2,975761
+mtr_150_compact_b1,core_area_um2,2.72458e+06
+mtr_150_compact_b1,die_area_um2,2.79865e+06
+mtr_150_compact_b1,die_aspect_ratio,1.58081
+mtr_150_compact_b1,excepted_endpoints,3124
+mtr_150_compact_b1,exceptions,20
+mtr_150_compact_b1,hold_slack_ns,0.037865
+mtr_150_compact_b1,max_delays_ns,6.666
+mtr_150_compact_b1,period_ns,6.666
+mtr_150_compact_b1,power_mw,68.9317
+mtr_150_compact_b1,setup_slack_ns,0.641062
+mtr_150_compact_b1,synth_cells,42084
+mtr_150_compact_b1,timed_endpoints,64622
+mtr_150_compact_b1,wire_length_um,3.00388e+06
 mtr_150_gated,bench_peak_from_ns,510652
 mtr_150_gated,bench_peak_to_ns,1.49887e+06
 mtr_150_gated,bench_target_cycles,37062
