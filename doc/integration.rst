@@ -538,7 +538,8 @@ The netlist is a synthesis of its own and the layout a new one with 3.0's settin
 - Power: 68.93 mW over the peak workload (3.0: 69.58 mW). Drop is 0.533% on VDD and 0.420%
   on VSS (0.666% and 0.524% at 1.25 times).
 - Clock: the clk registers are reached after 1.855 to 1.995 ns at slow (skew 0.140 ns), and
-  the twelve macro clock pins after 1.150 to 1.175 ns, 0.68 to 0.85 ns ahead of them.
+  the twelve macro clock pins after 1.150 to 1.175 ns, 0.735 to 0.760 ns ahead of their
+  mean.
 - Scan: seven clk chains of 1,187 flops and the reg_clk chain of 119, in a new order, which a
   tester must take from 3.1's netlist.
 - Reset: the minimum reset length stays 160 ns. The macros' clock now runs while rst_n is

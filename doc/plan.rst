@@ -1962,8 +1962,9 @@ follows them.
   of an access cut by a reset are never read, because fetch and pass 18 rewrite every word
   before it is read.
 - From edge k + 1 on no edge carries an access until the reset ends. The clear reaches the
-  collars at most about 3.2 ns after the pin, against a macro edge 5.0 ns at the earliest
-  after register edge k less the macro's setup time of up to 1 ns.
+  collars at most about 3.2 ns after the pin, and macro edge k + 1 comes at least 5.7 ns
+  after register edge k (the period less a lead of up to 1.0 ns), more than the 3.2 ns and
+  the macro's setup time of up to 1 ns together.
 - ``mtr_mbist`` sees ``mem_reset_n`` low at edge k + 2 (k + 3 if the synchronizer's first
   stage resolves late) and lowers bc_en. It can lower it earlier through its own abort,
   because the cleared bist_mode synchronizer reaches it at edge k, and inputs cleared near
@@ -1990,5 +1991,6 @@ macros now take clock edges through every reset, which costs power only while rs
 The core reset's assertion reaches the first stage of ``u_mem_reset_sync`` asynchronously,
 through the clear of the core reset's synchronizer or, with test_mode high, through the
 test_mode leg, which is why the copy has two stages. Its release is an ordinary clk path,
-timed for setup and hold like any other. The patch adds two registers and a few
-gates, so 3.0's floorplan, grid, spare cells and tree settings are kept.
+timed for setup and hold like any other. The patch adds two registers, and synthesis gives
+42,096 cells against 2.3's 42,132, so 3.0's floorplan, grid, spare cells and tree settings
+are kept.

@@ -14,7 +14,7 @@ B1_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(B1_BUILD) FLOW_NETLIST=$(B1_
   FLOW_VARS="$(B1_VARS)"
 
 .PHONY: b1-source b1-place b1-layout b1-views b1-image b1-floorplan b1-equiv b1-bench b1-ci-bench \
-  b1-early signoff-b1
+  b1-early b1-readback signoff-b1
 
 # PATCHED COPY
 $(B1_BUILD)/source.sha256: eco_force
@@ -80,6 +80,12 @@ B1_CHECKS := CHECKS_DIR=$(BUILD)/checks_150_compact_b1 CHECKS_FINAL_NETLIST=$(B1
   CHECKS_PIN_ORDER=$(B1_BUILD)/views/pin_order.csv CHECKS_TAPS_PER_RAIL="south=3 east=2" \
   CHECKS_LEAD_LOW=0.5 CHECKS_LEAD_HIGH=1.0 CHECKS_CLOCK_BUDGETS="$(COMPACT_CLOCK_BUDGETS)" \
   CHECKS_RESET_TREE=1 CHECKS_RESET_STAGES=4
+
+# The views read as a parent reads them, at the revision's clocks, against run record_b1's
+# folder. Without the revision's variables the parent's constraints take 1.0's period.
+b1-readback:
+	$(B1_VARS) $(MAKE) --no-print-directory readback CHECKS_VIEWS=$(B1_BUILD)/views \
+	  CHECKS_SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_150_compact_b1 CHECKS_DIR=$(BUILD)/checks_150_compact_b1
 
 signoff-b1:
 	$(MAKE) --no-print-directory b1-views b1-synth $(B1_DESIGN) || exit 1; \
