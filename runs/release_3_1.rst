@@ -19,6 +19,33 @@ into runs/signoff.csv. The layout was built at 4 threads, the release run's coun
         recovery and removal within their floors
    8 passed, 0 failed, 0 open
 
+Release 3.1 is commit 5936736. From a clean checkout beside the locked files, with an empty
+build folder and an empty HOME, ``make signoff SIGNOFF_FLAGS=--release`` built and signed off
+1.0, 1.1 and 3.0 in one chain, 2.0 then 2.3 in a second, and 2.1, 2.2 and 3.1 in a third, at
+five sign-off threads each (run release_3_1):
+
+.. code-block:: text
+
+   signoff: releases 1.0, 1.1 and 3.0, 2.0 and 2.3, and 2.1, 2.2 and 3.1 side by side, logs in build/signoff/logs
+   signoff: releases_1
+     SIGNOFF PASS mtr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     7 passed, 0 failed, 0 open
+     SIGNOFF PASS mtr_eco: 32 passed; not applicable: levels, faults
+     7 passed, 0 failed, 1 open
+   signoff: release_3_0
+     SIGNOFF PASS mtr_150_compact: 31 passed; not applicable: rebuilt, levels, faults
+   ...
+   signoff: release_3_1
+     SIGNOFF PASS mtr_150_compact_b1: 31 passed; not applicable: rebuilt, levels, faults
+     8 passed, 0 failed, 0 open
+   exit 0 after 5797 s
+
+2.0, 2.1, 2.2 and 2.3 gave SIGNOFF PASS with 31 checks passed and their own checks 7, 7, 7
+and 8 of 8. The open item is release 1.1's model check, listed open as at 1.1. Final DEFs:
+1.0 8a6c01e3, 1.1 87aa2794, 2.0 d58af203, 2.1 addb8094, 2.2 7149ce55, 2.3 47835aeb and 3.0
+f2294fa0, as released, and 3.1 14071cb2, the layout of run record_b1. Memory peaked at
+40.6 GB, and the third chain, now the longest, set the run's length.
+
 Fault and repair
 ----------------
 
