@@ -112,11 +112,12 @@ ci-eco-bench: eco-source
 CI_CHAINS := models bench eco layout gated
 CI_CHAIN_models := model-check unit formal b0-place b0-equiv b0-floorplan b0-early compact-place \
   compact-equiv compact-floorplan compact-early
-CI_CHAIN_bench := ci-bench b0-ci-bench b1-ci-bench b1-place b1-equiv b1-floorplan b1-early
+CI_CHAIN_bench := ci-bench b1-ci-bench
 CI_CHAIN_eco := ci-eco-bench metal-ci-bench metal-equiv
 CI_CHAIN_layout := place equiv early check-floorplan grade-bench grade-place grade-equiv grade-early \
-  grade-floorplan
-CI_CHAIN_gated := gated-bench gated-place gated-equiv gated-floorplan gated-early
+  grade-floorplan b0-ci-bench
+CI_CHAIN_gated := gated-bench gated-place gated-equiv gated-floorplan gated-early b1-place b1-equiv \
+  b1-floorplan b1-early
 CI_THREADS_models := 2
 CI_THREADS_bench := 3
 CI_THREADS_eco := 3
@@ -128,17 +129,19 @@ CI_THREADS_gated := 3
 # bench step comes before its early run, which reads the design file that it writes.
 
 # Release 2.2's patched copy and its synthesis are made and read in the eco chain alone.
-# Release 2.3's copy is its own: its bench follows 1.0's, and its synthesis, placement and
-# early run follow the model's checks, which are short. Release 3.0 places 2.3's netlist, so
-# its steps follow 2.3's in the same chain. Release 3.1's copy, synthesis and layout are its
-# own and are made in the bench chain alone, after its bench.
+# Release 2.3's bench follows 2.0's, and its synthesis, placement and early run follow the
+# model's checks, which are short. Release 3.0 places 2.3's netlist, so its steps follow 2.3's
+# in the same chain. Release 3.1's bench follows 1.0's, and its synthesis and layout follow
+# 2.1's steps. The five bench runs with mutants, the longest steps, are spread over three
+# chains.
 
 # Release 1.0 is proved on the last netlist of the flow through placement.
 CI_ARGS_equiv := EQUIV_NETLIST=$(BUILD)/$(DESIGN)/place/placed.v
 
 # Release 1.1's patched copy is made once before the chains that read it start. Their makes
 # then take it as it stands (-o on its stamp), because two makes that check the stamp at
-# once race on the same file.
+# once race on the same file. The copies of 2.3 and 3.1, which two chains each read, are
+# made at the same time, minutes before the first step that reads them.
 CI_AFTER_SOURCE := eco layout gated
 CI_ARGS_SOURCE := -o $(ECO_BUILD)/source.sha256
 
@@ -157,10 +160,10 @@ ci:
 	  echo "$$result $$(( $$(date +%s) - start )) $$threads" > $(CI_LOGS)/$$step.result; \
 	  echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; }; \
 	$(foreach chain,$(filter-out $(CI_AFTER_SOURCE),$(CI_CHAINS)),$(call ci_chain,$(chain)) &) \
-	if $(MAKE) --no-print-directory eco-source > $(CI_LOGS)/eco-source.log 2>&1; then \
+	if $(MAKE) --no-print-directory eco-source b0-source b1-source > $(CI_LOGS)/eco-source.log 2>&1; then \
 	  $(foreach chain,$(CI_AFTER_SOURCE),$(call ci_chain,$(chain)) &) \
 	else \
-	  echo "ci: FAIL eco-source, so $(foreach chain,$(CI_AFTER_SOURCE),$(CI_CHAIN_$(chain))) cannot run"; \
+	  echo "ci: FAIL eco-source b0-source b1-source, so $(foreach chain,$(CI_AFTER_SOURCE),$(CI_CHAIN_$(chain))) cannot run"; \
 	  tail -n 20 $(CI_LOGS)/eco-source.log; \
 	fi; \
 	wait
