@@ -89,3 +89,5 @@ ir_check_3_0,faf5016,signoff,,,,,,,,"signoff --only design,bench,parasitics,powe
 record_b1,faf5016,signoff,0.641,0.000,0.038,0,0,2798645,51340,"make signoff-b1 SIGNOFF_FLAGS=--record at 8 sign-off threads: SIGNOFF PASS mtr_150_compact_b1 (30 passed), power 68.932 mW (goal 71.0), setup +0.641 ns, shift +2.082 ns, hold +0.038 ns (a scan input path), recovery +4.209 ns, removal +0.238 ns, IR 0.666% at 1.25x, worst current density a Metal1 VDD rail at 0.676 of the bar; own checks 8 of 8, skew 0.140 ns and insertion 1.910 ns at slow, 1,959 tree cells, macro pins 1.150 to 1.175 ns; coverage 99.10% lines and 97.76% branches, mutants 96.67% and 95%; 2,052 s"
 b1_readback,20e495c,views,,,,,,,,"make b1-readback on 3.1's views against run record_b1: 7 of 7 (reg_clk ports within 0.002 ns); a first read-back without the revision's variables took 1.0's period and put 241 ports 0.852 ns off"
 release_3_1,5936736,signoff,0.641,0.000,0.038,0,0,2798645,51340,"releases 1.0, 1.1 then 3.0, 2.0 then 2.3, and 2.1, 2.2 then 3.1 in three chains from a clean checkout beside the locked files with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 5,797 s, exit 0, memory peak 40.6 GB; SIGNOFF PASS mtr (30), mtr_eco (32, own check eco-model-check open as listed), mtr_150, mtr_150_gated, mtr_150_gated_eco, mtr_150_b0, mtr_150_compact and mtr_150_compact_b1 (31 each); final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094, 7149ce55, 47835aeb, f2294fa0 unchanged and 3.1 14071cb2 as recorded"
+ci_b1_first,eceff2e,ci,,,,,,,,"make ci (.ci/run) on a fresh clone with an empty HOME: 35 passed, 0 failed in 1,538 s, over the 20-minute aim: the bench chain ran three bench runs with mutants (386, 423 and 518 s) and 3.1's layout steps; b1-ci-bench 518 s, b1-place 30 s, b1-equiv 22 s, b1-floorplan 4 s, b1-early about 150 s"
+ci_b1,a83ec1e,ci,,,,,,,,"make ci (.ci/run) on a fresh clone with an empty HOME after the chains were rebalanced: 35 passed, 0 failed in 1,062 s"
