@@ -566,7 +566,8 @@ In releases 1.0 to 3.0, rst_n during a memory test breaks the macros' A_BIST_EN 
 next macro clock edge, and so can power-up when the collars and the macro clock gate start
 high. To stay inside the rule with those releases, end a memory test before rst_n falls:
 lower bist_mode and wait at least 16 clk cycles, in which the controller leaves through its
-own exit. Power-up cannot be ordered that way. The reports after such a reset were right in
+own exit. 3.1's resets run on 3.0's RTL, with that wait before each of its 38 cuts, kept the
+rule at every macro (run b1_workaround). Power-up cannot be ordered that way. The reports after such a reset were right in
 simulation, because every word is written before it is read, and the macro's behaviour in
 that case is not specified.
 

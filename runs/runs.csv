@@ -91,3 +91,4 @@ b1_readback,20e495c,views,,,,,,,,"make b1-readback on 3.1's views against run re
 release_3_1,5936736,signoff,0.641,0.000,0.038,0,0,2798645,51340,"releases 1.0, 1.1 then 3.0, 2.0 then 2.3, and 2.1, 2.2 then 3.1 in three chains from a clean checkout beside the locked files with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 5,797 s, exit 0, memory peak 40.6 GB; SIGNOFF PASS mtr (30), mtr_eco (32, own check eco-model-check open as listed), mtr_150, mtr_150_gated, mtr_150_gated_eco, mtr_150_b0, mtr_150_compact and mtr_150_compact_b1 (31 each); final DEFs 8a6c01e3, 87aa2794, d58af203, addb8094, 7149ce55, 47835aeb, f2294fa0 unchanged and 3.1 14071cb2 as recorded"
 ci_b1_first,eceff2e,ci,,,,,,,,"make ci (.ci/run) on a fresh clone with an empty HOME: 35 passed, 0 failed in 1,538 s, over the 20-minute aim: the bench chain ran three bench runs with mutants (386, 423 and 518 s) and 3.1's layout steps; b1-ci-bench 518 s, b1-place 30 s, b1-equiv 22 s, b1-floorplan 4 s, b1-early about 150 s"
 ci_b1,a83ec1e,ci,,,,,,,,"make ci (.ci/run) on a fresh clone with an empty HOME after the chains were rebalanced: 35 passed, 0 failed in 1,062 s"
+b1_workaround,6a306b1,bench,,,,,,,,"the integration notes' workaround for 1.0 to 3.0 checked: 2.3's copy (3.0's RTL) with 3.1's bench patch and, in a scratch copy of the bench, bist_mode lowered 16 clk cycles before each of the 38 rst_n cuts, resets run alone: passes, no A_BIST_EN guard error (without the wait it fails, run b1_unfixed_bench)"
