@@ -881,9 +881,7 @@ Known weaknesses
   twelve macro clock pins spread over 0.101 ns at slow, which no budget bounds.
 - In releases 1.0 to 3.0 rst_n during a memory test, and power-up with the collars and the
   macro clock gate starting high, break the macros' A_BIST_EN rule at the next macro clock
-  edge (plan, section Release 3.1 reset order). Release 3.1 repairs it. The reports after
-  such a reset were right in simulation, and the macro's behaviour in that case is not
-  specified.
+  edge (plan, section Release 3.1 reset order). Release 3.1 repairs it.
 - In scan shift, in every release, the macro clock gate is open through scan_en while the
   macros' enables and A_BIST_EN shift chain data, so the macros see random accesses and
   changes of A_BIST_EN next to them (row L1). Their contents are not kept across scan test.

@@ -567,9 +567,8 @@ next macro clock edge, and so can power-up when the collars and the macro clock 
 high. To stay inside the rule with those releases, end a memory test before rst_n falls:
 lower bist_mode and wait at least 16 clk cycles, in which the controller leaves through its
 own exit. 3.1's resets run on 3.0's RTL, with that wait before each of its 38 cuts, kept the
-rule at every macro (run b1_workaround). Power-up cannot be ordered that way. The reports after such a reset were right in
-simulation, because every word is written before it is read, and the macro's behaviour in
-that case is not specified.
+rule at every macro (run b1_workaround). Power-up cannot be ordered that way. The plan,
+section Release 3.1 reset order, gives the fault and what was seen of it in simulation.
 
 Not checked
 -----------

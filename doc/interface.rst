@@ -389,8 +389,7 @@ Release 3.1
 Release 3.1 is release 3.0 with the memory test's reset order repaired (plan, section
 "Release 3.1 reset order"). After rst_n, from any state and at power-up, the macros see a
 clock edge with the old A_BIST_EN level and no access, then the change, then edges with no
-access, before the next access. In 1.0 to 3.0 rst_n during a memory test breaks that order.
-Ports, registers, reports, what the pins show of a reset, and the minimum reset length are
+access, before the next access. Ports, registers, reports, what the pins show of a reset, and the minimum reset length are
 those of release 3.0.
 
 Register port
