@@ -156,6 +156,16 @@ record_b1 and passed 7 of 7. Run first without 3.1's variables, the parent's con
    PASS port slack slow: 341 ports within 0.010 ns of sign-off, those on clk within 0.070 ns
    readback: 7 of 7 items pass
 
+Continuous integration
+----------------------
+
+CI gained 3.1's bench with mutants, placement, equivalence, floorplan check and early
+sign-off. The first run on a fresh clone with an empty HOME (ci_b1_first) passed 35 of 35
+but took 1,538 s, over the 20-minute aim, because one chain held three bench runs with
+mutants (386, 423 and 518 s) and 3.1's layout steps. With the five bench runs with mutants
+spread over three chains, 3.1's layout steps after 2.1's, and the copies of 2.3 and 3.1 made
+before the chains start, the next run (ci_b1) passed 35 of 35 in 1,062 s.
+
 Not run or not checked
 ----------------------
 
