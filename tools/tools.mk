@@ -59,22 +59,16 @@ equiv: $(EQUIV_NETLIST)
 	  EQUIV_TOOL=$(EQUIV) EQUIV_REFERENCE_TOOL=$(SYNTH) \
 	  python3 tools/equiv.py $(EQUIV_NETLIST) $(EQUIV_DIR)
 
-# ECO SYNTHESIS
-# The synthesis rule above runs on release 1.1's patched copy of the RTL, into the ECO's own
+# SYNTHESIS OF THE PATCHED COPIES
+# The synthesis rule above runs on a release's patched copy of the RTL, into the release's own
 # folder with a stamp of its own.
-ECO_SYNTH_DIR := $(BUILD)/eco/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_SYNTH_SOURCES := $(addprefix $(BUILD)/eco/source/,$(SYNTH_SOURCES))
 
-.PHONY: eco-synth grade-synth
-eco-synth: $(BUILD)/eco/source/design.json
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)"
-
-# The 150 MHz grade synthesizes the same copy at its own period.
+# The 150 MHz grade synthesizes release 1.1's copy at its own period.
+.PHONY: grade-synth
 grade-synth: $(BUILD)/eco/source/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_BUILD)/synth SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" \
 	  SYNTH_VARS="$(GRADE_VARS)"
-
 
 # Release 2.1 synthesizes the same copy at the grade's period, with register clock gates
 # inferred on shared enables. The register port's registers on reg_clk keep their multiplexers.
@@ -86,17 +80,10 @@ gated-synth: $(BUILD)/eco/source/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GATED_BUILD)/synth SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" \
 	  SYNTH_VARS="$(GATED_SYNTH_VARS)"
 
-# Release 2.2 synthesizes its patched copy as release 2.1's, for sign-off's equivalence with the
-# metal-only ECO. The copy's path is written out, since this file is read before the release's
-# own make rules name it.
-.PHONY: metal-synth
-metal-synth: $(BUILD)/mtr_150_gated_eco/source/design.json
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_BUILD)/synth SYNTH_SOURCES="$(METAL_SYNTH_SOURCES)" \
-	  SYNTH_VARS="$(GATED_SYNTH_VARS)"
-
 # Release 2.3 synthesizes its patched copy at the grade's period with the gated grade's
 # settings, and up to a fanout limit's registers behind one gate, which drives them through
-# one leaf buffer in the layout. The copy's path is written out, as for 2.2.
+# one leaf buffer in the layout. The copy's path is written out, since this file is read
+# before the release's own make rules name it.
 B0_GATE_MAX_BITS := 8
 B0_SYNTH_VARS = $(GATED_SYNTH_VARS) SYNTH_CLOCK_GATE_MAX_BITS=$(B0_GATE_MAX_BITS)
 
@@ -106,8 +93,14 @@ b0-synth: $(BUILD)/mtr_150_b0/source/design.json
 	  SYNTH_VARS="$(B0_SYNTH_VARS)"
 
 # Release 3.1 synthesizes its patched copy with 2.3's settings. The copy's path is written out,
-# as for 2.2.
+# as for 2.3.
 .PHONY: b1-synth
 b1-synth: $(BUILD)/mtr_150_compact_b1/source/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(B1_BUILD)/synth SYNTH_SOURCES="$(B1_SYNTH_SOURCES)" \
 	  SYNTH_VARS="$(B0_SYNTH_VARS)"
+
+# Release 1.2 synthesizes its patched copy with 1.1's settings. The copy's path is written out,
+# as for 2.3.
+.PHONY: r12-synth
+r12-synth: $(BUILD)/mtr_r12/source/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R12_BUILD)/synth SYNTH_SOURCES="$(R12_SYNTH_SOURCES)"
