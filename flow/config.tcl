@@ -154,6 +154,15 @@ set tie_high_cell sg13g2_tiehi
 set tie_low_cell sg13g2_tielo
 set tie_fanout 8
 
+# RELEASE 2.4
+# Release 2.4 lays out 3.1's netlist with 2.3's settings and two of 3.0's tree settings. With
+# 2.3's placement a collar's gate stood 300 um from its leaf buffer, whose registers then came
+# 0.35 ns after the earliest (run r24_layout_1), so each gate moves beside its registers. The
+# builder's skew on purpose then padded the tree to 23 to 32 stages and 2.50 ns of mean
+# insertion (run r24_layout_2), so the tree is built for balance alone.
+set gates_beside [env_or FLOW_GATES_BESIDE 0]
+set tree_balance_only [env_or FLOW_TREE_BALANCE_ONLY 0]
+
 # REPAIR
 # In the gated grade, timing repair on global routes left reset nets up to 20% over the slew
 # limit, so its route stage repairs the design rules once more after timing, and sizes the

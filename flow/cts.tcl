@@ -50,16 +50,17 @@ set macro_gate_on_port [by_grade {133 1 150 0}]
 
 # Release 3.0's denser core: a trunk of four stages, gates beside their registers, a strong
 # buffer below a gate whose registers lie far apart, and a tree of its own for each macro
-# pair's channel (plan, section Release 3.0 compact outline)
+# pair's channel (plan, section Release 3.0 compact outline). Release 2.4 takes the gates'
+# move and the tree built for balance alone.
 set channel_trees $compact
-set gates_beside_registers $compact
+set gates_beside_registers [expr {$compact || $gates_beside}]
 set gate_move_min 20.0                   ;# um from the registers' centre
 set wide_gate_span [expr {$compact ? 200.0 : 0.0}]  ;# um; 0: every gate gets the same buffer
 set wide_gate_buffer_cell sg13g2_buf_8
 set channel_root_cell sg13g2_buf_8
 set reg_clk_root_cell sg13g2_buf_8
 set reg_clk_root_at_pin $compact
-set tree_timing [expr {!$compact}]
+set tree_timing [expr {!$compact && !$tree_balance_only}]
 if {$compact} {
   set trunk_step 520.0
 }

@@ -1,0 +1,41 @@
+# Arrival of rst_n's assertion at the clk registers, the collars and the macro enables, at slow
+# on the final netlist with sign-off's parasitics
+set views $::env(RESET_VIEWS)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# DESIGN
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/$macro_master.lef
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/${macro_master}_slow_1p08V_125C.lib
+read_verilog $views/mtr.v
+link_design mtr_top
+read_spef $views/mtr_slow.spef
+
+# FUNCTIONAL MODE
+# The clear arcs of the reset synchronizer carry the assertion, so they are traced.
+set ::sta_preset_clear_arcs_enabled 1
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_input_transition 0.2 [get_ports rst_n]
+
+proc latest {label pins} {
+  set path [lindex [find_timing_paths -fall_from [get_ports rst_n] -to $pins -unconstrained \
+    -path_delay max -group_path_count 1] 0]
+  set last [lindex [get_property $path points] end]
+  set pin [get_full_name [get_property $last pin]]
+  puts [format "%-34s %6.3f ns  %s" $label [get_property $last arrival] $pin]
+}
+
+# ARRIVALS
+set registers [get_pins -hier */RESET_B]
+set collars [get_pins -of_objects [get_cells -hier u_*_pair*/*] -filter "name==RESET_B"]
+set enables [concat [get_pins -hier */A_MEN] [get_pins -hier */A_BIST_MEN]]
+latest "clk registers" $registers
+latest "collar registers" $collars
+latest "macro enables" $enables
+set_timing_derate -late 1.05
+latest "macro enables, 5% late derate" $enables
