@@ -162,6 +162,9 @@ set tie_fanout 8
 # insertion (run r24_layout_2), so the tree is built for balance alone.
 set gates_beside [env_or FLOW_GATES_BESIDE 0]
 set tree_balance_only [env_or FLOW_TREE_BALANCE_ONLY 0]
+# A cell at a row end beside a macro broke rule NW.b1 in 2.4 as in 3.0 (run record_r24), so
+# 2.4 keeps those sites free as 3.0 does.
+set row_ends_free [env_or FLOW_ROW_ENDS_FREE 0]
 
 # REPAIR
 # In the gated grade, timing repair on global routes left reset nets up to 20% over the slew

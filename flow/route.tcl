@@ -48,8 +48,9 @@ set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 # ROW ENDS BESIDE MACROS
 # Rows end 2.08 um from a macro, and a cell's NWell reaches 0.3 um past the cell, which
 # leaves 1.78 um of PWell to the macro's NWell where rule NW.b1 asks for 1.8 um (sign-off's
-# DRC of run compact_layout_5). In release 3.0 the site at such a row end is kept free.
-if {$compact} {
+# DRC of run compact_layout_5). In releases 3.0 and 2.4 the site at such a row end is kept
+# free.
+if {$compact || $row_ends_free} {
   set keepout [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
   set site_dbu [expr {round($site_width * [$block getDbUnitsPerMicron])}]
   set macro_boxes {}

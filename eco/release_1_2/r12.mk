@@ -1,11 +1,11 @@
 # RELEASE 1.2: THE 133 MHZ RELEASE WITH THE RESET ORDER REPAIRED
 # Release 1.1's function with the memory test's reset order of release 3.1 (plan, section
-# Reset order of the memory test). The patches of release 1.1, then 3.1's RTL patch and this
-# folder's bench patch, apply to a copy of their own, which is synthesized with 1.1's settings
-# and laid out with 1.0's, in 1.0's footprint.
+# Reset order of the memory test). The patches of release 1.1, then this folder's, apply to a
+# copy of their own, which is synthesized with 1.1's settings and laid out with 1.0's, in
+# 1.0's footprint. The RTL patch makes the changes of 3.1's, written against 1.1's sources.
 R12_BUILD := $(BUILD)/mtr_r12
 R12_SOURCE := $(R12_BUILD)/source
-R12_PATCHES := eco/release_3_1/rtl_reset_order.patch $(sort $(wildcard eco/release_1_2/*.patch))
+R12_PATCHES := $(sort $(wildcard eco/release_1_2/*.patch))
 R12_DESIGN := $(R12_SOURCE)/design.json
 R12_NETLIST := $(R12_BUILD)/synth/mtr.v
 R12_SYNTH_SOURCES = $(addprefix $(R12_SOURCE)/,$(SYNTH_SOURCES))

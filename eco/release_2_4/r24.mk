@@ -1,10 +1,10 @@
 # RELEASE 2.4: RELEASE 2.3 WITH THE RESET ORDER REPAIRED
 # Release 3.1's patched copy and netlist, which are 2.3's with the memory test's reset order
 # repaired (plan, section Reset order of the memory test), laid out with 2.3's flow settings
-# in 1.0's footprint. The register clock gates move beside their registers and the tree is
-# built for balance alone, as in 3.0.
+# in 1.0's footprint. The register clock gates move beside their registers, the tree is built
+# for balance alone and the row ends beside the macros stay free, as in 3.0.
 R24_BUILD := $(BUILD)/mtr_150_r24
-R24_VARS := $(B0_VARS) FLOW_GATES_BESIDE=1 FLOW_TREE_BALANCE_ONLY=1
+R24_VARS := $(B0_VARS) FLOW_GATES_BESIDE=1 FLOW_TREE_BALANCE_ONLY=1 FLOW_ROW_ENDS_FREE=1
 R24_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R24_BUILD) FLOW_NETLIST=$(B1_NETLIST) \
   FLOW_VARS="$(R24_VARS)"
 # The release run makes 3.1's synthesis before its chains start and empties this, so that
