@@ -171,16 +171,51 @@
        if (reg_ack !== 1'b0 && reg_ack !== 1'b1) fail("reg_ack is unknown");
        if (reg_ack === 1'b1 && !reg_outstanding) fail("reg_ack high with no access in progress");
      end
-@@ -1423,7 +1444,7 @@
+@@ -1417,13 +1438,19 @@
+              kind == 0 ? rdata : (kind == 1 ? data : after));
+   endtask
+ 
++  // Pass 17 of store_clamp descriptor 3 is the only search pass of the case whose peak reaches
++  // 2048. Its running peak stays there from about 33,980 cycles after the chip is read to the
++  // end of the pass at 35,000, and the cut is placed in the middle of that stretch.
++  localparam int PEAK_CUT = 34500;
++
+   task automatic test_resets();
+     int rst_delays [15] = '{0, 2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14, 17, 22, 26};
+     int reg_delays [9] = '{0, 2, 4, 6, 8, 10, 12, 15, 20};
      int both_delays [4] = '{1, 6, 10, 16};
      logic [31:0] value;
++    int ship, held;
  
 -    // both resets at the minimum length from the start state
 +    // both resets at the minimum length
      power_on(160.0);
      load_case("workload");
      configure(0);
-@@ -1490,6 +1511,27 @@
+@@ -1486,10 +1513,50 @@
+     // the last target runs to the end
+     wait_reports(1);
+     finish_idle();
++
++    // rst_n alone while the running peak of a pass is at 2048 or more, a descriptor held across
++    // the release. The held target must still report output exponent 2, so the peak has to be
++    // cleared by the reset and not only at the end of a pass.
++    load_case("store_clamp");
++    configure(0);
++    ship = tgt_total;
++    det_queue.push_back(3);
++    wait (fill_total > ship);
++    clk_wait(PEAK_CUT);
++    if (out_target != ship) fail("resets: the ship reported before its pass 17 was cut");
++    $display("resets: rst_n %0d cycles after the ship's chip was read", cycle - fill_cycle[ship]);
++    held = reset_reports;
++    pulse_reset(160.0, 1'b1, 1'b0, 3);
++    wait_reports(1);
++    finish_idle();
++    if (reset_reports != held + 1)
++      fail("resets: the target held across the pass 17 cut did not run on the reset live set");
++
+     if (reset_reports == 0) fail("resets: no target of the reset live set reported");
      $display("resets: %0d reports checked against the reset live set", reset_reports);
    endtask
  
@@ -208,7 +243,7 @@
    // BIST RUNS
    task automatic test_bist();
      logic [31:0] status;
-@@ -1573,6 +1615,135 @@
+@@ -1573,6 +1640,135 @@
               tgt_accept_cycle[1] - bist_fall_cycle);
    endtask
  
@@ -344,7 +379,7 @@
    // MAIN
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -1608,8 +1779,10 @@
+@@ -1608,8 +1804,10 @@
        cycle_limit = 250000;
        test_config();
      end else if (test_name == "resets") begin
@@ -356,7 +391,7 @@
      end else if (test_name == "bist") begin
        cycle_limit = 150000;
        test_bist();
-@@ -1619,6 +1792,12 @@
+@@ -1619,6 +1817,12 @@
      end else if (test_name == "bist_midpass") begin
        cycle_limit = 150000;
        test_bist_midpass();
