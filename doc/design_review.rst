@@ -764,8 +764,8 @@ to K6 are the findings, and the plan was corrected for each.
 Release 3.1 review
 ------------------
 
-The section Release 3.1 reset order of the plan was reviewed, with the interface note, by a
-reader who had no part in it and had only the requirements and the plan, before the
+The plan's section on the memory test's reset order (then "Release 3.1 reset order") was
+reviewed, with the interface note, by a reader who had no part in it and had only the requirements and the plan, before the
 release's sign-off record. The reader worked a reset edge by edge in a running test (early
 and late synchronizer), in the test's entry and exit, in functional traffic and at power-up
 with random contents, a second reset just after release, bist_start and bist_mode held
@@ -820,6 +820,58 @@ cases held. Rows L1 to L4 are the findings.
        every case. The tail counter's load during the reset is stated.
      - bench run bist_reset; sign-off crossings and setup and hold
 
+Releases 1.2 and 2.4 review
+---------------------------
+
+The plan's section Reset order of the memory test, which carries 3.1's order to 1.1's
+function at 133 MHz (1.2, with 1.0's flow settings and reset net) and to 2.3's layout
+settings (2.4), was reviewed by a reader who had no part in it and had only the requirements
+and the plan. The reader worked a reset at every point of a running test at 133 and 150 MHz,
+power-up, test_mode, scan shift, bist_start held through a reset and reg_rst_n alone, and
+recomputed the timing figures. The order held in each release. Rows M1 to M5 are the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - With clk stopped while rst_n is low, as with a clock that starts only at release, the
+       sequencer is reset only at the third edge after release while the collars and the
+       flags leave their clear at once, so A_BIST_EN can be random next to a test access.
+     - medium
+     - None in the design. The reset must be held for 160 ns with both clocks running, which
+       the interface note now says, and gives the order at least 21 edges.
+     - bench resets run (power-up from a random state with both clocks running)
+   * - M2
+     - Scan shift moves A_BIST_EN and the enables on shift edges with the macro clock open.
+     - medium
+     - As row L1, a known weakness in every release.
+     - known weaknesses below
+   * - M3
+     - The plan's timing sums stopped at the collars' reset pins and left out the
+       registers' clear-to-output, the wire to the macro, derate and uncertainty.
+     - low
+     - The plan gives the arrival at the macro enables with a 5% late derate, and adds the
+       macro's setup and the clock uncertainty: 5.90 ns against 6.52 ns in 1.2.
+     - make reset-arrival; sign-off setup and hold
+   * - M4
+     - The interface note gave 2.3's and 3.0's reset arrival, which 2.4 and 3.1 exceed by
+       about 0.5 ns, and none for 1.2.
+     - low
+     - The interface note gives each release's arrival.
+     - make reset-arrival
+   * - M5
+     - The plan's closing size paragraph fitted 3.1 alone.
+     - low
+     - It gives each release's cell count and layout settings.
+     - sign-off size (synth_cells)
+
 Known weaknesses
 ----------------
 
@@ -866,10 +918,10 @@ Known weaknesses
   pass to one that does not. No committed case of 1.1 reaches that level; the first bench of
   release 2.2's level clamp case did (beat 2 of the E8 ship 2^31 under the model). Release 2.2
   keeps the square's bit 15 (plan, section Release 2.2 level clamp flag).
-- rst_n asserts through the multiplexer and the reset tree, about 2.7 ns at slow in release
-  2.3 (about 6.0 ns through 2.1's and 2.2's repair chains), so a handshake at a clk edge inside that
-  window can still complete at a port whose register has not yet cleared, and is then lost
-  to the reset (row H3).
+- rst_n asserts through the multiplexer and the reset net, 4.76 ns at slow in release 1.2,
+  3.21 ns in 2.4 and 3.20 ns in 3.1, so a handshake at a clk edge inside that window can
+  still complete at a port whose register has not yet cleared, and is then lost to the reset
+  (row H3).
 - A COMMIT in the exact clk cycle of a descriptor's entry into fetch is not forced by the
   bench. The rule that the snapshot takes the older set follows from both registers loading
   at one edge, and sign-off times the path between them for hold (row H8).
@@ -879,9 +931,6 @@ Known weaknesses
   ahead of the tree can move the skew and insertion again and must be judged on the routed
   layout. 3.0 met its budgets with 0.045 ns of skew and 0.18 ns of insertion to spare. Its
   twelve macro clock pins spread over 0.101 ns at slow, which no budget bounds.
-- In releases 1.0 to 3.0 rst_n during a memory test, and power-up with the collars and the
-  macro clock gate starting high, break the macros' A_BIST_EN rule at the next macro clock
-  edge (plan, section Release 3.1 reset order). Release 3.1 repairs it.
 - In scan shift, in every release, the macro clock gate is open through scan_en while the
   macros' enables and A_BIST_EN shift chain data, so the macros see random accesses and
   changes of A_BIST_EN next to them (row L1). Their contents are not kept across scan test.

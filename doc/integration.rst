@@ -3,14 +3,19 @@ Unurgunite-MTR integration notes
 
 The engine is delivered as one hardened block, mtr_top, built flat in IHP SG13G2 with twelve
 RM_IHPSG13_1P_256x48_c2_bm_bist macros inside it. These notes tell the chip team how to place,
-supply, clock, reset and test it, and which views to use. The figures come from the release
-run release_1_0 (runs/, release record) unless a line names another run.
+supply, clock, reset and test it, and which views to use. Releases 1.2 (133 MHz) and 2.4
+(150 MHz) take 1.0's slot, and 3.1 (150 MHz) takes the compact slot of 3.0. They replace 1.0
+and 1.1, 2.0 to 2.3, and 3.0, whose sections below stay because each release on offer takes
+from them what its own section names. The views that those sections name are built at
+commit 5936736. The figures come from the release run release_1_0
+(runs/, release record) unless a line names another run.
 
 Views
 -----
 
-``make views`` writes the views from the signed-off layout into ``build/mtr/views``, and
-``make signoff`` adds the pin listing, the power results and a manifest.
+``make signoff`` writes the views of each release on offer, with the pin listing, the power
+results and a manifest, into ``build/mtr_r12/views`` (1.2), ``build/mtr_150_r24/views``
+(2.4) and ``build/mtr_150_compact_b1/views`` (3.1).
 
 .. list-table::
    :header-rows: 1
@@ -526,49 +531,78 @@ chip sees:
 Tap currents of 3.0 come from run record_compact, which writes them into
 ``build/mtr_150_compact/views/power``.
 
-Release 3.1, reset order
-------------------------
+Releases 1.2, 2.4 and 3.1
+-------------------------
 
-Release 3.1 is release 3.0 with the memory test's reset order repaired (plan, section
-Release 3.1 reset order). Ports, clocks, modes, port budgets, registers, reports, the outline,
-the pin places and the supply taps are 3.0's, and so is everything a reader of the pins sees.
-The netlist is a synthesis of its own and the layout a new one with 3.0's settings, in
-``build/mtr_150_compact_b1/views``.
-
-- Power: 68.93 mW over the peak workload (3.0: 69.58 mW). Drop is 0.533% on VDD and 0.420%
-  on VSS (0.666% and 0.524% at 1.25 times).
-- Clock: the clk registers are reached after 1.855 to 1.995 ns at slow (skew 0.140 ns), and
-  the twelve macro clock pins after 1.150 to 1.175 ns, 0.735 to 0.760 ns ahead of their
-  mean.
-- Scan: seven clk chains of 1,187 flops and the reg_clk chain of 119, in a new order, which a
-  tester must take from 3.1's netlist.
-- Reset: the minimum reset length stays 160 ns. The macros' clock now runs while rst_n is
-  low.
+Releases 1.2, 2.4 and 3.1 keep the macros' A_BIST_EN rule through rst_n (plan, section Reset
+order of the memory test). Release 1.2 has 1.1's function, ports, registers and reports in
+1.0's footprint at 133 MHz. Release 2.4 has 2.3's in the same footprint at 150 MHz, and 3.1
+has 3.0's in the compact slot. Outline, signal pins, pin order, supply taps, clocks, modes and
+port budgets are those of the release that each replaces, and so is everything a reader of
+the ports sees. The netlists, timing models, SPEF, GDS and power tables are their own, and a
+tester must take the scan order from each release's netlist.
 
 .. list-table::
    :header-rows: 1
 
-   * - Tap
-     - Release 3.1, mA at 1.0 and 1.25 times
+   * - Item
+     - 1.2 (record_r12)
+     - 2.4 (record_r24)
+     - 3.1 (record_b1)
+   * - power over the peak workload
+     - 85.03 mW
+     - 67.97 mW
+     - 68.93 mW
+   * - drop on VDD and VSS at 1.0 times (1.25 times)
+     - 0.688%, 0.674% (0.860%, 0.843%)
+     - 0.525%, 0.490% (0.656%, 0.612%)
+     - 0.533%, 0.420% (0.666%, 0.524%)
+   * - clk registers at slow: insertion, skew
+     - 2.409 to 2.706 ns, 0.297 ns
+     - 1.897 to 2.127 ns, 0.230 ns
+     - 1.855 to 1.995 ns, 0.140 ns
+   * - macro clock pins at slow, lead on the registers' mean
+     - 1.818 to 1.837 ns, 0.666 to 0.685 ns
+     - 1.262 to 1.291 ns, 0.717 to 0.747 ns
+     - 1.150 to 1.175 ns, 0.735 to 0.760 ns
+   * - rst_n to the farthest clk register at slow
+     - 4.76 ns
+     - 3.21 ns
+     - 3.20 ns
+   * - scan chains on clk; reg_clk
+     - 1,186 or 1,187 flops; 119
+     - 1,187; 119
+     - 1,187; 119
+
+The minimum reset length stays 160 ns with both clocks running. The macros' clock now runs
+while rst_n is low, which costs power only then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap, mA at 1.0 and 1.25 times
+     - 1.2
+     - 2.4
+     - 3.1
    * - VDD south 0, 1, 2 (west to east)
+     - 12.19, 11.37, 8.13; 15.23, 14.21, 10.16
+     - 10.26, 9.74, 6.58; 12.83, 12.18, 8.22
      - 10.43, 9.51, 7.21; 13.03, 11.89, 9.02
    * - VDD east 0, 1 (north, south)
+     - 20.72, 18.45; 25.90, 23.06
+     - 15.38, 14.68; 19.23, 18.35
      - 15.94, 14.35; 19.93, 17.94
    * - VSS south 0, 1, 2
+     - 15.06, 13.98, 11.09; 18.82, 17.48, 13.86
+     - 12.51, 11.87, 8.87; 15.64, 14.84, 11.09
      - 11.60, 10.32, 8.11; 14.49, 12.90, 10.14
    * - VSS east 0, 1 (north, south)
+     - 16.83, 13.90; 21.04, 17.38
+     - 12.42, 10.97; 15.53, 13.71
      - 14.45, 12.97; 18.06, 16.21
 
-Tap currents of 3.1 come from run record_b1, which writes them into
-``build/mtr_150_compact_b1/views/power``.
-
-In releases 1.0 to 3.0, rst_n during a memory test breaks the macros' A_BIST_EN rule at the
-next macro clock edge, and so can power-up when the collars and the macro clock gate start
-high. To stay inside the rule with those releases, end a memory test before rst_n falls:
-lower bist_mode and wait at least 16 clk cycles, in which the controller leaves through its
-own exit. 3.1's resets run on 3.0's RTL, with that wait before each of its 38 cuts, kept the
-rule at every macro (run b1_workaround). Power-up cannot be ordered that way. The plan,
-section Release 3.1 reset order, gives the fault and what was seen of it in simulation.
+Tap currents come from the record runs named in the first table, which write them into each
+release's ``views/power``.
 
 Not checked
 -----------

@@ -383,14 +383,14 @@ Release 3.0 is release 2.3's netlist in a smaller outline (plan, section "Releas
 compact outline"). Ports, registers, reports, reset behaviour and the minimum reset length
 are those of release 2.3.
 
-Release 3.1
-~~~~~~~~~~~
+Releases 1.2, 2.4 and 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.1 is release 3.0 with the memory test's reset order repaired (plan, section
-"Release 3.1 reset order"). After rst_n, from any state and at power-up, the macros see a
-clock edge with the old A_BIST_EN level and no access, then the change, then edges with no
-access, before the next access. Ports, registers, reports, what the pins show of a reset, and the minimum reset length are
-those of release 3.0.
+Releases 1.2, 2.4 and 3.1 order the memory test's reset (plan, section "Reset order of the
+memory test"). After rst_n, from any state and at power-up, the macros see a clock edge with
+the old A_BIST_EN level and no access, then the change, then edges with no access, before
+the next access. Ports, registers, reports, what the pins show of a reset, and the minimum
+reset length are those of release 1.1 for 1.2, of 2.3 for 2.4 and of 3.0 for 3.1.
 
 Register port
 -------------
@@ -512,16 +512,17 @@ Resets
 
 rst_n resets the clk domain and reg_rst_n the reg_clk domain. Each asserts asynchronously,
 releases through a two-stage synchronizer, and must be held low for at least 160 ns (eight
-reg_clk cycles and 22 clk cycles). That length lets the other domain see the request or
-acknowledge fall and clear its side of the handshake before release. At the 150 MHz grade of
-release 2.0 the same 160 ns is 24 clk cycles, and the minimum stays 160 ns.
+reg_clk cycles and 22 clk cycles) with both clocks running. That length lets the other domain
+see the request or acknowledge fall and clear its side of the handshake before release, and
+gives the memory test's reset order the six clk edges that it takes. At 150 MHz the same
+160 ns is 24 clk cycles, and the minimum stays 160 ns.
 
-Assertion reaches the registers through the synchronizer's clear, the test_mode multiplexer
-and the reset's buffer tree: at slow, about 2.7 ns from the rst_n pin to the farthest clk
-register in release 2.3, 2.13 ns in release 3.0, and about 6.0 ns in releases 2.1 and 2.2,
-whose reset net repair had grown. A transfer at a clk edge inside that window can still complete at a port whose
-register has not yet cleared, and the reset then discards it, so a host counts nothing
-accepted from rst_n falling on.
+Assertion reaches the registers through the synchronizer's clear and the test_mode
+multiplexer, then through the repair buffers of the reset net in release 1.2 and the reset's
+buffer tree in 2.4 and 3.1. At slow it reaches the farthest clk register 4.76 ns after the
+rst_n pin in 1.2, 3.21 ns in 2.4 and 3.20 ns in 3.1 (``make reset-arrival``). A transfer at a
+clk edge inside that window can still complete at a port whose register has not yet cleared,
+and the reset then discards it, so a host counts nothing accepted from rst_n falling on.
 
 .. list-table::
    :header-rows: 1

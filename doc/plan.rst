@@ -1910,30 +1910,19 @@ Review cases
 - Supply: taps, straps and the north band's rails for 3.0's own power at 1.25 times (own
   drop and current density checks, tap currents in the record).
 
-Release 3.1 reset order
------------------------
+Reset order of the memory test
+------------------------------
 
-Release 3.1 is revision B1 of the compact derivative: release 3.0 with one fault of the
-memory test repaired, from a synthesis of its own, laid out with 3.0's outline and flow
-settings. Ports, registers, reports, pins, taps, outline, targets and the power limit of
-71.0 mW are 3.0's. Releases 1.0 to 3.0 keep the fault, and the integration notes list it for
-them.
+Releases 1.2, 2.4 and 3.1 keep the macros' A_BIST_EN rule (section Test) through rst_n, from
+any state and at power-up. Releases 1.0 to 3.0 clear A_BIST_EN together with the access
+enables and the macro clock gate, which breaks that rule at the next macro edge, and these
+three replace them. Release 1.2 has release 1.1's function, and 2.4 and 3.1 have 2.3's, from
+syntheses of their own (2.4 and 3.1 share one). Each is laid out with the settings of the
+release that it replaces (2.4 with three of 3.0's as well, below), 1.2 in 1.0's footprint
+at 133 MHz, 2.4 in 1.0's footprint at 150 MHz and 3.1 in 3.0's outline. Ports, registers, reports, pins, taps, targets and power
+limits are those of 1.1, 2.3 and 3.0.
 
-Fault
-~~~~~
-
-The macros allow no access at the last clock edge before A_BIST_EN changes, nor at the two
-edges after it (section Test). The controller's own exits keep that order. rst_n did not:
-in 1.0 to 3.0 it clears every collar's A_BIST_EN and A_BIST_MEN registers and the macro clock
-gate's enable at once. When it meets a running memory test, the last macro edge before the
-reset carries an access with A_BIST_EN high, no edge comes while A_BIST_EN falls, and the
-next edge, which serves the first access after the reset, has it low. Power-up gives the same
-pattern when the collars and the gate start high. The reports after such a reset were still
-right in simulation, because fetch rewrites every word of a chip bank and pass 18 every word
-of the output bank before they are read. What the macro does when the rule is broken is not
-specified, so nothing more is claimed for 1.0 to 3.0.
-
-Repair
+Design
 ~~~~~~
 
 The asynchronous clear stays wherever it stops an access, and the rest of the memory test's
@@ -1955,16 +1944,18 @@ Take rst_n falling between register edges k - 1 and k of a running test, and cou
 macro edges, which lead the register edges by 0.5 to 1.0 ns, by the register edge that
 follows them.
 
-- Edge k can still serve an access when rst_n falls less than about 4 ns before it, since
-  the clear takes up to 2.7 ns through the reset tree at slow. For a narrow part of that
-  window the enables fall inside the macro's setup and hold window, and what that access
-  does is not specified, as for a functional access cut by rst_n in every release. The data
-  of an access cut by a reset are never read, because fetch and pass 18 rewrite every word
-  before it is read.
-- From edge k + 1 on no edge carries an access until the reset ends. The clear reaches the
-  collars at most about 3.2 ns after the pin, and macro edge k + 1 comes at least 5.7 ns
-  after register edge k (the period less a lead of up to 1.0 ns), more than the 3.2 ns and
-  the macro's setup time of up to 1 ns together.
+- The clear takes the macros' enables low at most 4.67 ns after the pin in 1.2, through the
+  repair buffers of 1.0's flow, and 3.61 ns in 2.4 and 3.68 ns in 3.1, through the reset
+  tree (slow corner with a 5% late derate, sign-off's parasitics, ``make reset-arrival``).
+  Edge k can still serve an access when rst_n falls less than that and the macro's setup
+  time of up to 1 ns before it. For a narrow part of that window the enables fall inside
+  the macro's setup and hold window, and what that access does is not specified, as for a
+  functional access cut by rst_n in every release. The data of an access cut by a reset are
+  never read, because fetch and pass 18 rewrite every word before it is read.
+- From edge k + 1 on no edge carries an access until the reset ends. Macro edge k + 1 comes
+  at least the period less a lead of up to 1.0 ns after register edge k, 6.52 ns at 133 MHz
+  and 5.67 ns at 150 MHz. The clear, the setup time and the clock's 0.225 ns of uncertainty
+  take at most 5.90 ns in 1.2, 4.84 ns in 2.4 and 4.91 ns in 3.1.
 - ``mtr_mbist`` sees ``mem_reset_n`` low at edge k + 2 (k + 3 if the synchronizer's first
   stage resolves late) and lowers bc_en. It can lower it earlier through its own abort,
   because the cleared bist_mode synchronizer reaches it at edge k, and inputs cleared near
@@ -1977,7 +1968,7 @@ follows them.
   edges after it rises.
 
 The order takes at most six clk edges of rst_n, well inside the minimum reset length of
-160 ns (24 cycles at 150 MHz), which does not change. At power-up with rst_n low the enables
+160 ns (21 cycles at 133 MHz, 24 at 150 MHz), which does not change. At power-up with rst_n low the enables
 are clear from the start, the synchronizer fills within two edges, and A_BIST_EN settles at
 most three edges later with the gate open. With test_mode high the memory test cannot run,
 since its mode is decoded with test_mode low.
@@ -1991,6 +1982,17 @@ macros now take clock edges through every reset, which costs power only while rs
 The core reset's assertion reaches the first stage of ``u_mem_reset_sync`` asynchronously,
 through the clear of the core reset's synchronizer or, with test_mode high, through the
 test_mode leg, which is why the copy has two stages. Its release is an ordinary clk path,
-timed for setup and hold like any other. The patch adds two registers, and synthesis gives
-42,096 cells against 2.3's 42,132, so 3.0's floorplan, grid, spare cells and tree settings
-are kept.
+timed for setup and hold like any other. The patch adds two registers. Synthesis gives
+49,011 cells for 1.2 against 1.1's 48,770, and 42,084 for 2.4 and 3.1 against 2.3's 42,120
+(sign-off's count), so each release keeps the floorplan, grid and settings of the release
+that it replaces: 1.0's for 1.2, with no clock gates or spare cells, 2.3's for 2.4 and 3.0's
+for 3.1.
+
+Release 2.4 changes three of 2.3's layout settings, all taken from 3.0. With 2.3's placement, a
+collar's register clock gate stood 300 um from its leaf buffer and registers, which the
+builder cannot foresee, and its registers came 0.35 ns after the earliest (skew budget
+0.24 ns). Each gate is now moved beside its registers before the tree is built. With that
+alone the builder's skew on purpose padded the tree to 23 to 32 stages and 2.50 ns of mean
+insertion (budget 2.20 ns), so the tree is built for balance alone, as 3.0's is, with over
+0.5 ns of setup margin. A cell at a row end beside the east macro column then broke rule
+NW.b1, so the row ends beside the macros are kept free, as in 3.0.

@@ -1,16 +1,20 @@
 Unurgunite-MTR sign-off
 =======================
 
-The engine is signed off as one flat level, mtr, with top module mtr_top. The sign-off
-command judges the design from the configuration in ``signoff/mtr.toml`` and the locked
-limits it includes, and only its SIGNOFF PASS counts. A few questions of the plan lie
+The engine is signed off as one flat level with top module mtr_top. The sign-off command
+judges each release from a configuration of its own and the locked limits it includes, and
+only its SIGNOFF PASS counts. The releases on offer use ``signoff/mtr_r12.toml`` (1.2, under
+1.0's limits), ``signoff/mtr_150_r24.toml`` (2.4, under 2.3's) and
+``signoff/mtr_150_compact_b1.toml`` (3.1, under 3.0's). ``signoff/mtr.toml`` is 1.0's, which
+the sections below describe, and the others belong to the replaced releases. A few questions of the plan lie
 outside what it judges, and seven short checks of our own in ``checks/`` answer them.
 
 What the sign-off command judges
 --------------------------------
 
-``make signoff`` writes the views and runs every check of the command. It reads
-``design.json``, the RTL and the bench, the synthesized netlist, the final DEF and GDS,
+``make signoff`` writes the views and runs every check of the command for each release on
+offer. It reads the release's design file (``design.json`` of its patched copy), the RTL and
+the bench, the synthesized netlist, the final DEF and GDS,
 and the three mode constraints (func, shift and bist). The checks fall in these groups:
 
 - function: the bench on the RTL, line, branch and mutant coverage, and the bench again on

@@ -151,32 +151,52 @@ Runs
        test afterwards, the held descriptor taken once bist_mode falls
      - all checks hold and the A_BIST_EN guard stays quiet
 
-Release 3.1's bench
--------------------
+Benches of releases 1.2, 2.4 and 3.1
+------------------------------------
 
-Release 3.1's patched bench (eco/release_3_1) adds memory tests cut by rst_n to the end of the
-resets run, after a power-up from the same random start state. One whole test gives the
-length (7,695 cycles from bist_start to bist_done). rst_n is then pulled for 160 ns, falling
-and rising at least 1 ns clear of a clk edge, at every cycle from 0 to 24 after bist_start
-(the wait, the hold, the rise of A_BIST_EN and the first accesses), at four points of the
-march drawn from the seed, and 20 to 1 cycles before bist_done (the fall of A_BIST_EN).
-bist_start alternately stays high through the release or falls while rst_n is low.
+Releases 1.2, 2.4 and 3.1 patch the bench of the release that each replaces: 1.2's patch
+(eco/release_1_2) applies to 1.1's bench, and 3.1's (eco/release_3_1) to 2.3's, which 2.4
+shares. Both add the same three parts to the resets run.
+
+The resets run now starts from the simulator's random state with both resets high and both
+clocks running for six reg_clk cycles, then pulls both resets for 160 ns, commits a
+configuration and checks one target against the reference. Collars and a macro clock gate
+that start inside a test access must keep the A_BIST_EN rule when the resets first fall.
+The macro models' A_BIST_EN guard judges every macro edge after rst_n first falls, taking the
+last edge before it as the previous edge. The port monitors and the design's assertions
+judge nothing before each reset first falls, since the state is random until then.
+
+The resets run also pulls rst_n in pass 17 of the store_clamp case's descriptor 3, 34,500
+cycles after its chip is read, while the pass's running peak is at 2048 or more (from about
+33,980 cycles to the pass's end at 35,000), and holds that descriptor across the release.
+The held target runs on the reset live set, so its report must show output exponent 2, which
+it does only if the reset clears the running peak. No workload or ship case reaches that
+peak, and the step depends on the pass timing staying within about 500 cycles of today's.
+
+The memory tests cut by rst_n come at the end of the run. One whole test gives the length
+(7,695 cycles from bist_start to bist_done). rst_n is then pulled for 160 ns, falling and
+rising at least 1 ns clear of a clk edge, at every cycle from 0 to 24 after bist_start (the
+wait, the hold, the rise of A_BIST_EN and the first accesses), at four points of the march
+drawn from the seed, and 20 to 1 cycles before bist_done (the fall of A_BIST_EN). bist_start
+alternately stays high through the release or falls while rst_n is low.
 
 - Checks: no done before the cut, BIST_STATUS running before a deep cut, bist_done and
   bist_fail low in reset and for 64 cycles after it, BIST_STATUS zero after a cut with
   bist_start dropped (a held bist_start starts a new test, whose done and fail bits must be
   clear), then two targets after the last cut against the reference, and a last whole test
-  with done and no fail. The macro models' A_BIST_EN guard judges every macro edge.
+  with done and no fail.
 - The det_ready check counts a release with bist_mode high as a rise of bist_mode, since
   bist_mode passes a synchronizer that rst_n clears (interface note, row First cycle after
   a reset ends).
-- Seen to fail: with 3.0's RTL and this bench, the resets run stops at the cut 12 cycles
-  after bist_start, the first whose last macro edge before the reset carried an access,
-  with "access in the cycle before A_BIST_EN went from 1 to 0" at every macro. With 3.1's
-  RTL it passes. The cut sequence alone also passed with seeds 10 to 13 and at a 7.518 ns
-  clock.
-- The guard ignores each macro's first three clock edges, so a bad power-up state in those
-  edges would not be seen.
+- Seen to fail: with 1.1's RTL and 1.2's bench, and with 2.3's RTL and 3.1's bench, the
+  resets run stops at the cut 12 cycles after bist_start with "access in the cycle before
+  A_BIST_EN went from 1 to 0" (runs unmended_1_1 and unmended_2_3). With the repaired RTL it
+  passes.
+- Sign-off starts the bench from one random state, so one power-up is judged a run, and the
+  netlist runs add four starts each. Of 200 simulator seeds of the power-up alone, 79 failed
+  with the RTL before the repair on each line and none after it (run power_up_seeds).
+  The power-up is tried with bist_mode, bist_start and test_mode low, and the resets fall
+  1 ns after a clk edge.
 
 Figures
 -------

@@ -92,3 +92,21 @@ release_3_1,5936736,signoff,0.641,0.000,0.038,0,0,2798645,51340,"releases 1.0, 1
 ci_b1_first,eceff2e,ci,,,,,,,,"make ci (.ci/run) on a fresh clone with an empty HOME: 35 passed, 0 failed in 1,538 s, over the 20-minute aim: the bench chain ran three bench runs with mutants (386, 423 and 518 s) and 3.1's layout steps; b1-ci-bench 518 s, b1-place 30 s, b1-equiv 22 s, b1-floorplan 4 s, b1-early about 150 s"
 ci_b1,a83ec1e,ci,,,,,,,,"make ci (.ci/run) on a fresh clone with an empty HOME after the chains were rebalanced: 35 passed, 0 failed in 1,062 s"
 b1_workaround,6a306b1,bench,,,,,,,,"the integration notes' workaround for 1.0 to 3.0 checked: 2.3's copy (3.0's RTL) with 3.1's bench patch and, in a scratch copy of the bench, bist_mode lowered 16 clk cycles before each of the 38 rst_n cuts, resets run alone: passes, no A_BIST_EN guard error (without the wait it fails, run b1_unfixed_bench)"
+r12_layout_1,ea480e3,route,0.585,0.000,0.070,0,0,3491500,58361,"release 1.2's netlist (49,023 cells from synthesis) in 1.0's footprint with 1.0's settings at 4 threads, one run, built before commit ea480e3 from the same files and rebuilt there to the same final DEF 720893e3; route stage slack +0.585 ns extracted"
+signoff_r12_first,ea480e3,signoff,0.506,0.000,0.017,0,0,3491500,58361,"make signoff-r12 on r12_layout_1: 30 checks passed, record failed (no row for mtr_r12 yet); own checks 7 passed, 1 open (eco-model-check); power 85.028 mW; the bench patches were rebuilt during the run, so its later checks saw the new bench"
+r24_layout_1,2eeda54,route,0.712,0.000,0.061,0,0,3491500,51610,"release 3.1's netlist in 1.0's footprint with 2.3's settings unchanged (make rules not yet committed): routed clean, but the own clock tree check gave skew 0.345 ns at slow against 0.24 ns, 32 registers over 2.2 ns behind four collar gates, one gate 300 um from its leaf buffer"
+signoff_r24_first,2eeda54,signoff,0.679,0.000,0.051,0,0,3491500,51610,"make signoff-r24 on r24_layout_1: 30 checks passed, record failed (no row yet); own checks 7 passed, check-clock-tree failed on the skew of 0.345 ns"
+r24_layout_2,2eeda54,route,0.744,0.000,0.020,0,0,3491500,52077,"as r24_layout_1 with each register clock gate moved beside its registers (454 moved): skew 0.159 ns, but mean insertion 2.497 ns against 2.20 ns, the builder's skew on purpose building the main tree 23 to 32 stages deep"
+r24_layout_3,ea480e3,route,0.599,0.000,0.054,0,0,3491500,51547,"gates moved and the tree built for balance alone (-no_timing), as in 3.0: insertion 1.910 / 2.011 / 2.133 ns, skew 0.223 ns, 2,176 tree cells, own clock tree check passed; final DEF e9362fbd"
+record_r24_first,ea480e3,signoff,0.540,0.000,0.055,0,1,3491500,51547,"make signoff-r24 SIGNOFF_FLAGS=--record on r24_layout_3: power 68.015 mW; SIGNOFF FAIL on one DRC, NW.b1 at (1748.87, 210.99), a cell at a row end beside the east macro column; 8 own checks passed; mutants 28 of 30 (12, u_sharp.peak_run never reset, survived)"
+r24_layout_4,cbf50d2,route,0.719,0.000,,0,0,3491500,,"r24_layout_3 with the row ends beside the macros kept free (390 sites), as in 3.0: skew 0.230 ns, mean insertion 2.009 ns at slow, own clock tree check passed; final DEF 4abb806f"
+r12_bench,ea480e3,bench,,,,,,,,"make r12-bench: 16 of 16, the resets run with the power-up from a random state and 38 memory test cuts passes"
+b1_bench_power_up,ea480e3,bench,,,,,,,,"make b1-bench with 3.1's bench patch holding the power-up: 16 of 16"
+unmended_1_1,ea480e3,bench,,,,,,,,"seen to fail: 1.1's copy (before the repair) with 1.2's bench patch, signoff --only design,bench: 15 of 16, the resets run stops at the cut 12 cycles after bist_start with access in the cycle before A_BIST_EN went from 1 to 0 (power-up from sign-off's seed started with the macro clock gate closed)"
+unmended_2_3,ea480e3,bench,,,,,,,,"seen to fail: 2.3's copy with 3.1's bench patch: 15 of 16, the same cut and message"
+power_up_seeds,ea480e3,bench,,,,,,,,"the power-up case alone (+test=power_up) over simulator seeds 1 to 200 on each copy's bench binary, four at a time: 79 of 200 fail with 1.1's RTL and 79 with 2.3's, each with the guard's message at the first fetch; 0 of 200 with 1.2's and 3.1's"
+record_r12,ea480e3,signoff,0.506,0.000,0.017,0,0,3491500,58361,"make signoff-r12 SIGNOFF_FLAGS=--record: SIGNOFF PASS mtr_r12 (30 passed), power 85.028 mW, setup +0.506 ns, shift +2.487 ns, hold +0.082 ns and a shift removal check of +0.017 ns, recovery +1.720 ns, IR 0.860% at 1.25x, worst current density 0.675 of the bar; own checks 7 passed, 1 open (eco-model-check); coverage 99.04% and 97.64%, mutants 93.33% and 95% (12, u_sharp.peak_run never reset, survived); skew 0.297 ns, 1,438 tree cells"
+r12_readback,cbf50d2,views,,,,,,,,"make r12-readback on 1.2's views against run record_r12: 7 of 7"
+mutant_12_trials,cbf50d2,bench,,,,,,,,"mutant 12 (u_sharp.peak_run without reset) by hand in a copy of 1.2, before run peak_cut_bench: the resets run passes, and the power-up alone passes at seeds 1 to 16, since six free cycles settle the random state; the held-target step cuts a workload target whose peaks stay under 2048, so the output exponent cannot show it"
+targets_random_start,cbf50d2,bench,,,,,,,,"not kept: the targets run started from the simulator's random state fails on the repaired RTL at seeds 2, 4 and 6 (guard at 11 ns) and on 3.1's with a commit count of 83, because a clear that is low from time zero sees no fall in simulation and acts only at a clock edge, which a gated register never gets"
+peak_cut_bench,9afbbd0,bench,,,,,,,,"the resets run's cut in pass 17 of store_clamp descriptor 3: with u_sharp.peak_run made without a reset by hand, the resets run fails on 1.2's and 3.1's copies (held target's report beat 1 0x...0203f6, expected 0x...0202f6); the real copies pass 16 of 16; make r12-ci-bench: coverage 99.04% and 97.64%, mutants 96.67% and 95% (survivors 6 and 104)"

@@ -123,6 +123,24 @@ mtr_150_gated_eco,setup_slack_ns,0.264596
 mtr_150_gated_eco,synth_cells,42186
 mtr_150_gated_eco,timed_endpoints,65118
 mtr_150_gated_eco,wire_length_um,3.11642e+06
+mtr_150_r24,bench_clamp_flag_reports,2
+mtr_150_r24,bench_peak_from_ns,510652
+mtr_150_r24,bench_peak_to_ns,1.49887e+06
+mtr_150_r24,bench_target_cycles,37062
+mtr_150_r24,bench_workload_transform_flags,0
+mtr_150_r24,cell_area_um2,972464
+mtr_150_r24,core_area_um2,3.40864e+06
+mtr_150_r24,die_area_um2,3.4915e+06
+mtr_150_r24,excepted_endpoints,3124
+mtr_150_r24,exceptions,20
+mtr_150_r24,hold_slack_ns,0.056511
+mtr_150_r24,max_delays_ns,6.666
+mtr_150_r24,period_ns,6.666
+mtr_150_r24,power_mw,67.9702
+mtr_150_r24,setup_slack_ns,0.687328
+mtr_150_r24,synth_cells,42084
+mtr_150_r24,timed_endpoints,64622
+mtr_150_r24,wire_length_um,3.14371e+06
 mtr_eco,bench_peak_from_ns,575634
 mtr_eco,bench_peak_to_ns,1.69016e+06
 mtr_eco,bench_target_cycles,37062
@@ -140,3 +158,20 @@ mtr_eco,setup_slack_ns,0.691749
 mtr_eco,synth_cells,48770
 mtr_eco,timed_endpoints,63275
 mtr_eco,wire_length_um,3.29898e+06
+mtr_r12,bench_peak_from_ns,575634
+mtr_r12,bench_peak_to_ns,1.69016e+06
+mtr_r12,bench_target_cycles,37062
+mtr_r12,bench_workload_transform_flags,0
+mtr_r12,cell_area_um2,1.00256e+06
+mtr_r12,core_area_um2,3.40864e+06
+mtr_r12,die_area_um2,3.4915e+06
+mtr_r12,excepted_endpoints,3124
+mtr_r12,exceptions,20
+mtr_r12,hold_slack_ns,0.016519
+mtr_r12,max_delays_ns,7.518
+mtr_r12,period_ns,7.518
+mtr_r12,power_mw,85.0279
+mtr_r12,setup_slack_ns,0.50643
+mtr_r12,synth_cells,49011
+mtr_r12,timed_endpoints,63137
+mtr_r12,wire_length_um,3.25221e+06
