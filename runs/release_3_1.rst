@@ -3,7 +3,7 @@ Release 3.1
 
 Release 3.1 is revision B1 of the compact derivative: release 3.0 with the memory test's reset
 order repaired, from a synthesis of its own, laid out in 3.0's outline with 3.0's flow
-settings (plan, section Release 3.1 reset order). Its figures come from run record_b1
+settings (plan, section Reset order of the memory test). Its figures come from run record_b1
 (``make signoff-b1 SIGNOFF_FLAGS=--record`` at faf5016, final DEF 14071cb2), which wrote them
 into runs/signoff.csv. The layout was built at 4 threads, the release run's count.
 
@@ -172,8 +172,9 @@ Not run or not checked
 - The kit's density rules, as for every release.
 - The macros' behaviour in scan shift, where their gate is open through scan_en and their
   enables and A_BIST_EN shift chain data (design review, row L1).
-- The macro models' guard ignores each macro's first three clock edges, so a bad power-up
-  state in those edges would not be seen.
+- The macro models' guard ignored each macro's first three clock edges, so a bad power-up
+  state in those edges would not be seen. The bench of releases 1.2 and 2.4 changed that for
+  3.1 too (runs/release_1_2.rst), and run release_1_2 signed off 3.1 again with it.
 - An access cut by rst_n inside the macro's setup and hold window at the first edge after the
-  reset's start (plan, section Release 3.1 reset order, and row L2) is not simulated, since
+  reset's start (plan, section Reset order of the memory test, and row L2) is not simulated, since
   the models have no timing.

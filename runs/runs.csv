@@ -103,10 +103,12 @@ r24_layout_4,cbf50d2,route,0.719,0.000,,0,0,3491500,,"r24_layout_3 with the row 
 r12_bench,ea480e3,bench,,,,,,,,"make r12-bench: 16 of 16, the resets run with the power-up from a random state and 38 memory test cuts passes"
 b1_bench_power_up,ea480e3,bench,,,,,,,,"make b1-bench with 3.1's bench patch holding the power-up: 16 of 16"
 unmended_1_1,ea480e3,bench,,,,,,,,"seen to fail: 1.1's copy (before the repair) with 1.2's bench patch, signoff --only design,bench: 15 of 16, the resets run stops at the cut 12 cycles after bist_start with access in the cycle before A_BIST_EN went from 1 to 0 (power-up from sign-off's seed started with the macro clock gate closed)"
-unmended_2_3,ea480e3,bench,,,,,,,,"seen to fail: 2.3's copy with 3.1's bench patch: 15 of 16, the same cut and message"
+unmended_2_3,ea480e3,bench,,,,,,,,"seen to fail: 2.3's copy with 3.1's bench patch: 15 of 16, the same cut and message; both runs repeated with the bench patches of 9afbbd0 (with the peak cut): 15 of 16 each, the same cut and message"
 power_up_seeds,ea480e3,bench,,,,,,,,"the power-up case alone (+test=power_up) over simulator seeds 1 to 200 on each copy's bench binary, four at a time: 79 of 200 fail with 1.1's RTL and 79 with 2.3's, each with the guard's message at the first fetch; 0 of 200 with 1.2's and 3.1's"
 record_r12,ea480e3,signoff,0.506,0.000,0.017,0,0,3491500,58361,"make signoff-r12 SIGNOFF_FLAGS=--record: SIGNOFF PASS mtr_r12 (30 passed), power 85.028 mW, setup +0.506 ns, shift +2.487 ns, hold +0.082 ns and a shift removal check of +0.017 ns, recovery +1.720 ns, IR 0.860% at 1.25x, worst current density 0.675 of the bar; own checks 7 passed, 1 open (eco-model-check); coverage 99.04% and 97.64%, mutants 93.33% and 95% (12, u_sharp.peak_run never reset, survived); skew 0.297 ns, 1,438 tree cells"
 r12_readback,cbf50d2,views,,,,,,,,"make r12-readback on 1.2's views against run record_r12: 7 of 7"
 mutant_12_trials,cbf50d2,bench,,,,,,,,"mutant 12 (u_sharp.peak_run without reset) by hand in a copy of 1.2, before run peak_cut_bench: the resets run passes, and the power-up alone passes at seeds 1 to 16, since six free cycles settle the random state; the held-target step cuts a workload target whose peaks stay under 2048, so the output exponent cannot show it"
 targets_random_start,cbf50d2,bench,,,,,,,,"not kept: the targets run started from the simulator's random state fails on the repaired RTL at seeds 2, 4 and 6 (guard at 11 ns) and on 3.1's with a commit count of 83, because a clear that is low from time zero sees no fall in simulation and acts only at a clock edge, which a gated register never gets"
 peak_cut_bench,9afbbd0,bench,,,,,,,,"the resets run's cut in pass 17 of store_clamp descriptor 3: with u_sharp.peak_run made without a reset by hand, the resets run fails on 1.2's and 3.1's copies (held target's report beat 1 0x...0203f6, expected 0x...0202f6); the real copies pass 16 of 16; make r12-ci-bench: coverage 99.04% and 97.64%, mutants 96.67% and 95% (survivors 6 and 104)"
+ci_r12,98fc074,ci,,,,,,,,"make ci (.ci/run) on a fresh clone beside the locked files with an empty HOME: 17 passed, 0 failed in 466 s; r12-ci-bench 394 s, b1-ci-bench 461 s, r12-early and r24-early about 110 s each"
+release_1_2,98fc074,signoff,0.506,0.000,0.017,0,0,3491500,58361,"releases 1.2, 2.4 and 3.1 side by side from a clean checkout beside the locked files with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 2,070 s, exit 0, memory peak 38,441 MiB; SIGNOFF PASS mtr_r12, mtr_150_r24 and mtr_150_compact_b1 (31 each); own checks 7 with 1 open (eco-model-check), 8, 8; final DEFs 720893e3, 4abb806f, 14071cb2 as recorded, 1.0's frozen start 8a6c01e3; coverage 99.04/97.64% (1.2) and 99.10/97.76% (2.4, 3.1), mutants 96.67% and 95% each"

@@ -1,8 +1,8 @@
 # RELEASE 3.1: REVISION B1 OF THE COMPACT DERIVATIVE
-# Release 3.0 with the memory test's reset order repaired (plan, section Release 3.1 reset
-# order): the patches of releases 1.1, 2.2 and 2.3, then those of this folder, apply to a copy
-# of their own, which is synthesized with 2.3's settings and laid out with 3.0's. 1.0 to 3.0
-# keep their sources.
+# Release 3.0 with the memory test's reset order repaired (plan, section Reset order of the
+# memory test): the patches of releases 1.1, 2.2 and 2.3, then those of this folder, apply to a
+# copy of their own, which is synthesized with 2.3's settings and laid out with 3.0's. Release
+# 2.4 lays out the same copy and netlist in 1.0's footprint.
 B1_BUILD := $(BUILD)/mtr_150_compact_b1
 B1_SOURCE := $(B1_BUILD)/source
 B1_PATCHES := $(sort $(wildcard eco/release_3_1/*.patch))
