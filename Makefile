@@ -24,7 +24,7 @@ bench:
 early: $(BUILD)/$(DESIGN)/place/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< -j $(THREADS)
 
-# The releases on offer are 1.2, 2.4 and 3.1 (README, section Releases). Each is a layout of
+# The releases on offer are 1.2, 2.4 and 3.1 (README, section Releases, slots and clocks). Each is a layout of
 # its own and runs in a chain of its own, beside the others, at SIGNOFF_JOBS threads, with a
 # log of its own. Their footprint checks start from 1.0's final layout, and 2.4 and 3.1 read
 # one patched copy and synthesis, so those are made before the chains start. The own checks

@@ -861,8 +861,8 @@ findings.
        macro's setup and the clock uncertainty: 5.90 ns against 6.52 ns in 1.2.
      - make reset-arrival; sign-off setup and hold
    * - M4
-     - The interface note gave 2.3's and 3.0's reset arrival, which 2.4 and 3.1 exceed by
-       about 0.5 ns, and none for 1.2.
+     - The interface note gave 2.3's and 3.0's reset arrival (2.7 and 2.13 ns), which 2.4
+       and 3.1 exceed (3.21 and 3.20 ns), and none for 1.2.
      - low
      - The interface note gives each release's arrival.
      - make reset-arrival
@@ -889,7 +889,7 @@ Known weaknesses
   at N = 32.
 - One word of -32,768 makes the peak 32,768, so e = 6 and every sample lands at 512 or less:
   a random-phase chip at 32,767 then stores at most 531 instead of 998. Taking the peak as
-  min(32,767, ...) would avoid it, and neither release does.
+  min(32,767, ...) would avoid it, and no release does.
 - The candidate grid never tries RATE_CENTRE itself (offsets are odd multiples of half a
   step), and fine passes reach only odd sixteenths.
 - Release 2.1's worst setup path in func and bist is a reset recovery check (+0.690 ns, run

@@ -8,7 +8,8 @@ supply, clock, reset and test it, and which views to use. Releases 1.2 (133 MHz)
 and 1.1, 2.0 to 2.3, and 3.0, whose sections below stay because each release on offer takes
 from them what its own section names. The views that those sections name are built at
 commit 5936736. The figures come from the release run release_1_0
-(runs/, release record) unless a line names another run.
+(runs/, release record) unless a line names another run, and section Releases 1.2, 2.4 and
+3.1 gives each release's own power, drop, tree, scan and tap figures.
 
 Views
 -----
@@ -214,7 +215,7 @@ the crossing rules of the interface note, not by the models.
 
 Up to release 1.0 the views wrote the clock-to-output arcs at nominal delay, while the checks
 held the derates, so outputs read up to 0.22 ns better than sign-off at slow. The views of
-both releases now scale those arcs by the early and late derates.
+every later release now scale those arcs by the early and late derates.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +305,7 @@ file. What changes for the chip team:
   the read-back's agreement are the same.
 - Power and supply: 85.05 mW over the peak window and 0.683% of drop, within 0.1% of 1.0's,
   so the ring and tap sizing stand.
-- Views: ``make signoff`` writes 1.1's views to ``build/eco/views`` by the same rules as 1.0's
+- Views: at commit 5936736, ``make signoff`` writes 1.1's views to ``build/eco/views`` by the same rules as 1.0's
   (``build/mtr/views``). Replace the netlists, the timing models, the SPEF and the GDS. The
   LEF and the pin listing need no change.
 
@@ -353,8 +354,8 @@ the netlists, the timing models, the SPEF, the GDS and the power tables with tho
      - 16.63, 13.72; 20.79, 17.15
      - 18.88, 15.57; 23.60, 19.46
 
-Tap currents of 2.0 come from run record_150; the release run writes them again into
-``build/mtr_150/views/power``.
+Tap currents of 2.0 come from run record_150; at commit 5936736 the release run writes them
+again into ``build/mtr_150/views/power``.
 
 Release 2.1 at 150 MHz with clock gating
 ----------------------------------------

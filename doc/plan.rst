@@ -1968,7 +1968,7 @@ follows them.
   edges after it rises.
 
 The order takes at most six clk edges of rst_n, well inside the minimum reset length of
-160 ns (21 cycles at 133 MHz, 24 at 150 MHz), which does not change. At power-up with rst_n low the enables
+160 ns (over 21 clk cycles at 133 MHz and 24 at 150 MHz), which does not change. At power-up with rst_n low the enables
 are clear from the start, the synchronizer fills within two edges, and A_BIST_EN settles at
 most three edges later with the gate open. With test_mode high the memory test cannot run,
 since its mode is decoded with test_mode low.

@@ -7,7 +7,9 @@ only its SIGNOFF PASS counts. The releases on offer use ``signoff/mtr_r12.toml``
 1.0's limits), ``signoff/mtr_150_r24.toml`` (2.4, under 2.3's) and
 ``signoff/mtr_150_compact_b1.toml`` (3.1, under 3.0's). ``signoff/mtr.toml`` is 1.0's, which
 the sections below describe, and the others belong to the replaced releases. A few questions of the plan lie
-outside what it judges, and seven short checks of our own in ``checks/`` answer them.
+outside what it judges, and seven short checks of our own in ``checks/`` answer them. The
+releases with the planned reset tree (2.3, 2.4, 3.0 and 3.1) add an eighth, the reset tree
+check, and 1.2 adds 1.1's model checks.
 
 What the sign-off command judges
 --------------------------------
@@ -108,7 +110,7 @@ and exits non-zero if any failed. Each target also runs alone. The checks build 
 they read what the flow and the last sign-off run left in ``build/``, and a missing input,
 an unread line or a tool that cannot run fails the check. Paths can be moved with
 ``CHECKS_FINAL_NETLIST``, ``CHECKS_SYNTH_NETLIST``, ``CHECKS_RESET_NETLIST`` (the
-synthesized netlist unless set; release 2.2 sets its final netlist), ``CHECKS_DEF``,
+synthesized netlist unless set; releases 2.2 to 3.1 set their final netlist), ``CHECKS_DEF``,
 ``CHECKS_SIGNOFF_RUN`` and ``CHECKS_PIN_ORDER``. Work files go to ``build/checks``, and no check uses more than
 ``CHECKS_THREADS`` (3) threads.
 
@@ -175,8 +177,10 @@ mid-point of the early and late arrival, so the constraints' derates cancel. For
 reg_clk it reports the earliest, mean and latest arrival at the flop clock pins (macros and
 the clock gate left out) and their spread as skew, at the slow and the fast corner. Each of
 the twelve A_CLK pins must lead the clk registers' mean by 0.5 to 1.0 ns at the slow corner,
-the timing corner of the plan. The fast corner's lead is reported only. Skew has no limit
-here, since the sign-off clocks check holds the register tree.
+the timing corner of the plan. The fast corner's lead is reported only. Skew, insertion and
+tree cells have limits only where a release passes the plan's budgets
+(``CHECKS_CLOCK_BUDGETS``, releases 2.3, 2.4, 3.0 and 3.1); otherwise the sign-off clocks
+check holds the register tree.
 
 A spare flop without a clock in func is left out only while it is unused (its D, SCD and
 SCE tied and its Q driving nothing); a used spare flop without a clock fails the check. A used
@@ -194,8 +198,8 @@ centre and size in um, and the index in the fabric order), the north edge west t
 the west edge north to south, followed by the ten supply taps, which must each lie on an
 edge (``--supply``). A layout whose edges are its own, as release 3.0's, is judged by count
 (``--taps-per-rail south=3 east=2``): each supply net must have exactly that many TopMetal2
-taps on each edge and none elsewhere. Releases 2.0 to 2.3 compare their taps with 1.0's
-instead (``--taps-from``). On a failure
+taps on each edge and none elsewhere. Releases 1.2 and 2.4, like 2.0 to 2.3 before them,
+compare their taps with 1.0's instead (``--taps-from``). On a failure
 it writes no listing and removes an old one. The floorplan check holds the pin sides of the
 placed design in CI, and this one adds the order as built on the final layout.
 

@@ -177,7 +177,8 @@ The memory tests cut by rst_n come at the end of the run. One whole test gives t
 (7,695 cycles from bist_start to bist_done). rst_n is then pulled for 160 ns, falling and
 rising at least 1 ns clear of a clk edge, at every cycle from 0 to 24 after bist_start (the
 wait, the hold, the rise of A_BIST_EN and the first accesses), at four points of the march
-drawn from the seed, and 20 to 1 cycles before bist_done (the fall of A_BIST_EN). bist_start
+drawn from the seed, and 20, 12, 8, 6, 5, 4, 3, 2 and 1 cycles before bist_done (the fall of
+A_BIST_EN). bist_start
 alternately stays high through the release or falls while rst_n is low.
 
 - Checks: no done before the cut, BIST_STATUS running before a deep cut, bist_done and

@@ -3,8 +3,8 @@ Release 2.4
 
 Release 2.4 is release 2.3's function with the memory test's reset order, in 1.0's footprint
 at 150 MHz (plan, section Reset order of the memory test). It lays out release 3.1's patched
-copy and netlist, which are 2.3's with the order repaired, with 2.3's flow settings and two of
-3.0's tree settings. Its figures come from run record_r24 (``make signoff-r24
+copy and netlist, which are 2.3's with the order repaired, with 2.3's flow settings and three
+of 3.0's layout settings. Its figures come from run record_r24 (``make signoff-r24
 SIGNOFF_FLAGS=--record`` at cbf50d2, final DEF 4abb806f), which wrote them into
 runs/signoff.csv. The layout was built at 4 threads, the release run's count.
 
@@ -126,7 +126,7 @@ Targets
 Open
 ----
 
-- The tree met its skew budget with 0.017 ns to spare, from one layout run.
+- The tree met its skew budget with 0.010 ns to spare, from one layout run.
 - Release 2.3's open items that the netlist carries stay: its register file's gate and the
   level clamp flag as in 2.3, and the known weaknesses of the design review.
 - The power-up is judged from one random state a bench run, with bist_mode low.

@@ -65,7 +65,7 @@ edges after rst_n with the macros' enables already clear and their clock running
 
 The bench patch (eco/release_3_1/tests_bist_reset.patch) adds 38 memory tests cut by rst_n
 to the resets run, from the entry to the last cycle before bist_done (doc/verification.rst,
-section Release 3.1's bench). It was written from the interface note and the fault's
+section Benches of releases 1.2, 2.4 and 3.1). It was written from the interface note and the fault's
 description, not from the RTL patch.
 
 .. list-table::

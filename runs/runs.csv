@@ -92,7 +92,7 @@ release_3_1,5936736,signoff,0.641,0.000,0.038,0,0,2798645,51340,"releases 1.0, 1
 ci_b1_first,eceff2e,ci,,,,,,,,"make ci (.ci/run) on a fresh clone with an empty HOME: 35 passed, 0 failed in 1,538 s, over the 20-minute aim: the bench chain ran three bench runs with mutants (386, 423 and 518 s) and 3.1's layout steps; b1-ci-bench 518 s, b1-place 30 s, b1-equiv 22 s, b1-floorplan 4 s, b1-early about 150 s"
 ci_b1,a83ec1e,ci,,,,,,,,"make ci (.ci/run) on a fresh clone with an empty HOME after the chains were rebalanced: 35 passed, 0 failed in 1,062 s"
 b1_workaround,6a306b1,bench,,,,,,,,"the integration notes' workaround for 1.0 to 3.0 checked: 2.3's copy (3.0's RTL) with 3.1's bench patch and, in a scratch copy of the bench, bist_mode lowered 16 clk cycles before each of the 38 rst_n cuts, resets run alone: passes, no A_BIST_EN guard error (without the wait it fails, run b1_unfixed_bench)"
-r12_layout_1,ea480e3,route,0.585,0.000,0.070,0,0,3491500,58361,"release 1.2's netlist (49,023 cells from synthesis) in 1.0's footprint with 1.0's settings at 4 threads, one run, built before commit ea480e3 from the same files and rebuilt there to the same final DEF 720893e3; route stage slack +0.585 ns extracted"
+r12_layout_1,ea480e3,route,0.585,0.000,0.070,0,0,3491500,58361,"release 1.2's netlist (49,023 cells by synthesis's own count, 49,011 by sign-off's) in 1.0's footprint with 1.0's settings at 4 threads, one run, built before commit ea480e3 from the same files and rebuilt there to the same final DEF 720893e3; route stage slack +0.585 ns extracted"
 signoff_r12_first,ea480e3,signoff,0.506,0.000,0.017,0,0,3491500,58361,"make signoff-r12 on r12_layout_1: 30 checks passed, record failed (no row for mtr_r12 yet); own checks 7 passed, 1 open (eco-model-check); power 85.028 mW; the bench patches were rebuilt during the run, so its later checks saw the new bench"
 r24_layout_1,2eeda54,route,0.712,0.000,0.061,0,0,3491500,51610,"release 3.1's netlist in 1.0's footprint with 2.3's settings unchanged (make rules not yet committed): routed clean, but the own clock tree check gave skew 0.345 ns at slow against 0.24 ns, 32 registers over 2.2 ns behind four collar gates, one gate 300 um from its leaf buffer"
 signoff_r24_first,2eeda54,signoff,0.679,0.000,0.051,0,0,3491500,51610,"make signoff-r24 on r24_layout_1: 30 checks passed, record failed (no row yet); own checks 7 passed, check-clock-tree failed on the skew of 0.345 ns"
@@ -112,3 +112,5 @@ targets_random_start,cbf50d2,bench,,,,,,,,"not kept: the targets run started fro
 peak_cut_bench,9afbbd0,bench,,,,,,,,"the resets run's cut in pass 17 of store_clamp descriptor 3: with u_sharp.peak_run made without a reset by hand, the resets run fails on 1.2's and 3.1's copies (held target's report beat 1 0x...0203f6, expected 0x...0202f6); the real copies pass 16 of 16; make r12-ci-bench: coverage 99.04% and 97.64%, mutants 96.67% and 95% (survivors 6 and 104)"
 ci_r12,98fc074,ci,,,,,,,,"make ci (.ci/run) on a fresh clone beside the locked files with an empty HOME: 17 passed, 0 failed in 466 s; r12-ci-bench 394 s, b1-ci-bench 461 s, r12-early and r24-early about 110 s each"
 release_1_2,98fc074,signoff,0.506,0.000,0.017,0,0,3491500,58361,"releases 1.2, 2.4 and 3.1 side by side from a clean checkout beside the locked files with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 2,070 s, exit 0, memory peak 38,441 MiB; SIGNOFF PASS mtr_r12, mtr_150_r24 and mtr_150_compact_b1 (31 each); own checks 7 with 1 open (eco-model-check), 8, 8; final DEFs 720893e3, 4abb806f, 14071cb2 as recorded, 1.0's frozen start 8a6c01e3; coverage 99.04/97.64% (1.2) and 99.10/97.76% (2.4, 3.1), mutants 96.67% and 95% each"
+record_r24,cbf50d2,signoff,0.687,0.000,0.057,0,0,3491500,51489,"make signoff-r24 SIGNOFF_FLAGS=--record on r24_layout_4: SIGNOFF PASS mtr_150_r24 (30 passed), power 67.970 mW, setup +0.687 ns, shift +1.791 ns, hold +0.057 ns (a scan input path), recovery +4.123 ns, removal +0.227 ns, IR 0.656% at 1.25x, worst current density 0.577 of the bar; own checks 8 of 8, skew 0.230 ns and mean insertion 2.009 ns at slow, 2,176 tree cells; final DEF 4abb806f; coverage 99.10% and 97.76%, mutants 93.33% and 95% (the bench before run peak_cut_bench)"
+r24_readback,cbf50d2,views,,,,,,,,"make r24-readback on 2.4's views against run record_r24: 7 of 7, every port within 0.010 ns of sign-off (2.3: 5 of 7)"

@@ -24,8 +24,8 @@ r24-layout: $(R24_SYNTH)
 r24-views: r24-layout
 	$(R24_MAKE) views
 
-# The README's picture: the final placement by unit, with the register clock gates and the
-# reset tree's buffers marked
+# The final placement by unit, with the register clock gates and the reset tree's buffers
+# marked
 r24-image: r24-layout
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(R24_BUILD) FLOW_IMAGE=doc/layout_2_4.png IMAGE_GATES=1 \
 	  IMAGE_RESET=1 FLOW_IMAGE_DEF=$(R24_BUILD)/final/final.def openroad -no_init -exit flow/image_units.tcl
