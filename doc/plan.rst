@@ -1967,11 +1967,11 @@ follows them.
   loads TAIL_CYCLES while ``mem_reset_n`` is low, so the gate also stays open for three
   edges after it rises.
 
-The order takes at most six clk edges of rst_n, well inside the minimum reset length of
-160 ns (over 21 clk cycles at 133 MHz and 24 at 150 MHz), which does not change. At power-up with rst_n low the enables
-are clear from the start, the synchronizer fills within two edges, and A_BIST_EN settles at
-most three edges later with the gate open. With test_mode high the memory test cannot run,
-since its mode is decoded with test_mode low.
+The order takes at most six clk edges of rst_n, well inside the minimum reset length of 160 ns
+(over 21 clk cycles at 133 MHz and 24 at 150 MHz), which does not change. At power-up with
+rst_n low the enables are clear from the start, the synchronizer fills within two edges, and
+A_BIST_EN settles at most three edges later with the gate open. With test_mode high the memory
+test cannot run, since its mode is decoded with test_mode low.
 
 After release ``mem_reset_n`` stays low for two more edges with the sequencer idle. The
 bist_start synchronizer is cleared by the core reset and its edge detector by
@@ -1988,11 +1988,10 @@ timed for setup and hold like any other. The patch adds two registers. Synthesis
 that it replaces: 1.0's for 1.2, with no clock gates or spare cells, 2.3's for 2.4 and 3.0's
 for 3.1.
 
-Release 2.4 changes three of 2.3's layout settings, all taken from 3.0. With 2.3's placement, a
-collar's register clock gate stood 300 um from its leaf buffer and registers, which the
-builder cannot foresee, and its registers came 0.35 ns after the earliest (skew budget
-0.24 ns). Each gate is now moved beside its registers before the tree is built. With that
-alone the builder's skew on purpose padded the tree to 23 to 32 stages and 2.50 ns of mean
-insertion (budget 2.20 ns), so the tree is built for balance alone, as 3.0's is, with over
-0.5 ns of setup margin. A cell at a row end beside the east macro column then broke rule
-NW.b1, so the row ends beside the macros are kept free, as in 3.0.
+Release 2.4 takes three of 3.0's layout settings on top of 2.3's, each added after a layout
+run of 2.4 missed without it (the release's run record):
+
+- Every register clock gate is moved beside its registers before the tree is built, since
+  placement left a collar's gate 300 um from them.
+- The tree is built for balance alone, with over 0.5 ns of setup margin.
+- The row ends beside the macros are kept free for rule NW.b1.
