@@ -114,3 +114,4 @@ ci_r12,98fc074,ci,,,,,,,,"make ci (.ci/run) on a fresh clone beside the locked f
 release_1_2,98fc074,signoff,0.506,0.000,0.017,0,0,3491500,58361,"releases 1.2, 2.4 and 3.1 side by side from a clean checkout beside the locked files with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 2,070 s, exit 0, memory peak 38,441 MiB; SIGNOFF PASS mtr_r12, mtr_150_r24 and mtr_150_compact_b1 (31 each); own checks 7 with 1 open (eco-model-check), 8, 8; final DEFs 720893e3, 4abb806f, 14071cb2 as recorded, 1.0's frozen start 8a6c01e3; coverage 99.04/97.64% (1.2) and 99.10/97.76% (2.4, 3.1), mutants 96.67% and 95% each"
 record_r24,cbf50d2,signoff,0.687,0.000,0.057,0,0,3491500,51489,"make signoff-r24 SIGNOFF_FLAGS=--record on r24_layout_4: SIGNOFF PASS mtr_150_r24 (30 passed), power 67.970 mW, setup +0.687 ns, shift +1.791 ns, hold +0.057 ns (a scan input path), recovery +4.123 ns, removal +0.227 ns, IR 0.656% at 1.25x, worst current density 0.577 of the bar; own checks 8 of 8, skew 0.230 ns and mean insertion 2.009 ns at slow, 2,176 tree cells; final DEF 4abb806f; coverage 99.10% and 97.76%, mutants 93.33% and 95% (the bench before run peak_cut_bench)"
 r24_readback,cbf50d2,views,,,,,,,,"make r24-readback on 2.4's views against run record_r24: 7 of 7, every port within 0.010 ns of sign-off (2.3: 5 of 7)"
+ci_r12_final,c8e59d7,ci,,,,,,,,"make ci (.ci/run) on a fresh clone beside the locked files with an empty HOME after the document commits: 17 passed, 0 failed in 501 s"
