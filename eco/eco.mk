@@ -12,21 +12,28 @@ ECO_ORIGINALS := design.json $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv)) \
 eco_force:
 
 # PATCHED COPY
-# The stamp is written under a name of the process's own, so that makes which check it side
-# by side never move each other's file.
-$(ECO_BUILD)/source.sha256: eco_force
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_ORIGINALS) $(ECO_PATCHES) eco/relocate.py > $@.new.$$$$; \
-	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+# A release's copy holds the sources with its patches applied in order, the cases that its
+# patched model writes and, where it is not 1.0's, its clk period. The stamp is written under
+# a name of the process's own, so that makes which check it side by side never move each
+# other's file. Arguments: the release's build folder, its patches, its clk period or none.
+define patched_copy
+$(1)/source.sha256: eco_force
+	@mkdir -p $$(@D)
+	@sha256sum $$(ECO_ORIGINALS) $(2) eco/relocate.py > $$@.new.$$$$$$$$; \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 
-$(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.sha256
-	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
-	mkdir -p $(ECO_SOURCE).new
-	tar -cf - $(filter-out $(ECO_PATCHES) eco/relocate.py,$(ECO_ORIGINALS)) | tar -xf - -C $(ECO_SOURCE).new
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE).new < $$patch || exit 1; done
-	cd $(ECO_SOURCE).new && PYTHONDONTWRITEBYTECODE=1 OMP_NUM_THREADS=1 python3 model/gen_cases.py tests/cases
-	python3 eco/relocate.py --design $(ECO_SOURCE).new/design.json --root $(ECO_SOURCE)
-	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+$(1)/source/design.json: $(1)/source.sha256
+	rm -rf $(1)/source $(1)/source.new
+	mkdir -p $(1)/source.new
+	tar -cf - $$(filter-out $$(ECO_PATCHES) eco/relocate.py,$$(ECO_ORIGINALS)) | tar -xf - -C $(1)/source.new
+	for patch in $(2); do patch -p1 -s -d $(1)/source.new < $$$$patch || exit 1; done
+	cd $(1)/source.new && PYTHONDONTWRITEBYTECODE=1 OMP_NUM_THREADS=1 python3 model/gen_cases.py tests/cases
+	python3 eco/relocate.py --design $(1)/source.new/design.json --root $(1)/source
+	$(if $(3),python3 eco/relocate.py --design $(1)/source.new/design.json --clock clk=$(3))
+	mv $(1)/source.new $(1)/source
+endef
+
+$(eval $(call patched_copy,$(ECO_BUILD),$(ECO_PATCHES),))
 
 eco-source: $(ECO_SOURCE)/design.json
 

@@ -15,20 +15,7 @@ R12_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R12_BUILD) FLOW_NETLIST=$(R
   r12-bench r12-ci-bench r12-early r12-readback signoff-r12
 
 # PATCHED COPY
-$(R12_BUILD)/source.sha256: eco_force
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_ORIGINALS) $(ECO_PATCHES) $(R12_PATCHES) eco/relocate.py > $@.new.$$$$; \
-	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
-
-$(R12_DESIGN): $(R12_BUILD)/source.sha256
-	rm -rf $(R12_SOURCE) $(R12_SOURCE).new
-	mkdir -p $(R12_SOURCE).new
-	tar -cf - $(filter-out $(ECO_PATCHES) eco/relocate.py,$(ECO_ORIGINALS)) | tar -xf - -C $(R12_SOURCE).new
-	for patch in $(ECO_PATCHES) $(R12_PATCHES); do \
-	  patch -p1 -s -d $(R12_SOURCE).new < $$patch || exit 1; done
-	cd $(R12_SOURCE).new && PYTHONDONTWRITEBYTECODE=1 OMP_NUM_THREADS=1 python3 model/gen_cases.py tests/cases
-	python3 eco/relocate.py --design $(R12_SOURCE).new/design.json --root $(R12_SOURCE)
-	mv $(R12_SOURCE).new $(R12_SOURCE)
+$(eval $(call patched_copy,$(R12_BUILD),$(ECO_PATCHES) $(R12_PATCHES),))
 
 r12-source: $(R12_DESIGN)
 

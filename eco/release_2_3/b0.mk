@@ -20,21 +20,7 @@ B0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(B0_BUILD) FLOW_NETLIST=$(B0_
   b0-image signoff-b0
 
 # PATCHED COPY
-$(B0_BUILD)/source.sha256: eco_force
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_ORIGINALS) $(ECO_PATCHES) $(METAL_PATCHES) $(B0_PATCHES) eco/relocate.py > $@.new.$$$$; \
-	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
-
-$(B0_DESIGN): $(B0_BUILD)/source.sha256
-	rm -rf $(B0_SOURCE) $(B0_SOURCE).new
-	mkdir -p $(B0_SOURCE).new
-	tar -cf - $(filter-out $(ECO_PATCHES) eco/relocate.py,$(ECO_ORIGINALS)) | tar -xf - -C $(B0_SOURCE).new
-	for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(B0_PATCHES); do \
-	  patch -p1 -s -d $(B0_SOURCE).new < $$patch || exit 1; done
-	cd $(B0_SOURCE).new && PYTHONDONTWRITEBYTECODE=1 OMP_NUM_THREADS=1 python3 model/gen_cases.py tests/cases
-	python3 eco/relocate.py --design $(B0_SOURCE).new/design.json --root $(B0_SOURCE)
-	python3 eco/relocate.py --design $(B0_SOURCE).new/design.json --clock clk=$(GRADE_PERIOD)
-	mv $(B0_SOURCE).new $(B0_SOURCE)
+$(eval $(call patched_copy,$(B0_BUILD),$(ECO_PATCHES) $(METAL_PATCHES) $(B0_PATCHES),$(GRADE_PERIOD)))
 
 b0-source: $(B0_DESIGN)
 

@@ -17,22 +17,7 @@ B1_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(B1_BUILD) FLOW_NETLIST=$(B1_
   b1-early b1-readback signoff-b1
 
 # PATCHED COPY
-$(B1_BUILD)/source.sha256: eco_force
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_ORIGINALS) $(ECO_PATCHES) $(METAL_PATCHES) $(B0_PATCHES) $(B1_PATCHES) \
-	  eco/relocate.py > $@.new.$$$$; \
-	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
-
-$(B1_DESIGN): $(B1_BUILD)/source.sha256
-	rm -rf $(B1_SOURCE) $(B1_SOURCE).new
-	mkdir -p $(B1_SOURCE).new
-	tar -cf - $(filter-out $(ECO_PATCHES) eco/relocate.py,$(ECO_ORIGINALS)) | tar -xf - -C $(B1_SOURCE).new
-	for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(B0_PATCHES) $(B1_PATCHES); do \
-	  patch -p1 -s -d $(B1_SOURCE).new < $$patch || exit 1; done
-	cd $(B1_SOURCE).new && PYTHONDONTWRITEBYTECODE=1 OMP_NUM_THREADS=1 python3 model/gen_cases.py tests/cases
-	python3 eco/relocate.py --design $(B1_SOURCE).new/design.json --root $(B1_SOURCE)
-	python3 eco/relocate.py --design $(B1_SOURCE).new/design.json --clock clk=$(GRADE_PERIOD)
-	mv $(B1_SOURCE).new $(B1_SOURCE)
+$(eval $(call patched_copy,$(B1_BUILD),$(ECO_PATCHES) $(METAL_PATCHES) $(B0_PATCHES) $(B1_PATCHES),$(GRADE_PERIOD)))
 
 b1-source: $(B1_DESIGN)
 
