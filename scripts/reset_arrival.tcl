@@ -1,16 +1,16 @@
+source [file join [file dirname [info script]] .. flow config.tcl]
+
 # Arrival of rst_n's assertion at the clk registers, the collars and the macro enables, at slow
 # on the final netlist with sign-off's parasitics
 set views $::env(RESET_VIEWS)
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
 
 # DESIGN
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/$macro_master.lef
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/${macro_master}_slow_1p08V_125C.lib
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $macro_lef
+foreach lib [dict get $corner_libs slow] {
+  read_liberty $lib
+}
 read_verilog $views/mtr.v
 link_design mtr_top
 read_spef $views/mtr_slow.spef
