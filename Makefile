@@ -24,9 +24,9 @@ bench:
 early: $(BUILD)/$(DESIGN)/place/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< -j $(THREADS)
 
-# The releases on offer are 1.2, 2.4 and 3.1 (README, section Releases, slots and clocks). Each is a layout of
-# its own and runs in a chain of its own, beside the others, at SIGNOFF_JOBS threads, with a
-# log of its own. Their footprint checks start from 1.0's final layout, and 2.4 and 3.1 read
+# The releases on offer are 1.2, 2.4 and 3.1 (README, section Releases, slots and clocks).
+# Each is a layout of its own and runs in a chain of its own, beside the others, at
+# SIGNOFF_JOBS threads, with a log of its own. Their footprint checks start from 1.0's final layout, and 2.4 and 3.1 read
 # one patched copy and synthesis, so those are made before the chains start. The own checks
 # run even when the command fails, so one run shows every miss. A release run adds
 # SIGNOFF_FLAGS=--release, under which no item may stay open.
@@ -87,9 +87,8 @@ ci-bench:
 # CHAINS
 # Chains run side by side and the steps of a chain in order, each make at its chain's
 # THREADS. The sum is kept at 14, one core under the CI machine's 15. A chain holds every
-# step that writes its folders: 2.4 lays out 3.1's netlist, so its steps follow 3.1's. Each
-# bench step comes before the early run of its release, which reads the design file that it
-# writes, and the two bench runs with mutants, the longest steps, have chains of their own.
+# step that writes its folders: 2.4 lays out 3.1's netlist, so its steps follow 3.1's. The
+# two bench runs with mutants, the longest steps, have chains of their own.
 CI_CHAINS := models bench_1_2 bench_3_1 layout_1_2 layout_3_1
 CI_CHAIN_models := model-check unit formal
 CI_CHAIN_bench_1_2 := r12-ci-bench

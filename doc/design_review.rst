@@ -862,7 +862,7 @@ findings.
      - make reset-arrival; sign-off setup and hold
    * - M4
      - The interface note gave 2.3's and 3.0's reset arrival (2.7 and 2.13 ns), which 2.4
-       and 3.1 exceed (3.21 and 3.20 ns), and none for 1.2.
+       and 3.1 differ from (2.55 and 3.20 ns), and none for 1.2.
      - low
      - The interface note gives each release's arrival.
      - make reset-arrival
@@ -919,7 +919,7 @@ Known weaknesses
   release 2.2's level clamp case did (beat 2 of the E8 ship 2^31 under the model). Release 2.2
   keeps the square's bit 15 (plan, section Release 2.2 level clamp flag).
 - rst_n asserts through the multiplexer and the reset net, 4.76 ns at slow in release 1.2,
-  3.21 ns in 2.4 and 3.20 ns in 3.1, so a handshake at a clk edge inside that window can
+  2.55 ns in 2.4 and 3.20 ns in 3.1, so a handshake at a clk edge inside that window can
   still complete at a port whose register has not yet cleared, and is then lost to the reset
   (row H3).
 - A COMMIT in the exact clk cycle of a descriptor's entry into fetch is not forced by the

@@ -568,7 +568,7 @@ tester must take the scan order from each release's netlist.
      - 1.150 to 1.175 ns, 0.735 to 0.760 ns
    * - rst_n to the farthest clk register at slow
      - 4.76 ns
-     - 3.21 ns
+     - 2.55 ns
      - 3.20 ns
    * - scan chains on clk; reg_clk
      - 1,186 or 1,187 flops; 119

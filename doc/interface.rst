@@ -520,7 +520,7 @@ gives the memory test's reset order the six clk edges that it takes. At 150 MHz 
 Assertion reaches the registers through the synchronizer's clear and the test_mode
 multiplexer, then through the repair buffers of the reset net in release 1.2 and the reset's
 buffer tree in 2.4 and 3.1. At slow it reaches the farthest clk register 4.76 ns after the
-rst_n pin in 1.2, 3.21 ns in 2.4 and 3.20 ns in 3.1 (``make reset-arrival``). A transfer at a
+rst_n pin in 1.2, 2.55 ns in 2.4 and 3.20 ns in 3.1 (``make reset-arrival``). A transfer at a
 clk edge inside that window can still complete at a port whose register has not yet cleared,
 and the reset then discards it, so a host counts nothing accepted from rst_n falling on.
 

@@ -1945,7 +1945,7 @@ macro edges, which lead the register edges by 0.5 to 1.0 ns, by the register edg
 follows them.
 
 - The clear takes the macros' enables low at most 4.67 ns after the pin in 1.2, through the
-  repair buffers of 1.0's flow, and 3.61 ns in 2.4 and 3.68 ns in 3.1, through the reset
+  repair buffers of 1.0's flow, and 2.89 ns in 2.4 and 3.68 ns in 3.1, through the reset
   tree (slow corner with a 5% late derate, sign-off's parasitics, ``make reset-arrival``).
   Edge k can still serve an access when rst_n falls less than that and the macro's setup
   time of up to 1 ns before it. For a narrow part of that window the enables fall inside
@@ -1955,7 +1955,7 @@ follows them.
 - From edge k + 1 on no edge carries an access until the reset ends. Macro edge k + 1 comes
   at least the period less a lead of up to 1.0 ns after register edge k, 6.52 ns at 133 MHz
   and 5.67 ns at 150 MHz. The clear, the setup time and the clock's 0.225 ns of uncertainty
-  take at most 5.90 ns in 1.2, 4.84 ns in 2.4 and 4.91 ns in 3.1.
+  take at most 5.90 ns in 1.2, 4.11 ns in 2.4 and 4.91 ns in 3.1.
 - ``mtr_mbist`` sees ``mem_reset_n`` low at edge k + 2 (k + 3 if the synchronizer's first
   stage resolves late) and lowers bc_en. It can lower it earlier through its own abort,
   because the cleared bist_mode synchronizer reaches it at edge k, and inputs cleared near
