@@ -116,3 +116,4 @@ record_r24,cbf50d2,signoff,0.687,0.000,0.057,0,0,3491500,51489,"make signoff-r24
 r24_readback,cbf50d2,views,,,,,,,,"make r24-readback on 2.4's views against run record_r24: 7 of 7, every port within 0.010 ns of sign-off (2.3: 5 of 7)"
 ci_r12_final,c8e59d7,ci,,,,,,,,"make ci (.ci/run) on a fresh clone beside the locked files with an empty HOME after the document commits: 17 passed, 0 failed in 501 s"
 reset_arrival,c2fe1fc,views,,,,,,,,"make reset-arrival on the final views: 1.2 (record_r12) 4.764 ns to the farthest clk register, 4.668 ns to the macro enables with a 5% late derate; 2.4 (record_r24, layout 4) 2.547 and 2.889 ns; 3.1 (record_b1) 3.198 and 3.675 ns. The documents had given 2.4's as 3.21 and 3.61 ns, read on r24_layout_1's views"
+ci_r12_mends,638e7b5,ci,,,,,,,,"make ci (.ci/run) on a fresh clone beside the locked files with an empty HOME after the patched-copy rule was made one: 17 passed, 0 failed in 448 s"
