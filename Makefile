@@ -10,7 +10,7 @@ THREADS ?= 4
 include $(wildcard model/model.mk tests/unit/unit.mk tools/tools.mk flow/flow.mk flow/backend.mk checks/checks.mk \
   eco/eco.mk grade/grade.mk grade/gated.mk \
   eco/release_2_2/eco.mk eco/release_2_3/b0.mk derivative/compact.mk eco/release_3_1/b1.mk \
-  eco/release_1_2/r12.mk eco/release_2_4/r24.mk)
+  eco/release_1_3/r13.mk eco/release_2_4/r24.mk)
 
 # A plain make builds and signs off every release on offer.
 .PHONY: all
@@ -24,7 +24,7 @@ bench:
 early: $(BUILD)/$(DESIGN)/place/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< -j $(THREADS)
 
-# The releases on offer are 1.2, 2.4 and 3.1 (README, section Releases, slots and clocks).
+# The releases on offer are 1.3, 2.4 and 3.1 (README, section Releases, slots and clocks).
 # Each is a layout of its own and runs in a chain of its own, beside the others, at
 # SIGNOFF_JOBS threads, with a log of its own. Their footprint checks start from 1.0's final layout, and 2.4 and 3.1 read
 # one patched copy and synthesis, so those are made before the chains start. The own checks
@@ -33,12 +33,12 @@ early: $(BUILD)/$(DESIGN)/place/placed.def
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 5
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-SIGNOFF_RELEASES := r12 r24 b1
-signoff: final eco-source r12-source b1-synth
+SIGNOFF_RELEASES := r13 r24 b1
+signoff: final eco-source r13-source b1-synth
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(foreach release,$(SIGNOFF_RELEASES),$(MAKE) --no-print-directory signoff-$(release) \
 	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) R24_SYNTH= > $(SIGNOFF_LOGS)/$(release).log 2>&1 & pid_$(release)=$$!;) \
-	echo "signoff: releases 1.2, 2.4 and 3.1 side by side, logs in $(SIGNOFF_LOGS)"; \
+	echo "signoff: releases 1.3, 2.4 and 3.1 side by side, logs in $(SIGNOFF_LOGS)"; \
 	status=0; \
 	$(foreach release,$(SIGNOFF_RELEASES),wait $$pid_$(release) || status=1;) \
 	for release in $(SIGNOFF_RELEASES); do \
@@ -51,7 +51,7 @@ signoff: final eco-source r12-source b1-synth
 
 # Arrival of rst_n's assertion at the clk registers, the collars and the macro enables, from a
 # release's views
-RESET_VIEWS ?= $(BUILD)/mtr_r12/views
+RESET_VIEWS ?= $(BUILD)/mtr_r13/views
 .PHONY: reset-arrival
 reset-arrival:
 	set -o pipefail; RESET_VIEWS=$(RESET_VIEWS) openroad -no_init -exit scripts/reset_arrival.tcl 2>&1 \
@@ -71,8 +71,8 @@ handoff:
 # CONTINUOUS INTEGRATION
 # CI covers the releases on offer. Each step runs even after a failure, so one run shows
 # every miss.
-CI_STEPS := model-check unit formal r12-ci-bench b1-ci-bench \
-  r12-place r12-equiv r12-early r12-floorplan \
+CI_STEPS := model-check unit formal r13-ci-bench r13-level-check b1-ci-bench \
+  r13-place r13-equiv r13-early r13-floorplan \
   b1-place b1-equiv b1-early b1-floorplan r24-place r24-equiv r24-early r24-floorplan
 CI_LOGS := $(BUILD)/ci
 
@@ -88,22 +88,23 @@ ci-bench:
 # Chains run side by side and the steps of a chain in order, each make at its chain's
 # THREADS. The sum is kept at 14, one core under the CI machine's 15. A chain holds every
 # step that writes its folders: 2.4 lays out 3.1's netlist, so its steps follow 3.1's. The
-# two bench runs with mutants, the longest steps, have chains of their own.
-CI_CHAINS := models bench_1_2 bench_3_1 layout_1_2 layout_3_1
+# two bench runs with mutants, the longest steps, have chains of their own, and 1.3's sharpness
+# unit check follows its bench.
+CI_CHAINS := models bench_1_3 bench_3_1 layout_1_3 layout_3_1
 CI_CHAIN_models := model-check unit formal
-CI_CHAIN_bench_1_2 := r12-ci-bench
+CI_CHAIN_bench_1_3 := r13-ci-bench r13-level-check
 CI_CHAIN_bench_3_1 := b1-ci-bench
-CI_CHAIN_layout_1_2 := r12-place r12-equiv r12-floorplan r12-early
+CI_CHAIN_layout_1_3 := r13-place r13-equiv r13-floorplan r13-early
 CI_CHAIN_layout_3_1 := b1-place b1-equiv b1-floorplan b1-early r24-place r24-equiv r24-floorplan r24-early
 CI_THREADS_models := 2
-CI_THREADS_bench_1_2 := 3
+CI_THREADS_bench_1_3 := 3
 CI_THREADS_bench_3_1 := 3
-CI_THREADS_layout_1_2 := 3
+CI_THREADS_layout_1_3 := 3
 CI_THREADS_layout_3_1 := 3
 
-# The patched copies of 1.2 and 3.1, which two chains each read, are made once before those
+# The patched copies of 1.3 and 3.1, which two chains each read, are made once before those
 # chains start.
-CI_AFTER_SOURCE := bench_1_2 bench_3_1 layout_1_2 layout_3_1
+CI_AFTER_SOURCE := bench_1_3 bench_3_1 layout_1_3 layout_3_1
 
 ci_chain = { $(foreach step,$(CI_CHAIN_$(1)),$(strip ci_step $(CI_THREADS_$(1)) $(step));) }
 
@@ -119,10 +120,10 @@ ci:
 	  echo "$$result $$(( $$(date +%s) - start )) $$threads" > $(CI_LOGS)/$$step.result; \
 	  echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; }; \
 	$(foreach chain,$(filter-out $(CI_AFTER_SOURCE),$(CI_CHAINS)),$(call ci_chain,$(chain)) &) \
-	if $(MAKE) --no-print-directory r12-source b1-source > $(CI_LOGS)/sources.log 2>&1; then \
+	if $(MAKE) --no-print-directory r13-source b1-source > $(CI_LOGS)/sources.log 2>&1; then \
 	  $(foreach chain,$(CI_AFTER_SOURCE),$(call ci_chain,$(chain)) &) \
 	else \
-	  echo "ci: FAIL r12-source b1-source, so $(foreach chain,$(CI_AFTER_SOURCE),$(CI_CHAIN_$(chain))) cannot run"; \
+	  echo "ci: FAIL r13-source b1-source, so $(foreach chain,$(CI_AFTER_SOURCE),$(CI_CHAIN_$(chain))) cannot run"; \
 	  tail -n 20 $(CI_LOGS)/sources.log; \
 	fi; \
 	wait

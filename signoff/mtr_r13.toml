@@ -1,16 +1,17 @@
 include = "signoff/mtr.limits.toml"
-design = "$r12_design"
+design = "$r13_design"
 
-# Release 1.2: release 1.1's function with the memory test's reset order repaired, from its own
-# patched copy and synthesis, as a new layout in 1.0's footprint with 1.0's flow settings.
+# Release 1.3: release 1.1's function with the memory test's reset order repaired and the
+# sharpness level squared exactly, from its own patched copy and synthesis, as a new layout in
+# 1.0's footprint with 1.0's flow settings.
 [vars]
-r12_design = "build/mtr_r12/source/design.json"
-r12_build = "build/mtr_r12"
+r13_design = "build/mtr_r13/source/design.json"
+r13_build = "build/mtr_r13"
 
 [files]
-synth = "$r12_build/synth/mtr.v"
-def = "$r12_build/final/final.def"
-gds = "$r12_build/final/final.gds"
+synth = "$r13_build/synth/mtr.v"
+def = "$r13_build/final/final.def"
+gds = "$r13_build/final/final.gds"
 
 # FOOTPRINT
 # The supply taps are compared by the project's pin-order check.
