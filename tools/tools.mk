@@ -99,8 +99,8 @@ b1-synth: $(BUILD)/mtr_150_compact_b1/source/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(B1_BUILD)/synth SYNTH_SOURCES="$(B1_SYNTH_SOURCES)" \
 	  SYNTH_VARS="$(B0_SYNTH_VARS)"
 
-# Release 1.2 synthesizes its patched copy with 1.1's settings. The copy's path is written out,
+# Release 1.3 synthesizes its patched copy with 1.1's settings. The copy's path is written out,
 # as for 2.3.
-.PHONY: r12-synth
-r12-synth: $(BUILD)/mtr_r12/source/design.json
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R12_BUILD)/synth SYNTH_SOURCES="$(R12_SYNTH_SOURCES)"
+.PHONY: r13-synth
+r13-synth: $(BUILD)/mtr_r13/source/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R13_BUILD)/synth SYNTH_SOURCES="$(R13_SYNTH_SOURCES)"
