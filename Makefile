@@ -55,7 +55,7 @@ RESET_VIEWS ?= $(BUILD)/mtr_r13/views
 .PHONY: reset-arrival
 reset-arrival:
 	set -o pipefail; RESET_VIEWS=$(RESET_VIEWS) openroad -no_init -exit scripts/reset_arrival.tcl 2>&1 \
-	  | grep -E '^(clk|collar|macro|Error)'
+	  | grep -E '^(clk|collar|macro|PASS|FAIL|Error)'
 
 # HAND-OFF
 # The power results come from the sign-off run, and the manifest comes last, over the

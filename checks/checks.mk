@@ -19,7 +19,7 @@ CHECKS_LEAD_HIGH ?= 1.0
 CHECKS_CLOCK_BUDGETS ?=
 
 OWN_CHECKS ?= check-scan-shift check-reset-x check-utilization check-clock-tree \
-  check-pin-order check-current-density check-ir-drop
+  check-pin-order check-current-density check-ir-drop check-reset-order
 # Release 2.3's planned reset tree: its stage bound and tie fanout from the plan, and
 # sign-off's recovery floor at slow
 CHECKS_RESET_TREE ?=
@@ -57,6 +57,15 @@ check-reset-tree:
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
 	  --stages $(CHECKS_RESET_STAGES) --tie-fanout $(CHECKS_TIE_FANOUT) \
 	  --recovery-floor $(CHECKS_RECOVERY_FLOOR)
+# The reset's arrival at the macro enables against the memory test's reset order, on the
+# final netlist beside CHECKS_FINAL_NETLIST and its slow SPEF. Only a verdict line passes.
+check-reset-order:
+	@mkdir -p $(CHECKS_DIR)/reset_order
+	RESET_VIEWS=$(dir $(CHECKS_FINAL_NETLIST)) openroad -no_init -exit scripts/reset_arrival.tcl \
+	  > $(CHECKS_DIR)/reset_order/reset_order.log 2>&1; \
+	  grep -E '^(clk|collar|macro|PASS|FAIL|Error)' $(CHECKS_DIR)/reset_order/reset_order.log; \
+	  grep -q '^PASS reset order' $(CHECKS_DIR)/reset_order/reset_order.log
+
 check-pin-order:
 	python3 checks/pin_order.py --def $(CHECKS_DEF) --output $(CHECKS_PIN_ORDER) --supply \
 	  $(if $(CHECKS_TAPS_FROM),--taps-from $(CHECKS_TAPS_FROM)) \

@@ -146,6 +146,9 @@ set spare_flops_near 6                   ;# up to a fanout limit behind each spa
 # own, both placed after global placement and kept from repair. The spare flops take the
 # core reset.
 set b0 [env_or FLOW_B0 0]
+# Release 1.3 takes the reset tree and ties alone: with 1.0's settings, repair strung its core
+# reset through some 20 buffers, 6.4 ns from rst_n to the macro enables.
+set reset_tree [env_or FLOW_RESET_TREE $b0]
 set reset_fanout 8                        ;# the Liberty limit
 set reset_stages_max 4                    ;# buffers from the multiplexer to a reset pin
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

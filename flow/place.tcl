@@ -49,7 +49,7 @@ if {$spares} {
 }
 
 # RESET TREE AND RESET TIES
-if {$b0} {
+if {$reset_tree} {
   source [file join [file dirname [info script]] reset_tree.tcl]
 }
 

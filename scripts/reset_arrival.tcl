@@ -28,6 +28,7 @@ proc latest {label pins} {
   set last [lindex [get_property $path points] end]
   set pin [get_full_name [get_property $last pin]]
   puts [format "%-34s %6.3f ns  %s" $label [get_property $last arrival] $pin]
+  return [get_property $last arrival]
 }
 
 # ARRIVALS
@@ -38,4 +39,20 @@ latest "clk registers" $registers
 latest "collar registers" $collars
 latest "macro enables" $enables
 set_timing_derate -late 1.05
-latest "macro enables, 5% late derate" $enables
+set enables_late [latest "macro enables, 5% late derate" $enables]
+
+# RESET ORDER
+# The derated clear at the macro enables, the macro's setup and the clock's uncertainty must
+# fit between register edge k and macro edge k + 1, which comes the period less the macro
+# clock's lead after it (plan, section Reset order of the memory test).
+set clk_period [by_grade {133 7.518 150 6.666}]
+set macro_lead_max 1.0
+set macro_setup_max 1.0
+set clk_uncertainty 0.225
+set bound [expr {$clk_period - $macro_lead_max - $macro_setup_max - $clk_uncertainty}]
+set verdict [expr {$enables_late <= $bound ? "PASS" : "FAIL"}]
+puts [format "%s reset order: clear at the macro enables %.3f ns, at most %.3f ns at %.3f ns" \
+  $verdict $enables_late $bound $clk_period]
+if {$verdict ne "PASS"} {
+  exit 1
+}

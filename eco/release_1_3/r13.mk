@@ -2,14 +2,19 @@
 # Release 1.1's function with the memory test's reset order of release 3.1 (plan, section
 # Reset order of the memory test) and the exact square of the sharpness level. The patches of
 # release 1.1, then those of eco/release_1_2 and of this folder, apply to a copy of their own,
-# which is synthesized with 1.1's settings and laid out with 1.0's, in 1.0's footprint.
+# which is synthesized with 1.1's settings and laid out with 1.0's and 2.3's reset tree, in
+# 1.0's footprint.
 R13_BUILD := $(BUILD)/mtr_r13
 R13_SOURCE := $(R13_BUILD)/source
 R13_PATCHES := $(sort $(wildcard eco/release_1_2/*.patch)) $(sort $(wildcard eco/release_1_3/*.patch))
 R13_DESIGN := $(R13_SOURCE)/design.json
 R13_NETLIST := $(R13_BUILD)/synth/mtr.v
 R13_SYNTH_SOURCES = $(addprefix $(R13_SOURCE)/,$(SYNTH_SOURCES))
-R13_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R13_BUILD) FLOW_NETLIST=$(R13_NETLIST) FLOW_VARS=
+# 1.0's settings with 2.3's reset tree and ties, since repair left the core reset too slow
+# for the memory test's reset order (plan, section Release 1.3)
+R13_VARS := FLOW_RESET_TREE=1
+R13_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R13_BUILD) FLOW_NETLIST=$(R13_NETLIST) \
+  FLOW_VARS="$(R13_VARS)"
 
 .PHONY: r13-source r13-synth r13-place r13-layout r13-views r13-image r13-floorplan r13-equiv \
   r13-bench r13-ci-bench r13-level-check r13-early r13-readback signoff-r13
@@ -61,11 +66,13 @@ r13-early: r13-place $(R13_DESIGN)
 	  --out $(BUILD)/signoff/r13-early
 
 # The own checks are 1.0's on the release's layout, netlists and sign-off run, with the taps
-# compared against 1.0's. The model is release 1.1's unchanged, so 1.1's model checks join them.
+# compared against 1.0's, and 2.3's reset tree check. The model is release 1.1's unchanged, so
+# 1.1's model checks join them.
 R13_CHECKS := CHECKS_DIR=$(BUILD)/checks_r13 CHECKS_FINAL_NETLIST=$(R13_BUILD)/views/mtr.v \
   CHECKS_SYNTH_NETLIST=$(R13_NETLIST) CHECKS_DEF=$(R13_BUILD)/final/final.def \
   CHECKS_SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_r13 CHECKS_PIN_ORDER=$(R13_BUILD)/views/pin_order.csv \
-  CHECKS_TAPS_FROM=$(BUILD)/$(DESIGN)/final/final.def OWN_CHECKS="$(OWN_CHECKS) eco-model-check"
+  CHECKS_TAPS_FROM=$(BUILD)/$(DESIGN)/final/final.def CHECKS_RESET_TREE=1 \
+  OWN_CHECKS="$(OWN_CHECKS) eco-model-check"
 
 r13-readback:
 	$(MAKE) --no-print-directory readback CHECKS_VIEWS=$(R13_BUILD)/views \
