@@ -46,7 +46,9 @@ set gate_buffer_cell sg13g2_buf_4         ;# below a register clock gate
 # The gated grade's tree is built of inverters alone. Given the whole library the builder
 # took buffers below the trunk, which cost 2 mW more and 0.45 ns more insertion.
 set tree_cells [expr {$clock_gating ? {sg13g2_inv_4 sg13g2_inv_8} : {}}]
-set macro_gate_on_port [by_grade {133 1 150 0}]
+# Release 1.3 keeps the gate off the port: on the port's net, 2.2 mm long, the clk pin saw a
+# slew of 0.55 ns at slow, and the timing model's port timing moved 0.07 ns from sign-off's.
+set macro_gate_on_port [env_or FLOW_MACRO_GATE_ON_PORT [by_grade {133 1 150 0}]]
 
 # Release 3.0's denser core: a trunk of four stages, gates beside their registers, a strong
 # buffer below a gate whose registers lie far apart, and a tree of its own for each macro

@@ -2,8 +2,8 @@
 # Release 1.1's function with the memory test's reset order of release 3.1 (plan, section
 # Reset order of the memory test) and the exact square of the sharpness level. The patches of
 # release 1.1, then those of eco/release_1_2 and of this folder, apply to a copy of their own,
-# which is synthesized with 1.1's settings and laid out with 1.0's and 2.3's reset tree, in
-# 1.0's footprint.
+# which is synthesized with 1.1's settings and laid out with 1.0's, 2.3's reset tree and the
+# macro clock gate off the port, in 1.0's footprint.
 R13_BUILD := $(BUILD)/mtr_r13
 R13_SOURCE := $(R13_BUILD)/source
 R13_PATCHES := $(sort $(wildcard eco/release_1_2/*.patch)) $(sort $(wildcard eco/release_1_3/*.patch))
@@ -11,8 +11,9 @@ R13_DESIGN := $(R13_SOURCE)/design.json
 R13_NETLIST := $(R13_BUILD)/synth/mtr.v
 R13_SYNTH_SOURCES = $(addprefix $(R13_SOURCE)/,$(SYNTH_SOURCES))
 # 1.0's settings with 2.3's reset tree and ties, since repair left the core reset too slow
-# for the memory test's reset order (plan, section Release 1.3)
-R13_VARS := FLOW_RESET_TREE=1
+# for the memory test's reset order, and with the macro clock gate kept off the clk port's
+# net (plan, section Release 1.3)
+R13_VARS := FLOW_RESET_TREE=1 FLOW_MACRO_GATE_ON_PORT=0
 R13_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R13_BUILD) FLOW_NETLIST=$(R13_NETLIST) \
   FLOW_VARS="$(R13_VARS)"
 
@@ -72,7 +73,7 @@ R13_CHECKS := CHECKS_DIR=$(BUILD)/checks_r13 CHECKS_FINAL_NETLIST=$(R13_BUILD)/v
   CHECKS_SYNTH_NETLIST=$(R13_NETLIST) CHECKS_DEF=$(R13_BUILD)/final/final.def \
   CHECKS_SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_r13 CHECKS_PIN_ORDER=$(R13_BUILD)/views/pin_order.csv \
   CHECKS_TAPS_FROM=$(BUILD)/$(DESIGN)/final/final.def CHECKS_RESET_TREE=1 \
-  OWN_CHECKS="$(OWN_CHECKS) eco-model-check"
+  OWN_CHECKS="$(OWN_CHECKS) check-reset-tree eco-model-check"
 
 r13-readback:
 	$(MAKE) --no-print-directory readback CHECKS_VIEWS=$(R13_BUILD)/views \
