@@ -858,8 +858,9 @@ findings.
        registers' clear-to-output, the wire to the macro, derate and uncertainty.
      - low
      - The plan gives the arrival at the macro enables with a 5% late derate, and adds the
-       macro's setup and the clock uncertainty: 5.90 ns against 6.52 ns in 1.2.
-     - make reset-arrival; sign-off setup and hold
+       macro's setup and the clock uncertainty: 5.90 ns against 6.52 ns in 1.2, and 4.53 ns
+       in 1.3.
+     - own reset order check (make check-reset-order); sign-off setup and hold
    * - M4
      - The interface note gave 2.3's and 3.0's reset arrival (2.7 and 2.13 ns), which 2.4
        and 3.1 differ from (2.55 and 3.20 ns), and none for 1.2.
@@ -912,13 +913,14 @@ Known weaknesses
   and toggles every cycle. Release 2.3 cuts the always-toggling sinks to 4,581 with the
   register file's RTL gate and up to eight registers behind each inferred gate, and keeps the
   gates at the leaves, since placement already holds each gate's registers together (plan).
-- Releases 1.1 to 2.1 square the level's high byte into 15 bits, while 1.1's rounding lets q
-  reach 65,535. Every output with q from 46,592 up adds 2^31 too little to its pass's
-  sharpness, so a pass whose outputs reach that level is summed short and can lose the best
-  pass to one that does not. No committed case of 1.1 reaches that level; the first bench of
-  release 2.2's level clamp case did (beat 2 of the E8 ship 2^31 under the model). Release 2.2
-  keeps the square's bit 15 (plan, section Release 2.2 level clamp flag).
-- rst_n asserts through the multiplexer and the reset net, 4.76 ns at slow in release 1.2,
+- Releases 1.1, 1.2, 2.0 and 2.1 square the level's high byte into 15 bits, while 1.1's
+  rounding lets q reach 65,535. Every output with q from 46,592 up adds 2^31 too little to
+  its pass's sharpness, so a pass whose outputs reach that level is summed short and can lose
+  the best pass to one that does not. No committed case of 1.1 reaches that level; the first
+  bench of release 2.2's level clamp case did (beat 2 of the E8 ship 2^31 under the model).
+  Releases 2.2 and 1.3 keep the square's bit 15 (plan, sections Release 2.2 level clamp flag
+  and Release 1.3).
+- rst_n asserts through the multiplexer and the reset net, 2.67 ns at slow in release 1.3,
   2.55 ns in 2.4 and 3.20 ns in 3.1, so a handshake at a clk edge inside that window can
   still complete at a port whose register has not yet cleared, and is then lost to the reset
   (row H3).

@@ -3,19 +3,19 @@ Unurgunite-MTR integration notes
 
 The engine is delivered as one hardened block, mtr_top, built flat in IHP SG13G2 with twelve
 RM_IHPSG13_1P_256x48_c2_bm_bist macros inside it. These notes tell the chip team how to place,
-supply, clock, reset and test it, and which views to use. Releases 1.2 (133 MHz) and 2.4
+supply, clock, reset and test it, and which views to use. Releases 1.3 (133 MHz) and 2.4
 (150 MHz) take 1.0's slot, and 3.1 (150 MHz) takes the compact slot of 3.0. They replace 1.0
-and 1.1, 2.0 to 2.3, and 3.0, whose sections below stay because each release on offer takes
+to 1.2, 2.0 to 2.3, and 3.0, whose sections below stay because each release on offer takes
 from them what its own section names. The views that those sections name are built at
-commit 5936736. The figures come from the release run release_1_0
-(runs/, release record) unless a line names another run, and section Releases 1.2, 2.4 and
+commit 5936736, and 1.2's at 7022575. The figures come from the release run release_1_0
+(runs/, release record) unless a line names another run, and section Releases 1.3, 2.4 and
 3.1 gives each release's own power, drop, tree, scan and tap figures.
 
 Views
 -----
 
 ``make signoff`` writes the views of each release on offer, with the pin listing, the power
-results and a manifest, into ``build/mtr_r12/views`` (1.2), ``build/mtr_150_r24/views``
+results and a manifest, into ``build/mtr_r13/views`` (1.3), ``build/mtr_150_r24/views``
 (2.4) and ``build/mtr_150_compact_b1/views`` (3.1).
 
 .. list-table::
@@ -410,9 +410,9 @@ outline, pins, ten taps, clocks, resets, modes and port budgets are 2.1's, and t
 - Report beat 0, bit 62 is set when the sharpness level clamped in a search pass of that
   target (interface note, section Release 2.2). It was zero before; a host that ignored bit
   62 can go on doing so.
-- The sharpness is summed exactly where a level reaches 46,592. Releases 1.1 to 2.1 summed
-  each such output 2^31 short, so on those targets the sharpness, best pass, rate, output
-  exponent and chip of 2.2 can differ from 2.1's.
+- The sharpness is summed exactly where a level reaches 46,592. Releases 1.1, 1.2, 2.0 and
+  2.1 summed each such output 2^31 short, so on those targets the sharpness, best pass,
+  rate, output exponent and chip of 2.2 can differ from 2.1's.
 - Scan: the three used flops are on the chains, which a tester must take from 2.2's netlist.
   Chains 4 and 5 (``scan_in[4]``, ``scan_in[5]`` to their outputs) are one and two flops
   longer than in 2.1 (1,187 and 1,188 flops), and the other chains are unchanged.
@@ -532,42 +532,45 @@ chip sees:
 Tap currents of 3.0 come from run record_compact, which writes them into
 ``build/mtr_150_compact/views/power``.
 
-Releases 1.2, 2.4 and 3.1
+Releases 1.3, 2.4 and 3.1
 -------------------------
 
-Releases 1.2, 2.4 and 3.1 keep the macros' A_BIST_EN rule through rst_n (plan, section Reset
-order of the memory test). Release 1.2 has 1.1's function, ports, registers and reports in
-1.0's footprint at 133 MHz. Release 2.4 has 2.3's in the same footprint at 150 MHz, and 3.1
-has 3.0's in the compact slot. Outline, signal pins, pin order, supply taps, clocks, modes and
-port budgets are those of the release that each replaces, and so is everything a reader of
-the ports sees. The netlists, timing models, SPEF, GDS and power tables are their own, and a
-tester must take the scan order from each release's netlist.
+Releases 1.3, 2.4 and 3.1 keep the macros' A_BIST_EN rule through rst_n (plan, section Reset
+order of the memory test). Release 1.3 has the function, ports, registers and reports of 1.1,
+with the sharpness summed exactly as in 2.2 (interface note, section Releases 1.2, 1.3, 2.4
+and 3.1), in 1.0's footprint at 133 MHz. Release 2.4 has those of 2.3 in the same footprint
+at 150 MHz, and 3.1 those of 3.0 in the compact slot. Outline, signal pins, pin order, supply
+taps, clocks, modes and port budgets are those of 1.0 for 1.3, of 2.3 for 2.4 and of 3.0 for
+3.1. A chip that moves from 1.0 to 1.3 sees 1.1's reports (chip samples a quarter of 1.0's,
+output exponent e_o + 2), and one that moves from 2.0 or 2.1 to 2.4 sees 2.3's (report bit 62
+and the exact sum). The netlists, timing models, SPEF, GDS and power tables are their own,
+and a tester must take the scan order from each release's netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - 1.2 (record_r12)
+     - 1.3 (record_r13)
      - 2.4 (record_r24)
      - 3.1 (record_b1)
    * - power over the peak workload
-     - 85.03 mW
+     - 84.11 mW
      - 67.97 mW
      - 68.93 mW
    * - drop on VDD and VSS at 1.0 times (1.25 times)
-     - 0.688%, 0.674% (0.860%, 0.843%)
+     - 0.682%, 0.668% (0.853%, 0.835%)
      - 0.525%, 0.490% (0.656%, 0.612%)
      - 0.533%, 0.420% (0.666%, 0.524%)
    * - clk registers at slow: insertion, skew
-     - 2.409 to 2.706 ns, 0.297 ns
+     - 1.777 to 2.003 ns, 0.227 ns
      - 1.897 to 2.127 ns, 0.230 ns
      - 1.855 to 1.995 ns, 0.140 ns
    * - macro clock pins at slow, lead on the registers' mean
-     - 1.818 to 1.837 ns, 0.666 to 0.685 ns
+     - 1.141 to 1.158 ns, 0.703 to 0.720 ns
      - 1.262 to 1.291 ns, 0.717 to 0.747 ns
      - 1.150 to 1.175 ns, 0.735 to 0.760 ns
    * - rst_n to the farthest clk register at slow
-     - 4.76 ns
+     - 2.67 ns
      - 2.55 ns
      - 3.20 ns
    * - scan chains on clk; reg_clk
@@ -582,23 +585,23 @@ while rst_n is low, which costs power only then.
    :header-rows: 1
 
    * - Tap, mA at 1.0 and 1.25 times
-     - 1.2
+     - 1.3
      - 2.4
      - 3.1
    * - VDD south 0, 1, 2 (west to east)
-     - 12.19, 11.37, 8.13; 15.23, 14.21, 10.16
+     - 11.94, 10.92, 8.09; 14.93, 13.65, 10.11
      - 10.26, 9.74, 6.58; 12.83, 12.18, 8.22
      - 10.43, 9.51, 7.21; 13.03, 11.89, 9.02
    * - VDD east 0, 1 (north, south)
-     - 20.72, 18.45; 25.90, 23.06
+     - 20.75, 18.40; 25.94, 23.00
      - 15.38, 14.68; 19.23, 18.35
      - 15.94, 14.35; 19.93, 17.94
    * - VSS south 0, 1, 2
-     - 15.06, 13.98, 11.09; 18.82, 17.48, 13.86
+     - 14.78, 13.49, 11.05; 18.48, 16.86, 13.81
      - 12.51, 11.87, 8.87; 15.64, 14.84, 11.09
      - 11.60, 10.32, 8.11; 14.49, 12.90, 10.14
    * - VSS east 0, 1 (north, south)
-     - 16.83, 13.90; 21.04, 17.38
+     - 16.89, 13.88; 21.11, 17.35
      - 12.42, 10.97; 15.53, 13.71
      - 14.45, 12.97; 18.06, 16.21
 

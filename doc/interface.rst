@@ -308,7 +308,7 @@ stream do not change. What a reader of the stream sees:
    * - sharpness
      - sum of q^2 with q = (I^2 + Q^2 + 8192) >>> 14
      - the same scale, with q = (I^2 + Q^2 + 512) >>> 10 on the quarter-scale output; each
-       output with q of 46,592 or more adds 2^31 too little, up to release 2.1
+       output with q of 46,592 or more adds 2^31 too little in 1.1, 1.2, 2.0 and 2.1
    * - transform flag (bit 59)
      - set on every full-scale random-phase chip, by clamps in the store
      - set by a store clamp, which needs a coherent Doppler line near full scale (plan,
@@ -328,10 +328,10 @@ Release 2.2
 ~~~~~~~~~~~
 
 Release 2.2 adds bit 62 of beat 0 (plan, section "Release 2.2 level clamp flag") and sums the
-sharpness exactly where a level q reaches 46,592. Releases 1.1 to 2.1 add 2^31 too little
-for each such output, so on those targets the sharpness, best pass, rate, output exponent
-and chip of 2.2 can differ from 2.1's even with bit 62 clear. Everything else a reader of
-the stream sees is release 2.1's, and so is the footprint. The flags differ in their
+sharpness exactly where a level q reaches 46,592. Releases 1.1, 1.2, 2.0 and 2.1 add 2^31 too
+little for each such output, so on those targets the sharpness, best pass, rate, output
+exponent and chip of 2.2 can differ from 2.1's even with bit 62 clear. Everything else a reader
+of the stream sees is release 2.1's, and so is the footprint. The flags differ in their
 windows:
 
 .. list-table::
@@ -383,14 +383,18 @@ Release 3.0 is release 2.3's netlist in a smaller outline (plan, section "Releas
 compact outline"). Ports, registers, reports, reset behaviour and the minimum reset length
 are those of release 2.3.
 
-Releases 1.2, 2.4 and 3.1
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Releases 1.2, 1.3, 2.4 and 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 1.2, 2.4 and 3.1 order the memory test's reset (plan, section "Reset order of the
-memory test"). After rst_n, from any state and at power-up, the macros see a clock edge with
-the old A_BIST_EN level and no access, then the change, then edges with no access, before
-the next access. Ports, registers, reports, what the pins show of a reset, and the minimum
-reset length are those of release 1.1 for 1.2, of 2.3 for 2.4 and of 3.0 for 3.1.
+Releases 1.2, 1.3, 2.4 and 3.1 order the memory test's reset (plan, section "Reset order of
+the memory test"). After rst_n, from any state and at power-up, the macros see a clock edge
+with the old A_BIST_EN level and no access, then the change, then edges with no access,
+before the next access. Ports, registers, reports, what the pins show of a reset, and the
+minimum reset length are those of release 1.1 for 1.2 and 1.3, of 2.3 for 2.4 and of 3.0
+for 3.1, with one difference in 1.3: it sums the sharpness exactly where a level q reaches
+46,592, as 2.2 does, and has no level clamp flag (beat 0 bit 62 is zero). On targets with
+such a level, 1.3's sharpness, best pass, rate, output exponent and chip can differ from
+1.1's and 1.2's (plan, section "Release 1.3").
 
 Register port
 -------------
@@ -517,12 +521,12 @@ see the request or acknowledge fall and clear its side of the handshake before r
 gives the memory test's reset order the six clk edges that it takes. At 150 MHz the same
 160 ns is 24 clk cycles, and the minimum stays 160 ns.
 
-Assertion reaches the registers through the synchronizer's clear and the test_mode
-multiplexer, then through the repair buffers of the reset net in release 1.2 and the reset's
-buffer tree in 2.4 and 3.1. At slow it reaches the farthest clk register 4.76 ns after the
-rst_n pin in 1.2, 2.55 ns in 2.4 and 3.20 ns in 3.1 (``make reset-arrival``). A transfer at a
-clk edge inside that window can still complete at a port whose register has not yet cleared,
-and the reset then discards it, so a host counts nothing accepted from rst_n falling on.
+Assertion reaches the registers through the synchronizer's clear and the test_mode multiplexer,
+then through the reset's buffer tree. At slow it reaches the farthest clk register 2.67 ns
+after the rst_n pin in release 1.3, 2.55 ns in 2.4 and 3.20 ns in 3.1 (``make reset-arrival``).
+A transfer at a clk edge inside that window can still complete at a port whose register has not
+yet cleared, and the reset then discards it, so a host counts nothing accepted from rst_n
+falling on.
 
 .. list-table::
    :header-rows: 1

@@ -1233,10 +1233,11 @@ target that clamps is summed short: on the E8 ship the best pass's sharpness cam
 under the model's. A level of 46,592 needs an output of about 6,908 in I or Q, so a
 focused ship reaches it without a clamp too: one output at I = 7,000 (q = 47,852) is summed
 as 142,330,256 instead of 2,289,813,904, and a pass peaking there can lose the best pass to
-a weaker one. Releases 1.1 to 2.1 have this fault (design review, section Known
+a weaker one. Releases 1.1, 1.2, 2.0 and 2.1 have this fault (design review, section Known
 weaknesses), and on such targets 2.2's sharpness, best pass, rate, output exponent and chip
-can differ from 2.1's with bit 62 clear. Release 2.2 keeps the square's bit 15 and adds it at bit 31 of ``energy``,
-which then holds every sum exactly (at most 4,294,836,225, under 2^32).
+can differ from 2.1's with bit 62 clear. Release 2.2 keeps the square's bit 15 and adds it
+at bit 31 of ``energy``, which then holds every sum exactly (at most 4,294,836,225, under
+2^32). Release 1.3 does the same on 1.2 (section Release 1.3).
 
 Cones
 ~~~~~
@@ -1913,14 +1914,16 @@ Review cases
 Reset order of the memory test
 ------------------------------
 
-Releases 1.2, 2.4 and 3.1 keep the macros' A_BIST_EN rule (section Test) through rst_n, from
-any state and at power-up. Releases 1.0 to 3.0 clear A_BIST_EN together with the access
-enables and the macro clock gate, which breaks that rule at the next macro edge, and these
-three replace them. Release 1.2 has release 1.1's function, and 2.4 and 3.1 have 2.3's, from
-syntheses of their own (2.4 and 3.1 share one). Each is laid out with the settings of the
-release that it replaces (2.4 with three of 3.0's as well, below), 1.2 in 1.0's footprint
-at 133 MHz, 2.4 in 1.0's footprint at 150 MHz and 3.1 in 3.0's outline. Ports, registers, reports, pins, taps, targets and power
-limits are those of 1.1, 2.3 and 3.0.
+Releases 1.3, 2.4 and 3.1 keep the macros' A_BIST_EN rule (section Test) through rst_n, from
+any state and at power-up. Releases 1.0, 1.1 and 2.0 to 3.0 clear A_BIST_EN together with
+the access enables and the macro clock gate, which breaks that rule at the next macro edge,
+and these three replace them. 1.3 also replaces 1.2, which has the same order. Release 1.3 has release 1.1's function with the exact sharpness sum
+(section Release 1.3), and 2.4 and 3.1 have 2.3's, from syntheses of their own (2.4 and 3.1
+share one). 1.3 is laid out with 1.0's settings and the two changes of section Release 1.3,
+in 1.0's footprint at 133 MHz, 2.4 with 2.3's settings and three of 3.0's (below), in 1.0's
+footprint at 150 MHz, and 3.1 with 3.0's settings in 3.0's outline. Ports, registers,
+pins, taps, targets and power limits are those of 1.1, 2.3 and 3.0, and so are the reports
+but for 1.3's sharpness sum.
 
 Design
 ~~~~~~
@@ -1944,9 +1947,9 @@ Take rst_n falling between register edges k - 1 and k of a running test, and cou
 macro edges, which lead the register edges by 0.5 to 1.0 ns, by the register edge that
 follows them.
 
-- The clear takes the macros' enables low at most 4.67 ns after the pin in 1.2, through the
-  repair buffers of 1.0's flow, and 2.89 ns in 2.4 and 3.68 ns in 3.1, through the reset
-  tree (slow corner with a 5% late derate, sign-off's parasitics, ``make reset-arrival``).
+- The clear takes the macros' enables low at most 3.31 ns after the pin in 1.3, 2.89 ns in
+  2.4 and 3.68 ns in 3.1, through the reset tree (slow corner with a 5% late derate,
+  sign-off's parasitics, ``make reset-arrival``).
   Edge k can still serve an access when rst_n falls less than that and the macro's setup
   time of up to 1 ns before it. For a narrow part of that window the enables fall inside
   the macro's setup and hold window, and what that access does is not specified, as for a
@@ -1955,7 +1958,9 @@ follows them.
 - From edge k + 1 on no edge carries an access until the reset ends. Macro edge k + 1 comes
   at least the period less a lead of up to 1.0 ns after register edge k, 6.52 ns at 133 MHz
   and 5.67 ns at 150 MHz. The clear, the setup time and the clock's 0.225 ns of uncertainty
-  take at most 5.90 ns in 1.2, 4.11 ns in 2.4 and 4.91 ns in 3.1.
+  take at most 4.53 ns in 1.3, 4.11 ns in 2.4 and 4.91 ns in 3.1. The own reset order check
+  fails a layout whose derated clear exceeds the period less 2.225 ns (5.29 ns at 133 MHz,
+  4.44 ns at 150 MHz).
 - ``mtr_mbist`` sees ``mem_reset_n`` low at edge k + 2 (k + 3 if the synchronizer's first
   stage resolves late) and lowers bc_en. It can lower it earlier through its own abort,
   because the cleared bist_mode synchronizer reaches it at edge k, and inputs cleared near
@@ -1983,10 +1988,10 @@ The core reset's assertion reaches the first stage of ``u_mem_reset_sync`` async
 through the clear of the core reset's synchronizer or, with test_mode high, through the
 test_mode leg, which is why the copy has two stages. Its release is an ordinary clk path,
 timed for setup and hold like any other. The patch adds two registers. Synthesis gives
-49,011 cells for 1.2 against 1.1's 48,770, and 42,084 for 2.4 and 3.1 against 2.3's 42,120
+49,035 cells for 1.3 against 1.1's 48,770, and 42,084 for 2.4 and 3.1 against 2.3's 42,120
 (sign-off's count), so each release keeps the floorplan, grid and settings of the release
-that it replaces: 1.0's for 1.2, with no clock gates or spare cells, 2.3's for 2.4 and 3.0's
-for 3.1.
+that it replaces: 1.0's for 1.3, with no clock gates or spare cells and with the two
+changes of section Release 1.3, 2.3's for 2.4 and 3.0's for 3.1.
 
 Release 2.4 takes three of 3.0's layout settings on top of 2.3's, each added after a layout
 run of 2.4 missed without it (the release's run record):
@@ -1995,3 +2000,41 @@ run of 2.4 missed without it (the release's run record):
   placement left a collar's gate 300 um from them.
 - The tree is built for balance alone, with over 0.5 ns of setup margin.
 - The row ends beside the macros are kept free for rule NW.b1.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the sharpness square of release 2.2 (section Release 2.2 level
+clamp flag), and replaces 1.2. ``level_high_sq`` keeps 16 bits and ``energy`` adds it whole,
+so every output adds exactly q^2 and a pass's sharpness is the exact sum that section
+Sharpness, peak and best pass specifies. 2.2's level clamp flag is not part of 1.3, and
+report beat 0 bit 62 stays zero. Release 1.2, like 1.1, summed each output with q of 46,592
+or more 2^31 short.
+
+The rest of the level's path holds every value up to q = 65,535:
+
+- The halves of I^2 and Q^2 keep their ranges: the high byte's square is at most 4,096 in
+  13 bits, the signed cross product lies from -16,320 to 16,065 in 15 bits and the low
+  byte's square is at most 65,025 in 16 bits. The rounded power, at most 2^29 + 512, has 30
+  bits, and the clamp acts from 2^26.
+- The three products of the level are at most 65,025 each, in 16 bits, and ``energy`` is at
+  most 4,294,836,225, under 2^32.
+- The pass sum has 45 bits ahead of its saturation at 2^44 - 1. A pass of 2,048 outputs
+  reaches at most 8.80 x 10^12, under 2^43, so the saturation never acts within one pass.
+
+``make r13-level-check`` drives ``mtr_sharp`` alone through every level from 0 to 65,535,
+the clamp, the saturating sum and the best pass, and the bench's level_square case holds
+two targets whose reports and chips depend on the square (verification, section Benches of
+releases 1.3, 2.4 and 3.1).
+
+Release 1.3 is laid out with 1.0's settings and two changes, each from a layout of 1.3 that
+missed without it (the release's run record):
+
+- 2.3's reset tree and ties (section Release 2.3 base layers). With 1.0's settings alone,
+  repair strung the core reset through about 20 buffers, and the clear reached the macro
+  enables 6.40 ns after the pin with the 5% derate, over the 5.29 ns that the memory test's
+  reset order allows at 133 MHz.
+- The macro clock gate stays off the clk port's net, as at 150 MHz. The search for an early
+  macro branch had taken the port's own net, 2.2 mm long from the west pin to the gate, so
+  the pin saw a slew of 0.55 ns at slow and the timing model's port timing lay 0.072 ns from
+  sign-off's.

@@ -3,13 +3,13 @@ Unurgunite-MTR sign-off
 
 The engine is signed off as one flat level with top module mtr_top. The sign-off command
 judges each release from a configuration of its own and the locked limits it includes, and
-only its SIGNOFF PASS counts. The releases on offer use ``signoff/mtr_r12.toml`` (1.2, under
+only its SIGNOFF PASS counts. The releases on offer use ``signoff/mtr_r13.toml`` (1.3, under
 1.0's limits), ``signoff/mtr_150_r24.toml`` (2.4, under 2.3's) and
 ``signoff/mtr_150_compact_b1.toml`` (3.1, under 3.0's). ``signoff/mtr.toml`` is 1.0's, which
 the sections below describe, and the others belong to the replaced releases. A few questions of the plan lie
-outside what it judges, and seven short checks of our own in ``checks/`` answer them. The
-releases with the planned reset tree (2.3, 2.4, 3.0 and 3.1) add an eighth, the reset tree
-check, and 1.2 adds 1.1's model checks.
+outside what it judges, and eight short checks of our own in ``checks/`` answer them. The
+releases with the planned reset tree (1.3, 2.3, 2.4, 3.0 and 3.1) add a ninth, the reset tree
+check, and 1.3 adds 1.1's model checks.
 
 What the sign-off command judges
 --------------------------------
@@ -61,8 +61,9 @@ What it leaves to us
 
 The command does not trace scan chains, looks at unknown outputs only through the bench,
 does not hold the utilization to the plan's target, reports clock latency and skew without
-the macro branch's lead, does not know the fabric's pin order, and does not judge current
-density. The own checks cover these.
+the macro branch's lead, does not know the fabric's pin order, does not judge current
+density, and does not time the reset's assertion against the memory test's reset order. The
+own checks cover these.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +105,13 @@ density. The own checks cover these.
      - ``report.json`` of a whole sign-off run
      - 2% at 1.25 times the drop
      - ``check-ir-drop``
+   * - reset order
+     - final netlist and slow SPEF of the views, slow Liberty and LEFs
+     - rst_n's fall at the macro enables, slow with a 5% late derate, at most the clk period
+       less 2.225 ns (plan, section Reset order of the memory test)
+     - ``check-reset-order``
 
-``make own-checks`` runs all seven, goes on after a failure, prints ``N passed, N failed``
+``make own-checks`` runs all eight, goes on after a failure, prints ``N passed, N failed``
 and exits non-zero if any failed. Each target also runs alone. The checks build nothing:
 they read what the flow and the last sign-off run left in ``build/``, and a missing input,
 an unread line or a tool that cannot run fails the check. Paths can be moved with
@@ -198,9 +204,9 @@ centre and size in um, and the index in the fabric order), the north edge west t
 the west edge north to south, followed by the ten supply taps, which must each lie on an
 edge (``--supply``). A layout whose edges are its own, as release 3.0's, is judged by count
 (``--taps-per-rail south=3 east=2``): each supply net must have exactly that many TopMetal2
-taps on each edge and none elsewhere. Releases 1.2 and 2.4, like 2.0 to 2.3 before them,
-compare their taps with 1.0's instead (``--taps-from``). On a failure
-it writes no listing and removes an old one. The floorplan check holds the pin sides of the
+taps on each edge and none elsewhere. Releases 1.3 and 2.4, like 1.2 and 2.0 to 2.3 before
+them, compare their taps with 1.0's instead (``--taps-from``). On a failure it writes no
+listing and removes an old one. The floorplan check holds the pin sides of the
 placed design in CI, and this one adds the order as built on the final layout.
 
 Current density
@@ -252,6 +258,8 @@ Each check was run once on a bad input made by hand in ``build/checks``, and fai
 - current density: one TopMetal2 current multiplied by four, a current file with a cut
   line, and the current files read against a newer layout than their own
 - static drop: a report with the drop raised to 1.7%, and one without the ir check
+- reset order: the views of release 1.3's first layout (run r13_layout_1), whose clear
+  reached the macro enables 6.395 ns after rst_n against 5.293 ns
 
 Not covered
 -----------

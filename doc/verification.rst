@@ -151,12 +151,13 @@ Runs
        test afterwards, the held descriptor taken once bist_mode falls
      - all checks hold and the A_BIST_EN guard stays quiet
 
-Benches of releases 1.2, 2.4 and 3.1
+Benches of releases 1.3, 2.4 and 3.1
 ------------------------------------
 
-Releases 1.2, 2.4 and 3.1 patch the bench of the release that each replaces: 1.2's patch
-(eco/release_1_2) applies to 1.1's bench, and 3.1's (eco/release_3_1) to 2.3's, which 2.4
-shares. Both add the same three parts to the resets run.
+Releases 1.3, 2.4 and 3.1 patch the bench of the release that each replaces: the patches of
+eco/release_1_2 and eco/release_1_3 apply to 1.1's bench for 1.3, and 3.1's
+(eco/release_3_1) to 2.3's, which 2.4 shares. Both add the same three parts to the resets
+run, and 1.3 adds the level_square case.
 
 The resets run now starts from the simulator's random state with both resets high and both
 clocks running for six reg_clk cycles, then pulls both resets for 160 ns, commits a
@@ -189,15 +190,34 @@ alternately stays high through the release or falls while rst_n is low.
 - The det_ready check counts a release with bist_mode high as a rise of bist_mode, since
   bist_mode passes a synchronizer that rst_n clears (interface note, row First cycle after
   a reset ends).
-- Seen to fail: with 1.1's RTL and 1.2's bench, and with 2.3's RTL and 3.1's bench, the
-  resets run stops at the cut 12 cycles after bist_start with "access in the cycle before
-  A_BIST_EN went from 1 to 0" (runs unmended_1_1 and unmended_2_3). With the repaired RTL it
-  passes.
+- Seen to fail: with 1.1's RTL and 1.3's bench without the level_square case, and with 2.3's
+  RTL and 3.1's bench, the resets run stops at the cut 12 cycles after bist_start with "access
+  in the cycle before A_BIST_EN went from 1 to 0" (runs unmended_1_1 and unmended_2_3). With
+  the repaired RTL it passes.
 - Sign-off starts the bench from one random state, so one power-up is judged a run, and the
   netlist runs add four starts each. Of 200 simulator seeds of the power-up alone, 79 failed
   with the RTL before the repair on each line and none after it (run power_up_seeds).
   The power-up is tried with bist_mode, bist_start and test_mode low, and the resets fall
   1 ns after a clk edge.
+
+The store_clamp run of 1.3's bench then runs the level_square case (tests/cases/README.rst)
+from a fresh power-on, with no stalls. Its two targets are gathered by a walk of one range
+bin per frequency bin into single outputs with q of 47,852 and 65,535. The first report's
+sharpness and the second target's best pass, output exponent and chip depend on the level's
+square holding 16 bits, and the case's generator fails unless a square 2^31 short for each
+such output changes them. With 1.2's RTL the run stops at the first target's report beat 2
+(``0x087bc990`` against ``0x887bc990``), and with 1.3's it passes (runs unmended_1_2 and
+record_r13).
+
+``make r13-level-check`` (eco/release_1_3/sharp_level_tb.sv, in CI) drives the copy's
+``mtr_sharp`` alone through 149,344 cycles: one single-output pass at every level from 0 to
+65,535, every I and every Q from -16,384 to 16,383 with the other at 0, the four corners and
+the inputs either side of the clamp at a power of 2^26, passes whose sum stays just under
+and just over 2^44 - 1 and one far past 2^45, and the best pass with ties. Each result is
+compared with q = min(65535, (I^2 + Q^2 + 512) >> 10) summed and saturated as the plan
+specifies. With 1.2's ``mtr_sharp`` it fails first at q = 46,592 (309,774 mismatches).
+3.1's ``mtr_sharp``, which 2.4 shares, passes a copy of the bench that declares 3.1's level
+flag output (run level_check).
 
 Figures
 -------

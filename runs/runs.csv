@@ -117,3 +117,13 @@ r24_readback,cbf50d2,views,,,,,,,,"make r24-readback on 2.4's views against run 
 ci_r12_final,c8e59d7,ci,,,,,,,,"make ci (.ci/run) on a fresh clone beside the locked files with an empty HOME after the document commits: 17 passed, 0 failed in 501 s"
 reset_arrival,c2fe1fc,views,,,,,,,,"make reset-arrival on the final views: 1.2 (record_r12) 4.764 ns to the farthest clk register, 4.668 ns to the macro enables with a 5% late derate; 2.4 (record_r24, layout 4) 2.547 and 2.889 ns; 3.1 (record_b1) 3.198 and 3.675 ns. The documents had given 2.4's as 3.21 and 3.61 ns, read on r24_layout_1's views"
 ci_r12_mends,638e7b5,ci,,,,,,,,"make ci (.ci/run) on a fresh clone beside the locked files with an empty HOME after the patched-copy rule was made one: 17 passed, 0 failed in 448 s"
+unmended_1_2,ad81f5a,bench,,,,,,,,"1.3's bench (with the level_square case) on 1.3's copy with eco/release_1_3/rtl_level_square.patch reversed, that is 1.2's RTL: bench 15 of 16, the store_clamp run fails at target 0 report beat 2 (0x087bc990, expected 0x887bc990); the same copy with the patch passes 16 of 16"
+level_check,ad81f5a,unit,,,,,,,,"make r13-level-check: 65,536 of 65,536 levels, 131,105 results over 149,344 cycles, pass; 1.2's mtr_sharp fails first at q = 46,592 with 309,774 mismatches; 3.1's mtr_sharp passes a copy of the bench that declares its level flag output"
+r13_layout_1,ad81f5a,route,0.797,0.000,0.063,0,0,3491500,58280,"release 1.3's netlist (49,047 cells by synthesis's own count) in 1.0's footprint with 1.0's settings, DEF 4c21a18f at 8 and at 4 threads; make reset-arrival: rst_n at 6.440 ns to the farthest clk register and 6.395 ns to the macro enables with a 5% late derate, over the reset order's 5.293 ns (20 repair buffers on the core reset); two sign-off runs of it were stopped unfinished"
+r13_layout_2,3e96670,route,0.785,0.000,0.046,0,0,3491500,57887,"FLOW_RESET_TREE=1: 218 buffers in four stages over 1,519 reset pins, DEF 0189854b; rst_n at 2.647 ns to the registers and 3.432 ns derated to the macro enables"
+relayout_flow_reset_tree,3e96670,route,,,,,,,,"make b1-layout and r24-layout after FLOW_RESET_TREE was split from FLOW_B0: DEFs 14071cb2 and 4abb806f, as recorded"
+reset_order_check,3e96670,views,,,,,,,,"make check-reset-order: FAIL on r13_layout_1's views (6.395 ns against 5.293 ns), PASS on r13_layout_2 (3.432), record_r24 (2.889 against 4.441) and record_b1 (3.675 against 4.441)"
+signoff_r13_2,3e96670,signoff,0.739,0.000,0.062,0,0,3491500,57887,"make signoff-r13 SIGNOFF_FLAGS=--record on r13_layout_2: SIGNOFF PASS mtr_r13 (30 passed), power 84.069 mW, setup +0.739 ns, shift +2.738 ns, hold +0.062 ns, shift removal +0.072 ns, recovery +5.026 ns; own checks 8 passed, 1 open (eco-model-check; the reset tree check was left out by the rule and passed alone); coverage 99.15% and 97.95%, mutants 96.67% and 95%; make r13-readback 6 of 7: 113 clk ports 0.072 to 0.073 ns from sign-off at slow, the clk port's net 2.19 mm long to the macro clock gate with a slew of 0.555 ns"
+r13_layout_3,2151cc3,route,0.868,0.000,0.052,0,0,3491500,57399,"FLOW_RESET_TREE=1 FLOW_MACRO_GATE_ON_PORT=0: the clk port drives the root alone over 317 um, the macro clock gate on the tree's first level with 0.700 ns of lead at slow, DEF 27ae74f5; rst_n at 2.666 ns to the registers and 3.306 ns derated to the macro enables; 2.4 and 3.1 laid out again after the flow change came to 4abb806f and 14071cb2"
+record_r13,2151cc3,signoff,0.842,0.000,0.060,0,0,3491500,57399,"make signoff-r13 SIGNOFF_FLAGS=--record on r13_layout_3: SIGNOFF PASS mtr_r13 (30 passed), power 84.110 mW, setup +0.842 ns, shift +2.720 ns, hold +0.060 ns, shift removal +0.071 ns, recovery +4.994 ns, removal +0.305 ns, IR 0.853% at 1.25x, worst current density 0.654 of the bar; own checks 9 passed, 1 open (eco-model-check); coverage 99.15% and 97.95%, mutants 96.67% and 95%; skew 0.227 ns, 1,269 tree cells; bench 16 of 16 with the level_square case"
+r13_readback,2151cc3,views,,,,,,,,"make r13-readback on 1.3's views against run record_r13: 7 of 7, every port within 0.010 ns of sign-off"

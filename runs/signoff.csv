@@ -175,3 +175,20 @@ mtr_r12,setup_slack_ns,0.50643
 mtr_r12,synth_cells,49011
 mtr_r12,timed_endpoints,63137
 mtr_r12,wire_length_um,3.25221e+06
+mtr_r13,bench_peak_from_ns,575634
+mtr_r13,bench_peak_to_ns,1.69016e+06
+mtr_r13,bench_target_cycles,37062
+mtr_r13,bench_workload_transform_flags,0
+mtr_r13,cell_area_um2,1.00083e+06
+mtr_r13,core_area_um2,3.40864e+06
+mtr_r13,die_area_um2,3.4915e+06
+mtr_r13,excepted_endpoints,3124
+mtr_r13,exceptions,20
+mtr_r13,hold_slack_ns,0.059608
+mtr_r13,max_delays_ns,7.518
+mtr_r13,period_ns,7.518
+mtr_r13,power_mw,84.1096
+mtr_r13,setup_slack_ns,0.841789
+mtr_r13,synth_cells,49035
+mtr_r13,timed_endpoints,63143
+mtr_r13,wire_length_um,3.25987e+06
