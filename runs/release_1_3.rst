@@ -23,6 +23,32 @@ run's count.
    own-checks: OPEN eco-model-check, release 1.1 model, which 1.3 keeps: ...
    9 passed, 0 failed, 1 open
 
+Release 1.3 is commit e5627c2. From a clean checkout beside the locked files, with an empty
+build folder and an empty HOME, ``make signoff SIGNOFF_FLAGS=--release`` built 1.0's layout,
+which the footprint checks start from, and then built and signed off 1.3, 2.4 and 3.1 side by
+side at five sign-off threads each (run release_1_3):
+
+.. code-block:: text
+
+   signoff: releases 1.3, 2.4 and 3.1 side by side, logs in build/signoff/logs
+   signoff: r13
+     SIGNOFF PASS mtr_r13: 31 passed; not applicable: rebuilt, levels, faults
+     own-checks: OPEN eco-model-check, release 1.1 model, which 1.3 keeps: ...
+     9 passed, 0 failed, 1 open
+   signoff: r24
+     SIGNOFF PASS mtr_150_r24: 31 passed; not applicable: rebuilt, levels, faults
+     9 passed, 0 failed, 0 open
+   signoff: b1
+     SIGNOFF PASS mtr_150_compact_b1: 31 passed; not applicable: rebuilt, levels, faults
+     9 passed, 0 failed, 0 open
+   exit 0 after 1804 s
+
+The final DEFs were those of the record runs: 1.3 27ae74f5, 2.4 4abb806f and 3.1 14071cb2,
+and 1.0's frozen start 8a6c01e3. Coverage was 99.15% and 97.95% for 1.3 and 99.10% and
+97.76% for 2.4 and 3.1, with 29 of 30 mutants caught and 19 of 20 in control logic in each.
+The run's memory was not measured. CI on a fresh clone with an empty HOME passed 18 of 18
+steps in 466 s (run ci_r13).
+
 Fault and repair
 ----------------
 

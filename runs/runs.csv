@@ -127,3 +127,5 @@ signoff_r13_2,3e96670,signoff,0.739,0.000,0.062,0,0,3491500,57887,"make signoff-
 r13_layout_3,2151cc3,route,0.868,0.000,0.052,0,0,3491500,57399,"FLOW_RESET_TREE=1 FLOW_MACRO_GATE_ON_PORT=0: the clk port drives the root alone over 317 um, the macro clock gate on the tree's first level with 0.700 ns of lead at slow, DEF 27ae74f5; rst_n at 2.666 ns to the registers and 3.306 ns derated to the macro enables; 2.4 and 3.1 laid out again after the flow change came to 4abb806f and 14071cb2"
 record_r13,2151cc3,signoff,0.842,0.000,0.060,0,0,3491500,57399,"make signoff-r13 SIGNOFF_FLAGS=--record on r13_layout_3: SIGNOFF PASS mtr_r13 (30 passed), power 84.110 mW, setup +0.842 ns, shift +2.720 ns, hold +0.060 ns, shift removal +0.071 ns, recovery +4.994 ns, removal +0.305 ns, IR 0.853% at 1.25x, worst current density 0.654 of the bar; own checks 9 passed, 1 open (eco-model-check); coverage 99.15% and 97.95%, mutants 96.67% and 95%; skew 0.227 ns, 1,269 tree cells; bench 16 of 16 with the level_square case"
 r13_readback,2151cc3,views,,,,,,,,"make r13-readback on 1.3's views against run record_r13: 7 of 7, every port within 0.010 ns of sign-off"
+release_1_3,e5627c2,signoff,0.842,0.000,0.060,0,0,3491500,57399,"releases 1.3, 2.4 and 3.1 side by side from a clean checkout beside the locked files with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 1,804 s, exit 0; SIGNOFF PASS mtr_r13, mtr_150_r24 and mtr_150_compact_b1 (31 each); own checks 9 with 1 open (eco-model-check), 9, 9; final DEFs 27ae74f5, 4abb806f, 14071cb2 as recorded, 1.0's frozen start 8a6c01e3; coverage 99.15/97.95% (1.3) and 99.10/97.76% (2.4, 3.1), mutants 96.67% and 95% each; memory not measured"
+ci_r13,e5627c2,ci,,,,,,,,"make ci (.ci/run) on a fresh clone beside the locked files with an empty HOME: 18 passed, 0 failed in 466 s; r13-ci-bench 406 s, r13-level-check under 1 s, b1-ci-bench 459 s"
