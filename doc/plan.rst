@@ -1915,15 +1915,15 @@ Reset order of the memory test
 ------------------------------
 
 Releases 1.3, 2.4 and 3.1 keep the macros' A_BIST_EN rule (section Test) through rst_n, from
-any state and at power-up. Releases 1.0, 1.1 and 2.0 to 3.0 clear A_BIST_EN together with
-the access enables and the macro clock gate, which breaks that rule at the next macro edge,
-and these three replace them. 1.3 also replaces 1.2, which has the same order. Release 1.3 has release 1.1's function with the exact sharpness sum
-(section Release 1.3), and 2.4 and 3.1 have 2.3's, from syntheses of their own (2.4 and 3.1
-share one). 1.3 is laid out with 1.0's settings and the two changes of section Release 1.3,
-in 1.0's footprint at 133 MHz, 2.4 with 2.3's settings and three of 3.0's (below), in 1.0's
-footprint at 150 MHz, and 3.1 with 3.0's settings in 3.0's outline. Ports, registers,
-pins, taps, targets and power limits are those of 1.1, 2.3 and 3.0, and so are the reports
-but for 1.3's sharpness sum.
+any state and at power-up. Releases 1.0, 1.1 and 2.0 to 3.0 clear A_BIST_EN together with the
+access enables and the macro clock gate, which breaks that rule at the next macro edge, and
+these three replace them. 1.3 also replaces 1.2, which has the same order. Release 1.3 has
+release 1.1's function with the exact sharpness sum (section Release 1.3), and 2.4 and 3.1
+have 2.3's, from syntheses of their own (2.4 and 3.1 share one). 1.3 is laid out with 1.0's
+settings and the two changes of section Release 1.3, in 1.0's footprint at 133 MHz, 2.4 with
+2.3's settings and three of 3.0's (below), in 1.0's footprint at 150 MHz, and 3.1 with 3.0's
+settings in 3.0's outline. Ports, registers, pins, taps, targets and power limits are those of
+1.1, 2.3 and 3.0, and so are the reports but for 1.3's sharpness sum.
 
 Design
 ~~~~~~
