@@ -61,8 +61,8 @@ sharpness, best pass, rate, output exponent and chip of such a target could be w
 2.2 had mended the same lines for the 150 MHz line, and 2.4 and 3.1 carry its square.
 
 eco/release_1_3/rtl_level_square.patch keeps the square in 16 bits and adds it whole into
-``energy``, as 2.2 does, without 2.2's level clamp flag. The rest of the level's path was
-read for widths up to q = 65,535 (plan, section Release 1.3) and then driven through every level by
+``energy``, as 2.2 does, without 2.2's level clamp flag. The rest of the level's path was read
+for widths up to q = 65,535 (plan, section Release 1.3) and then driven through every level by
 a bench of the unit alone.
 
 .. list-table::
