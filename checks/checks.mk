@@ -29,6 +29,9 @@ CHECKS_RECOVERY_FLOOR ?= 2.0
 ifneq ($(CHECKS_RESET_TREE),)
 OWN_CHECKS += check-reset-tree
 endif
+# A release's checks beyond these, such as the model checks of the release whose model it keeps
+CHECKS_EXTRA ?=
+OWN_CHECKS += $(CHECKS_EXTRA)
 
 .PHONY: own-checks $(OWN_CHECKS) check-reset-tree
 

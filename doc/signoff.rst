@@ -117,7 +117,8 @@ they read what the flow and the last sign-off run left in ``build/``, and a miss
 an unread line or a tool that cannot run fails the check. Paths can be moved with
 ``CHECKS_FINAL_NETLIST``, ``CHECKS_SYNTH_NETLIST``, ``CHECKS_RESET_NETLIST`` (the
 synthesized netlist unless set; releases 2.2 to 3.1 set their final netlist), ``CHECKS_DEF``,
-``CHECKS_SIGNOFF_RUN`` and ``CHECKS_PIN_ORDER``. Work files go to ``build/checks``, and no check uses more than
+``CHECKS_SIGNOFF_RUN`` and ``CHECKS_PIN_ORDER``. ``CHECKS_RESET_TREE=1`` adds the reset tree
+check and ``CHECKS_EXTRA`` names further targets, which 1.3 uses for 1.1's model checks. Work files go to ``build/checks``, and no check uses more than
 ``CHECKS_THREADS`` (3) threads.
 
 Scan shift

@@ -73,7 +73,7 @@ R13_CHECKS := CHECKS_DIR=$(BUILD)/checks_r13 CHECKS_FINAL_NETLIST=$(R13_BUILD)/v
   CHECKS_SYNTH_NETLIST=$(R13_NETLIST) CHECKS_DEF=$(R13_BUILD)/final/final.def \
   CHECKS_SIGNOFF_RUN=$(BUILD)/signoff/$(DESIGN)_r13 CHECKS_PIN_ORDER=$(R13_BUILD)/views/pin_order.csv \
   CHECKS_TAPS_FROM=$(BUILD)/$(DESIGN)/final/final.def CHECKS_RESET_TREE=1 \
-  OWN_CHECKS="$(OWN_CHECKS) check-reset-tree eco-model-check"
+  CHECKS_EXTRA=eco-model-check
 
 r13-readback:
 	$(MAKE) --no-print-directory readback CHECKS_VIEWS=$(R13_BUILD)/views \
