@@ -129,3 +129,4 @@ record_r13,2151cc3,signoff,0.842,0.000,0.060,0,0,3491500,57399,"make signoff-r13
 r13_readback,2151cc3,views,,,,,,,,"make r13-readback on 1.3's views against run record_r13: 7 of 7, every port within 0.010 ns of sign-off"
 release_1_3,e5627c2,signoff,0.842,0.000,0.060,0,0,3491500,57399,"releases 1.3, 2.4 and 3.1 side by side from a clean checkout beside the locked files with an empty HOME, make signoff SIGNOFF_FLAGS=--release, 1,804 s, exit 0; SIGNOFF PASS mtr_r13, mtr_150_r24 and mtr_150_compact_b1 (31 each); own checks 9 with 1 open (eco-model-check), 9, 9; final DEFs 27ae74f5, 4abb806f, 14071cb2 as recorded, 1.0's frozen start 8a6c01e3; coverage 99.15/97.95% (1.3) and 99.10/97.76% (2.4, 3.1), mutants 96.67% and 95% each; memory not measured"
 ci_r13,e5627c2,ci,,,,,,,,"make ci (.ci/run) on a fresh clone beside the locked files with an empty HOME: 18 passed, 0 failed in 466 s; r13-ci-bench 406 s, r13-level-check under 1 s, b1-ci-bench 459 s"
+ci_r13_extra,c2be254,ci,,,,,,,,"make ci (.ci/run) on a fresh clone beside the locked files with an empty HOME after the own checks took CHECKS_EXTRA: 18 passed, 0 failed in 455 s; own checks of 1.3 on record_r13's results with the new rule: 9 passed, 1 open (eco-model-check)"
